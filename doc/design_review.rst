@@ -1,0 +1,137 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it. They worked concrete cases through the plan and reported only
+faults that they could show. A second review of the plan, also by reading
+alone, added cases S1 to S5. Every fault below is fixed in the specification
+(*Barito-ER specification* and *Barito-ER interface*), and each row names the
+testbench run or flow check that covers it. Runs are named by their plusargs
+(``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An event waits in a link output register with ``link_ready`` low. The
+       time base advances at the edge that starts the next cycle, the event is
+       late in that cycle, and the neighbour still takes it.
+     - high
+     - The partition receives ``time_next`` and loads ``link_valid`` with the
+       lateness of the next cycle, so a held event is withdrawn and counted.
+     - ``late``: held events expire at ``TIME_DIV`` 0 and 3, in every phase of
+       the tick
+   * - R2
+     - A low-class event starved in a receive buffer for more than 2,048 ticks
+       reads as on time again and is sent long after its deadline.
+     - high
+     - Every event register keeps a sticky late bit. Late events are dropped
+       at insertion at the latest.
+     - ``late``: a starved event behind class-3 floods for over 2,048 ticks is
+       dropped and counted
+   * - R3
+     - BIST started while an event is in an input unit reads the routing SRAM
+       in the guard cycle, lookups read March data, and AHB table writes are
+       lost while answered OKAY.
+     - high
+     - Ports disabled at the start, pipelines drained, guard cycles kept,
+       table accesses answered with ERROR, ports left disabled after the run.
+     - ``bist_traffic``: start in mid-traffic with table accesses in flight;
+       macro models assert the guard cycles
+   * - R4
+     - A ``time_sync`` load moves ``now`` back, so a late entry sits at the
+       tail and the next insert overwrites it.
+     - high
+     - The time base never steps. Corrections are slewed by one tick per
+       cycle.
+     - ``time_sync``: corrections of 1, 10, 1,800 and 2,100 ticks both ways in
+       mid-traffic
+   * - R5
+     - With the partitions re-timing the reset later than the top, an AHB read
+       in the first cycle after reset reaches a partition still in reset and
+       the bus hangs.
+     - medium
+     - Every register of the fabric leaves reset on the same edge, through the
+       same number of synchronizer stages.
+     - ``reset``: AHB access to each partition in the first cycle after reset
+   * - R6
+     - Late entries at the head of a full queue take the link's slots, and the
+       link sends almost nothing.
+     - high
+     - The link output register always loads the earliest on-time entry. Late
+       entries leave separately without taking the link's slot.
+     - ``workload``: ``link_cycles_per_event`` 2.0 with events going late in
+       the queue
+   * - R7
+     - An AHB table read while a lookup is stalled either overwrites the
+       stalled lookup's data or waits for the spine.
+     - medium
+     - Each SRAM has its own AHB read register, and a lookup is issued only
+       when its capture register can load.
+     - ``ahb``: table reads and writes under back-pressure, wait states
+       bounded by an assertion
+   * - R8
+     - One launch register per input, released only when every copy is taken,
+       makes links reach only 2.03 cycles per event under random traffic.
+     - medium
+     - Sixteen streams with their own launch registers. Random traffic is
+       reported apart.
+     - ``workload`` and ``random`` (``random_cycles_per_event``)
+   * - R9
+     - Two-entry receive buffers against a three-cycle ready loop lose an
+       event when the arbiter stalls.
+     - high
+     - Three-entry receive buffers with credits.
+     - ``stream``: one stream at one event per cycle with arbiter stalls of
+       one and two cycles
+   * - R10
+     - The planned outline leaves the top at 45.7% utilization.
+     - medium
+     - The partition shape is solved with both utilizations from each
+       synthesis.
+     - floorplan target check: both levels at 53% within one point
+   * - S1
+     - A correction slews to a fixed preset, so a die that was behind stays
+       behind and a die that was ahead stops its time.
+     - high
+     - ``time_sync`` stores the signed error from the preset and slews it
+       away, so the die ends on the running wafer time. A second
+       ``time_sync`` replaces the remainder.
+     - ``time_sync``: ``TIME_NOW`` checked against the testbench's wafer time
+       after each correction
+   * - S2
+     - A solid background cannot find a short between two bits of one word.
+     - medium
+     - March C- runs first on the alternating background, then on the solid
+       one. The run takes about 10,270 cycles.
+     - ``bist_fault``: two shorted bits of one translation SRAM are reported
+       for that macro
+   * - S3
+     - BIST can start while an event is still on the spine, because only the
+       lookup and translation pipelines are checked.
+     - high
+     - The drain condition covers input buffers, launch registers, credits,
+       receive buffers and table accesses, and must hold for eight cycles.
+     - ``bist_traffic``: an event accepted in the cycle before the start is
+       delivered intact
+   * - S4
+     - Software can enable the ports during a run, and events are then routed
+       by March data.
+     - high
+     - ``PORT_ENABLE`` is held at zero during a run and writes to it get
+       ERROR.
+     - ``bist_traffic``: start from ``bist_start``, then a ``PORT_ENABLE``
+       write
+   * - S5
+     - An AHB write taken during reset is lost and answered with OKAY.
+     - medium
+     - ``ahb_hreadyout`` is low in reset and the pending data phase ends with
+       ERROR after release.
+     - ``reset``: a second slave owns the data phase while the fabric is in
+       reset

@@ -1,0 +1,417 @@
+Barito-ER specification
+=======================
+
+Barito-ER is the event-routing fabric of one die of a wafer-scale neuromorphic
+system, in IHP SG13G2 at 115.2 MHz. Four event input ports on the west edge
+look up each event's source label in a routing table. A multicast spine copies
+the event to the link partitions that the lookup names. Each of the four
+partitions (``barito_link``, instances ``u_link0`` to ``u_link3``) arbitrates
+between its four spine streams, translates the label to a synapse address,
+sorts the events by deadline and sends one event every two cycles on its
+outbound link at the east edge. The top (``barito_er``) also holds the wafer
+time base, the AHB-Lite slave and the memory BIST controller.
+
+Ports, registers and the outcome of colliding requests are in *Barito-ER
+interface*. This note gives the behaviour behind them, the clocking, the
+floorplan and the sizes.
+
+Events and lateness
+-------------------
+
+An event is 32 bits: a 12-bit deadline in wafer time, an 11-bit source label, a
+2-bit priority class and spare bits (formats in *Barito-ER interface*, section
+*Event formats*). Wafer time ``now`` is a 12-bit count that wraps.
+
+An event is late in a cycle when ``(deadline - now) mod 4096`` is 2048 or more,
+``now`` being the time of that cycle. We call ``(deadline - now) mod 4096`` the
+event's key.
+
+- Every register that holds an event keeps a late bit beside it. The bit is
+  loaded with the lateness of the event in the next cycle, computed from the
+  next cycle's time, and once set it stays set while the event is held and
+  travels with it. An event therefore never turns on time again, however long
+  it waits.
+- Late events are dropped and counted at insertion into the queue at the
+  latest. Nothing upstream of the queue drops an event for lateness.
+- No event is transferred on a link in a cycle in which it is late.
+
+Wafer time base
+---------------
+
+The time base sits at the top. A prescaler counts cycles and gives one tick
+every ``TIME_DIV + 1`` cycles. Without a correction, ``now`` advances by one at
+each tick. ``now``, the prescaler and the correction reset to zero.
+
+Corrections are slewed, never stepped. When ``time_sync`` is high in cycle t,
+the fabric takes ``TIME_PRESET`` as the wafer time of cycle t, so the wafer
+time of cycle t+1 is ``TIME_PRESET`` plus the tick of cycle t. The correction
+``err`` is loaded with that wafer time less ``now(t+1)``, as a 12-bit two's
+complement value (-2048 to 2047), for use from cycle t+1. Without a correction
+in progress this is ``TIME_PRESET - now(t)``. Then, in every cycle:
+
+- with ``err`` > 0, ``now`` advances by one more than the tick gives and
+  ``err`` falls by one,
+- with ``err`` < 0, a tick is withheld (``now`` holds) and ``err`` rises by one,
+- with ``err`` = 0, ``now`` follows the ticks.
+
+So ``now - wafer time = -err`` from cycle t+1 on, and a die that was behind or
+ahead ends on the running wafer time, not on the preset. ``now`` never moves
+backward and never by more than two in one cycle. A second ``time_sync`` during
+a correction measures the error again and replaces the remainder. The prescaler
+phase is not touched by ``time_sync``. The prescaler counts down from
+``TIME_DIV`` and reloads it at each tick, so a new ``TIME_DIV`` takes effect
+after the next tick. A difference of 2048 or more between die
+and wafer is read modulo 4096: a die 2,100 ticks behind is treated as 1,996
+ticks ahead and holds for 1,996 ticks.
+
+The partitions receive ``time_now`` and ``time_next``, the time of the current
+and of the next cycle, both from registers at the top.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the cycle of the input transfer (cycle 0) to the cycle
+of the link transfer with ``linkN_ready`` high. Each row names the register
+that loads at the end of that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - register loaded at the end of the cycle
+   * - 0
+     - input transfer
+     - port register
+   * - 1
+     - routing SRAM read, address ``label[10:2]``
+     - (SRAM)
+   * - 2
+     - read data
+     - mask capture register
+   * - 3
+     - mask select ``word[4*label[1:0] +: 4]``, launch
+     - spine launch register of each named partition
+   * - 4
+     - spine wire
+     - partition receive buffer
+   * - 5
+     - arbitration
+     - grant register
+   * - 6
+     - translation SRAM read, SRAM ``label[10]``, word ``label[9:1]``
+     - (SRAM)
+   * - 7
+     - read data
+     - translation capture register of that SRAM
+   * - 8
+     - half select ``label[0]``, sorted insert
+     - queue
+   * - 9
+     - earliest on-time entry
+     - link output register
+   * - 10
+     - link transfer
+     -
+
+That is ten cycles against the specification's bound of eleven. The eleventh
+is held in reserve for an insert register beside the queue.
+
+Input units
+-----------
+
+Each input port has a two-entry input buffer (the port register and one more),
+its routing SRAM, a mask capture register and a one-entry hold register behind
+the capture register. ``inN_ready`` comes from a register and is high when the
+port is enabled, no BIST run is busy and the input buffer holds at most one
+event in the next cycle even if nothing leaves it.
+
+A lookup reads the routing SRAM with the oldest buffered event. It is issued
+only when the capture register can load in the next cycle. The capture register
+loads the SRAM's read data unconditionally, and an event that cannot launch
+moves into the hold register, so the rule is that capture and hold registers
+together hold at most one event at the end of the issue cycle. An AHB access to
+the same SRAM takes precedence, and the lookup waits for that cycle. The AHB
+read data goes into a register of its own on the SRAM output, which lookups
+never load.
+
+Launch. The oldest of the held events (hold register first) leaves when every
+launch register that its mask names is free or sends its event in this cycle.
+All copies leave together. An event with an empty mask leaves at once and is
+counted in ``UNROUTED[N]``.
+
+Multicast spine
+---------------
+
+The spine has sixteen streams, one for each pair of input port and partition.
+Each stream has its own launch register at the top, which sends when it holds
+an event and has a credit, and a three-entry receive buffer in the partition.
+Credits come back over ``inN_credit``, registered on both sides. The round trip
+is three cycles (send, pop, credit register at the partition, credit register
+at the top), so three entries let one stream carry one event per cycle.
+
+Link partition
+--------------
+
+Receive buffers. Three entries each, first in first out. An event that arrives
+at an empty buffer is at its head in the next cycle.
+
+Arbiter. Among the four buffer heads the highest class wins, and within that
+class the first input after the last winner in round-robin order. A grant is
+given only when the queue has room for every event in flight, that is, when
+the queue's entries plus the events in the grant, SRAM read and capture stages
+are fewer than ``QUEUE_DEPTH``, and no table access takes the translation
+SRAMs in that cycle. The winner's buffer entry is popped and its credit
+returned.
+
+Translation. Two 512x32 SRAMs, SRAM ``label[10]``, word ``label[9:1]`` and half
+``label[0]``, each with a capture register loaded by lookups and BIST reads and
+a separate register loaded by table reads.
+
+Queue. ``QUEUE_DEPTH`` entries of flip-flops, kept sorted by key. Late entries
+always form the head of the queue, since the smallest keys turn late first and
+a late bit is sticky. In each cycle:
+
+- the translated event is inserted behind every late entry and every entry
+  whose key is at most its own, so equal keys keep their arrival order. A late
+  event is dropped and counted instead,
+- at most one entry leaves: the earliest on-time entry, when the link output
+  register loads; otherwise the late entry at the head, which is counted.
+
+The insertion compares the new deadline with every entry, selects its place and
+broadcasts it to every entry in one cycle. Two on-time keys compare as
+``(deadline_new - deadline_entry) mod 4096 < 2048``, which equals
+``key_entry <= key_new`` for keys below 2048.
+
+Link output register. It loads the earliest on-time entry in a cycle in which
+it holds no event and the queue has an on-time entry. A register that holds an
+event in the cycle of its transfer is empty in the next cycle at the earliest,
+so the link carries at most one event every two cycles, and the queue's choice
+never waits on ``link_ready``. ``link_valid`` is loaded with the event's
+lateness in the next cycle, computed from ``time_next``, so a held event that
+turns late is withdrawn at the start of that cycle and counted. Late entries
+never take the link's slot.
+
+Counters. ``LATE_DROPS`` counts events dropped at insertion, late entries
+removed from the queue and withdrawn link events, each once. ``SENT`` counts
+link transfers.
+
+Throughput. Each input port takes one event per cycle, each queue one insertion
+per cycle, and each link sends one event every two cycles. With every queue
+supplied with on-time events, every link shows exactly 2.0 cycles per event,
+also when some events go late in the queue. Random traffic with head-of-line
+blocking gives a little less, and the testbench reports that figure apart.
+
+BIST
+----
+
+The controller at the top runs March C- on all twelve macros in parallel, over
+each macro's own BIST port, at the functional clock. All macros have 512 words,
+so one address counter serves them all. A run is requested by writing
+``BIST_CTRL`` bit 0 or by ``bist_start`` high while no run is busy.
+
+Entry:
+
+1. ``PORT_ENABLE`` is cleared and held at zero. Writes to it, and table
+   accesses, are answered with ERROR until the run ends.
+2. The controller waits until the fabric is empty up to the queues: input
+   buffers, capture and hold registers, launch registers, all credits back,
+   every partition's ``idle`` high, and no table access in progress. The
+   condition must hold for eight consecutive cycles, longer than the spine and
+   status delay, so that no event can still reach a translation SRAM.
+3. One cycle with every enable low, then ``A_BIST_EN`` rises, then one more
+   cycle with every enable low. This keeps the macro's rule that no access
+   happens one cycle before and after ``A_BIST_EN`` changes.
+
+Test. March C- runs twice, first on the alternating background and then on the
+solid one. For a background word P:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations
+   * - M0
+     - up
+     - write P
+   * - M1
+     - up
+     - read P, write ~P
+   * - M2
+     - up
+     - read ~P, write P
+   * - M3
+     - down
+     - read P, write ~P
+   * - M4
+     - down
+     - read ~P, write P
+   * - M5
+     - up
+     - read P
+
+The first pass uses P = ``0x5555`` so that shorts between neighbouring bits are
+found, and the second P = 0, which leaves every word at zero. Each operation
+takes one cycle, so the two passes take 10,240 cycles. Every read is compared
+in the collar beside the macro, and a mismatch sets that macro's sticky fail
+bit.
+
+Exit. One cycle with every enable low, ``A_BIST_EN`` falls, one more idle
+cycle, and the run ends: ``bist_done`` rises, ``bist_fail`` shows whether any
+fail bit is set, and ``BIST_STATUS`` holds the bits of each macro. The ports
+stay disabled, since every table now reads zero, until software reloads the
+tables and writes ``PORT_ENABLE``. A run takes about 10,270 cycles from the
+request to ``bist_done``, against the specification's bound of 20,000.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer at the top. Its output goes to each partition's ``rst_n`` and to
+a second two-stage synchronizer for the top's own registers. Each partition
+passes its ``rst_n`` through a two-stage synchronizer of its own. Every
+register of the fabric therefore leaves reset on the same edge, four edges
+after ``rst_n`` rises, and an access in the first cycle after release reaches a
+partition that is already running.
+
+Reset clears every register: events in flight are lost without being counted,
+counters, ``PORT_ENABLE``, the time base and the BIST status are zero, and
+links are idle. SRAM contents are kept. While in reset no port accepts a
+transfer: ``inN_ready`` and ``linkN_valid`` are low and ``ahb_hreadyout`` is
+low. The AHB response around reset is in *Barito-ER interface*, section
+*AHB-Lite slave*. In ``test_mode`` the synchronizers are bypassed, so scan
+controls the reset directly.
+
+Clocks and modes
+----------------
+
+There is one clock, ``clk``, and no other clock or asynchronous input besides
+``rst_n``. Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
+``test_mode``) serve the queue entries and each macro's ``A_BIST_CLK``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - macros
+     - period
+   * - ``func``
+     - 0
+     - 0
+     - functional port
+     - 8.680 ns
+   * - ``bist``
+     - 0
+     - 0
+     - BIST port
+     - 8.680 ns
+   * - ``shift``
+     - 1
+     - 1
+     - off through the BIST port
+     - 40 ns
+
+In ``test_mode`` every macro is held off through its BIST port
+(``A_BIST_EN`` high, ``A_BIST_MEN`` low). The functional enables are not
+gated.
+
+Memories
+--------
+
+Every macro sits behind a wrapper. ``A_DLY`` is tied high. The functional
+address, data, enable and read-data paths carry no test logic, and the read
+data goes straight into its own capture register and into its table read
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+   * - routing table
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 4 at the top
+     - 236.80 x 191.34
+   * - label translation
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 2 in each partition
+     - 416.64 x 191.34
+
+Read data arrives 6.45 ns after the clock at the slow corner, 6.77 ns with the
+5% derate, which leaves about 1.4 ns to the capture register after the 260 ps
+uncertainty and setup. The capture registers are placed against the macro pins.
+
+Scan
+----
+
+There are ten chains: two in each partition instance and two at the top. The
+chains of each level are within 15% of their mean length. ``scan_in[1:0]`` and
+``scan_out[1:0]`` are the top's own chains, and ``scan_in[2k+3:2k+2]`` go to
+``u_link<k>``. Flip-flops are swapped to scan flip-flops after the floorplan and
+stitched by location after the first global placement. No chain ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a 3:2 landscape rectangle. Input ports sit on the west edge,
+links on the east edge, AHB-Lite and ``time_sync`` on the north edge, and BIST
+and test pins on the south edge. The four partitions stand in one column along
+the east edge, all in orientation R0, ``u_link0`` at the north. Inside a
+partition data flows from west to east: receive buffers and arbiter at the west
+edge, the two translation SRAMs side by side along the north edge with their
+pins facing south, the queue below and east of them, and the link output
+register at the east edge. The top's west strip places each routing SRAM at the
+height of its input port with its pins facing its capture register, and the
+spine runs north to south along the strip's east side.
+
+Partitions route signals on Metal1 to Metal5 with their grid on Metal5 and
+TopMetal1. The top routes signals up to Metal5 and power on TopMetal1 and
+TopMetal2, and joins each partition's TopMetal1 from TopMetal2. The static
+IR-drop limit of 3% per rail is shared out as 1.5% in a partition and 1.5% at
+the top.
+
+The sizes are solved from the netlists in section *Sizes*.
+
+Sizes
+-----
+
+The outline follows from the 3:2 aspect, the one column of partitions and a
+starting utilization of 53% at both levels. The partition height is a quarter of
+the die height less the channels, so the partition width and the top's west
+strip follow from both utilizations together. The solution from the first
+synthesis is recorded in the run records and repeated here at RTL freeze.
+
+Port budgets
+------------
+
+The partition budgets follow from the top floorplan. A partition input is
+driven by a register at the top, and its wire runs through the west strip and
+a channel to the partition's west edge, at most about 2.6 mm. The link outputs
+run only through the 20 um band at the east edge to the die's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - budget
+     - derivation
+   * - ``in*``, ``time_*``, ``cfg_req`` .. ``cfg_wmask``, ``bist_*`` inputs
+     - input 2.6 ns
+     - clock to output 0.6 ns plus 2.0 ns of buffered wire
+   * - ``in*_credit``, ``cfg_ack``, ``cfg_rdata``, ``bist_fail``, ``idle``
+     - output 3.0 ns
+     - 2.0 ns of wire plus 1.0 ns at the top's register
+   * - ``link_valid``, ``link_data``
+     - output 3.7 ns
+     - the top's 3.5 ns plus 0.2 ns in the east band
+   * - ``link_ready``
+     - input 4.1 ns
+     - the top's 3.9 ns plus 0.2 ns in the east band
+
+Flat timing over both levels with extracted parasitics proves these budgets.

@@ -1,0 +1,64 @@
+Barito-ER test access
+=====================
+
+Barito-ER has two test features for the die's test team: ten scan chains over
+every flip-flop of the fabric, and a memory BIST that runs March C- on all
+twelve SRAMs at the functional clock. Both are reached from the fabric's own
+pins. The BIST can also be run over AHB-Lite in the system.
+
+Test pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - use
+   * - ``test_mode``
+     - in
+     - 1 for scan shift and capture. Bypasses the reset synchronizers,
+       opens every clock gate and holds every SRAM off through its BIST port.
+   * - ``scan_en``
+     - in
+     - 1 to shift, 0 to capture
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - in, out
+     - chains 0 and 1 at the top, chains 2k+2 and 2k+3 in partition ``u_link<k>``
+   * - ``rst_n``
+     - in
+     - asynchronous reset, controlled directly in ``test_mode``
+   * - ``bist_start``
+     - in
+     - high for one or more cycles starts a BIST run when none is busy
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - run ended, and any macro failed
+
+Scan
+----
+
+Shift runs at up to 25 MHz (40 ns) with ``test_mode`` and ``scan_en`` high and
+``rst_n`` high. The chains of each level are balanced within 15% of their mean
+length. The chain lengths of the signed-off netlists are listed in the run
+records. The SRAMs are not in any chain and are off in ``test_mode``, so scan
+covers the logic around them up to their pins. Their contents and sense paths
+are covered by the BIST.
+
+Memory BIST
+-----------
+
+A run is started by ``bist_start`` or by writing 1 to ``BIST_CTRL`` bit 0.
+With ``test_mode`` low, apply the functional clock at 115.2 MHz and release
+``rst_n``. The fabric disables its input ports, waits until no event can still
+reach a SRAM, and then runs March C- twice on every SRAM in parallel, first on
+the alternating background (``0x5555``) and then on the solid one. The run
+takes about 10,270 cycles, below 100 us. ``bist_done`` then rises and stays
+high until the next start or reset, and ``bist_fail`` is high if any SRAM
+failed. Over AHB, ``BIST_STATUS`` (``0xC018``) gives busy, done, fail and one
+fail bit per SRAM (bits 19:16 the routing SRAMs of ports 0 to 3, bit 20 + 2k + m
+translation SRAM m of link k).
+
+After a run every table word is zero and the input ports stay disabled. In the
+system, software must reload the routing and translation tables and then
+write ``PORT_ENABLE``.
