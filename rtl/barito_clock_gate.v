@@ -1,0 +1,16 @@
+// Clock gate wrapper around the kit's latch-based gating cell.
+module barito_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

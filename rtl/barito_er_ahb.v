@@ -1,0 +1,333 @@
+// AHB-Lite slave with the top registers and the access sequencing to tables and partitions.
+module barito_er_ahb (
+  input          clk,
+  input          rst_n,
+  input          ahb_hsel,
+  input  [15:0]  ahb_haddr,
+  input  [1:0]   ahb_htrans,
+  input          ahb_hwrite,
+  input  [2:0]   ahb_hsize,
+  input  [31:0]  ahb_hwdata,
+  input          ahb_hready,
+  output         ahb_hreadyout,
+  output [31:0]  ahb_hrdata,
+  output         ahb_hresp,
+  input  [11:0]  time_next,
+  input  [11:0]  error_next,
+  output [11:0]  time_preset,
+  output [15:0]  time_divider,
+  output [3:0]   port_enable_next,
+  input  [3:0]   unrouted,
+  output [3:0]   table_read,
+  output [3:0]   table_write,
+  output [3:0]   table_capture,
+  output [8:0]   table_addr,
+  output [15:0]  table_wdata,
+  input  [63:0]  table_rdata,       // read registers of ports 3 to 0
+  output         table_busy,
+  output [3:0]   cfg_req,
+  output         cfg_write,
+  output [10:0]  cfg_addr,
+  output [31:0]  cfg_wdata,
+  output [1:0]   cfg_wmask,
+  input  [3:0]   cfg_ack,
+  input  [127:0] cfg_rdata,         // answers of links 3 to 0
+  input          bist_start,
+  input          bist_busy,
+  input          bist_starting,
+  input          bist_done,
+  input          bist_fail,
+  input  [11:0]  macro_fail,
+  output         bist_request
+);
+
+  // ADDRESS PHASE
+
+  wire address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  wire unused_bits = ahb_htrans[0] ^ ahb_haddr[0];
+
+  reg        decode;
+  reg [15:1] address;
+  reg        writing;
+  reg        word;
+  reg        half;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode <= 1'b0;
+    end else begin
+      decode <= address_phase;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= 15'd0;
+      writing <= 1'b0;
+      word <= 1'b0;
+      half <= 1'b0;
+    end else if (address_phase) begin
+      address <= ahb_haddr[15:1];
+      writing <= ahb_hwrite;
+      word <= ahb_hsize == 3'b010;
+      half <= ahb_hsize == 3'b001;
+    end
+  end
+
+  // DECODE
+
+  wire [3:0] index = address[5:2];
+  wire route_hit = (address[15:13] == 3'b000) & word;
+  wire xlat_hit = (address[15:14] == 2'b01) & (word | half);
+  wire link_hit = (address[15:10] == 6'b100000) & (address[7:4] == 4'd0) & (address[3:2] != 2'b11) & word;
+  wire top_hit = (address[15:6] == 10'b1100000000) & (index != 4'd7) & (index < 4'd12) & word;
+  // A BIST_CTRL write never meets a table access or a PORT_ENABLE write, so only the pin is
+  // looked at here, which keeps ahb_hwdata off the decode.
+  wire bist_hold = bist_busy | bist_start;
+  wire refused = bist_hold & (route_hit | xlat_hit | (top_hit & writing & (index == 4'd0)));
+  wire failed = decode & (~(route_hit | xlat_hit | link_hit | top_hit) | refused);
+  wire top_read = decode & top_hit & ~writing;
+  wire top_write = decode & top_hit & writing & ~refused;
+  wire top_access = top_read | top_write;
+  wire route_access = decode & route_hit & ~refused;
+  wire cfg_access = decode & (xlat_hit | link_hit) & ~refused;
+
+  // WRITE DATA
+
+  reg [31:0] wdata;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wdata <= 32'd0;
+    end else if (decode) begin
+      wdata <= ahb_hwdata;
+    end
+  end
+
+  // TOP REGISTERS
+
+  reg [3:0]  port_enable;
+  reg [11:0] preset;
+  reg [15:0] divider;
+
+  wire enable_write = top_write & (index == 4'd0);
+
+  assign port_enable_next = (bist_busy | bist_starting) ? 4'd0 : enable_write ? ahb_hwdata[3:0] : port_enable;
+  assign bist_request = decode & top_hit & writing & (index == 4'd5) & ahb_hwdata[0];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_enable <= 4'd0;
+    end else begin
+      port_enable <= port_enable_next;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preset <= 12'd0;
+    end else if (top_write & (index == 4'd2)) begin
+      preset <= ahb_hwdata[11:0];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divider <= 16'd0;
+    end else if (top_write & (index == 4'd3)) begin
+      divider <= ahb_hwdata[15:0];
+    end
+  end
+
+  assign time_preset = preset;
+  assign time_divider = divider;
+
+  // UNROUTED COUNTERS
+
+  wire [127:0] unrouted_next;
+
+  genvar port;
+  generate
+    for (port = 0; port < 4; port = port + 1) begin : g_unrouted
+      localparam [3:0] INDEX = 4'd8 + port;
+
+      reg  [31:0] count;
+      wire [31:0] count_plus_one = count + 32'd1;
+      wire clear = top_write & (index == INDEX);
+
+      // A clearing write wins over an increment in the same cycle.
+      assign unrouted_next[32*port +: 32] = clear ? 32'd0 : unrouted[port] ? count_plus_one : count;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          count <= 32'd0;
+        end else begin
+          count <= unrouted_next[32*port +: 32];
+        end
+      end
+    end
+  endgenerate
+
+  // TOP READ DATA
+
+  // Time, error and counters are read as they will be in the cycle in which the data phase ends.
+  reg [31:0] top_value;
+
+  always @* begin
+    case (index)
+      4'd0: top_value = {28'd0, port_enable};
+      4'd1: top_value = {20'd0, time_next};
+      4'd2: top_value = {20'd0, preset};
+      4'd3: top_value = {16'd0, divider};
+      4'd4: top_value = {20'd0, error_next};
+      4'd6: top_value = {4'd0, macro_fail, 13'd0, bist_fail, bist_done, bist_busy};
+      4'd8: top_value = unrouted_next[31:0];
+      4'd9: top_value = unrouted_next[63:32];
+      4'd10: top_value = unrouted_next[95:64];
+      4'd11: top_value = unrouted_next[127:96];
+      default: top_value = 32'd0;
+    endcase
+  end
+
+  // ROUTING TABLES
+
+  reg [3:0] route_read;
+  reg [3:0] route_write;
+  reg [3:0] route_capture;
+  reg       route_return;
+
+  wire [3:0] route_port = 4'b0001 << address[12:11];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      route_read <= 4'd0;
+      route_write <= 4'd0;
+      route_capture <= 4'd0;
+      route_return <= 1'b0;
+    end else begin
+      route_read <= {4{route_access & ~writing}} & route_port;
+      route_write <= {4{route_access & writing}} & route_port;
+      route_capture <= route_read;
+      route_return <= |route_capture;
+    end
+  end
+
+  reg [15:0] route_value;
+
+  always @* begin
+    case (address[12:11])
+      2'd0: route_value = table_rdata[15:0];
+      2'd1: route_value = table_rdata[31:16];
+      2'd2: route_value = table_rdata[47:32];
+      default: route_value = table_rdata[63:48];
+    endcase
+  end
+
+  assign table_read = route_read;
+  assign table_write = route_write;
+  assign table_capture = route_capture;
+  assign table_addr = address[10:2];
+  assign table_wdata = wdata[15:0];
+
+  // PARTITION REQUESTS
+
+  reg [3:0]  request;
+  reg        request_write;
+  reg [10:0] request_addr;
+  reg [1:0]  request_mask;
+  reg [3:0]  target;
+  reg        waiting;
+  reg        answered;
+  reg [31:0] answer;
+
+  wire [1:0] link = xlat_hit ? address[13:12] : address[9:8];
+  wire [3:0] link_select = 4'b0001 << link;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 4'd0;
+      waiting <= 1'b0;
+      answered <= 1'b0;
+    end else begin
+      request <= {4{cfg_access}} & link_select;
+      waiting <= cfg_access | (waiting & ~answered);
+      answered <= |cfg_ack;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_write <= 1'b0;
+      request_addr <= 11'd0;
+      request_mask <= 2'd0;
+      target <= 4'd0;
+    end else if (cfg_access) begin
+      request_write <= writing;
+      request_addr <= xlat_hit ? {1'b0, address[11:2]} : {1'b1, 8'd0, address[3:2]};
+      request_mask <= half ? {address[1], ~address[1]} : 2'b11;
+      target <= link_select;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer <= 32'd0;
+    end else if (|cfg_ack) begin
+      answer <= ({32{target[0]}} & cfg_rdata[31:0])
+              | ({32{target[1]}} & cfg_rdata[63:32])
+              | ({32{target[2]}} & cfg_rdata[95:64])
+              | ({32{target[3]}} & cfg_rdata[127:96]);
+    end
+  end
+
+  assign cfg_req = request;
+  assign cfg_write = request_write;
+  assign cfg_addr = request_addr;
+  assign cfg_wdata = wdata;
+  assign cfg_wmask = request_mask;
+  assign table_busy = (|route_read) | (|route_write) | (waiting & ~request_addr[10]);
+
+  // RESPONSE
+
+  // The outputs reset to the first ERROR cycle, so a data phase pending across reset ends with
+  // ERROR. An address phase taken in that cycle cannot have such a data phase, and is served.
+  reg        ready_out;
+  reg        resp_out;
+  reg [31:0] rdata_out;
+
+  wire finish = top_access | (|route_write) | route_return | answered;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_out <= 1'b0;
+      resp_out <= 1'b1;
+    end else if (address_phase) begin
+      ready_out <= 1'b0;
+      resp_out <= 1'b0;
+    end else if (resp_out) begin
+      ready_out <= 1'b1;
+      resp_out <= ~ready_out;
+    end else if (failed) begin
+      resp_out <= 1'b1;
+    end else if (finish) begin
+      ready_out <= 1'b1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_out <= 32'd0;
+    end else if (top_read) begin
+      rdata_out <= top_value;
+    end else if (route_return) begin
+      rdata_out <= {16'd0, route_value};
+    end else if (answered & ~request_write) begin
+      rdata_out <= answer;
+    end
+  end
+
+  assign ahb_hreadyout = ready_out;
+  assign ahb_hresp = resp_out;
+  assign ahb_hrdata = rdata_out;
+
+endmodule

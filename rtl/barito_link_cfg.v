@@ -1,0 +1,172 @@
+// Configuration port of the link: table access, drop and transfer counters.
+module barito_link_cfg (
+  input         clk,
+  input         rst_n,
+  input         cfg_req,
+  input         cfg_write,
+  input  [10:0] cfg_addr,
+  input  [31:0] cfg_wdata,
+  input  [1:0]  cfg_wmask,
+  output        cfg_ack,
+  output [31:0] cfg_rdata,
+  output        table_next,
+  output        table_op,
+  output        table_sram,
+  output        table_write,
+  output [8:0]  table_word,
+  output [31:0] table_wdata,
+  output [1:0]  table_wmask,
+  output        table_read_return,
+  input  [31:0] table_read0,
+  input  [31:0] table_read1,
+  input         insert_dropped,
+  input         head_dropped,
+  input         withdraw,
+  input         transfer,
+  input  [6:0]  level,
+  output        busy
+);
+
+  // REQUEST REGISTERS
+
+  reg        request;
+  reg        write_q;
+  reg [10:0] address_q;
+  reg [31:0] wdata_q;
+  reg [1:0]  wmask_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= cfg_req;
+    end
+  end
+
+  // Held after the request cycle, since a table access uses them two and three cycles later.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+      address_q <= 11'd0;
+      wdata_q <= 32'd0;
+      wmask_q <= 2'd0;
+    end else if (cfg_req) begin
+      write_q <= cfg_write;
+      address_q <= cfg_addr;
+      wdata_q <= cfg_wdata;
+      wmask_q <= cfg_wmask;
+    end
+  end
+
+  wire register_op = request & address_q[10];
+  wire table_request = request & ~address_q[10];
+
+  // TABLE ACCESS
+
+  reg table_op_q;
+  reg read_return;
+  reg read_done;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_op_q <= 1'b0;
+      read_return <= 1'b0;
+      read_done <= 1'b0;
+    end else begin
+      table_op_q <= table_request;
+      read_return <= table_op_q & ~write_q;
+      read_done <= read_return;
+    end
+  end
+
+  assign table_next = table_request;
+  assign table_op = table_op_q;
+  assign table_sram = address_q[9];
+  assign table_write = write_q;
+  assign table_word = address_q[8:0];
+  assign table_wdata = wdata_q;
+  assign table_wmask = wmask_q;
+  assign table_read_return = read_return;
+
+  // COUNTERS
+
+  // Drops and transfers are counted one cycle late, which keeps the lateness compares off the adders.
+  reg [1:0] late_increment;
+  reg       sent_increment;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_increment <= 2'd0;
+      sent_increment <= 1'b0;
+    end else begin
+      late_increment <= {1'b0, insert_dropped} + {1'b0, head_dropped} + {1'b0, withdraw};
+      sent_increment <= transfer;
+    end
+  end
+
+  wire clear_late_drops = register_op & write_q & (address_q[1:0] == 2'd0);
+  wire clear_sent = register_op & write_q & (address_q[1:0] == 2'd1);
+
+  reg [31:0] late_drops;
+  reg [31:0] sent;
+
+  // A clearing write wins over an increment in the same cycle.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_drops <= 32'd0;
+    end else if (clear_late_drops) begin
+      late_drops <= 32'd0;
+    end else begin
+      late_drops <= late_drops + {30'd0, late_increment};
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent <= 32'd0;
+    end else if (clear_sent) begin
+      sent <= 32'd0;
+    end else if (sent_increment) begin
+      sent <= sent + 32'd1;
+    end
+  end
+
+  // ANSWER
+
+  reg [31:0] register_value;
+
+  always @* begin
+    case (address_q[1:0])
+      2'd0: register_value = late_drops;
+      2'd1: register_value = sent;
+      2'd2: register_value = {25'd0, level};
+      default: register_value = 32'd0;
+    endcase
+  end
+
+  reg        ack_q;
+  reg [31:0] rdata_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_q <= 1'b0;
+    end else begin
+      ack_q <= register_op | (table_op_q & write_q) | read_done;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_q <= 32'd0;
+    end else if (register_op & ~write_q) begin
+      rdata_q <= register_value;
+    end else if (read_done) begin
+      rdata_q <= address_q[9] ? table_read1 : table_read0;
+    end
+  end
+
+  assign cfg_ack = ack_q;
+  assign cfg_rdata = rdata_q;
+  assign busy = table_request | table_op_q | read_return | read_done;
+
+endmodule
