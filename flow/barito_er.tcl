@@ -1,0 +1,39 @@
+# FLOORPLAN
+set utilization 0.53
+set aspect 1.5                                  ;# width over height
+set die_margin 20.0
+set channel 20.16                               ;# 20 um on the Metal3 track pitch
+set east_band 20.0                              ;# rows for the link port buffers
+set routing_sram RM_IHPSG13_1P_512x16_c2_bm_bist
+set sram_halo 30.0
+set sram_orientation R0                         ;# pins on the south edge, facing the input unit below
+set pin_layers {Metal3 Metal2}                  ;# horizontal, vertical
+set partition_keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set partition_keepout_inset 1.0                 ;# leaves the partition's pin shapes reachable
+
+# POWER GRID
+set rail_width 0.44
+set tm1_width 2.2
+set tm1_pitch 50.4
+set tm1_offset 12.6
+set tm2_width 2.2
+set tm2_pitch 50.4
+set tm2_offset 12.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.16
+set sram_strap_offset 6.0
+
+# PLACEMENT AND ROUTING
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place_density 0.62
+set asynchronous_inputs {rst_n}                 ;# bounded by set_max_delay alone
+set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+
+# SCAN
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set scan_edge south
+set scan_bands 2
+# No chain may end on the first flop of a reset synchronizer (barito_reset_sync), nor on any flop that
+# loads a constant.
+set sync_first_stages {*.first_stage*}

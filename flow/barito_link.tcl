@@ -1,0 +1,36 @@
+# FLOORPLAN
+set utilization 0.53
+set margin_x 7.68                               ;# core to die, 16 sites
+set margin_y 7.56                               ;# core to die, 2 rows
+set translation_sram RM_IHPSG13_1P_512x32_c2_bm_bist
+# The receive buffers and the arbiter keep a strip at the west edge, ahead of the translation SRAMs.
+set sram_west_offset 160.0
+set sram_gap 40.0
+set sram_halo 30.0
+set sram_orientation R0                         ;# pins on the south edge, facing the capture registers
+set east_pins {link_valid link_data* link_ready}
+set pin_layers {Metal3 Metal2}                  ;# horizontal, vertical
+
+# POWER GRID
+set rail_width 0.44
+set tm1_width 2.2
+set tm1_pitch 50.4
+set tm1_offset 12.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.16
+set sram_strap_offset 6.0
+
+# PLACEMENT AND ROUTING
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place_density 0.62
+set asynchronous_inputs {}
+set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+
+# SCAN
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set scan_edge west
+set scan_bands 4
+# No chain may end on the first flop of a reset synchronizer (barito_reset_sync), nor on any flop that
+# loads a constant.
+set sync_first_stages {*.first_stage*}

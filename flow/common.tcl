@@ -1,0 +1,113 @@
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corners {slow fast}
+set corner_files {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+set sram_masters {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set partition barito_link
+set partition_views $build/../$partition
+
+source flow/$level.tcl
+
+# LIBRARIES
+# The top sees the partition through its abstract and the timing view of each corner.
+proc read_lefs {} {
+    global kit sram_masters level partition partition_views
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    foreach master $sram_masters {
+        read_lef $kit/sg13g2_sram/lef/$master.lef
+    }
+    if {$level ne $partition} {
+        read_lef $partition_views/$partition.lef
+    }
+}
+
+proc read_libraries {{only {}}} {
+    global kit corners corner_files sram_masters level partition partition_views
+    set wanted [expr {$only eq "" ? $corners : $only}]
+    if {[llength $wanted] > 1} {
+        define_corners {*}$wanted
+    }
+    foreach corner $wanted {
+        set which [expr {[llength $wanted] > 1 ? [list -corner $corner] : {}}]
+        lassign [dict get $corner_files $corner] cells srams
+        read_liberty {*}$which $kit/sg13g2_stdcell/lib/$cells.lib
+        foreach master $sram_masters {
+            read_liberty {*}$which $kit/sg13g2_sram/lib/${master}_$srams.lib
+        }
+        if {$level ne $partition} {
+            read_liberty {*}$which $partition_views/${partition}_$corner.lib
+        }
+    }
+}
+
+# CONSTRAINTS
+# Names in the SDC that match nothing are only warned of by the timer, so the warnings are kept and
+# counted here. The stage that holds the design to its constraints stops on them.
+proc read_constraints {mode} {
+    global level unmatched
+    with_output_to_variable log { read_sdc constraints/${level}_$mode.sdc }
+    puts -nonewline $log
+    set unmatched [regexp -all -line {^\[WARNING STA-\d+\].* not found} $log]
+}
+
+# PARASITICS
+# The make include may name a file of settings that only the present layout tool knows.
+proc read_parasitics_model {} {
+    global platform
+    source $platform/setRC.tcl
+    if {[info exists ::env(LAYOUT_HOOKS)]} {
+        source $::env(LAYOUT_HOOKS)
+    }
+}
+
+proc load_design {stage {mode flow}} {
+    global build dont_use signal_layers
+    read_libraries
+    read_db $build/$stage.odb
+    read_constraints $mode
+    read_parasitics_model
+    set_dont_use $dont_use
+    set_routing_layers -signal $signal_layers -clock $signal_layers
+}
+
+# TRACKS
+# The platform's tracks miss the cells' grid, so Metal1 to Metal5 get 0.48 um across and 0.42 um up.
+proc make_kit_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# QUERIES
+proc insts_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
