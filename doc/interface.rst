@@ -354,8 +354,9 @@ Where requests meet
      - the correction is measured again and replaces the remainder
    * - ``time_sync`` and an AHB write of ``TIME_PRESET`` in one cycle
      - the correction uses the old preset
-   * - counter increment and a clearing write in one cycle
-     - the counter reads 0 afterwards; that increment is lost
+   * - an event counted within two cycles of a clearing write
+     - the counter reads 0 after the write, and such an event may be lost
+       from the count
    * - first cycle after reset release
      - ``inN_ready`` low (ports disabled), links idle, AHB address phases taken,
        every partition already out of reset
@@ -381,11 +382,11 @@ specification, section *Port budgets*.
      - 1
      - west
      - clock; reset from the top's synchronizer, active low
-   * - ``time_now``, ``time_next``
+   * - ``time_next``
      - in
      - 12
      - west
-     - wafer time of this cycle and of the next cycle
+     - wafer time of the next cycle
    * - ``in0_valid`` .. ``in3_valid``
      - in
      - 1

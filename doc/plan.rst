@@ -64,8 +64,9 @@ after the next tick. A difference of 2048 or more between die
 and wafer is read modulo 4096: a die 2,100 ticks behind is treated as 1,996
 ticks ahead and holds for 1,996 ticks.
 
-The partitions receive ``time_now`` and ``time_next``, the time of the current
-and of the next cycle, both from registers at the top.
+The partitions receive ``time_next``, the time of the next cycle, from a
+register at the top. Their late bits already hold the lateness of the current
+cycle, so they need no copy of the current time.
 
 Pipeline and latency
 --------------------
@@ -288,7 +289,10 @@ Clocks and modes
 
 There is one clock, ``clk``, and no other clock or asynchronous input besides
 ``rst_n``. Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
-``test_mode``) serve the queue entries and each macro's ``A_BIST_CLK``.
+``test_mode``) serve the queue entries, the translation capture and table read
+registers, and each macro's ``A_BIST_CLK``. Gating the capture registers keeps
+every load condition off the read-data path, so the SRAM output goes straight
+to the flip-flops.
 
 .. list-table::
    :header-rows: 1

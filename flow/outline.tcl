@@ -1,6 +1,8 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The layout uses the flow platform's LEFs, which sign-off reads too.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 namespace eval link { source flow/barito_link.tcl }

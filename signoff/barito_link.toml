@@ -22,6 +22,79 @@ sdc = ["constraints/barito_link_bist.sdc"]
 name = "shift"
 sdc = ["constraints/barito_link_shift.sdc"]
 
+# PORT BUDGETS
+# Derived from the top floorplan in the specification, section Port budgets.
+[[timing.port]]
+name = "link_*"
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "in*"
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "time_next*"
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "idle"
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
