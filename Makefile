@@ -134,3 +134,6 @@ clean:
 # CI runs the partition through global placement and the scan stitch, holds it to its floorplan and
 # scan targets, and proves the stitched netlist equal to the RTL.
 ci-flow: check-targets-$(PARTITION) prove-$(PARTITION)
+
+include ci.mk
+-include tools/checks.mk

@@ -16,9 +16,9 @@ source flow/$level.tcl
 # LIBRARIES
 # The top sees the partition through its abstract and the timing view of each corner.
 proc read_lefs {} {
-    global kit sram_masters level partition partition_views
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    global kit platform sram_masters level partition partition_views
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
     foreach master $sram_masters {
         read_lef $kit/sg13g2_sram/lef/$master.lef
     }
