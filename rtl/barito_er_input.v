@@ -251,22 +251,38 @@ module barito_er_input (
 
   // READ DATA REGISTERS
 
-  // Nothing may be inserted between the macro output and these registers, so that the read
-  // path stays free of test logic.
+  // Both registers load through clock gates, so the macro output goes straight to their D pins and
+  // the read path carries no load mux.
+  wire capture_clk;
+  wire table_clk;
   reg [15:0] table_data;
 
-  always @(posedge clk or negedge rst_n) begin
+  barito_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_valid | capture_load),
+    .test_enable (test_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  barito_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_capture),
+    .test_enable (test_mode),
+    .gated_clk   (table_clk)
+  );
+
+  always @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_word <= 16'd0;
-    end else if (read_valid | capture_load) begin
+    end else begin
       capture_word <= sram_dout;
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_data <= 16'd0;
-    end else if (table_capture) begin
+    end else begin
       table_data <= sram_dout;
     end
   end

@@ -47,13 +47,16 @@ module barito_link_queue #(
 
   // REMOVAL
 
-  // Late entries always form the head of the queue, so the first on-time entry follows the last late one.
+  // Late entries always form the head of the queue. The link register takes the first entry that is
+  // still on time in the next cycle, when it is sent, so an entry that expires at this edge never
+  // takes the link's slot and leaves later as a late head.
   wire [N-1:0] late_entries = valid & late;
-  wire [N-1:0] on_time = valid & ~late;
-  wire [N-1:0] first_on_time = on_time & {late_entries[N-2:0], 1'b1};
-  wire take = output_empty & (|on_time);
+  wire [N-1:0] late_soon = valid & late_update;
+  wire [N-1:0] on_time_next = valid & ~late_update;
+  wire [N-1:0] first_on_time = on_time_next & {late_soon[N-2:0], 1'b1};
+  wire take = output_empty & (|on_time_next);
   wire drop_head = ~take & late_entries[0];
-  wire [N-1:0] from_removal = take ? ~late_entries : {N{drop_head}};
+  wire [N-1:0] from_removal = take ? ~late_soon : {N{drop_head}};
 
   // INSERT POSITION
 
