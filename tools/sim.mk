@@ -1,0 +1,56 @@
+SIM_DIR ?= build/tb
+SIM_THREADS ?= 4
+SIM_PERIOD_NS ?= 8.68
+SIM_SEED ?= 1
+
+BENCH_TOP = barito_er_tb
+BENCH_INCLUDE = tb
+BENCH_SOURCES = model/barito_model.sv tb/ahb_bench_slave.sv tb/barito_er_tb.sv
+BENCH_MODELS = tb/models/barito_sram_model.v \
+               tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+               tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
+
+BENCH_RUNS = workload latency bist bist_fault bist_traffic random reset expiry starve timesync table
+RUN_ARGS_bist_fault = +sram_short=5ac3 +sram_stuck1=3c5a
+RUN_ARGS_random = +seed=$(SIM_SEED)
+
+VERILATOR_BIN = $(SIM_DIR)/verilator/V$(BENCH_TOP)
+
+# VERILATOR
+
+$(VERILATOR_BIN): $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_MODELS) tb/barito_er_tests.svh | $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) -I$(BENCH_INCLUDE) -j $(SIM_THREADS) \
+	  --Mdir $(SIM_DIR)/verilator -o V$(BENCH_TOP) \
+	  $(KIT_CELLS) $(BENCH_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) > $(SIM_DIR)/verilator.log 2>&1 \
+	  || (tail -40 $(SIM_DIR)/verilator.log; false)
+
+sim-build: $(VERILATOR_BIN)
+
+$(SIM_DIR) $(SIM_DIR)/logs:
+	mkdir -p $@
+
+# A run passes when its last line is BENCH PASS. The simulators' own closing
+# lines start with a dash and are skipped.
+sim-%: sim-build | $(SIM_DIR)/logs
+	$(VERILATOR_BIN) +test=$* $(RUN_ARGS_$*) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/logs/$*.log 2>&1; \
+	  grep -v '^- ' $(SIM_DIR)/logs/$*.log | tail -1 | grep -qx 'BENCH PASS' \
+	  || (grep -E 'ERROR|Error|FAIL' $(SIM_DIR)/logs/$*.log | head -20; false)
+
+sim: $(addprefix sim-,$(BENCH_RUNS))
+
+# POPPY
+
+$(SIM_DIR)/poppy.f: $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_MODELS) | $(SIM_DIR)
+	printf '%s\n' +incdir+$(BENCH_INCLUDE) $(KIT_CELLS) $(BENCH_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) > $@
+
+poppy-%: $(SIM_DIR)/poppy.f | $(SIM_DIR)/logs
+	poppy sim -f $(SIM_DIR)/poppy.f --top $(BENCH_TOP) --seed $(SIM_SEED) \
+	  +test=$* $(RUN_ARGS_$*) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/logs/poppy-$*.log 2>&1; \
+	  grep -v '^- ' $(SIM_DIR)/logs/poppy-$*.log | tail -1 | grep -qx 'BENCH PASS' \
+	  || (grep -E 'ERROR|Error|FAIL' $(SIM_DIR)/logs/poppy-$*.log | head -20; false)
+
+.PHONY: sim sim-build
