@@ -7,7 +7,7 @@ faults that they could show. A second review of the plan, also by reading
 alone, added cases S1 to S5. Every fault below is fixed in the specification
 (*Barito-ER specification* and *Barito-ER interface*), and each row names the
 testbench run or flow check that covers it. Runs are named by their plusargs
-(``+test=NAME``).
+(``+test=NAME``), and flow checks by their make target.
 
 .. list-table::
    :header-rows: 1
@@ -25,16 +25,16 @@ testbench run or flow check that covers it. Runs are named by their plusargs
      - high
      - The partition receives ``time_next`` and loads ``link_valid`` with the
        lateness of the next cycle, so a held event is withdrawn and counted.
-     - ``late``: held events expire at ``TIME_DIV`` 0 and 3, in every phase of
-       the tick
+     - ``expiry``: held events expire at ``TIME_DIV`` 0 and 6, in every phase
+       of the tick
    * - R2
      - A low-class event starved in a receive buffer for more than 2,048 ticks
        reads as on time again and is sent long after its deadline.
      - high
      - Every event register keeps a sticky late bit. Late events are dropped
        at insertion at the latest.
-     - ``late``: a starved event behind class-3 floods for over 2,048 ticks is
-       dropped and counted
+     - ``starve``: a starved event behind class-3 floods for over 2,048 ticks
+       is dropped and counted
    * - R3
      - BIST started while an event is in an input unit reads the routing SRAM
        in the guard cycle, lookups read March data, and AHB table writes are
@@ -42,15 +42,15 @@ testbench run or flow check that covers it. Runs are named by their plusargs
      - high
      - Ports disabled at the start, pipelines drained, guard cycles kept,
        table accesses answered with ERROR, ports left disabled after the run.
-     - ``bist_traffic``: start in mid-traffic with table accesses in flight;
-       macro models assert the guard cycles
+     - ``bist_traffic`` and ``bist_fault``: starts in mid-traffic with table
+       accesses in flight; the macro models assert the guard cycles
    * - R4
      - A ``time_sync`` load moves ``now`` back, so a late entry sits at the
        tail and the next insert overwrites it.
      - high
      - The time base never steps. Corrections are slewed by one tick per
        cycle.
-     - ``time_sync``: corrections of 1, 10, 1,800 and 2,100 ticks both ways in
+     - ``timesync``: corrections of 1, 10, 1,800 and 2,100 ticks both ways in
        mid-traffic
    * - R5
      - With the partitions re-timing the reset later than the top, an AHB read
@@ -74,7 +74,7 @@ testbench run or flow check that covers it. Runs are named by their plusargs
      - medium
      - Each SRAM has its own AHB read register, and a lookup is issued only
        when its capture register can load.
-     - ``ahb``: table reads and writes under back-pressure, wait states
+     - ``table``: table reads and writes under back-pressure, wait states
        bounded by an assertion
    * - R8
      - One launch register per input, released only when every copy is taken,
@@ -88,14 +88,14 @@ testbench run or flow check that covers it. Runs are named by their plusargs
        event when the arbiter stalls.
      - high
      - Three-entry receive buffers with credits.
-     - ``stream``: one stream at one event per cycle with arbiter stalls of
+     - ``table``: one stream at one event per cycle with arbiter stalls of
        one and two cycles
    * - R10
      - The planned outline leaves the top at 45.7% utilization.
      - medium
      - The partition shape is solved with both utilizations from each
        synthesis.
-     - floorplan target check: both levels at 53% within one point
+     - ``make check-targets``: both levels at 53% within one point
    * - S1
      - A correction slews to a fixed preset, so a die that was behind stays
        behind and a die that was ahead stops its time.
@@ -103,8 +103,8 @@ testbench run or flow check that covers it. Runs are named by their plusargs
      - ``time_sync`` stores the signed error from the preset and slews it
        away, so the die ends on the running wafer time. A second
        ``time_sync`` replaces the remainder.
-     - ``time_sync``: ``TIME_NOW`` checked against the testbench's wafer time
-       after each correction
+     - ``timesync``: ``TIME_NOW`` checked against the testbench's wafer time
+       after each correction, and a second mark during a correction
    * - S2
      - A solid background cannot find a short between two bits of one word.
      - medium

@@ -10,6 +10,12 @@ gds = "build/barito_link/final.gds"
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/models/barito_sram_model.v", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
+# The routing-table macro of the top appears only in the testbench, which tests the partition where it
+# stands.
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/models/barito_sram_model.v", "tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/barito_link_func.sdc"]
