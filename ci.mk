@@ -31,3 +31,46 @@ ci:
 	[ $$failed -eq 0 ]
 
 .PHONY: ci ci-flow-step ci-targets $(foreach step,$(CI_STEPS),ci-$(step))
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command at each level (the partition first,
+# since the top's levels check reads its verdict), then the project's own checks on the routed design.
+SIGNOFF_STEPS := signoff-$(PARTITION) signoff-$(TOP) flat own targets
+
+signoff-$(PARTITION) signoff-$(TOP): signoff-%: layout flat-timing
+	$(SIGNOFF) run signoff/$*.toml
+signoff-flat: flat-timing
+	@cat $(BUILD)/flat_timing/summary.txt
+signoff-own: layout
+	$(MAKE) --no-print-directory check-own STAGE=final
+signoff-targets: layout check-targets
+
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory signoff-$$step > $(BUILD)/signoff/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); tail -4 $(BUILD)/signoff/$$step.log; \
+	  else \
+	    failed=$$((failed + 1)); tail -30 $(BUILD)/signoff/$$step.log; echo "signoff: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# HAND-OFF VIEWS
+HANDOFF := $(BUILD)/handoff
+handoff: layout
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/$(PARTITION)/final.gds $(HANDOFF)/$(PARTITION).gds
+	cp $(BUILD)/$(TOP)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(BUILD)/$(PARTITION)/$(PARTITION).lef $(BUILD)/$(PARTITION)/$(PARTITION)_*.lib $(HANDOFF)/
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v &&) true
+	$(foreach level,$(LEVELS),$(foreach corner,slow typ fast,cp $(BUILD)/$(level)/final_$(corner).spef $(HANDOFF)/$(level)_$(corner).spef &&)) true
+	$(foreach level,$(LEVELS),$(foreach mode,$(MODES),cp constraints/$(level)_$(mode).sdc $(HANDOFF)/ &&)) true
+	cp constraints/$(PARTITION).sdc constraints/$(TOP).sdc $(HANDOFF)/
+	$(foreach level,$(LEVELS),python3 scripts/pin_order.py $(BUILD)/$(level)/final.def $(HANDOFF)/$(level)_pins.csv &&) true
+	@ls $(HANDOFF)
+
+.PHONY: signoff handoff $(foreach step,$(SIGNOFF_STEPS),signoff-$(step))

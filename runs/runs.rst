@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup WNS and TNS at
+the slow corner in ``func`` (``bist`` equal unless noted) and hold WNS at the
+fast corner, all with scan, clock gates, 5% OCV and the specification's
+uncertainty. Area is standard-cell area (SRAMs and partitions aside). The
+figures come from the flow's stage reports unless the row says sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `r01 <r01_first_placement.rst>`_
+     - 12e0b74
+     - barito_link
+     - detailed placement
+     - +1.201
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 250,205 (synthesis)
+   * - r01
+     - 12e0b74
+     - barito_er
+     - detailed placement
+     - +0.955
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 140,010 (synthesis)
+   * - `r02 <r02_link_slot.rst>`_
+     - 24924f7
+     - barito_link
+     - detailed placement
+     - +0.404
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 257,253 (synthesis)
