@@ -184,6 +184,9 @@ module barito_er_tb;
   longint     window_last [4];
   int         window_max_gap [4];
 
+  bit          order_watch [4];
+  logic [31:0] order_log [4][$];   // link words in transfer order
+
   int         ready_mode [4];
   bit         manual_ready [4];   // applied one edge later in READY_MANUAL
   int         ready_percent = 100;
@@ -442,6 +445,8 @@ module barito_er_tb;
             late_forwarded++;
         end
         if (transfer) begin
+          if (order_watch[link])
+            order_log[link].push_back(data);
           latency = int'(at - boards[link].pending[index].accepted);
           if (latency > max_latency)
             max_latency = latency;
@@ -1211,6 +1216,7 @@ module barito_er_tb;
       window_last[port] = 0;
       window_max_gap[port] = 0;
       held_data[port] = 0;
+      order_watch[port] = 0;
     end
     foreach (now_history[i]) begin
       now_history[i] = 0;

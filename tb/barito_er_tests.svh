@@ -168,8 +168,19 @@
   task automatic run_bist();
     int ids[$];
     ahb_item_t item;
-    watchdog_limit = 15000;
+    watchdog_limit = 19000;
     start_up();
+
+    // a reset in the middle of the March stops the run
+    write_word(top_reg_address(TOP_BIST_CTRL), 32'd1);
+    wait_cycles(3000);
+    assert_reset();
+    wait_cycles(3);
+    release_reset();
+    enable_ports(4'h5);
+    expect_word(top_reg_address(TOP_PORT_ENABLE), 32'd5, "PORT_ENABLE after a reset during BIST");
+    enable_ports(4'h0);
+
     expect_word(top_reg_address(TOP_BIST_STATUS), 32'd0, "BIST_STATUS after reset", 32'h0FFF_0007);
     write_word(top_reg_address(TOP_BIST_CTRL), 32'd1);
     present_junk();
@@ -426,9 +437,25 @@
     stop_traffic();
     drain_and_check();
 
-    // test mode on an idle fabric, where rst_n bypasses the synchronizers
+    // reset with every queue, receive buffer and input buffer full
+    fill_every_buffer();
+    assert_reset();
+    wait_cycles(3);
+    release_reset();
+    check_empty_after_reset();
+    enable_ports(4'hF);
+
+    // In test mode rst_n bypasses the synchronizers, so with rst_n high a
+    // held link event must stay.
+    set_ready(READY_LOW, 4'b0100);
+    send(1, event_at(1, index_for(1, 4'b0100), 900, 2));
+    for (int i = 0; i < 40 && link_valid[2] !== 1'b1; i++)
+      @(cycle_done);
+    wait_cycles(2);
     test_mode <= 1'b1;
     wait_cycles(10);
+    if (!held[2])
+      fail("link2 lost its held event when test_mode rose");
     assert_reset();
     wait_cycles(3);
     @(posedge clk);
@@ -437,15 +464,56 @@
     release_cycle = cycle;
     wait_cycles(10);
     test_mode <= 1'b0;
+    set_ready(READY_HIGH);
     wait_cycles(2);
     assert_reset();
     wait_cycles(4);
     release_reset();
     wait_cycles(2);
     enable_ports(4'hF);
+
+    // In test mode a reset of a single clock edge clears every register
+    // too. The fabric is stalled first, so no table is read while the
+    // macros change ports.
+    fill_every_buffer();
+    wait_cycles(20);
+    test_mode <= 1'b1;
+    wait_cycles(2);
+    assert_reset();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    wait_cycles(10);
+    test_mode <= 1'b0;
+    check_empty_after_reset();
+    enable_ports(4'hF);
     for (int port = 0; port < 4; port++)
       send_and_wait(port, event_at(port, 11, 300, port));
     drain_and_check();
+  endtask
+
+  task automatic fill_every_buffer();
+    set_ready(READY_LOW);
+    for (int port = 0; port < 4; port++) begin
+      generator[port] = traffic(0, 16);
+      generator[port].label_index = 11;   // every link
+      generator[port].slack_min = 1500;
+      generator[port].slack_max = 1900;
+    end
+    wait_cycles(200);
+    if (in_ready !== 4'd0)
+      fail($sformatf("in_ready %b with every link stalled", in_ready));
+    stop_traffic();
+  endtask
+
+  // Nothing that was in flight may reach a link or a counter.
+  task automatic check_empty_after_reset();
+    set_ready(READY_HIGH);
+    wait_cycles(40);
+    check_counters();
+    for (int link = 0; link < 4; link++)
+      expect_word(link_reg_address(link, LINK_QUEUE_LEVEL), 32'd0, $sformatf("QUEUE_LEVEL[%0d] after reset", link));
   endtask
 
   // HELD LINK EVENTS THAT EXPIRE
@@ -475,6 +543,34 @@
       fail($sformatf("link%0d did not withdraw %08h when it went late", link, data));
   endtask
 
+  // A full queue of one deadline turns late at once. The link then sends
+  // one follower every two cycles and one late entry leaves in between, so
+  // the late block at the head ends once at every position.
+  task automatic expire_full_queue();
+    logic [11:0] deadline;
+    longint      late_cycle;
+    set_ready(READY_LOW, 4'b0001);
+    deadline = now_next() + 12'd250;
+    for (int port = 0; port < 4; port++)
+      for (int i = 0; i < 14; i++)
+        send(port, make_event(deadline, label_at(index_for(port, 4'b0001)), 2'd1, 2'(port), 5'(i)));
+    for (int port = 0; port < 4; port++) begin
+      generator[port] = traffic(0, 4);
+      generator[port].label_index = index_for(port, 4'b0001);
+      generator[port].class_value = 1;
+      generator[port].slack_min = 1000;
+      generator[port].slack_max = 1500;
+    end
+    late_cycle = late_from(deadline);
+    while (cycle < late_cycle - 1)
+      @(cycle_done);
+    set_ready(READY_HIGH, 4'b0001);
+    wait_cycles(200);
+    stop_traffic();
+    wait_quiet();
+    set_ready(READY_MANUAL);
+  endtask
+
   task automatic run_expiry();
     int offsets[5] = '{-2, -1, 0, 1, 2};
     int link;
@@ -488,6 +584,7 @@
       link = round % 4;
       expire_case((round + 1) % 4, link, 30, offsets[round % 5]);
     end
+    expire_full_queue();
 
     // every phase of the tick with a divider
     set_time_div(6);
@@ -524,11 +621,21 @@
     wait_cycles(200);
     victim = event_at(0, index_for(0, 4'b0001), 20, 0);
     send(0, victim);
+
+    // Starved events also wait in launch registers and input buffers, and
+    // reach the receive buffers only after their keys have wrapped. Input
+    // 3's are a class above input 0's, so its stream is popped alone once
+    // every two cycles behind the full queue, and wrapped events arrive
+    // behind a waiting head as well as into an empty buffer.
+    for (int i = 1; i < 8; i++)
+      send(0, event_at(0, index_for(0, 4'b0001), 20 + i, 0));
+    for (int i = 0; i < 8; i++)
+      send(3, event_at(3, index_for(3, 4'b0001), 20 + i, 1));
     while (accepted_count[0] == 0)
       @(cycle_done);
     accepted_at = last_accept[0];
 
-    // keep the floods until the victim's distance has wrapped into the
+    // keep the floods until the victims' distance has wrapped into the
     // on-time half again
     while (!(cycle > accepted_at + 2200))
       @(cycle_done);
@@ -561,11 +668,15 @@
     time_sync <= 1'b0;
   endtask
 
+  int sync_count = 0;
+
+  // The mark follows the preset write by a varying number of cycles.
   task automatic correct_time(int difference, int settle);
     longint      at;
     logic [11:0] preset;
     logic [31:0] value;
-    at = cycle + 40;
+    at = cycle + 40 + sync_count % 3;
+    sync_count++;
     preset = now_after(at) + 12'(difference);
     write_word(top_reg_address(TOP_TIME_PRESET), {20'd0, preset});
     sync_at(at);
@@ -620,6 +731,20 @@
     for (int link = 0; link < 4; link++)
       for (int offset = 0; offset <= LINK_QUEUE_LEVEL; offset += 4)
         expect_word(link_reg_address(link, offset), 32'd0, $sformatf("link %0d register %02h after reset", link, offset));
+  endtask
+
+  // Reads back at several spacings, since a register that loses its value
+  // may do so in alternate cycles.
+  task automatic check_preset_register();
+    logic [11:0] values[$] = '{12'hFFF, 12'h001, 12'hA5A, 12'h5A5, 12'h000};
+    logic [31:0] value;
+    foreach (values[i]) begin
+      write_word(top_reg_address(TOP_TIME_PRESET), {20'hFFFFF, values[i]});
+      for (int gap = 0; gap < 4; gap++) begin
+        read_word(top_reg_address(TOP_TIME_PRESET), value);
+        wait_cycles(gap);
+      end
+    end
   endtask
 
   task automatic check_error_responses();
@@ -706,6 +831,81 @@
     wait_cycles(40);
   endtask
 
+  // ARBITRATION ORDER
+
+  task automatic wait_quiet();
+    while (!inputs_idle() || on_time_total() > 0)
+      @(cycle_done);
+    wait_cycles(20);
+  endtask
+
+  // Every listed port offers count events of one deadline to the link from
+  // the same cycle on. Equal deadlines leave in insertion order, so the
+  // link shows the arbiter's grants. Returns the port of each transfer.
+  task automatic race(int link, int ports[$], int classes[$], int count, output int order[$]);
+    logic [11:0] deadline;
+    longint      give_up;
+    int          total;
+    wait_quiet();
+    deadline = now_next() + 12'd800;
+    order_log[link].delete();
+    order_watch[link] = 1;
+    foreach (ports[i])
+      for (int n = 0; n < count; n++)
+        send(ports[i], make_event(deadline, label_at(index_for(ports[i], 4'b0001 << link)), 2'(classes[i]),
+                                  2'(ports[i]), 5'(n)));
+    total = ports.size() * count;
+    give_up = cycle + 400;
+    while (order_log[link].size() < total && cycle < give_up)
+      @(cycle_done);
+    order_watch[link] = 0;
+    order.delete();
+    for (int i = 0; i < order_log[link].size(); i++)
+      order.push_back(int'(order_log[link][i][1:0]));
+    if (order.size() != total)
+      fail($sformatf("link%0d sent %0d of %0d racing events", link, order.size(), total));
+  endtask
+
+  function automatic string ports_text(int order[$]);
+    string text;
+    text = "";
+    foreach (order[i])
+      text = {text, $sformatf("%0d", order[i])};
+    return text;
+  endfunction
+
+  // Every racing input keeps a head at every grant, so equal classes take
+  // turns and a higher class always goes first.
+  task automatic check_arbitration();
+    int order[$];
+    int expected[$];
+    bit wrong;
+    for (int link = 0; link < 4; link++) begin
+      race(link, '{1, 3}, '{2, 2}, 6, order);
+      for (int i = 1; i < order.size(); i++)
+        if (order[i] == order[i - 1]) begin
+          fail($sformatf("link%0d granted inputs 1 and 3 as %s, not in turn", link, ports_text(order)));
+          break;
+        end
+
+      race(link, '{0, 1, 2, 3}, '{1, 1, 1, 1}, 4, order);
+      for (int i = 1; i < order.size(); i++)
+        if (order[i] != (order[i - 1] + 1) % 4) begin
+          fail($sformatf("link%0d granted four inputs as %s, not round-robin", link, ports_text(order)));
+          break;
+        end
+
+      race(link, '{0, 1, 2, 3}, '{1, 3, 0, 2}, 4, order);
+      expected = '{1, 1, 1, 1, 3, 3, 3, 3, 0, 0, 0, 0, 2, 2, 2, 2};
+      wrong = order.size() != expected.size();
+      foreach (order[i])
+        if (i < expected.size() && order[i] != expected[i])
+          wrong = 1;
+      if (wrong)
+        fail($sformatf("link%0d granted classes 1, 3, 0, 2 of inputs 0 to 3 as %s", link, ports_text(order)));
+    end
+  endtask
+
   task automatic check_back_pressure();
     int          ids[$];
     ahb_item_t   item;
@@ -790,22 +990,36 @@
     watchdog_limit = 8000;
     start_up();
     check_reset_values();
+    check_preset_register();
     check_error_responses();
     check_halfwords();
     load_tables();
     set_ready(READY_HIGH);
     check_port_enables();
     check_equal_deadlines();
+    check_arbitration();
     for (int port = 0; port < 4; port++)
       send(port, event_at(port, 15, 300, port));
     check_back_pressure();
     check_stream_stalls();
     drain_and_check();
 
-    // clearing writes
+    // each clearing write clears its own counter only
+    for (int link = 0; link < 4; link++) begin
+      send(link, event_at(link, index_for(link, 4'b0001 << link), -400, 1));
+      send(link, event_at(link, index_for(link, 4'b0001 << link), 300, 1));
+    end
+    drain_and_check();
+    for (int link = 0; link < 4; link++)
+      if (boards[link].sent == sent_base[link] || boards[link].expected - boards[link].sent == late_base[link])
+        fail($sformatf("link%0d has a counter at zero before the clearing writes", link));
     for (int link = 0; link < 4; link++) begin
       write_word(link_reg_address(link, LINK_LATE_DROPS), 32'hFFFF_FFFF);
+      check_counters();
+    end
+    for (int link = 0; link < 4; link++) begin
       write_word(link_reg_address(link, LINK_SENT), 32'd5);
+      check_counters();
     end
     for (int port = 0; port < 4; port++)
       write_word(top_reg_address(TOP_UNROUTED + 4 * port), 32'd1);

@@ -161,24 +161,37 @@ module barito_sram_model #(
   reg     last_bist_en;
   reg     last_access;
   time    last_edge;
+  time    fall_time;
   integer bist_reads;
   integer bist_writes;
   reg     access_now;
+  reg     aborted;
   integer check_index;
   initial begin
     edge_seen = 0;
     last_bist_en = 0;
     last_access = 0;
     last_edge = 0;
+    fall_time = 0;
     bist_reads = 0;
     bist_writes = 0;
+    aborted = 0;
   end
+
+  // Only an asynchronous reset drops A_BIST_EN between two clock edges. A
+  // run cut short that way is exempt from the guard and the run checks, and
+  // every other fall must end a whole run.
+  always @(negedge A_BIST_EN)
+    fall_time = $time;
 
   always @(posedge A_CLK or posedge A_BIST_CLK) begin
     if (!edge_seen || $time != last_edge) begin
+      aborted = edge_seen && last_bist_en === 1'b1 && A_BIST_EN === 1'b0 && fall_time != last_edge &&
+                fall_time != $time;
       access_now = (A_MEN === 1'b1 && (A_REN === 1'b1 || A_WEN === 1'b1)) ||
                    (A_BIST_MEN === 1'b1 && (A_BIST_REN === 1'b1 || A_BIST_WEN === 1'b1));
-      if (edge_seen && A_BIST_EN !== last_bist_en && !$isunknown(last_bist_en) && (access_now || last_access))
+      if (edge_seen && A_BIST_EN !== last_bist_en && !$isunknown(last_bist_en) && !aborted &&
+          (access_now || last_access))
         $error("%m: access within one cycle of A_BIST_EN changing to %b", A_BIST_EN);
       if (access_now && A_DLY !== 1'b1)
         $error("%m: A_DLY is not tied high");
@@ -186,13 +199,15 @@ module barito_sram_model #(
         bist_writes = bist_writes + 1;
       if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_REN === 1'b1)
         bist_reads = bist_reads + 1;
-      if (edge_seen && last_bist_en === 1'b1 && A_BIST_EN === 1'b0) begin
+      if (edge_seen && last_bist_en === 1'b1 && A_BIST_EN === 1'b0 && !aborted) begin
         if (bist_writes + bist_reads != 0 && (bist_writes != BIST_OPS || bist_reads != BIST_OPS))
           $error("%m: BIST made %0d writes and %0d reads, expected %0d of each", bist_writes, bist_reads, BIST_OPS);
         if (!stuck_armed && bist_writes != 0)
           for (check_index = 0; check_index < 512; check_index = check_index + 1)
             if (memory[check_index] !== {WIDTH{1'b0}})
               $error("%m: word %0d is %h after BIST", check_index, memory[check_index]);
+      end
+      if (edge_seen && last_bist_en === 1'b1 && A_BIST_EN === 1'b0) begin
         bist_writes = 0;
         bist_reads = 0;
       end
