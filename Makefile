@@ -11,8 +11,9 @@ include tools/flow.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all FORCE clean place ci-flow $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) \
-        global-place-$(level) scan-$(level) place-$(level)) views-$(PARTITION) \
+.PHONY: all FORCE clean place layout pictures flat-timing ci-flow $(foreach level,$(LEVELS),synth-$(level) \
+        floorplan-$(level) pdn-$(level) global-place-$(level) scan-$(level) place-$(level) cts-$(level) \
+        route-$(level) final-$(level) gds-$(level)) views-$(PARTITION) \
         check-targets check-targets-$(PARTITION) prove-$(PARTITION)
 
 all: place check-targets
@@ -43,10 +44,26 @@ $(BUILD)/%/scan.stamp: FORCE
 	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl,SCAN PLACEMENT_AND_ROUTING)
 $(BUILD)/%/place.stamp: FORCE
 	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/place.tcl constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING)
+$(BUILD)/%/cts.stamp: FORCE
+	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/cts.tcl constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING CLOCK_TREE)
+$(BUILD)/%/global_route.stamp: FORCE
+	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/global_route.tcl constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING CLOCK_TREE ROUTING)
+$(BUILD)/%/detail_route.stamp: FORCE
+	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/detail_route.tcl constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING ROUTING)
+$(BUILD)/%/finish.stamp: FORCE
+	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/finish.tcl constraints/$*.sdc constraints/$*_flow.sdc,FINISH)
+$(BUILD)/%/gds.stamp: FORCE
+	$(call stamp,flow/gds.py)
 $(BUILD)/%/report.stamp: FORCE
-	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/report_place.tcl $(foreach mode,$(MODES),constraints/$*_$(mode).sdc) constraints/$*.sdc)
+	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/report.tcl $(foreach mode,$(MODES),constraints/$*_$(mode).sdc) constraints/$*.sdc)
 $(BUILD)/%/views.stamp: FORCE
 	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/abstract.tcl constraints/$*.sdc constraints/$*_func.sdc)
+$(BUILD)/%/picture.stamp: FORCE
+	$(call stamp,flow/picture.tcl)
+$(BUILD)/flat_timing.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ sha1sum flow/common.tcl $(LAYOUT_HOOKS) scripts/flat_timing.tcl constraints/$(TOP)*.sdc; echo '$(TOOL_VERSIONS)'; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 $(BUILD)/%/proof.stamp: FORCE
 	$(call stamp,flow/common.tcl flow/proof_netlist.tcl tools/flow.mk)
 $(BUILD)/outline.stamp: FORCE
@@ -71,8 +88,8 @@ $(BUILD)/outline.tcl: $(BUILD)/outline.stamp $(foreach level,$(LEVELS),$(BUILD)/
 	@cat $(BUILD)/outline.txt
 
 # LAYOUT
-PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef $(BUILD)/$(PARTITION)/$(PARTITION)_slow.lib \
-                   $(BUILD)/$(PARTITION)/$(PARTITION)_fast.lib
+PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
+                   $(foreach corner,slow typ fast,$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
 FLOORPLAN_NEEDS_$(TOP) := $(PARTITION_VIEWS)
 
 .SECONDEXPANSION:
@@ -87,18 +104,69 @@ $(BUILD)/%/5_scan.odb: $(BUILD)/%/scan.stamp $(BUILD)/%/4_gpl.odb
 	@grep '^scan chain' $(@D)/5_scan.log
 $(BUILD)/%/6_place.odb: $(BUILD)/%/place.stamp $(BUILD)/%/5_scan.odb
 	$(call layout,$*,flow/place.tcl,$(@D)/6_place.log)
-$(BUILD)/%/reports/6_place.txt: $(BUILD)/%/report.stamp $(BUILD)/%/6_place.odb
-	@mkdir -p $(@D)
-	$(foreach mode,$(MODES),$(call layout,$*,flow/report_place.tcl,$(@D)/6_place_$(mode).log,MODE=$(mode)) &&) true
-	@cat $(foreach mode,$(MODES),$(@D)/6_place_$(mode).rpt) | grep '^$*' > $@
-	@cat $@
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/cts.stamp $(BUILD)/%/6_place.odb
+	$(call layout,$*,flow/cts.tcl,$(@D)/7_cts.log)
+$(BUILD)/%/8_grt.odb: $(BUILD)/%/global_route.stamp $(BUILD)/%/7_cts.odb
+	$(call layout,$*,flow/global_route.tcl,$(@D)/8_grt.log)
+	@grep -h 'GRT-9010\|GRT-0012' $(@D)/8_grt.log | tail -2
+$(BUILD)/%/9_route.odb: $(BUILD)/%/detail_route.stamp $(BUILD)/%/8_grt.odb
+	$(call layout,$*,flow/detail_route.tcl,$(@D)/9_route.log)
+$(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp $(BUILD)/%/9_route.odb
+	$(call layout,$*,flow/finish.tcl,$(@D)/final.log)
+	@cat $(@D)/reports/final_checks.txt
+
+# REPORTS
+# Each mode is timed in a session of its own, at both corners, on the parasitics of its stage.
+define report_stage
+$$(BUILD)/%/reports/$(1).txt: $$(BUILD)/%/report.stamp $$(BUILD)/%/$(1).odb
+	@mkdir -p $$(@D)
+	$$(foreach mode,$$(MODES),$$(call layout,$$*,flow/report.tcl,$$(@D)/$(1)_$$(mode).log,STAGE=$(1) MODE=$$(mode)) &&) true
+	@cat $$(foreach mode,$$(MODES),$$(@D)/$(1)_$$(mode).rpt) | grep '^$$*' > $$@
+	@cat $$@
+endef
+$(foreach stage,6_place 7_cts 8_grt final,$(eval $(call report_stage,$(stage))))
+
+# GDS
+# KLayout streams the DEF with the kit's layer map and puts the cell layouts in place of the LEF
+# placeholders. The top takes the routed partition's GDS as one of them.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+BLOCK_LEFS_$(TOP) := $(BUILD)/$(PARTITION)/$(PARTITION).lef
+BLOCK_GDS_$(TOP) := $(BUILD)/$(PARTITION)/final.gds
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp $(BUILD)/%/final.odb $$(BLOCK_LEFS_$$*) $$(BLOCK_GDS_$$*)
+	python3 flow/gds.py --def $(@D)/final.def --top $* --map $(LAYER_MAP) \
+	    $(foreach lef,$(CELL_LEFS) $(BLOCK_LEFS_$*),--lef $(lef)) $(foreach gds,$(CELL_GDS) $(BLOCK_GDS_$*),--gds $(gds)) \
+	    $@ > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
 
 # PARTITION VIEWS
-# The top is placed against an abstract and one timing view for each corner of the placed partition.
-$(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/views.stamp $(BUILD)/$(PARTITION)/6_place.odb
+# The top is laid out against the abstract and one timing view for each corner of the routed partition.
+$(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/views.stamp $(BUILD)/$(PARTITION)/final.odb
 	$(call layout,$(PARTITION),flow/abstract.tcl,$(@D)/views_lef.log,VIEW=lef)
-$(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.stamp $(BUILD)/$(PARTITION)/6_place.odb
+$(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.stamp $(BUILD)/$(PARTITION)/final.odb
 	$(call layout,$(PARTITION),flow/abstract.tcl,$(@D)/views_$*.log,VIEW=$*)
+
+# PICTURES
+# The layout tool draws no pictures, so OpenROAD draws them from the DEF.
+doc/layout_%.png: $(BUILD)/%/picture.stamp $(BUILD)/%/final.odb $$(BLOCK_LEFS_$$*)
+	DEF=$(BUILD)/$*/final.def PICTURE=$@ WIDTH=900 LEFS="$(CELL_LEFS) $(BLOCK_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -no_init flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	    || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
+	@ls -l $@
+
+# FLAT TIMING
+# Both levels at once: the top's netlist with each partition instance's own netlist and parasitics.
+$(BUILD)/flat_timing/summary.txt: $(BUILD)/flat_timing.stamp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@mkdir -p $(@D) && rm -f $(@D)/*.txt
+	$(foreach mode,$(MODES),$(call layout,$(TOP),scripts/flat_timing.tcl,$(@D)/$(mode).log,FLAT=$(@D) MODE=$(mode)) &&) true
+	@cat $(foreach mode,$(MODES),$(@D)/$(mode).txt) > $@
+	@cat $@
 
 # CHECKS
 # The floorplan and scan targets: utilization on each floorplan with the scan netlist, and the rest on
@@ -125,11 +193,18 @@ $(foreach level,$(LEVELS),$(eval pdn-$(level): $(BUILD)/$(level)/3_pdn.odb))
 $(foreach level,$(LEVELS),$(eval global-place-$(level): $(BUILD)/$(level)/4_gpl.odb))
 $(foreach level,$(LEVELS),$(eval scan-$(level): $(BUILD)/$(level)/5_scan.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/reports/6_place.txt))
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/reports/7_cts.txt))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/reports/8_grt.txt $(BUILD)/$(level)/9_route.odb))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/reports/final.txt))
+$(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/final.gds))
 views-$(PARTITION): $(PARTITION_VIEWS)
 place: $(foreach level,$(LEVELS),place-$(level))
+layout: $(foreach level,$(LEVELS),final-$(level) gds-$(level)) views-$(PARTITION)
+pictures: $(foreach level,$(LEVELS),doc/layout_$(level).png)
+flat-timing: $(BUILD)/flat_timing/summary.txt
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/outline.* $(BUILD)/check_targets*
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/outline.* $(BUILD)/check_targets* $(BUILD)/flat_timing*
 
 # CI runs the partition through global placement and the scan stitch, holds it to its floorplan and
 # scan targets, and proves the stitched netlist equal to the RTL.

@@ -84,6 +84,12 @@ if {$shift} {
     # rst_n is asserted asynchronously and released through the synchronizer, so it takes no input
     # delay. The bound keeps its wire to the synchronizer within half a cycle.
     set_max_delay -ignore_clock_latency 4.0 -from [get_ports rst_n]
-    # The synchronizer re-times the release, so the removal check is dropped.
-    set_false_path -hold -from [get_ports rst_n]
+    if {$sdc_mode eq "flow"} {
+        # The layout flow keeps the removal checks from rst_n, so that repair also mends the paths that
+        # scan shift times through the synchronizers' bypass.
+        set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+    } else {
+        # The synchronizer re-times the release, so the removal check is dropped.
+        set_false_path -hold -from [get_ports rst_n]
+    }
 }

@@ -1,18 +1,21 @@
 source flow/common.tcl
 set view $::env(VIEW)
 
-# A timing view is written in a session that holds its own corner alone: with several corners loaded,
-# every view takes the slow corner's clock to output.
+# The views come from the routed partition, so that the top sees its final pins, obstructions, clock
+# latency and port timing.
 if {$view eq "lef"} {
     read_libraries
-    read_db $build/6_place.odb
+    read_db $build/final.odb
     write_abstract_lef -bloat_occupied_layers $build/$level.lef
 } else {
+    # A timing view is written in a session that holds its own corner alone: with several corners
+    # loaded, every view takes the slow corner's clock to output.
     read_libraries $view
-    read_db $build/6_place.odb
-    set ::port_drivers 0
-    read_constraints func
+    read_db $build/final.odb
     read_parasitics_model
-    estimate_parasitics -placement
+    read_extracted $view
+    set ::port_drivers 0
+    set ::clock_tree_built 1
+    read_constraints func
     write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib
 }

@@ -8,6 +8,7 @@ set routing_sram RM_IHPSG13_1P_512x16_c2_bm_bist
 set sram_halo 30.0
 set sram_orientation R0                         ;# pins on the south edge, facing the input unit below
 set pin_layers {Metal3 Metal2}                  ;# horizontal, vertical
+set partition_halo 0.96                         ;# two sites between the rows and each partition
 set partition_keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set partition_keepout_inset 1.0                 ;# leaves the partition's pin shapes reachable
 
@@ -37,3 +38,19 @@ set scan_bands 2
 # No chain may end on the first flop of a reset synchronizer (barito_reset_sync), nor on any flop that
 # loads a constant.
 set sync_first_stages {*.first_stage*}
+
+# CLOCK TREE
+set clock_cluster_size 8                        ;# the library's fanout limit
+set clock_max_skew 0.15                         ;# bound on the tree's skew, where the tree builder takes one
+set setup_margin 0.1
+set hold_margin 0.1                             ;# the SRAMs' inputs need this much at the fast corner
+
+# ROUTING
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10                           ;# percent below the rule's ratio
+set route_iterations 64
+set routed_setup_margin 0.05
+set routed_hold_margin 0.07
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -34,3 +34,19 @@ set scan_bands 4
 # No chain may end on the first flop of a reset synchronizer (barito_reset_sync), nor on any flop that
 # loads a constant.
 set sync_first_stages {*.first_stage*}
+
+# CLOCK TREE
+set clock_cluster_size 8                        ;# the library's fanout limit
+set clock_max_skew 0.15                         ;# bound on the tree's skew, where the tree builder takes one
+set setup_margin 0.1
+set hold_margin 0.1                             ;# the SRAMs' inputs need this much at the fast corner
+
+# ROUTING
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10                           ;# percent below the rule's ratio
+set route_iterations 64
+set routed_setup_margin 0.05
+set routed_hold_margin 0.07
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

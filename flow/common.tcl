@@ -6,7 +6,10 @@ set corners {slow fast}
 set corner_files {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
 }
+# The kit's extraction rules are nominal, and sign-off spreads the capacitance by these factors.
+set rc_spread {slow 1.12 typ 1.0 fast 0.88}
 set sram_masters {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 set partition barito_link
 set partition_views $build/../$partition
@@ -56,6 +59,18 @@ proc read_constraints {mode} {
     set unmatched [regexp -all -line {^\[WARNING STA-\d+\].* not found} $log]
 }
 
+# TOOL OPTIONS
+# Options and steps that only the present layout tool has come from its hooks file. Without one, the
+# stages run on OpenROAD's commands alone.
+set clock_tree_options {}
+set global_route_options {}
+
+proc run_hook {name} {
+    if {[llength [info procs ::hook_$name]]} {
+        uplevel #0 ::hook_$name
+    }
+}
+
 # PARASITICS
 # The make include may name a file of settings that only the present layout tool knows.
 proc read_parasitics_model {} {
@@ -63,6 +78,16 @@ proc read_parasitics_model {} {
     source $platform/setRC.tcl
     if {[info exists ::env(LAYOUT_HOOKS)]} {
         source $::env(LAYOUT_HOOKS)
+    }
+}
+
+# Each corner of a routed stage is timed on its own file of extracted parasitics.
+proc read_extracted {{only {}}} {
+    global build corners
+    set wanted [expr {$only eq "" ? $corners : $only}]
+    foreach corner $wanted {
+        set which [expr {[llength $wanted] > 1 ? [list -corner $corner] : {}}]
+        read_spef {*}$which $build/final_$corner.spef
     }
 }
 

@@ -43,12 +43,13 @@ foreach sram $srams {
 
 # PARTITIONS
 # One column along the east edge, all R0, u_link0 at the north, with plain channels between them. Rows
-# stop at the partitions' edges, and no top wire below TopMetal2 runs over them.
+# stop short of the partitions' edges, because the abstract blocks Metal1 up to the edge and a rail or
+# cell that touches it is a short. No top wire below TopMetal2 runs over them.
 foreach partition_inst [insts_of $partition] y $outline_partition_ys {
     place_macro -macro_name [$partition_inst getName] -location [list $outline_partition_x $y] -orientation R0 -exact
     $partition_inst setPlacementStatus FIRM
 }
-cut_rows -halo_width_x 0 -halo_width_y $channel
+cut_rows -halo_width_x $partition_halo -halo_width_y $channel
 set column [[lindex [insts_of $partition] 0] getBBox]
 odb::dbBlockage_create $block [$column xMin] [dbu $core_y] [$column xMax] [dbu [expr {$outline_height - $core_y}]]
 set inset [dbu $partition_keepout_inset]

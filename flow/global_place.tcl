@@ -13,6 +13,45 @@ global_placement -skip_io -density $place_density
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 global_placement -timing_driven -routability_driven -density $place_density
 
+# PARTITION COLUMN
+# The placer leaves some cells over the column of partitions and in the band east of it, from where
+# their wires to the spine run round the partitions. Every such cell goes back beside the column at
+# its own height, unless one of its small nets reaches a port or partition pin on the east side.
+set partitions [insts_of $partition]
+if {[llength $partitions]} {
+    set column_west [tcl::mathfunc::min {*}[lmap p $partitions { [$p getBBox] xMin }]]
+    set column_east [tcl::mathfunc::max {*}[lmap p $partitions { [$p getBBox] xMax }]]
+    set middle [expr {($column_west + $column_east) / 2}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        set box [$inst getBBox]
+        if {([$box xMin] + [$box xMax]) / 2 <= $column_west} continue
+        set east 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 16} continue
+            foreach bterm [$net getBTerms] {
+                if {[[$bterm getBBox] xMin] >= $column_east} { set east 1 }
+            }
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] isBlock] && [[$other getBBox] xMin] > $middle} { set east 1 }
+            }
+        }
+        if {$east} {
+            if {[$box xMin] < $column_east} {
+                $inst setLocation [expr {$column_east + [dbu $partition_halo]}] [$box yMin]
+                incr moved
+            }
+        } else {
+            $inst setLocation [expr {$column_west - [$box dx] - [dbu $partition_halo]}] [$box yMin]
+            incr moved
+        }
+    }
+    puts "cells moved off the partition column and the east band: $moved"
+}
+
 # RULES
 # Cells are not yet on rows, so the grid is checked for its own connections and the cells for their
 # supply nets.
