@@ -386,10 +386,52 @@ Sizes
 -----
 
 The outline follows from the 3:2 aspect, the one column of partitions and a
-starting utilization of 53% at both levels. The partition height is a quarter of
-the die height less the channels, so the partition width and the top's west
-strip follow from both utilizations together. The solution from the first
-synthesis is recorded in the run records and repeated here at RTL freeze.
+starting utilization of 53% at both levels. Let A_p be a partition's cell and
+SRAM area and A_t the top's own. The partition core is A_p / 0.53, and its
+height is a quarter of the die's core height less three 20 um channels, so its
+width follows from the die height. The top's own logic needs A_t / 0.53 beside
+the partitions, in the west strip and the channels. The die is 1.5 times as wide
+as it is high, which leaves one unknown, the die height, solved by
+``flow/outline.tcl`` from both synthesized netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - partition cells and SRAMs (A_p)
+     - 456,671 um2 (16,703 cells and two SRAMs of 79,720 um2)
+   * - top cells and SRAMs (A_t)
+     - 345,119 um2 (8,181 cells and four SRAMs of 45,309 um2)
+   * - partition core
+     - 2192.16 x 393.12 um, 53.0%
+   * - partition, with its core margins
+     - 2207.52 x 410.76 um
+   * - die
+     - 2625.60 x 1750.14 um, 4.595 mm2
+   * - core of the top
+     - 2585.28 x 1704.78 um, 20 um inside the die
+   * - channels between partitions
+     - 20.16 um (the specification allows 30)
+   * - band between partitions and east edge
+     - 20 um
+   * - west strip
+     - 357.60 um
+   * - top core beside the partitions and channels
+     - 643,998 um2, 53.6%
+
+These figures come from the synthesized netlists of commit 24924f7 (run r03).
+Both levels are measured again on the floorplan with the scan netlist by
+``make check-targets``.
+
+The specification estimated 16,000 cells per partition and 12,500 at the top.
+With ``QUEUE_DEPTH`` at 57, the depth nearest 16,000 synthesized cells when it
+was chosen, the partition synthesizes to 16,703 cells and places to 20,627 with
+the clock tree, repair buffers and scan. The top's own logic synthesizes to
+8,181 cells and places to 11,965, of which 1,176 are antenna diodes beside the
+partitions. The top is smaller than planned because its units need no more,
+and nothing was added to reach the estimate. As placed, the fabric holds
+4 x 20,627 + 11,965 = 94,473 cells against the planned 76,500.
 
 Port budgets
 ------------

@@ -101,6 +101,11 @@ name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+[[allow]]
+what = "unread_input"
+names = ["in0_data[2]", "in0_data[3]", "in0_data[4]", "in0_data[5]", "in0_data[6]", "in1_data[2]", "in1_data[3]", "in1_data[4]", "in1_data[5]", "in1_data[6]", "in2_data[2]", "in2_data[3]", "in2_data[4]", "in2_data[5]", "in2_data[6]", "in3_data[2]", "in3_data[3]", "in3_data[4]", "in3_data[5]", "in3_data[6]"]
+reason = "input event bits 6:2 are reserved and not carried, as the interface specification states"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

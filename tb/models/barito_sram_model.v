@@ -166,8 +166,12 @@ module barito_sram_model #(
   integer bist_writes;
   reg     access_now;
   reg     aborted;
+  reg     armed;
+  integer quiet_edges;
   integer check_index;
   initial begin
+    armed = 0;
+    quiet_edges = 0;
     edge_seen = 0;
     last_bist_en = 0;
     last_access = 0;
@@ -190,16 +194,24 @@ module barito_sram_model #(
                 fall_time != $time;
       access_now = (A_MEN === 1'b1 && (A_REN === 1'b1 || A_WEN === 1'b1)) ||
                    (A_BIST_MEN === 1'b1 && (A_BIST_REN === 1'b1 || A_BIST_WEN === 1'b1));
-      if (edge_seen && A_BIST_EN !== last_bist_en && !$isunknown(last_bist_en) && !aborted &&
+      // Gate-level runs start from random register states, so the checks wait for two quiet edges
+      // with the BIST port off, which the reset gives.
+      if (!armed) begin
+        quiet_edges = (A_BIST_EN === 1'b0 && !access_now) ? quiet_edges + 1 : 0;
+        armed = quiet_edges >= 2;
+        bist_writes = 0;
+        bist_reads = 0;
+      end
+      if (armed && edge_seen && A_BIST_EN !== last_bist_en && !$isunknown(last_bist_en) && !aborted &&
           (access_now || last_access))
         $error("%m: access within one cycle of A_BIST_EN changing to %b", A_BIST_EN);
-      if (access_now && A_DLY !== 1'b1)
+      if (armed && access_now && A_DLY !== 1'b1)
         $error("%m: A_DLY is not tied high");
       if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_WEN === 1'b1)
         bist_writes = bist_writes + 1;
       if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_REN === 1'b1)
         bist_reads = bist_reads + 1;
-      if (edge_seen && last_bist_en === 1'b1 && A_BIST_EN === 1'b0 && !aborted) begin
+      if (armed && edge_seen && last_bist_en === 1'b1 && A_BIST_EN === 1'b0 && !aborted) begin
         if (bist_writes + bist_reads != 0 && (bist_writes != BIST_OPS || bist_reads != BIST_OPS))
           $error("%m: BIST made %0d writes and %0d reads, expected %0d of each", bist_writes, bist_reads, BIST_OPS);
         if (!stuck_armed && bist_writes != 0)
