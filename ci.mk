@@ -2,7 +2,7 @@
 # Every step runs, and the last line counts them, so that one failure does not hide another.
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 CI_STEPS := function-$(PARTITION) function-$(TOP) flow targets early-$(PARTITION) early-$(TOP)
 

@@ -1,4 +1,24 @@
 name,figure,value
+barito_er,bench_bist_cycles,10259
+barito_er,bench_late_forwarded,0
+barito_er,bench_latency_cycles,10
+barito_er,bench_link_cycles_per_event,2
+barito_er,bench_random_cycles_per_event,2
+barito_er,bench_window_from_ns,6115.1
+barito_er,bench_window_to_ns,40835.1
+barito_er,cell_area_um2,198864
+barito_er,core_area_um2,4.40733e+06
+barito_er,die_area_um2,4.59517e+06
+barito_er,excepted_endpoints,16
+barito_er,exceptions,6
+barito_er,hold_slack_ns,0.100375
+barito_er,max_delays_ns,4
+barito_er,period_ns,8.68
+barito_er,power_mw,80.6993
+barito_er,setup_slack_ns,0.7531
+barito_er,synth_cells,8181
+barito_er,timed_endpoints,19350
+barito_er,wire_length_um,1.21841e+06
 barito_link,bench_bist_cycles,10259
 barito_link,bench_late_forwarded,0
 barito_link,bench_latency_cycles,10
