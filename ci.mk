@@ -6,7 +6,7 @@ CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 CI_STEPS := function-$(PARTITION) function-$(TOP) flow targets early-$(PARTITION) early-$(TOP)
 
-ci-function-%:
+$(foreach level,$(LEVELS),ci-function-$(level)): ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_$*
 ci-flow-step: ci-flow
 ci-targets: check-targets
