@@ -39,8 +39,15 @@ SIGNOFF_STEPS := signoff-$(PARTITION) signoff-$(TOP) flat own targets
 
 signoff-$(PARTITION) signoff-$(TOP): signoff-%: layout flat-timing
 	$(SIGNOFF) run signoff/$*.toml
-signoff-flat: flat-timing
-	@cat $(BUILD)/flat_timing/summary.txt
+signoff-flat: flat-timing port-clocks
+	@cat $(BUILD)/flat_timing/summary.txt $(BUILD)/flat_timing/port_clocks_*.txt
+
+# Clock arrival at the port registers of both levels together, which each level's own sign-off
+# cannot see. PORT_SKEW_BOUND=0.05 shows the check failing.
+port-clocks: flat-timing
+	$(call layout,$(TOP),scripts/port_clocks.tcl,$(BUILD)/flat_timing/port_partition.log,FLAT=$(BUILD)/flat_timing PORT_STEP=partition)
+	$(foreach corner,slow fast,$(call layout,$(TOP),scripts/port_clocks.tcl,$(BUILD)/flat_timing/port_$(corner).log,FLAT=$(BUILD)/flat_timing PORT_STEP=flat PORT_CORNER=$(corner)) &&) true
+	@cat $(BUILD)/flat_timing/port_clocks_*.txt
 signoff-own: layout
 	$(MAKE) --no-print-directory check-own STAGE=final
 signoff-targets: layout check-targets
@@ -73,4 +80,4 @@ handoff: layout
 	$(foreach level,$(LEVELS),python3 scripts/pin_order.py $(BUILD)/$(level)/final.def $(HANDOFF)/$(level)_pins.csv &&) true
 	@ls $(HANDOFF)
 
-.PHONY: signoff handoff $(foreach step,$(SIGNOFF_STEPS),signoff-$(step))
+.PHONY: port-clocks signoff handoff $(foreach step,$(SIGNOFF_STEPS),signoff-$(step))

@@ -420,9 +420,18 @@ as it is high, which leaves one unknown, the die height, solved by
    * - top core beside the partitions and channels
      - 643,998 um2, 53.6%
 
-These figures come from the synthesized netlists of commit 24924f7 (run r03).
-Both levels are measured again on the floorplan with the scan netlist by
-``make check-targets``.
+These figures come from the synthesized netlists of the frozen RTL (commit
+24924f7). Both levels are measured again on the floorplan with the scan netlist
+by ``make check-targets``. The die of 2625.60 x 1750.14 um (4,595,168 um2) is
+the outline at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 24924f7, after the sign-off runs, the review table
+and the testbench called for no further change. Every later RTL change needs a
+reason from a report, a review finding or a failing test, written in its
+commit.
 
 The specification estimated 16,000 cells per partition and 12,500 at the top.
 With ``QUEUE_DEPTH`` at 57, the depth nearest 16,000 synthesized cells when it

@@ -50,3 +50,43 @@ figures come from the flow's stage reports unless the row says sign-off.
      - not routed
      - not routed
      - 257,253 (synthesis)
+   * - `r03 <r03_first_route.rst>`_
+     - 299d9aa
+     - barito_link
+     - GDS
+     - +0.261
+     - 0
+     - +0.083
+     - 2 gcell edges, cleared by the router
+     - 0
+     - 340,675
+   * - r03
+     - 299d9aa
+     - barito_er
+     - GDS
+     - +0.829
+     - 0
+     - +0.093
+     - 2,794 edges over adjusted capacity, cleared
+     - 0
+     - 198,864
+   * - `r04 <r04_signoff.rst>`_
+     - b000e9a
+     - barito_link
+     - sign-off, PASS
+     - +0.452
+     - 0
+     - +0.088
+     - none
+     - 0
+     - 340,675
+   * - r04
+     - a580bcb
+     - barito_er
+     - sign-off, PASS
+     - +0.753
+     - 0
+     - +0.100
+     - none
+     - 0
+     - 198,864

@@ -14,11 +14,47 @@ slave and the memory BIST controller for all twelve SRAMs.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures of the sign-off runs r04 (partition at commit b000e9a, top at a580bcb,
+both on the layout of commit 299d9aa), and of the project's own checks on the
+same routed netlists. Slack is at the slow corner for setup and the fast
+corner for hold, with extracted parasitics, 5% OCV and the specification's
+uncertainty.
+
+| target | specification | partition | top | flat, both levels |
+|---|---|---|---|---|
+| clock, func and bist | 8.680 ns | setup +0.452 ns, hold +0.088 ns | setup +0.753 ns, hold +0.100 ns | setup +0.582 ns, hold +0.058 ns |
+| clock, shift | 40 ns | setup +23.04 ns, hold +0.088 ns | setup +25.67 ns, hold +0.106 ns | setup +23.19 ns, hold +0.058 ns |
+| latency, west input to east output | at most 11 cycles | | 10 cycles | |
+| link throughput, sustained workload | one event every 2 cycles | | 2.000 cycles per event | |
+| late events forwarded | none | | 0 | |
+| BIST, all 12 macros | under 20,000 cycles | | 10,259 (RTL and assembled netlist), pass | |
+| static IR drop per rail | 1.5% at each level | 0.059% | 0.127% | |
+| utilization at the floorplan | 53% | 53.0% | 53.6% | |
+| channels between partitions | at most 30 um | | 20.16 um | |
+| scan chains within 15% of their mean | 10 chains | 2 x 1,372 flops, 0% | 2 x 871 flops, 0% | |
+| memory paths: slack, test cells | positive, none | +0.791 ns, none | +0.891 ns, none | |
+| DRC, LVS, router, antennas | clean | clean | clean | |
+| cells (synthesized, placed) | about 16,000 and 12,500 | 16,703, 20,625 | 8,181, 11,957 | |
+| die | 3:2 | 2207.52 x 410.76 um | 2625.60 x 1750.14 um (4.595 mm2) | |
+| power, sustained workload | | 17.1 mW | 80.7 mW with the partitions | |
+
+The kit's extra DRC rules were left out at both levels, as a release of over
+10,000 cells does. An earlier run with them reported Metal1 pin off-grid
+markers inside the kit's 512x32 SRAM layout (run r03). Metal density was not
+checked. The IR drop is static,
+fed at each level's own supply pins. SRAM timing uses the kit's Liberty views
+of the macros.
 
 ## Status
 
-STATUS_TEXT
+`signoff run` gives SIGNOFF PASS at `barito_link` and at `barito_er`, and the
+project's own checks pass: flat timing over both levels in every mode and
+corner, the scan shift simulation through all ten chains, the four-state reset
+simulation, BIST on the assembled netlist, the memory-path report and the
+floorplan and scan target check. Nothing is pending in `signoff/pending`.
+
+The RTL is frozen at commit 24924f7. Every later RTL change needs a reason from
+a report, a review finding or a failing test, stated in its commit.
 
 ## Documents
 
