@@ -21,7 +21,8 @@ ci:
 	for step in $(CI_STEPS); do \
 	  target=ci-$$step; [ $$step = flow ] && target=ci-flow-step; \
 	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$target > $(CI_OUT)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$target > $(CI_OUT)/$$step.log 2>&1 \
+	     && ! grep -q 'Nothing to be done' $(CI_OUT)/$$step.log; then \
 	    passed=$$((passed + 1)); tail -3 $(CI_OUT)/$$step.log; echo "ci: $$step passed"; \
 	  else \
 	    failed=$$((failed + 1)); tail -25 $(CI_OUT)/$$step.log; echo "ci: $$step FAILED"; \
@@ -35,7 +36,7 @@ ci:
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level (the partition first,
 # since the top's levels check reads its verdict), then the project's own checks on the routed design.
-SIGNOFF_STEPS := signoff-$(PARTITION) signoff-$(TOP) flat own targets
+SIGNOFF_STEPS := $(PARTITION) $(TOP) flat own targets
 
 signoff-$(PARTITION) signoff-$(TOP): signoff-%: layout flat-timing
 	$(SIGNOFF) run signoff/$*.toml
@@ -57,7 +58,8 @@ signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory signoff-$$step > $(BUILD)/signoff/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory signoff-$$step > $(BUILD)/signoff/$$step.log 2>&1 \
+	     && ! grep -q 'Nothing to be done' $(BUILD)/signoff/$$step.log; then \
 	    passed=$$((passed + 1)); tail -4 $(BUILD)/signoff/$$step.log; \
 	  else \
 	    failed=$$((failed + 1)); tail -30 $(BUILD)/signoff/$$step.log; echo "signoff: $$step FAILED"; \
