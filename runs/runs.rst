@@ -90,3 +90,13 @@ figures come from the flow's stage reports unless the row says sign-off.
      - none
      - 0
      - 198,864
+   * - `r05 <r05_clean_signoff.rst>`_
+     - 31bd1c5
+     - both
+     - ``make signoff`` from a clean checkout, PASS
+     - +0.452, +0.753
+     - 0
+     - +0.088, +0.100
+     - none
+     - 0
+     - 340,675, 198,864

@@ -14,9 +14,9 @@ slave and the memory BIST controller for all twelve SRAMs.
 
 ## Targets and results
 
-Figures of the sign-off runs r04 (partition at commit b000e9a, top at a580bcb,
-both on the layout of commit 299d9aa), and of the project's own checks on the
-same routed netlists. Slack is at the slow corner for setup and the fast
+Figures of run r05, `make signoff` from a clean checkout of commit 31bd1c5:
+the sign-off command at both levels and the project's own checks on the same
+routed netlists. Slack is at the slow corner for setup and the fast
 corner for hold, with extracted parasitics, 5% OCV and the specification's
 uncertainty.
 
