@@ -6,6 +6,8 @@ the slow corner in ``func`` (``bist`` equal unless noted) and hold WNS at the
 fast corner, all with scan, clock gates, 5% OCV and the specification's
 uncertainty. Area is standard-cell area (SRAMs and partitions aside). The
 figures come from the flow's stage reports unless the row says sign-off.
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
+and holds the figures that later runs are compared with.
 
 .. list-table::
    :header-rows: 1

@@ -247,7 +247,7 @@ module barito_er_tb;
   int         ahb_next_id = 0;
   bit [1:0]   fabric_response_last = 2'b10;
 
-  // BASIC HELPERS
+  // BASIC TASKS
 
   function automatic void fail(string message);
     errors++;

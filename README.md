@@ -12,6 +12,9 @@ slave and the memory BIST controller for all twelve SRAMs.
 
 ![Barito-ER layout](doc/layout_barito_er.png)
 
+The pictures in `doc/` are drawn from the routed databases by `make pictures`
+(`flow/picture.tcl`).
+
 ## Targets and results
 
 Figures of run r05, `make signoff` from a clean checkout of commit 31bd1c5:
