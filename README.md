@@ -35,6 +35,7 @@ uncertainty.
 | utilization at the floorplan | 53% | 53.0% | 53.6% | |
 | channels between partitions | at most 30 um | | 20.16 um | |
 | scan chains within 15% of their mean | 10 chains | 2 x 1,372 flops, 0% | 2 x 871 flops, 0% | |
+| port-register clock arrival, both levels together | within 300 ps of the mean (the sign-off's bound for one level) | | | furthest 0.090 ns, skew 0.149 ns |
 | memory paths: slack, test cells | positive, none | +0.791 ns, none | +0.891 ns, none | |
 | DRC, LVS, router, antennas | clean | clean | clean | |
 | cells (synthesized, placed) | about 16,000 and 12,500 | 16,703, 20,625 | 8,181, 11,957 | |
@@ -44,8 +45,7 @@ uncertainty.
 The kit's extra DRC rules were left out at both levels, as a release of over
 10,000 cells does. An earlier run with them reported Metal1 pin off-grid
 markers inside the kit's 512x32 SRAM layout (run r03). Metal density was not
-checked. The IR drop is static,
-fed at each level's own supply pins. SRAM timing uses the kit's Liberty views
+checked. The IR drop is static, fed at each level's own supply pins. SRAM timing uses the kit's Liberty views
 of the macros.
 
 ## Status
@@ -77,7 +77,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's function checks (lock, design, bench,
 mutants, coverage) at both levels, the partition's flow through scan stitching
 with its rule checks and the equivalence proof, the floorplan and scan target
-check, and the early sign-off run at both levels. Its last line counts the
+check on both placed levels, and the early sign-off run at both levels (the
+top's against the views of the routed partition). Its last line counts the
 steps that passed and failed.
 
     make layout        # both levels to GDS, and the partition's views
