@@ -69,12 +69,19 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # HAND-OFF VIEWS
+# The top's abstract and timing views for the die, written like the partition's, one corner a session.
+TOP_VIEWS := $(BUILD)/$(TOP)/$(TOP).lef $(foreach corner,slow typ fast,$(BUILD)/$(TOP)/$(TOP)_$(corner).lib)
+$(BUILD)/$(TOP)/$(TOP).lef: $(BUILD)/$(TOP)/views.stamp $(BUILD)/$(TOP)/final.odb
+	$(call layout,$(TOP),flow/abstract.tcl,$(@D)/views_lef.log,VIEW=lef)
+$(BUILD)/$(TOP)/$(TOP)_%.lib: $(BUILD)/$(TOP)/views.stamp $(BUILD)/$(TOP)/final.odb
+	$(call layout,$(TOP),flow/abstract.tcl,$(@D)/views_$*.log,VIEW=$*)
+
 HANDOFF := $(BUILD)/handoff
-handoff: layout
+handoff: layout $(TOP_VIEWS)
 	@mkdir -p $(HANDOFF)
 	cp $(BUILD)/$(PARTITION)/final.gds $(HANDOFF)/$(PARTITION).gds
 	cp $(BUILD)/$(TOP)/final.gds $(HANDOFF)/$(TOP).gds
-	cp $(BUILD)/$(PARTITION)/$(PARTITION).lef $(BUILD)/$(PARTITION)/$(PARTITION)_*.lib $(HANDOFF)/
+	cp $(BUILD)/$(PARTITION)/$(PARTITION).lef $(BUILD)/$(PARTITION)/$(PARTITION)_*.lib $(TOP_VIEWS) $(HANDOFF)/
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v &&) true
 	$(foreach level,$(LEVELS),$(foreach corner,slow typ fast,cp $(BUILD)/$(level)/final_$(corner).spef $(HANDOFF)/$(level)_$(corner).spef &&)) true
 	$(foreach level,$(LEVELS),$(foreach mode,$(MODES),cp constraints/$(level)_$(mode).sdc $(HANDOFF)/ &&)) true

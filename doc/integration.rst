@@ -22,6 +22,9 @@ Views
      - ``barito_er.v``, ``barito_link.v`` (routed, with scan)
    * - parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+   * - block abstract and timing
+     - ``barito_er.lef``, ``barito_er_slow.lib``, ``barito_er_typ.lib``,
+       ``barito_er_fast.lib``
    * - partition abstract and timing
      - ``barito_link.lef``, ``barito_link_slow.lib``, ``barito_link_typ.lib``,
        ``barito_link_fast.lib``
