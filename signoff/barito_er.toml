@@ -103,7 +103,3 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "asynchronous reset pin, released through a two-stage synchronizer"
 
-# The kit's extra rules run on one core for over an hour at this size; the release leaves them out
-# above 10,000 cells too.
-[decks]
-extra_rules = false

@@ -112,7 +112,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow after the floorplan"
 
-# The kit's extra rules run on one core for over an hour at this size; the release leaves them out
-# above 10,000 cells too.
-[decks]
-extra_rules = false
