@@ -102,3 +102,13 @@ and holds the figures that later runs are compared with.
      - none
      - 0
      - 340,675, 198,864
+   * - `r06 <r06_signoff_extra_rules.rst>`_
+     - 8513a06
+     - both
+     - ``make signoff`` from a clean checkout, with the kit's extra DRC rules, PASS
+     - +0.452, +0.753
+     - 0
+     - +0.088, +0.100
+     - none
+     - 0
+     - 340,675, 198,864

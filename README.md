@@ -17,7 +17,7 @@ The pictures in `doc/` are drawn from the routed databases by `make pictures`
 
 ## Targets and results
 
-Figures of run r05, `make signoff` from a clean checkout of commit 31bd1c5:
+Figures of run r06, `make signoff` from a clean checkout of commit 8513a06:
 the sign-off command at both levels and the project's own checks on the same
 routed netlists. Slack is at the slow corner for setup and the fast
 corner for hold, with extracted parasitics, 5% OCV and the specification's
@@ -42,11 +42,11 @@ uncertainty.
 | die | 3:2 | 2207.52 x 410.76 um | 2625.60 x 1750.14 um (4.595 mm2) | |
 | power, sustained workload | | 17.1 mW | 80.7 mW with the partitions | |
 
-The kit's extra DRC rules were left out at both levels, as a release of over
-10,000 cells does. An earlier run with them reported Metal1 pin off-grid
-markers inside the kit's 512x32 SRAM layout (run r03). Metal density was not
-checked. The IR drop is static, fed at each level's own supply pins. SRAM timing uses the kit's Liberty views
-of the macros.
+The kit's DRC deck runs with its extra rules at both levels. Each SRAM is
+checked as the kit's black box, and the partitions as blocks signed off at
+their own level. Metal density was not checked, since the flow places no metal
+fill. The IR drop is static, fed at each level's own supply pins. SRAM timing
+uses the kit's Liberty views of the macros.
 
 ## Status
 
