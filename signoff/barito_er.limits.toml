@@ -81,7 +81,7 @@ max = 19999
 figure = "bench_late_forwarded"
 max = 0
 
-# Outline at RTL freeze: 2625.60 x 1750.14 um, from 53% utilization.
+# Outline at the stated size (queue depth 43): 2495.04 x 1663.20 um, from 53% utilization.
 [[goal]]
 figure = "die_area_um2"
-max = 4595200
+max = 4150000

@@ -21,7 +21,7 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
-# Outline at RTL freeze: 2207.52 x 410.76 um, from 53% utilization.
+# Outline at the stated size (queue depth 43): 2055.84 x 389.34 um, from 53% utilization.
 [[goal]]
 figure = "die_area_um2"
-max = 906800
+max = 800500
