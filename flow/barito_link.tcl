@@ -17,6 +17,9 @@ set rail_width 0.44
 set tm1_width 2.2
 set tm1_pitch 50.4
 set tm1_offset 12.6
+set m5_width 2.0
+set m5_pitch 98.28                              ;# 26 rows, so each strap of a pair sits between two rails
+set m5_offset 13.23                             ;# centre of the first strap, midway between rails 3 and 4
 set sram_strap_width 2.0
 set sram_strap_pitch 20.16
 set sram_strap_offset 6.0
