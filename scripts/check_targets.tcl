@@ -247,6 +247,24 @@ if {[llength $partitions]} {
     result [expr {![llength $over_partitions]}] "top supply over the partitions only on TopMetal2[expr {[llength $over_partitions] ? ", also $over_partitions" : ""}]"
 }
 
+# PARTITION GRID
+# Metal5 must carry straps of both nets across the standard cells, not only over the SRAMs. The grid
+# is built after the floorplan, so this is judged on the placed design.
+if {$level eq $partition && $stage ne "2_floorplan"} {
+    set spans {}
+    foreach name {VDD VSS} {
+        set count 0
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal5"} continue
+                if {[$box dx] >= 0.9 * [$core dx]} { incr count }
+            }
+        }
+        lappend spans $count
+    }
+    result [expr {[lindex $spans 0] > 0 && [lindex $spans 1] > 0}] "Metal5 straps across the core: [lindex $spans 0] VDD, [lindex $spans 1] VSS"
+}
+
 # SCAN CHAINS
 # A chain is traced from its scan_in pin through buffers to each flop's SCD and on from its Q, until it
 # reaches the scan_out pin.
