@@ -59,7 +59,7 @@ $(BUILD)/%/gds.stamp: FORCE
 $(BUILD)/%/report.stamp: FORCE
 	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/report.tcl $(foreach mode,$(MODES),constraints/$*_$(mode).sdc) constraints/$*.sdc)
 $(BUILD)/%/views.stamp: FORCE
-	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/abstract.tcl constraints/$*.sdc constraints/$*_func.sdc)
+	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/abstract.tcl constraints/$*.sdc constraints/$*_func.sdc constraints/$*_shift.sdc)
 $(BUILD)/%/picture.stamp: FORCE
 	$(call stamp,flow/picture.tcl)
 $(BUILD)/flat_timing.stamp: FORCE

@@ -89,17 +89,21 @@ signoff:
 # HAND-OFF VIEWS
 # The top's abstract and timing views for the die, written like the partition's, one corner a session.
 TOP_VIEWS := $(BUILD)/$(TOP)/$(TOP).lef $(foreach corner,slow typ fast,$(BUILD)/$(TOP)/$(TOP)_$(corner).lib)
+
+# Shift-mode views let the die time its scan connections at 25 MHz. bist shares the func constraints,
+# so the func views serve it.
+SHIFT_VIEWS := $(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(BUILD)/$(level)/$(level)_shift_$(corner).lib))
 $(BUILD)/$(TOP)/$(TOP).lef: $(BUILD)/$(TOP)/views.stamp $(BUILD)/$(TOP)/final.odb
 	$(call layout,$(TOP),flow/abstract.tcl,$(@D)/views_lef.log,VIEW=lef)
 $(BUILD)/$(TOP)/$(TOP)_%.lib: $(BUILD)/$(TOP)/views.stamp $(BUILD)/$(TOP)/final.odb
 	$(call layout,$(TOP),flow/abstract.tcl,$(@D)/views_$*.log,VIEW=$*)
 
 HANDOFF := $(BUILD)/handoff
-handoff: layout $(TOP_VIEWS)
-	@mkdir -p $(HANDOFF)
+handoff: layout $(TOP_VIEWS) $(SHIFT_VIEWS)
+	@mkdir -p $(HANDOFF) && rm -f $(HANDOFF)/*.lib
 	cp $(BUILD)/$(PARTITION)/final.gds $(HANDOFF)/$(PARTITION).gds
 	cp $(BUILD)/$(TOP)/final.gds $(HANDOFF)/$(TOP).gds
-	cp $(BUILD)/$(PARTITION)/$(PARTITION).lef $(BUILD)/$(PARTITION)/$(PARTITION)_*.lib $(TOP_VIEWS) $(HANDOFF)/
+	cp $(PARTITION_VIEWS) $(TOP_VIEWS) $(SHIFT_VIEWS) $(HANDOFF)/
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v &&) true
 	$(foreach level,$(LEVELS),$(foreach corner,slow typ fast,cp $(BUILD)/$(level)/final_$(corner).spef $(HANDOFF)/$(level)_$(corner).spef &&)) true
 	$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(call timer,$(level),scripts/handoff_sdc.tcl,$(BUILD)/$(level)/handoff_sdc_$(mode).log,MODE=$(mode) HANDOFF_SDC=$(abspath $(HANDOFF))/$(level)_$(mode).sdc) &&)) true
@@ -115,7 +119,7 @@ handoff: layout $(TOP_VIEWS)
 # how a copy with one LEF pin, one SPEF net and one SDC name broken and a fast view made from the
 # slow one was seen to fail.
 READBACK := $(BUILD)/readback
-READBACK_RUNS := $(foreach level,$(LEVELS),views_$(level)_layout views_$(level)_timer \
+READBACK_RUNS := $(foreach level,$(LEVELS),views_$(level)_layout views_$(level)_timer views_$(level)_timer_shift \
                  $(foreach corner,slow typ fast,parasitics_$(level)_$(corner)) \
                  $(foreach mode,$(MODES),constraints_$(level)_$(mode)))
 
@@ -129,6 +133,8 @@ define readback
     ($(call layout,$(level),scripts/readback_views.tcl,$(READBACK)/views_$(level)_layout.log,HANDOFF=$(HANDOFF) READBACK=$(READBACK))) \
         || touch $(READBACK)/missed; \
     ($(call timer,$(level),scripts/readback_views.tcl,$(READBACK)/views_$(level)_timer.log,HANDOFF=$(HANDOFF) READBACK=$(READBACK))) \
+        || touch $(READBACK)/missed; \
+    ($(call timer,$(level),scripts/readback_views.tcl,$(READBACK)/views_$(level)_timer_shift.log,HANDOFF=$(HANDOFF) READBACK=$(READBACK) VIEW_MODE=shift)) \
         || touch $(READBACK)/missed; \
     $(foreach corner,slow typ fast, \
         ($(call timer,$(level),scripts/readback_netlist.tcl,$(READBACK)/parasitics_$(level)_$(corner).log,HANDOFF=$(HANDOFF) READBACK=$(READBACK) READBACK_STEP=parasitics CORNER=$(corner))) \

@@ -9,13 +9,17 @@ if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $build/$level.lef
 } else {
     # A timing view is written in a session that holds its own corner alone: with several corners
-    # loaded, every view takes the slow corner's clock to output.
-    read_libraries $view
+    # loaded, every view takes the slow corner's clock to output. A view named MODE_CORNER is timed
+    # with that mode's constraints, and a plain CORNER with func.
+    set mode func
+    set corner $view
+    regexp {^([a-z]+)_(slow|typ|fast)$} $view -> mode corner
+    read_libraries $corner
     read_db $build/final.odb
     read_parasitics_model
-    read_extracted $view
+    read_extracted $corner
     set ::port_drivers 0
     set ::clock_tree_built 1
-    read_constraints func
+    read_constraints $mode
     write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib
 }

@@ -4,6 +4,10 @@ set out $::env(READBACK)
 set tool [expr {[llength [info commands read_lef]] ? "layout" : "timer"}]
 set all_corners {slow typ fast}
 set clock clk
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set views [expr {$mode eq "func" ? $level : "${level}_$mode"}]
+set label [expr {$mode eq "func" ? $tool : "$tool $mode"}]
+set period [dict get {func 8.680 shift 40.0} $mode]
 
 # Inputs that carry no budget in the timing views, which are written in func mode. rst_n is released
 # through the synchronizers and bounded by set_max_delay alone, test_mode and scan_en are held by case
@@ -15,15 +19,15 @@ set unbudgeted {rst_n test_mode scan_en scan_in* {in?_data\[[2-6]\]} {ahb_haddr\
 set lines {}
 set misses {}
 proc note {line} {
-    lappend ::lines "$::level $::tool $line"
+    lappend ::lines "$::level $::label $line"
 }
 proc miss {line} {
-    lappend ::misses "$::level $::tool $line"
+    lappend ::misses "$::level $::label $line"
 }
 
 # PORTS OF THE ROUTED NETLIST
 set netlist $handoff/$level.v
-foreach file [list $netlist $handoff/$level.lef {*}[lmap corner $all_corners {string cat $handoff/${level}_$corner.lib}]] {
+foreach file [list $netlist $handoff/$level.lef {*}[lmap corner $all_corners {string cat $handoff/${views}_$corner.lib}]] {
     if {![file readable $file]} {
         error "read-back: $file is missing"
     }
@@ -77,7 +81,7 @@ proc compare_pins {view found} {
 }
 
 # ABSTRACT
-if {$tool eq "layout"} {
+if {$tool eq "layout" && $mode eq "func"} {
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
     read_lef $handoff/$level.lef
@@ -122,17 +126,17 @@ if {$tool eq "layout"} {
 # TIMING VIEWS
 define_corners {*}$all_corners
 foreach corner $all_corners {
-    read_liberty -corner $corner $handoff/${level}_$corner.lib
+    read_liberty -corner $corner $handoff/${views}_$corner.lib
 }
 foreach corner $all_corners {
-    set cell [get_lib_cells -quiet ${level}_$corner/$level]
+    set cell [get_lib_cells -quiet ${views}_$corner/$level]
     if {$cell eq ""} {
-        miss "Liberty $corner: no cell $level in library ${level}_$corner"
+        miss "Liberty $corner: no cell $level in library ${views}_$corner"
         continue
     }
     # The timer also lists each bus as a pin of its own, beside its bits.
     set found [dict create]
-    foreach pin [get_lib_pins -quiet ${level}_$corner/$level/*] {
+    foreach pin [get_lib_pins -quiet ${views}_$corner/$level/*] {
         set name [get_name $pin]
         if {[dict exists $buses $name]} continue
         dict set found $name [get_property $pin direction]
@@ -160,13 +164,20 @@ read_verilog $out/$shell.v
 link_design $shell
 set instance u_$level
 
-create_clock -name $clock -period 8.680 [get_ports $clock]
+create_clock -name $clock -period $period [get_ports $clock]
 set_propagated_clock [all_clocks]
-set inputs [lmap port [all_inputs] {
-    set name [get_full_name $port]
-    expr {$name eq $clock || [matches_any $name $unbudgeted] ? [continue] : $port}
-}]
-set outputs [all_outputs]
+# In shift the views must time the chains' ends. Other pins may keep arcs of the functional logic that
+# the scan enable does not hold.
+if {$mode eq "shift"} {
+    set inputs [get_ports scan_in*]
+    set outputs [get_ports scan_out*]
+} else {
+    set inputs [lmap port [all_inputs] {
+        set name [get_full_name $port]
+        expr {$name eq $clock || [matches_any $name $unbudgeted] ? [continue] : $port}
+    }]
+    set outputs [all_outputs]
+}
 set_input_delay 0 -clock $clock $inputs
 set_output_delay 0 -clock $clock $outputs
 set_load 0.020 $outputs
@@ -225,7 +236,9 @@ foreach port [all_inputs] {
         }
     }
 }
-note "Liberty: [llength $free] inputs without budget, as listed: [lsort -unique $patterns]"
+if {$mode eq "func"} {
+    note "Liberty: [llength $free] inputs without budget, as listed: [lsort -unique $patterns]"
+}
 
 # CORNER ORDER
 # A view written with several corners loaded takes the slow clock to output, so the fast view must be
@@ -253,7 +266,7 @@ dict for {corner delays} $ranges {
 # CLOCK INSERTION
 # The earliest and latest clock arrival inside the block, for an ideal clock at its pin. The timer
 # gives the first corner's figures at every corner, so the layout tool reports them.
-if {$tool eq "layout"} {
+if {$tool eq "layout" && $mode eq "func"} {
     foreach corner $all_corners {
         with_output_to_variable report { report_clock_latency -include_internal_latency -corner $corner -digits 3 }
         if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency} $report line earliest latest]} {
@@ -264,7 +277,7 @@ if {$tool eq "layout"} {
 }
 
 # RESULT
-set file [open $out/views_${level}_$tool.txt w]
+set file [open $out/views_${level}_$tool[expr {$mode eq "func" ? "" : "_$mode"}].txt w]
 foreach line [concat $lines [lmap line $misses {string cat $line " MISS"}]] {
     puts $line
     puts $file $line
