@@ -26,7 +26,10 @@ partition).
      - placement and routing
    * - timing views
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - the die's timing (written in func mode)
+     - the die's timing in func and bist (written with the func constraints)
+   * - shift timing views
+     - ``LEVEL_shift_slow.lib``, ``LEVEL_shift_typ.lib``, ``LEVEL_shift_fast.lib``
+     - the die's scan connections at 25 MHz (written with the shift constraints)
    * - routed netlists
      - ``LEVEL.v`` (with scan)
      - flat timing, gate-level simulation, scan patterns
@@ -56,7 +59,10 @@ a one-instance design, and the timer (OpenSTA) does the same with the timing
 views. Both check that every port of the routed netlist has a pin of the same
 direction and bus width, that every budgeted input has a setup and a hold check
 to ``clk`` and every output an arc from ``clk`` at each corner, and that the
-clock to output is shorter at fast than at typ and at typ than at slow. The
+clock to output is shorter at fast than at typ and at typ than at slow. In the
+shift views the same is required of every ``scan_in`` and ``scan_out`` pin. The
+bist mode shares the func constraints (specification, *Clocks and modes*), so
+the func views serve it. The
 timer then annotates each corner's SPEF on each routed netlist with no
 unannotated driver and reads each mode's SDC with no unmatched name. The GDS is
 compared with the routed netlist by the sign-off's LVS at each level.

@@ -395,16 +395,20 @@ Power grid
 
 In a partition the Metal1 rails join the TopMetal1 straps (2.2 um at a
 50.4 um pitch) through via stacks, and these straps are the partition's supply
-pins. Metal5 carries straps over the two translation SRAMs (2.0 um at a
-20.16 um pitch), where they cross the SRAMs' Metal4 supply pins and join
-TopMetal1. Over the standard cells Metal5 carries signals only. Metal5 runs
-along the rails, so a strap there could reach the rails only through TopMetal1
-and would add no path that TopMetal1 lacks. We tried straps of 2.0 um at a
-98.28 um pitch over the whole core, once on rails of their own net and once
-between rails. Both times the grid generator left every rail within about
-8 um of a strap without its vias to TopMetal1 and stopped. Without them the
-partition's drop stays far inside its share (section *IR drop*), and Metal5
-keeps its tracks for the long east-west routes of the queue and the output.
+pins. Metal5 carries straps of 2.0 um at a 98.28 um pitch over the whole core,
+VDD and VSS 49.14 um apart, joined to TopMetal1 where they cross. Metal5 runs
+along the rails, so its straps meet the rails only through TopMetal1 and
+spread the current sideways between the TopMetal1 straps. Over the two
+translation SRAMs further Metal5 straps (2.0 um at a 20.16 um pitch) cross the
+SRAMs' Metal4 supply pins.
+
+Each Metal5 strap lies midway between two rails, 0.67 um clear of the
+Metal5 landing of either rail's via stacks. The grid generator drops every
+stack of a rail whose landing comes within the layer's spacing of a strap
+(0.24 um for a wide strap with a long parallel run). Such a rail is then fed
+from nowhere along its whole length, and the generator stops. The strap's
+offset sets its centre, so the pitch of 26 rows keeps both straps of a pair
+between rails. A strap up to 2.8 um wide fits between two rails.
 
 IR drop
 ~~~~~~~
