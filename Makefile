@@ -39,7 +39,7 @@ $(BUILD)/%/floorplan.stamp: FORCE
 $(BUILD)/%/pdn.stamp: FORCE
 	$(call stamp,flow/common.tcl flow/pdn_$*.tcl,POWER_GRID)
 $(BUILD)/%/global_place.stamp: FORCE
-	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/global_place.tcl constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING)
+	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/global_place.tcl flow/spares.tcl constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING SPARES)
 $(BUILD)/%/scan.stamp: FORCE
 	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl,SCAN PLACEMENT_AND_ROUTING)
 $(BUILD)/%/place.stamp: FORCE

@@ -31,6 +31,23 @@ set place_density 0.62
 set asynchronous_inputs {rst_n}                 ;# bounded by set_max_delay alone
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 
+# SPARES
+# Each group holds the kinds below with their inputs tied low and their outputs open, for metal-only
+# changes. No flip-flops, because a spare flop held from repair stops the clock tree builder.
+set spare_kinds {
+    nand sg13g2_nand2_1 2
+    nor sg13g2_nor2_1 1
+    inv sg13g2_inv_2 2
+    buf sg13g2_buf_2 1
+    mux sg13g2_mux2_1 1
+    andor sg13g2_a21o_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8                          ;# the library's fanout limit
+set spare_group_width 12.0
+set spare_edge_groups {RM_IHPSG13_* 1 barito_link 2} ;# macro master, groups along its pin edge
+set spare_spread_groups 4                       ;# one for each equal share of the placed cells
+
 # SCAN
 set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 set scan_edge south

@@ -52,6 +52,9 @@ if {[llength $partitions]} {
     puts "cells moved off the partition column and the east band: $moved"
 }
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # RULES
 # Cells are not yet on rows, so the grid is checked for its own connections and the cells for their
 # supply nets.
