@@ -37,9 +37,22 @@ if {$unmatched || $open} {
 
 # SUMMARY
 set lines {}
+# Cells as placed are every instance but fill. Spares and their tie cells are counted apart from the
+# functional cells by their names.
 if {$mode eq "func"} {
-    set cells [llength [lmap inst [$block getInsts] { if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue else { set inst } }]]
-    lappend lines [format "%s %s cells %d" $level $stage $cells]
+    set counts {cells 0 functional 0 spares 0 ties 0}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        dict incr counts cells
+        if {[string match spare_*_tie* [$inst getName]]} {
+            dict incr counts ties
+        } elseif {[string match spare_* [$inst getName]]} {
+            dict incr counts spares
+        } else {
+            dict incr counts functional
+        }
+    }
+    lappend lines [format "%s %s cells %d, functional %d, spares %d, spare ties %d" $level $stage {*}[dict values $counts]]
 }
 foreach corner $corners {
     lappend lines [format "%s %s %-5s %-4s setup wns %7.3f tns %8.3f hold wns %7.3f tns %8.3f" $level $stage $mode $corner \
