@@ -51,7 +51,7 @@ $(BUILD)/%/global_route.stamp: FORCE
 $(BUILD)/%/detail_route.stamp: FORCE
 	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/detail_route.tcl constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING ROUTING)
 $(BUILD)/%/eco.stamp: FORCE
-	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/eco.tcl eco/$*.txt constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING ROUTING)
+	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/eco.tcl $(ECO_LISTS)/$*.txt constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING ROUTING)
 $(BUILD)/%/finish.stamp: FORCE
 	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/finish.tcl constraints/$*.sdc constraints/$*_flow.sdc,FINISH)
 $(BUILD)/%/gds.stamp: FORCE
@@ -90,6 +90,8 @@ $(BUILD)/outline.tcl: $(BUILD)/outline.stamp $(foreach level,$(LEVELS),$(BUILD)/
 	@cat $(BUILD)/outline.txt
 
 # LAYOUT
+# The change lists of the ECO stage. A trial list can be given in another folder, as ECO_LISTS=FOLDER.
+ECO_LISTS ?= eco
 PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
                    $(foreach corner,slow typ fast,$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
 FLOORPLAN_NEEDS_$(TOP) := $(PARTITION_VIEWS)
@@ -114,7 +116,7 @@ $(BUILD)/%/8_grt.odb: $(BUILD)/%/global_route.stamp $(BUILD)/%/7_cts.odb
 $(BUILD)/%/9_route.odb: $(BUILD)/%/detail_route.stamp $(BUILD)/%/8_grt.odb
 	$(call layout,$*,flow/detail_route.tcl,$(@D)/9_route.log)
 $(BUILD)/%/10_eco.odb: $(BUILD)/%/eco.stamp $(BUILD)/%/9_route.odb
-	$(call layout,$*,flow/eco.tcl,$(@D)/10_eco.log)
+	$(call layout,$*,flow/eco.tcl,$(@D)/10_eco.log,CHANGES=$(ECO_LISTS)/$*.txt)
 	@cat $(@D)/reports/10_eco.txt
 $(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp $(BUILD)/%/10_eco.odb
 	$(call layout,$*,flow/finish.tcl,$(@D)/final.log)

@@ -41,31 +41,39 @@ proc measure {point} {
     return $markers
 }
 
-proc masters {} {
+proc cells {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set found [$inst getName] [[$inst getMaster] getName]
+        dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
     return $found
 }
 
-proc compare_masters {step before after} {
+proc compare_cells {step before after} {
     global level
     set lines {}
-    set counts {resized 0 added 0 removed 0}
-    dict for {name master} $after {
+    set counts {resized 0 added 0 removed 0 moved 0}
+    dict for {name cell} $after {
+        set master [lindex $cell 0]
         if {![dict exists $before $name]} {
             dict incr counts added
             lappend lines "$level 10_eco $step added $name $master"
-        } elseif {[dict get $before $name] ne $master} {
+            continue
+        }
+        set old [dict get $before $name]
+        if {[lindex $old 0] ne $master} {
             dict incr counts resized
-            lappend lines "$level 10_eco $step resized $name [dict get $before $name] to $master"
+            lappend lines "$level 10_eco $step resized $name [lindex $old 0] to $master"
+        } elseif {$old ne $cell} {
+            dict incr counts moved
+            lappend lines [format "%s 10_eco %s moved %s from %.2f %.2f to %.2f %.2f um" $level $step $name \
+                [microns [lindex $old 1]] [microns [lindex $old 2]] [microns [lindex $cell 1]] [microns [lindex $cell 2]]]
         }
     }
-    dict for {name master} $before {
+    dict for {name cell} $before {
         if {![dict exists $after $name]} {
             dict incr counts removed
-            lappend lines "$level 10_eco $step removed $name $master"
+            lappend lines "$level 10_eco $step removed $name [lindex $cell 0]"
         }
     }
     lappend lines "$level 10_eco $step [join [lmap {kind count} $counts {concat $kind $count}] {, }]"
@@ -84,15 +92,16 @@ measure routed
 # ROUTED REPAIR
 # The repair comes ahead of the change list, so that the database it leaves is the same whatever the
 # list holds, and an entry changes only what it names and the nets it touches.
-set before [masters]
+set before [cells]
 run_hook routed_repair
-set repair_lines [compare_masters repair $before [masters]]
+set repair_lines [compare_cells repair $before [cells]]
 measure repaired
 
 # CHANGE LIST
 # One entry a line, words apart, with # starting a comment. Every name must match exactly one object
-# of the repaired database, and an entry that cannot be applied stops the stage.
-set changes eco/$level.txt
+# of the repaired database, and an entry that cannot be applied stops the stage. CHANGES may name
+# another list for a trial.
+set changes [expr {[info exists ::env(CHANGES)] ? $::env(CHANGES) : "eco/$level.txt"}]
 set file [open $changes]
 set entries [split [read $file] \n]
 close $file
@@ -132,7 +141,21 @@ proc find_buffer_master {name} {
     if {![get_property [lindex [get_lib_cells $name] 0] is_buffer]} { entry_error "$name is not a buffer" }
 }
 
-set unedited [masters]
+# Spares and their tie nets are held from repair, and the database refuses to rewire a held cell or
+# net. An entry that rewires one lifts the hold for its own edit alone.
+proc held {args} {
+    lmap object $args { if {$object ne "NULL" && [$object isDoNotTouch]} { set object } else continue }
+}
+
+proc release {objects} {
+    foreach object $objects { $object setDoNotTouch 0 }
+}
+
+proc hold {objects} {
+    foreach object $objects { $object setDoNotTouch 1 }
+}
+
+set unedited [cells]
 set entry_lines {}
 set edited {}
 set touched {}
@@ -206,20 +229,43 @@ foreach entry $entries {
         disconnect {
             if {[llength $arguments] != 1} { entry_error "disconnect takes INSTANCE/PIN" }
             set pin [lindex $arguments 0]
-            set net [[find_pin $pin] getNet]
+            set iterm [find_pin $pin]
+            set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} { entry_error "$pin is not on a signal net" }
+            set objects [held [$iterm getInst] $net]
+            release $objects
             disconnect_pin [$net getName] $pin
+            hold $objects
             lappend touched [$net getName]
             set done "disconnect $pin from [$net getName]"
         }
         connect {
             if {[llength $arguments] != 2} { entry_error "connect takes INSTANCE/PIN NET" }
             lassign $arguments pin net_name
-            if {[[find_pin $pin] getNet] ne "NULL"} { entry_error "$pin is connected, disconnect it first" }
-            find_net $net_name
+            set iterm [find_pin $pin]
+            if {[$iterm getNet] ne "NULL"} { entry_error "$pin is connected, disconnect it first" }
+            set net [find_net $net_name]
+            set objects [held [$iterm getInst] $net]
+            release $objects
             connect_pin $net_name $pin
-            lappend touched [[find_net $net_name] getName]
+            hold $objects
+            lappend touched [$net getName]
             set done "connect $pin to $net_name"
+        }
+        create_net {
+            if {[llength $arguments] != 1} { entry_error "create_net takes NET" }
+            set net_name [lindex $arguments 0]
+            if {[$block findNet $net_name] ne "NULL"} { entry_error "a net $net_name exists" }
+            make_net $net_name
+            set done "create_net $net_name"
+        }
+        remove_net {
+            if {[llength $arguments] != 1} { entry_error "remove_net takes NET" }
+            set net_name [lindex $arguments 0]
+            set net [find_net $net_name]
+            if {[llength [$net getITerms]] || [llength [$net getBTerms]]} { entry_error "$net_name still has pins" }
+            delete_net $net_name
+            set done "remove_net $net_name"
         }
         default {
             entry_error "unknown entry [lindex $words 0]"
@@ -231,19 +277,20 @@ foreach entry $entries {
 set entry_lines [linsert $entry_lines 0 "$level 10_eco change list $changes, $applied entries"]
 
 # INCREMENTAL ROUTE
-# Only new and resized cells are legalized. The rest stay locked, so that their wires stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $edited} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Only new and resized cells are legalized. The rest stay locked, so that their wires stay valid. A
+# list that only rewires pins has nothing to legalize.
+if {[llength $edited]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $edited} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-if {$applied} {
     detailed_placement
-}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 foreach name $edited {
@@ -268,7 +315,7 @@ if {$applied} {
 # ANTENNAS
 antenna_repair
 set antennas [check_antennas -report_file $build/reports/10_eco_antenna.rpt]
-set edit_lines [compare_masters edit $unedited [masters]]
+set edit_lines [compare_cells edit $unedited [cells]]
 
 # CHECKS
 # The report and the DEF are written before the stage fails on a fault, for a look.
