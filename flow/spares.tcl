@@ -1,6 +1,18 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# KINDS
+# A spare flop would be held from repair, and a held flop stops the clock tree builder.
+foreach {kind master_name count} [concat $spare_kinds [list tie $spare_tie 1]] {
+    set cell [get_lib_cells -quiet $master_name]
+    if {[$db findMaster $master_name] eq "NULL" || $cell eq ""} {
+        error "spare kind $kind: no library cell $master_name"
+    }
+    if {[get_property [lindex $cell 0] is_sequential]} {
+        error "spare kind $kind: $master_name is sequential"
+    }
+}
+
 # GROUP
 # A group holds the kinds of the level's settings, each named spare_GROUP_KIND with an index, and the
 # tie cells that hold their inputs low. The cells are set out in rows of about the group's width around
