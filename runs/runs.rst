@@ -152,3 +152,13 @@ and holds the figures that later runs are compared with.
      - 2 and 2,141 edges, cleared
      - 0
      - 275,210, 196,440
+   * - `r11 <r11_spares.rst>`_
+     - 8085cdf
+     - both
+     - GDS with spare cells, sign-off slack, electrical and structure PASS, a metal-only change on a spare
+     - +0.531, +0.843
+     - 0
+     - +0.069, +0.095
+     - 2 and 1,975 edges, cleared
+     - 0
+     - 275,850, 199,420 (sign-off), spares and ties included
