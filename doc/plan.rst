@@ -471,28 +471,41 @@ by ``make check-targets``. The outline at RTL freeze is a die of 2495.04 x
 1663.20 um (4,149,773 um2) and a partition of 2055.84 x 389.34 um
 (800,420 um2).
 
-Cells are counted as placed: every instance of the routed database except
-filler cells, summed over the four partitions and the top. The specification
-plans about 76,500 cells as placed, about 16,000 in each partition and 12,500 at
-the top, and lets the queue depth move between 40 and 64. We laid out both
-levels at depths 40, 42, 43 and 48 and took the depth whose total came nearest
-76,500 (run r08). At ``QUEUE_DEPTH`` 43 the signed-off layout (run r09) holds:
+Functional cells are counted as placed: every instance of the routed database
+except filler cells, spare cells and their tie cells, summed over the four
+partitions and the top. The specification plans about 76,500 cells as placed,
+about 16,000 in each partition and 12,500 at the top, and lets the queue depth
+move between 40 and 64. We laid out both levels at depths 40, 42, 43 and 48 and
+took the depth whose total came nearest 76,500 (run r08). At ``QUEUE_DEPTH`` 43
+the signed-off layout of release 1.1 (run r14) holds:
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - after synthesis
-     - as placed
+     - functional, as placed
+     - spares
+     - spare tie cells
    * - partition
      - 13,342
-     - 16,043
+     - 16,233
+     - 160
+     - 40
    * - top
      - 8,181
-     - 11,818
+     - 11,788
+     - 128
+     - 32
    * - four partitions and the top
      - 61,549
-     - 75,990
+     - 76,720
+     - 768
+     - 192
+
+Release 1.0 held 75,990 functional cells. The partition's Metal5 straps and
+the spares changed the repair's choices, not the logic, and the queue depth
+was not moved for them.
 
 A queue entry costs about 310 placed cells. Between synthesis and placement a
 partition gains the clock tree, the hold and timing repair buffers and the tie
@@ -544,10 +557,12 @@ Changes after release are made on the routed database by a stage of its own
 (``flow/eco.tcl``), between detailed routing and finish. The stage reads
 ``9_route`` and runs the routed repair. It then applies the level's change
 list ``eco/LEVEL.txt`` and legalizes the cells that the list resized or added,
-with every other cell locked. The nets that the list touched are routed again
-from an incremental global route, and antenna repair is repeated until the
-rule is met. The stage writes ``10_eco``, which finish reads. At release 1.0
-both change lists are empty, and the stage then only repairs.
+with every other cell locked. A list that only rewires pins is not legalized.
+The nets that the list touched are routed again from an incremental global
+route, and antenna repair is repeated until the rule is met. The stage writes
+``10_eco``, which finish reads. At releases 1.0 and 1.1 both change lists are
+empty, and the stage then only repairs. A trial list can be run from another
+folder with ``ECO_LISTS=FOLDER`` on make's command line.
 
 The repair runs ahead of the list, so the repaired database is the same
 whatever the list holds, and an entry changes only the cells and nets that it
@@ -578,6 +593,10 @@ repaired database, written exactly, and a pin is written ``INSTANCE/PIN``.
      - the pin is taken off its signal net
    * - ``connect PIN NET``
      - an unconnected pin joins the net
+   * - ``create_net NET``
+     - a new signal net without pins
+   * - ``remove_net NET``
+     - a signal net without pins is removed
 
 For example, ``resize _18320_ sg13g2_nand2_2`` upsizes one gate. New buffers
 are named after the line that adds them (``eco_line3_buffer_*``). The stage
@@ -588,7 +607,7 @@ Checks
 ~~~~~~
 
 ``reports/10_eco.txt`` lists each entry applied, each cell that the repair
-added, removed or resized, and each cell that the entries and the antenna
+added, removed, resized or moved, and each cell that the entries and the antenna
 repair after them changed. For the routed, the repaired and the edited design
 it gives the setup WNS and TNS at the slow corner, the hold WNS and TNS at the
 fast corner and the count of the router's rule-check markers. The timing uses
@@ -615,10 +634,48 @@ again.
   which make applies to a copy of the RTL for the testbench and the
   equivalence check. No tool derives the entries. The patched RTL is
   synthesized, and its changed cones are written as entries.
-- A metal-only change uses only ``disconnect`` and ``connect`` on cells that
-  are already placed, so nothing is legalized. The report must then show no
-  cell changed in its edit lines, because an antenna diode added to a
-  rerouted net would change the base layers. The design holds no spare cells,
-  so such a change can only rewire existing logic.
+- A metal-only change uses only ``disconnect``, ``connect``, ``create_net``
+  and ``remove_net`` on cells that are already placed, the spares among them,
+  so nothing is legalized. Its edit lines must show no cell added, resized or
+  moved, because an antenna diode added to a rerouted net would change the
+  base layers.
 - Either kind gets its own sign-off configuration with the same limits, a
   ``[frozen]`` table that holds the unchanged design, and its own targets.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells for metal-only changes. A group holds
+two ``sg13g2_nand2_1``, one ``sg13g2_nor2_1``, two ``sg13g2_inv_2``, one
+``sg13g2_buf_2``, one ``sg13g2_mux2_1`` and one ``sg13g2_a21o_1``. Their 15
+inputs are held low by two ``sg13g2_tielo`` cells of at most 8 pins each, the
+library's fanout limit, and their outputs are open. There are no spare
+flip-flops, because a flop held from repair stops the clock tree builder.
+
+The groups are added at the end of global placement (``flow/spares.tcl``) and
+legalized with the other cells:
+
+- one beside the pin edge of every SRAM, just outside its halo
+- at the top, two along the west edge of every partition, where the spine
+  enters it
+- the others spread over the logic. The placed cells outside the halos and the
+  partition column are cut into shares of equal count, one for each group, and
+  each group goes to the cell nearest the centre of its share.
+
+The partition holds 20 groups (2 at the SRAMs, 18 spread) and the top 16 (4 at
+the SRAMs, 8 at the partitions, 4 spread), which is 160 and 128 spares, about
+1% of each level's functional cells. A spare is named ``spare_GROUP_KINDn``
+(``spare_spread09_inv0``), its tie cells ``spare_GROUP_tien`` and their nets
+``spare_GROUP_lown``, with GROUP ``edgeNN`` or ``spreadNN``. Spares, tie cells
+and tie nets carry dont_touch, so repair, buffering and the clock tree builder
+leave them alone. The scan stitch takes only flip-flops.
+
+A metal-only change takes a spare near the logic that it changes. Each input
+that the change uses is taken off its tie net with ``disconnect`` and joined to
+a signal net with ``connect``. The output is joined to the net that it is to
+drive, made with ``create_net`` where the net is new. ``connect`` and
+``disconnect`` lift the hold on the spare and its tie net for their own edit
+and set it again. Such a list adds, resizes and moves no cell, so nothing is
+legalized, and only the touched nets are routed again. A change is backed out
+by entries that return the pins to their tie nets and remove the new net, or by
+the empty list. Run r11 shows one such change and its back-out.

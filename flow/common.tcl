@@ -122,6 +122,29 @@ proc insts_of {pattern} {
     lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
+# The timer lists an output pin without a net (a spare cell's) as an unannotated driver. Such a pin
+# has no wire to extract, so it is counted apart, and only drivers on a net count as unannotated.
+proc unannotated_drivers {report} {
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers} $report \
+            -> count listed partial]} {
+        error "no annotation counts in:\n$report"
+    }
+    set pins [regexp -all -inline -line {\S+} $listed]
+    if {[llength $pins] != $count} {
+        error "$count unannotated drivers counted, [llength $pins] listed"
+    }
+    set wired {}
+    set open 0
+    foreach name $pins {
+        if {[llength [get_nets -quiet -of_objects [get_pins $name]]]} {
+            lappend wired $name
+        } else {
+            incr open
+        }
+    }
+    list $wired $open $partial
+}
+
 proc matches_any {name patterns} {
     foreach pattern $patterns {
         if {[string match $pattern $name]} { return 1 }

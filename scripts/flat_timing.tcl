@@ -48,13 +48,11 @@ set_propagated_clock [all_clocks]
 # CHECKS
 # Every driver must have its extracted wire, and every endpoint a constraint.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-puts $annotation
-set unannotated 0
-foreach {line count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {
-    incr unannotated $count
-}
-if {![regexp {Found \d+ unannotated drivers} $annotation] || $unannotated} {
-    error "flat timing: $unannotated drivers have no extracted parasitics"
+lassign [unannotated_drivers $annotation] wired open partial
+puts "drivers without parasitics: [llength $wired] on nets, $partial partially, $open open outputs"
+if {[llength $wired] || $partial} {
+    puts $annotation
+    error "flat timing: [expr {[llength $wired] + $partial}] drivers have no extracted parasitics: [lrange $wired 0 9]"
 }
 with_output_to_variable setup_check { check_setup -verbose -unconstrained_endpoints }
 set open 0

@@ -49,14 +49,11 @@ set misses {}
 # PARASITICS
 if {$step eq "parasitics"} {
     set report [captured {report_parasitic_annotation -report_unannotated}]
-    if {![regexp {Found (\d+) unannotated drivers} $report line unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $report line partial]} {
-        error "read-back: no annotation count found in:\n$report"
-    }
-    set what "SPEF $corner: $nets nets, $unannotated drivers unannotated, $partial partially"
-    if {$unannotated || $partial} {
+    lassign [unannotated_drivers $report] wired open partial
+    set what "SPEF $corner: $nets nets, [llength $wired] drivers unannotated, $partial partially, $open open outputs"
+    if {[llength $wired] || $partial} {
         puts $report
-        lappend misses "$what: [lrange [regexp -all -inline -line {^\s+\S+$} $report] 0 9]"
+        lappend misses "$what: [lrange $wired 0 9]"
     } else {
         lappend lines $what
     }
