@@ -402,13 +402,13 @@ spread the current sideways between the TopMetal1 straps. Over the two
 translation SRAMs further Metal5 straps (2.0 um at a 20.16 um pitch) cross the
 SRAMs' Metal4 supply pins.
 
-Each Metal5 strap lies midway between two rails, 0.67 um clear of the
-Metal5 landing of either rail's via stacks. The grid generator drops every
-stack of a rail whose landing comes within the layer's spacing of a strap
-(0.24 um for a wide strap with a long parallel run). Such a rail is then fed
-from nowhere along its whole length, and the generator stops. The strap's
-offset sets its centre, so the pitch of 26 rows keeps both straps of a pair
-between rails. A strap up to 2.8 um wide fits between two rails.
+Each Metal5 strap lies midway between two rails, 0.67 um from either. The
+grid generator drops every via stack of a rail that a strap comes within the
+layer's spacing of (0.24 um for a wide wire with a long parallel run). Such a
+rail is then fed from nowhere along its whole length, and the generator stops.
+A stack's landing on Metal5 is 0.62 um high, 0.09 um beyond the rail on each
+side, so the straps keep 0.58 um from it. The offset sets a strap's centre,
+and the pitch of 26 rows puts both straps of a pair midway between rails.
 
 IR drop
 ~~~~~~~
