@@ -202,3 +202,78 @@ each row names the run or check that covers it. The runs are described in
      - ``make ir-assembly`` solves each partition instance fed only at those
        crossings and adds the top's drop, against 3%.
      - ``make ir-assembly`` in ``make signoff`` (run r09)
+
+Release 1.1 review
+------------------
+
+The release 1.0 hand-off was read again as a die team would take it into the
+die and keep it there. Cases D1 to D7 came from that reading and from the work
+on them. Each row names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The requirements place the partition's grid on Metal5 and TopMetal1,
+       and Metal5 carried straps only over the SRAMs after two trials had
+       stopped in the grid generator.
+     - high
+     - The cause was found (a strap within Metal5's spacing of a rail takes
+       all its via stacks), and the straps now lie midway between rails over
+       the whole core (*Power grid*).
+     - ``make check-targets`` (Metal5 straps of both nets across the core,
+       seen failing on the 1.0 database), the sign-off's grid and IR checks
+       (runs r12, r14)
+   * - D2
+     - The design held no spare cells, so a metal-only fix after tape-in
+       could only rewire existing logic.
+     - medium
+     - Groups of eight spares with tied inputs at both levels, placed by rule
+       and held by dont_touch, and change-list entries that make and remove
+       nets (*Spare cells*).
+     - stage reports count spares apart, ECO trial with back-out showing no
+       cell added, moved or resized (run r11)
+   * - D3
+     - BIST and scan were never simulated with delays, so nothing showed that
+       the constraints say what the hardware does across the floorplan.
+     - high
+     - SDF of each level and corner from the routed databases and the
+       sign-off's parasitics, and timed runs of the assembled netlists with
+       every timing check of the cell and SRAM models (*Barito-ER test
+       access*).
+     - ``make check-timed`` in ``make signoff`` and ``make
+       check-timed-negative`` (runs r13, r14)
+   * - D4
+     - The die had timing views in func mode only, so its scan connections
+       at 25 MHz could not be timed against the block.
+     - low
+     - Shift-mode views of both levels, one corner a session.
+     - ``make handoff`` read-back of the shift views (run r14)
+   * - D5
+     - With several corners loaded, a view's fast corner takes the slow
+       clock to output and hides hold misses at the top.
+     - medium
+     - Each timing view is written in a session that holds its corner alone
+       (already so at release 1.0).
+     - read-back's corner-order check, seen failing on a fast view copied
+       from the slow one (run r10, and for the shift views r14)
+   * - D6
+     - The spares' outputs have no net, and flat timing counted them as
+       drivers without parasitics and stopped.
+     - low
+     - Open outputs are counted apart, and a driver on a net without its
+       wire still fails.
+     - ``make flat-timing``, seen failing with one partition's parasitics
+       left out (run r14)
+   * - D7
+     - The README called release 1.0 tagged, and the landed repository holds
+       no tag.
+     - low
+     - Each release is named by its commit.
+     - README

@@ -6,19 +6,19 @@ barito_er,bench_link_cycles_per_event,2
 barito_er,bench_random_cycles_per_event,2
 barito_er,bench_window_from_ns,6115.1
 barito_er,bench_window_to_ns,40835.1
-barito_er,cell_area_um2,196438
+barito_er,cell_area_um2,201304
 barito_er,core_area_um2,3.97134e+06
 barito_er,die_area_um2,4.14975e+06
 barito_er,excepted_endpoints,16
 barito_er,exceptions,6
-barito_er,hold_slack_ns,0.083783
+barito_er,hold_slack_ns,0.091652
 barito_er,max_delays_ns,4
 barito_er,period_ns,8.68
-barito_er,power_mw,66.3513
-barito_er,setup_slack_ns,0.977019
+barito_er,power_mw,65.7173
+barito_er,setup_slack_ns,0.65429
 barito_er,synth_cells,8181
 barito_er,timed_endpoints,19350
-barito_er,wire_length_um,1.18787e+06
+barito_er,wire_length_um,1.13484e+06
 barito_link,bench_bist_cycles,10259
 barito_link,bench_late_forwarded,0
 barito_link,bench_latency_cycles,10
@@ -26,15 +26,15 @@ barito_link,bench_link_cycles_per_event,2
 barito_link,bench_random_cycles_per_event,2
 barito_link,bench_window_from_ns,6115.1
 barito_link,bench_window_to_ns,40835.1
-barito_link,cell_area_um2,275210
+barito_link,cell_area_um2,275128
 barito_link,core_area_um2,755875
 barito_link,die_area_um2,800421
 barito_link,excepted_endpoints,0
 barito_link,exceptions,4
-barito_link,hold_slack_ns,0.117964
+barito_link,hold_slack_ns,0.067307
 barito_link,period_ns,8.68
-barito_link,power_mw,13.546
-barito_link,setup_slack_ns,0.513936
+barito_link,power_mw,13.4135
+barito_link,setup_slack_ns,0.427149
 barito_link,synth_cells,13342
 barito_link,timed_endpoints,21413
-barito_link,wire_length_um,1.04921e+06
+barito_link,wire_length_um,1.06036e+06
