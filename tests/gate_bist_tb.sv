@@ -44,10 +44,10 @@ module gate_bist_tb;
     logic [31:0] status;
     logic        error;
     if (source == "pin") begin
-      @(negedge clk);
+      step();
       bist_start = 1'b1;
       started = cycle + 1;
-      @(negedge clk);
+      step();
       bist_start = 1'b0;
     end else begin
       ahb_write(BIST_CTRL, 32'd1);
@@ -55,15 +55,20 @@ module gate_bist_tb;
     end
 
     // bist_done of an earlier run falls at the start.
-    while (bist_done !== 1'b0 && cycle - started < 4)
-      @(negedge clk);
+    settle();
+    while (bist_done !== 1'b0 && cycle - started < 4) begin
+      step();
+      settle();
+    end
     if (bist_done !== 1'b0) begin
       $display("FAIL run from %s: bist_done still %b %0d cycles after the start", source, bist_done, cycle - started);
       errors++;
       return;
     end
-    while (bist_done !== 1'b1 && cycle - started < CYCLE_LIMIT)
-      @(negedge clk);
+    while (bist_done !== 1'b1 && cycle - started < CYCLE_LIMIT) begin
+      step();
+      settle();
+    end
     if (bist_done !== 1'b1) begin
       $display("FAIL run from %s: no bist_done within %0d cycles", source, CYCLE_LIMIT);
       errors++;
@@ -94,6 +99,7 @@ module gate_bist_tb;
     @(posedge clk);
     #(PERIOD / 4) rst_n = 1'b1;
     wait_cycles(8);
+    watch_outputs = 1'b1;
 
     if ($value$plusargs("fault_macro=%d", fault_macro)) begin
       if (!$value$plusargs("sram_stuck1=%h", marker) && !$value$plusargs("sram_stuck0=%h", marker) &&
@@ -102,10 +108,14 @@ module gate_bist_tb;
       place_fault(fault_macro, marker);
     end
 
+    // A timed run may leave out the second start (+pin_only), which takes as long again.
     bist_run("pin");
-    wait_cycles(16);
-    bist_run("BIST_CTRL");
+    if (!$test$plusargs("pin_only")) begin
+      wait_cycles(16);
+      bist_run("BIST_CTRL");
+    end
 
+    errors += port_errors;
     if (errors == 0)
       $display("GATE BIST PASS");
     else

@@ -102,32 +102,109 @@ module scan_shift_tb;
     return feedback;
   endfunction
 
+  // PORT TIMING
+  // An untimed run drives and samples at the falling edge. A timed run gives the mean clock arrival at
+  // the registers (+clock_latency_ns) and drives the test pins +input_delay_ns after it, within the
+  // shift constraints' 10 ns input delay, and samples scan_out 10 ns before the next arrival.
+  localparam real OUTPUT_DELAY = 10.0;
+  localparam real CLOCK_START = 100.0;
+  bit          timed;
+  real         clock_latency;
+  real         input_delay;
+
+  // CAPTURE
+  // With +capture_file, scan_en is low for the one clock after the checked shift, and the bits that
+  // leave each chain after that capture are written to the file, for comparison with another run.
+  string       capture_file;
+  bit          capture;
+  int          capture_at;
+  int          total;
+
+  task automatic drive(int index);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      bit value;
+      value = step(chain);
+      scan_in[chain] = value;
+      sent[chain].push_back(value);
+    end
+    scan_en = !(capture && index == capture_at);
+  endtask
+
+  task automatic sample();
+    for (int chain = 0; chain < CHAINS; chain++)
+      seen[chain].push_back(scan_out[chain]);
+  endtask
+
   // SHIFT
   // Every chain is sampled and then driven at the falling edge, so the bit driven before rising edge n
-  // leaves a chain of L flops before the falling edge n + L.
+  // leaves a chain of L flops before the falling edge n + L. A timed run keeps the same counts, so the
+  // first bit is driven before the clock starts.
   initial begin
     for (int chain = 0; chain < CHAINS; chain++)
       lfsr[chain] = 31'h1234567 * (chain + 1) + 31'h55;
-    #(PERIOD / 2);
-    while (sent[0].size() < cycles) begin
-      clk = 1'b0;
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        bit value;
-        seen[chain].push_back(scan_out[chain]);
-        value = step(chain);
-        scan_in[chain] = value;
-        sent[chain].push_back(value);
+    timed = $value$plusargs("clock_latency_ns=%f", clock_latency);
+    if (timed && (!$value$plusargs("input_delay_ns=%f", input_delay) || input_delay < 0.0 ||
+                  clock_latency + input_delay >= PERIOD / 2))
+      $fatal(1, "a timed run needs +input_delay_ns within the first half of the cycle");
+    capture = $value$plusargs("capture_file=%s", capture_file);
+    #0;
+    capture_at = cycles;
+    total = capture ? cycles + longest + 1 : cycles;
+    if (!timed) begin
+      #(PERIOD / 2);
+      while (sent[0].size() < total) begin
+        clk = 1'b0;
+        sample();
+        drive(sent[0].size());
+        #(PERIOD / 2);
+        clk = 1'b1;
+        #(PERIOD / 2);
       end
-      #(PERIOD / 2);
+      clk = 1'b0;
+      sample();
+    end else begin
+      sample();
+      drive(0);
+      #(CLOCK_START);
+      while (sent[0].size() < total) begin
+        clk = 1'b1;
+        #(clock_latency + input_delay);
+        drive(sent[0].size());
+        #(PERIOD / 2 - clock_latency - input_delay);
+        clk = 1'b0;
+        #(clock_latency + PERIOD / 2 - OUTPUT_DELAY);
+        sample();
+        #(OUTPUT_DELAY - clock_latency);
+      end
       clk = 1'b1;
-      #(PERIOD / 2);
+      #(clock_latency + PERIOD - OUTPUT_DELAY);
+      sample();
     end
-    clk = 1'b0;
-    for (int chain = 0; chain < CHAINS; chain++)
-      seen[chain].push_back(scan_out[chain]);
     check();
+    if (capture)
+      write_capture();
     $finish;
   end
+
+  task automatic write_capture();
+    int file;
+    file = $fopen(capture_file, "w");
+    if (file == 0)
+      $fatal(1, "cannot write %s", capture_file);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      string bits;
+      int    known;
+      bits = "";
+      known = 0;
+      for (int index = capture_at + 1; index < capture_at + 1 + length[chain]; index++) begin
+        bits = {bits, $isunknown(seen[chain][index]) ? "x" : (seen[chain][index] ? "1" : "0")};
+        known += !$isunknown(seen[chain][index]);
+      end
+      $fdisplay(file, "chain %0d %s", chain, bits);
+      $display("chain %0d: %0d captured bits shifted out, %0d known", chain, length[chain], known);
+    end
+    $fclose(file);
+  endtask
 
   // CHECK
   // The flops start unknown and nothing resets them in shift, so the first known bit marks the length.
@@ -142,7 +219,7 @@ module scan_shift_tb;
           first_known = index;
       mismatches = 0;
       first_mismatch = -1;
-      for (int index = length[chain]; index < seen[chain].size(); index++) begin
+      for (int index = length[chain]; index <= capture_at; index++) begin
         if (seen[chain][index] !== (sent[chain][index - length[chain]] ^ invert[chain])) begin
           if (mismatches == 0)
             first_mismatch = index;
@@ -151,10 +228,10 @@ module scan_shift_tb;
       end
       if (first_known == length[chain] && mismatches == 0) begin
         $display("chain %0d: %0d flops, %0d bits arrived intact", chain, length[chain],
-                 seen[chain].size() - length[chain]);
+                 capture_at + 1 - length[chain]);
       end else begin
         $display("FAIL chain %0d: expected %0d flops, first known bit after %0d shifts, %0d of %0d bits wrong from shift %0d",
-                 chain, length[chain], first_known, mismatches, seen[chain].size() - length[chain], first_mismatch);
+                 chain, length[chain], first_known, mismatches, capture_at + 1 - length[chain], first_mismatch);
         errors++;
       end
     end

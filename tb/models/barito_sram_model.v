@@ -182,6 +182,15 @@ module barito_sram_model #(
     aborted = 0;
   end
 
+  // BIST accesses are counted at the BIST clock alone. With delays the two clocks rise at different
+  // times, and the edge check below would see a cycle twice.
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_WEN === 1'b1)
+      bist_writes = bist_writes + 1;
+    if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_REN === 1'b1)
+      bist_reads = bist_reads + 1;
+  end
+
   // Only an asynchronous reset drops A_BIST_EN between two clock edges. A
   // run cut short that way is exempt from the guard and the run checks, and
   // every other fall must end a whole run.
@@ -207,10 +216,6 @@ module barito_sram_model #(
         $error("%m: access within one cycle of A_BIST_EN changing to %b", A_BIST_EN);
       if (armed && access_now && A_DLY !== 1'b1)
         $error("%m: A_DLY is not tied high");
-      if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_WEN === 1'b1)
-        bist_writes = bist_writes + 1;
-      if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_REN === 1'b1)
-        bist_reads = bist_reads + 1;
       if (armed && edge_seen && last_bist_en === 1'b1 && A_BIST_EN === 1'b0 && !aborted) begin
         if (bist_writes + bist_reads != 0 && (bist_writes != BIST_OPS || bist_reads != BIST_OPS))
           $error("%m: BIST made %0d writes and %0d reads, expected %0d of each", bist_writes, bist_reads, BIST_OPS);
