@@ -1,0 +1,175 @@
+# TIMED GATE-LEVEL RUNS
+# The assembled routed netlists with SDF from the sign-off's extracted parasitics, at the slow corner
+# with the late delays and at the fast corner with the early ones. Every run reads the routed databases
+# of $(BUILD) as they stand and fails when one is missing.
+TIMED := $(BUILD)/checks/final/timed
+TIMED_CORNERS := slow fast
+TIMED_TRIPLET_slow := max
+TIMED_TRIPLET_fast := min
+# Inputs change at the latest time that the input delays allow at the slow corner (setup), and at the
+# clock arrival itself at the fast corner (hold).
+TIMED_INPUT_DELAY_slow := 3.9
+TIMED_INPUT_DELAY_fast := 0.0
+TIMED_SHIFT_INPUT_DELAY_slow := 10.0
+TIMED_SHIFT_INPUT_DELAY_fast := 0.0
+TIMED_SOURCES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(foreach corner,$(TIMED_CORNERS),$(BUILD)/$(level)/final_$(corner).spef)) \
+                 $(foreach corner,$(TIMED_CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
+TIMED_MODELS := tb/models/barito_sram_model.v tests/models/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+                tests/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+TIMED_NETLISTS := $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(TOP)/final.v
+
+.PHONY: check-timed check-timed-negative timed-sdf
+
+# SDF
+# One timer session for each level and corner.
+# The files are written again at every run, so that they always follow the layout in $(BUILD).
+$(TIMED)/%.sdf: FORCE
+	@$(call need,$(TIMED_SOURCES))
+	@mkdir -p $(@D)
+	$(call timer,$(firstword $(subst _, ,$*))_$(word 2,$(subst _, ,$*)),scripts/write_sdf.tcl,$(@D)/sdf_$*.log,CORNER=$(lastword $(subst _, ,$*)) SDF_OUT=$(abspath $@))
+	@cat $(TIMED)/$*.txt
+timed-sdf: $(foreach level,$(LEVELS),$(foreach corner,$(TIMED_CORNERS),$(TIMED)/$(level)_$(corner).sdf))
+
+# $(call timed_sdf,BENCH,CORNER,TOP_SDF,PARTITION_SDF) annotates the top scope and each partition
+# instance, the SRAM models as cells through their own specify blocks.
+timed_sdf = -sdf_port_wires -sdf_macro none -sdf $(TIMED_TRIPLET_$(2)):$(1).dut=$(3) \
+            $(foreach instance,0 1 2 3,-sdf $(TIMED_TRIPLET_$(2)):$(1).dut.u_link$(instance)=$(4))
+
+# $(call timed_run,LIST,BENCH,CORNER,TOP_SDF,PARTITION_SDF,PLUSARGS,LOG) runs with every timing check on
+# and writes the simulator's annotation report and violations beside the log.
+timed_run = start=$$(date +%s); \
+            $(SIMULATOR) sim -f $(1) --top $(2) --seed $(CHECK_SEED) --threads $(CHECK_THREADS) \
+              $(call timed_sdf,$(2),$(3),$(4),$(5)) +neg_tchk --violations error -tchk_report $(7:.log=.tchk) \
+              +clock_latency_ns=$$(awk '{print $$NF}' $(TIMED)/$(TOP)_$(3).txt) $(6) > $(7) 2>&1; \
+            echo "status $$? seconds $$(( $$(date +%s) - start ))" >> $(7)
+
+# $(call timed_verdict,NAME,CORNER,LOG,PASS,CYCLES) appends the run's line to the summary. A run passes
+# when the simulator exits 0, the bench prints its line of success, all five SDF files report every
+# cell matched, every path and check applied and no wire unresolved, and no check is violated.
+timed_verdict = awk -v name=$(1) -v corner=$(2) -v pass='$(4)' -v cycles='$(5)' -v tchk=$(3:.log=.tchk) ' \
+    /^\[sdf\]/ { files++; \
+      if (match($$0, /cells [0-9]+\/[0-9]+ matched \(0 not found, 0 CELLTYPE mismatch\)/)) { split(substr($$0, RSTART + 6), c, /[\/ ]/); cells += c[1]; if (c[1] != c[2]) bad = bad " cells" } else bad = bad " cells"; \
+      if (match($$0, /IOPATH [0-9]+ \([0-9]+ applied\)/)) { split(substr($$0, RSTART), p, /[ (]+/); paths += p[3]; if (p[2] != p[3]) bad = bad " paths" } else bad = bad " paths"; \
+      if (match($$0, /TIMINGCHECK [0-9]+ \([0-9]+ applied\)/)) { split(substr($$0, RSTART), t, /[ (]+/); checks += t[3]; if (t[2] != t[3]) bad = bad " checks" } else bad = bad " checks"; \
+      if (match($$0, /INTERCONNECT\/PORT [0-9]+ \([0-9]+ applied, [0-9]+ unresolved\)/)) { split(substr($$0, RSTART), w, /[ (,]+/); wires += w[3]; if (w[5] != 0) bad = bad " wires" } else bad = bad " wires"; \
+      if ($$0 !~ / 0 infeasible/) infeasible = 1 } \
+    /entries were not applied|cannot open|No such file/ { bad = bad " unapplied" } \
+    /^\[tchk\]/ { split($$0, v, /: /); split(v[2], n, / /); violations = n[1] } \
+    $$0 ~ pass { passed = 1 } \
+    cycles != "" && $$0 ~ cycles { seen = $$0; sub(/.* after /, "", seen); sub(/ cycles.*/, "", seen) } \
+    /^status / { status = $$2; seconds = $$4 } \
+    END { if (files != 5) bad = bad " sdf_files=" files + 0; \
+      while ((getline row < tchk) > 0) rows++; if (rows == 0) bad = bad " no_violation_list"; else if (rows > 1) bad = bad " listed_violations"; \
+      if (violations == "") bad = bad " no_tchk_report"; else if (violations != 0) bad = bad " violations"; \
+      if (status != 0) bad = bad " exit=" status; if (!passed) bad = bad " bench"; \
+      printf "%-12s %-4s %-6s cycles %-6s cells %d paths %d wires %d checks %d violations %s seconds %s%s%s\n", \
+        name, corner, bad == "" ? "passed" : "FAILED", seen == "" ? "-" : seen, cells, paths, wires, checks, \
+        violations == "" ? "-" : violations, seconds, infeasible ? " (some negative check windows infeasible)" : "", \
+        bad == "" ? "" : " (" substr(bad, 2) ")" }' $(3) | tee -a $(TIMED)/summary.txt
+
+# BIST
+$(TIMED)/bist.f: $(TIMED_NETLISTS) tests/gate_bist_tb.sv tests/barito_er_harness.svh $(TIMED_MODELS)
+	@mkdir -p $(@D)
+	printf '%s\n' +incdir+tests $(CELL_MODELS) $(TIMED_MODELS) $(TIMED_NETLISTS) tests/gate_bist_tb.sv > $@
+
+TIMED_SDFS = $(TIMED)/$(TOP)_$(1).sdf $(TIMED)/$(PARTITION)_$(1).sdf
+
+check-timed: timed-sdf $(TIMED)/bist.f $(TIMED)/scan.f $(TIMED)/chains.args $(TIMED)/workload.f
+	@$(call need,$(TIMED_SOURCES))
+	@rm -f $(TIMED)/summary.txt
+	@echo "timed runs of $(BUILD) at commit $$(git describe --always --dirty)" > $(TIMED)/summary.txt
+	@for corner in $(TIMED_CORNERS); do \
+	  $(MAKE) --no-print-directory timed-bist-$$corner || true; \
+	done
+	@$(MAKE) --no-print-directory timed-scan-reference || echo "scan-ref     -    FAILED, the untimed capture run failed" >> $(TIMED)/summary.txt
+	@for corner in $(TIMED_CORNERS); do \
+	  $(MAKE) --no-print-directory timed-scan-$$corner || true; \
+	done
+	@$(MAKE) --no-print-directory timed-workload-reference || echo "events-ref   -    FAILED, the RTL run failed" >> $(TIMED)/summary.txt
+	@for corner in $(TIMED_CORNERS); do \
+	  $(MAKE) --no-print-directory timed-workload-$$corner || true; \
+	done
+	@cat $(TIMED)/summary.txt
+	@! grep -q FAILED $(TIMED)/summary.txt
+	@[ $$(grep -c ' passed' $(TIMED)/summary.txt) -eq 10 ] || { echo "check-timed: the summary lacks some of its 10 runs"; exit 1; }
+
+timed-bist-%:
+	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,+input_delay_ns=$(TIMED_INPUT_DELAY_$*) +pin_only,$(TIMED)/bist_$*.log)
+	@$(call timed_verdict,bist,$*,$(TIMED)/bist_$*.log,^GATE BIST PASS,^run from pin: bist_done after)
+
+# SCAN
+# The chains are traced on the routed netlists for their lengths. The untimed run of the same pattern
+# and capture gives the reference for the captured bits.
+$(TIMED)/chains.args: $(TIMED_NETLISTS) scripts/scan_shift.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/scan_shift.tcl $(BUILD)/$(TOP)/final.v $(BUILD)/$(PARTITION)/final.v $@ > $(TIMED)/chains.txt \
+	  || { cat $(TIMED)/chains.txt; exit 1; }
+$(TIMED)/scan.f: $(TIMED_NETLISTS) tests/scan_shift_tb.sv $(TIMED_MODELS)
+	@mkdir -p $(@D)
+	printf '%s\n' $(CELL_MODELS) $(TIMED_MODELS) $(TIMED_NETLISTS) tests/scan_shift_tb.sv > $@
+$(TIMED)/scan_untimed.f: $(TIMED_NETLISTS) tests/scan_shift_tb.sv
+	@$(call file_list,$@,$(TIMED_NETLISTS) tests/scan_shift_tb.sv)
+
+timed-scan-reference: $(TIMED)/chains.args $(TIMED)/scan_untimed.f
+	@$(call simulate,$(TIMED)/scan_untimed.f,scan_shift_tb,$$(cat $(TIMED)/chains.args) +capture_file=$(TIMED)/capture_untimed.txt,$(TIMED)/scan_untimed.log,SCAN SHIFT PASS)
+
+timed-scan-%: $(TIMED)/chains.args $(TIMED)/scan.f
+	@$(call timed_run,$(TIMED)/scan.f,scan_shift_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,$$(cat $(TIMED)/chains.args) +input_delay_ns=$(TIMED_SHIFT_INPUT_DELAY_$*) +capture_file=$(TIMED)/capture_$*.txt,$(TIMED)/scan_$*.log)
+	@$(call timed_verdict,scan,$*,$(TIMED)/scan_$*.log,^SCAN SHIFT PASS,)
+	@if [ -s $(TIMED)/capture_$*.txt ] && cmp -s $(TIMED)/capture_$*.txt $(TIMED)/capture_untimed.txt; then \
+	  echo "capture      $* passed, $$(grep -o 'known' $(TIMED)/scan_$*.log | wc -l) chains equal to the untimed run" | tee -a $(TIMED)/summary.txt; \
+	else \
+	  echo "capture      $* FAILED, captured bits differ from the untimed run or are missing" | tee -a $(TIMED)/summary.txt; fi
+
+# WORKLOAD
+# The RTL with the project's SRAM models gives the outbound events of the same stimulus.
+$(TIMED)/workload.f: $(TIMED_NETLISTS) tests/workload_tb.sv tests/barito_er_harness.svh $(TIMED_MODELS)
+	@mkdir -p $(@D)
+	printf '%s\n' +incdir+tests $(CELL_MODELS) $(TIMED_MODELS) $(TIMED_NETLISTS) tests/workload_tb.sv > $@
+$(TIMED)/workload_rtl.f: $(RTL) tests/workload_tb.sv tests/barito_er_harness.svh
+	@$(call file_list,$@,$(RTL) tests/workload_tb.sv)
+
+timed-workload-reference: $(TIMED)/workload_rtl.f
+	@$(call simulate,$(TIMED)/workload_rtl.f,workload_tb,+events_file=$(TIMED)/events_rtl.txt,$(TIMED)/workload_rtl.log,WORKLOAD DONE)
+
+timed-workload-%: $(TIMED)/workload.f
+	@$(call timed_run,$(TIMED)/workload.f,workload_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,+input_delay_ns=$(TIMED_INPUT_DELAY_$*) +events_file=$(TIMED)/events_$*.txt,$(TIMED)/workload_$*.log)
+	@$(call timed_verdict,workload,$*,$(TIMED)/workload_$*.log,^WORKLOAD DONE,)
+	@if [ -s $(TIMED)/events_$*.txt ] && cmp -s $(TIMED)/events_$*.txt $(TIMED)/events_rtl.txt; then \
+	  echo "events       $* passed, $$(wc -l < $(TIMED)/events_$*.txt) outbound events equal to the RTL run, link by link in order" | tee -a $(TIMED)/summary.txt; \
+	else \
+	  echo "events       $* FAILED, outbound events differ from the RTL run or are missing" | tee -a $(TIMED)/summary.txt; fi
+
+# NEGATIVE
+# Each case must fail, for the reason given: a stuck SRAM bit seen by BIST at the slow corner, a
+# period below the slow corner's worst path, the partition's SDF applied to the top scope, and a
+# missing SDF file. The last three end after 2,000 cycles.
+TIMED_NEGATIVE := $(TIMED)/negative
+TIMED_SHORT := -timeout 20000000
+
+check-timed-negative: timed-sdf $(TIMED)/bist.f
+	@mkdir -p $(TIMED_NEGATIVE) && rm -f $(TIMED_NEGATIVE)/summary.txt
+	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,slow,$(TIMED)/$(TOP)_slow.sdf,$(TIMED)/$(PARTITION)_slow.sdf,+input_delay_ns=3.9 +pin_only +fault_macro=7 +sram_stuck1=3c5a,$(TIMED_NEGATIVE)/stuck.log)
+	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,slow,$(TIMED)/$(TOP)_slow.sdf,$(TIMED)/$(PARTITION)_slow.sdf,+input_delay_ns=3.0 +pin_only +period_ns=6.5 $(TIMED_SHORT),$(TIMED_NEGATIVE)/period.log)
+	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,slow,$(TIMED)/$(PARTITION)_fast.sdf,$(TIMED)/$(PARTITION)_slow.sdf,+input_delay_ns=3.9 +pin_only $(TIMED_SHORT),$(TIMED_NEGATIVE)/scope.log)
+	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,slow,$(TIMED)/$(TOP)_slow.sdf,$(TIMED_NEGATIVE)/missing.sdf,+input_delay_ns=3.9 +pin_only $(TIMED_SHORT),$(TIMED_NEGATIVE)/missing.log)
+	@$(MAKE) --no-print-directory TIMED_SUMMARY_DIR=$(TIMED_NEGATIVE) timed-negative-verdicts
+	@cat $(TIMED_NEGATIVE)/summary.txt
+	@! grep -q 'MISSED' $(TIMED_NEGATIVE)/summary.txt
+
+# $(call timed_expect,CASE,REASON) passes when the run's verdict is FAILED and names the reason.
+timed_expect = line=$$($(subst $(TIMED)/summary.txt,$(TIMED_NEGATIVE)/verdicts.txt,$(call timed_verdict,$(1),slow,$(TIMED_NEGATIVE)/$(1).log,^GATE BIST PASS,^run from pin: bist_done after))); \
+               if echo "$$line" | grep -q ' FAILED .*$(2)'; then echo "$(1): failed as it must ($(2)): $$line"; \
+               else echo "$(1): MISSED, the run did not fail for $(2): $$line"; fi >> $(TIMED_NEGATIVE)/summary.txt
+
+timed-negative-verdicts:
+	@$(call timed_expect,stuck,bench)
+	@grep -q 'failing macros: u_link1.u_xlat1.u_macro$$' $(TIMED_NEGATIVE)/stuck.log \
+	  && grep -q 'bist_fail 1' $(TIMED_NEGATIVE)/stuck.log \
+	  && echo "stuck: BIST_STATUS names u_link1.u_xlat1.u_macro alone and bist_fail is 1" >> $(TIMED_NEGATIVE)/summary.txt \
+	  || echo "stuck: MISSED, the fail bit or bist_fail is not that of the faulty macro" >> $(TIMED_NEGATIVE)/summary.txt
+	@$(call timed_expect,period,violations)
+	@$(call timed_expect,scope,cells)
+	@$(call timed_expect,missing,sdf_files)
+
+.PHONY: timed-scan-reference timed-workload-reference timed-negative-verdicts
