@@ -223,3 +223,4 @@ ci-flow: check-targets-$(PARTITION) prove-$(PARTITION)
 
 include ci.mk
 -include tools/checks.mk
+-include tools/timed.mk
