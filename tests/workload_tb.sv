@@ -119,10 +119,13 @@ module workload_tb;
     if (file == 0)
       $fatal(1, "cannot write %s", events_file);
 
+    // The cycles after the release count from the next rising edge, so that every run starts its
+    // traffic in the same cycle whatever its input delay.
     #1 rst_n = 1'b0;
     wait_cycles(6);
     @(posedge clk);
     #(PERIOD / 4) rst_n = 1'b1;
+    @(posedge clk);
     wait_cycles(8);
     watch_outputs = 1'b1;
 
@@ -131,6 +134,7 @@ module workload_tb;
     ahb_read(TIME_NOW, rdata, error);
     time_base = rdata[11:0];
     time_read_at = cycle;
+    $display("TIME_NOW %03h read in cycle %0d", time_base, time_read_at);
     run_traffic();
     $fclose(file);
 
