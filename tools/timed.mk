@@ -76,18 +76,33 @@ TIMED_SDFS = $(TIMED)/$(TOP)_$(1).sdf $(TIMED)/$(PARTITION)_$(1).sdf
 
 check-timed: timed-sdf $(TIMED)/bist.f $(TIMED)/scan.f $(TIMED)/chains.args $(TIMED)/workload.f
 	@$(call need,$(TIMED_SOURCES))
-	@rm -f $(TIMED)/summary.txt
+	@rm -f $(TIMED)/bist_* $(TIMED)/scan_*.log $(TIMED)/scan_*.tchk $(TIMED)/workload_*.log $(TIMED)/workload_*.tchk $(TIMED)/capture_*.txt $(TIMED)/events_*.txt
+	@for corner in $(TIMED_CORNERS); do $(MAKE) --no-print-directory timed-bist-$$corner; done
+	@$(MAKE) --no-print-directory timed-scan-reference || true
+	@for corner in $(TIMED_CORNERS); do $(MAKE) --no-print-directory timed-scan-$$corner; done
+	@$(MAKE) --no-print-directory timed-workload-reference || true
+	@for corner in $(TIMED_CORNERS); do $(MAKE) --no-print-directory timed-workload-$$corner; done
+	@$(MAKE) --no-print-directory timed-summary
+
+# SUMMARY
+# One line for each run and corner, read from the logs, and one for each comparison with the untimed
+# or RTL run. A missing log or file fails its line.
+timed-summary:
 	@echo "timed runs of $(BUILD) at commit $$(git describe --always --dirty)" > $(TIMED)/summary.txt
 	@for corner in $(TIMED_CORNERS); do \
-	  $(MAKE) --no-print-directory timed-bist-$$corner || true; \
+	  $(call timed_verdict,bist,$$corner,$(TIMED)/bist_$$corner.log,^GATE BIST PASS,^run from pin: bist_done after) > /dev/null; \
 	done
-	@$(MAKE) --no-print-directory timed-scan-reference || echo "scan-ref     -    FAILED, the untimed capture run failed" >> $(TIMED)/summary.txt
 	@for corner in $(TIMED_CORNERS); do \
-	  $(MAKE) --no-print-directory timed-scan-$$corner || true; \
+	  $(call timed_verdict,scan,$$corner,$(TIMED)/scan_$$corner.log,^SCAN SHIFT PASS,) > /dev/null; \
+	  if [ -s $(TIMED)/capture_$$corner.txt ] && cmp -s $(TIMED)/capture_$$corner.txt $(TIMED)/capture_untimed.txt; then \
+	    echo "capture      $$corner passed, $$(grep -c '^chain' $(TIMED)/capture_$$corner.txt) chains equal to the untimed run, $$(tr -cd x < $(TIMED)/capture_$$corner.txt | wc -c) bits unknown in both"; \
+	  else echo "capture      $$corner FAILED, the captured bits differ from the untimed run or are missing"; fi >> $(TIMED)/summary.txt; \
 	done
-	@$(MAKE) --no-print-directory timed-workload-reference || echo "events-ref   -    FAILED, the RTL run failed" >> $(TIMED)/summary.txt
 	@for corner in $(TIMED_CORNERS); do \
-	  $(MAKE) --no-print-directory timed-workload-$$corner || true; \
+	  $(call timed_verdict,workload,$$corner,$(TIMED)/workload_$$corner.log,^WORKLOAD DONE,) > /dev/null; \
+	  if [ -s $(TIMED)/events_$$corner.txt ] && cmp -s $(TIMED)/events_$$corner.txt $(TIMED)/events_rtl.txt; then \
+	    echo "events       $$corner passed, $$(wc -l < $(TIMED)/events_$$corner.txt) outbound events equal to the RTL run, link by link in order"; \
+	  else echo "events       $$corner FAILED, the outbound events differ from the RTL run or are missing"; fi >> $(TIMED)/summary.txt; \
 	done
 	@cat $(TIMED)/summary.txt
 	@! grep -q FAILED $(TIMED)/summary.txt
@@ -95,7 +110,6 @@ check-timed: timed-sdf $(TIMED)/bist.f $(TIMED)/scan.f $(TIMED)/chains.args $(TI
 
 timed-bist-%:
 	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,+input_delay_ns=$(TIMED_INPUT_DELAY_$*) +pin_only,$(TIMED)/bist_$*.log)
-	@$(call timed_verdict,bist,$*,$(TIMED)/bist_$*.log,^GATE BIST PASS,^run from pin: bist_done after)
 
 # SCAN
 # The chains are traced on the routed netlists for their lengths. The untimed run of the same pattern
@@ -115,11 +129,6 @@ timed-scan-reference: $(TIMED)/chains.args $(TIMED)/scan_untimed.f
 
 timed-scan-%: $(TIMED)/chains.args $(TIMED)/scan.f
 	@$(call timed_run,$(TIMED)/scan.f,scan_shift_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,$$(cat $(TIMED)/chains.args) +input_delay_ns=$(TIMED_SHIFT_INPUT_DELAY_$*) +capture_file=$(TIMED)/capture_$*.txt,$(TIMED)/scan_$*.log)
-	@$(call timed_verdict,scan,$*,$(TIMED)/scan_$*.log,^SCAN SHIFT PASS,)
-	@if [ -s $(TIMED)/capture_$*.txt ] && cmp -s $(TIMED)/capture_$*.txt $(TIMED)/capture_untimed.txt; then \
-	  echo "capture      $* passed, $$(grep -o 'known' $(TIMED)/scan_$*.log | wc -l) chains equal to the untimed run" | tee -a $(TIMED)/summary.txt; \
-	else \
-	  echo "capture      $* FAILED, captured bits differ from the untimed run or are missing" | tee -a $(TIMED)/summary.txt; fi
 
 # WORKLOAD
 # The RTL with the project's SRAM models gives the outbound events of the same stimulus.
@@ -134,11 +143,6 @@ timed-workload-reference: $(TIMED)/workload_rtl.f
 
 timed-workload-%: $(TIMED)/workload.f
 	@$(call timed_run,$(TIMED)/workload.f,workload_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,+input_delay_ns=$(TIMED_INPUT_DELAY_$*) +events_file=$(TIMED)/events_$*.txt,$(TIMED)/workload_$*.log)
-	@$(call timed_verdict,workload,$*,$(TIMED)/workload_$*.log,^WORKLOAD DONE,)
-	@if [ -s $(TIMED)/events_$*.txt ] && cmp -s $(TIMED)/events_$*.txt $(TIMED)/events_rtl.txt; then \
-	  echo "events       $* passed, $$(wc -l < $(TIMED)/events_$*.txt) outbound events equal to the RTL run, link by link in order" | tee -a $(TIMED)/summary.txt; \
-	else \
-	  echo "events       $* FAILED, outbound events differ from the RTL run or are missing" | tee -a $(TIMED)/summary.txt; fi
 
 # NEGATIVE
 # Each case must fail, for the reason given: a stuck SRAM bit seen by BIST at the slow corner, a
@@ -169,7 +173,10 @@ timed-negative-verdicts:
 	  && echo "stuck: BIST_STATUS names u_link1.u_xlat1.u_macro alone and bist_fail is 1" >> $(TIMED_NEGATIVE)/summary.txt \
 	  || echo "stuck: MISSED, the fail bit or bist_fail is not that of the faulty macro" >> $(TIMED_NEGATIVE)/summary.txt
 	@$(call timed_expect,period,violations)
+	@grep -q '^FAIL .* changed at .* later than' $(TIMED_NEGATIVE)/period.log \
+	  && echo "period: the output window check fails too: $$(grep -m 1 '^FAIL .* changed at' $(TIMED_NEGATIVE)/period.log)" >> $(TIMED_NEGATIVE)/summary.txt \
+	  || echo "period: MISSED, no output changed outside its window" >> $(TIMED_NEGATIVE)/summary.txt
 	@$(call timed_expect,scope,cells)
 	@$(call timed_expect,missing,sdf_files)
 
-.PHONY: timed-scan-reference timed-workload-reference timed-negative-verdicts
+.PHONY: timed-summary timed-scan-reference timed-workload-reference timed-negative-verdicts
