@@ -20,11 +20,13 @@ TIMED_NETLISTS := $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(TOP)/final.v
 
 .PHONY: check-timed check-timed-negative timed-sdf
 
+timed_need = for file in $(1); do [ -e $$file ] || { echo "$$file is missing: the layout has not reached final"; exit 1; }; done
+
 # SDF
 # One timer session for each level and corner.
 # The files are written again at every run, so that they always follow the layout in $(BUILD).
 $(TIMED)/%.sdf: FORCE
-	@$(call need,$(TIMED_SOURCES))
+	@$(call timed_need,$(TIMED_SOURCES))
 	@mkdir -p $(@D)
 	$(call timer,$(firstword $(subst _, ,$*))_$(word 2,$(subst _, ,$*)),scripts/write_sdf.tcl,$(@D)/sdf_$*.log,CORNER=$(lastword $(subst _, ,$*)) SDF_OUT=$(abspath $@))
 	@cat $(TIMED)/$*.txt
@@ -75,7 +77,7 @@ $(TIMED)/bist.f: $(TIMED_NETLISTS) tests/gate_bist_tb.sv tests/barito_er_harness
 TIMED_SDFS = $(TIMED)/$(TOP)_$(1).sdf $(TIMED)/$(PARTITION)_$(1).sdf
 
 check-timed: timed-sdf $(TIMED)/bist.f $(TIMED)/scan.f $(TIMED)/chains.args $(TIMED)/workload.f
-	@$(call need,$(TIMED_SOURCES))
+	@$(call timed_need,$(TIMED_SOURCES))
 	@rm -f $(TIMED)/bist_* $(TIMED)/scan_*.log $(TIMED)/scan_*.tchk $(TIMED)/workload_*.log $(TIMED)/workload_*.tchk $(TIMED)/capture_*.txt $(TIMED)/events_*.txt
 	@for corner in $(TIMED_CORNERS); do $(MAKE) --no-print-directory timed-bist-$$corner; done
 	@$(MAKE) --no-print-directory timed-scan-reference || true
@@ -146,18 +148,20 @@ timed-workload-%: $(TIMED)/workload.f
 
 # NEGATIVE
 # Each case must fail, for the reason given: a stuck SRAM bit seen by BIST at the slow corner, a
-# period below the slow corner's worst path, the partition's SDF applied to the top scope, and a
-# missing SDF file. The last three end after 2,000 cycles.
+# period below the slow corner's worst path, the partition's SDF applied to the top scope, a missing
+# SDF file, and outputs that a 5.5 ns clock leaves changing after their output delay. All but the
+# first end after 20 us.
 TIMED_NEGATIVE := $(TIMED)/negative
 TIMED_SHORT := -timeout 20000000
 
-check-timed-negative: timed-sdf $(TIMED)/bist.f
+check-timed-negative: timed-sdf $(TIMED)/bist.f $(TIMED)/workload.f
 	@mkdir -p $(TIMED_NEGATIVE) && rm -f $(TIMED_NEGATIVE)/summary.txt
 	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,slow,$(TIMED)/$(TOP)_slow.sdf,$(TIMED)/$(PARTITION)_slow.sdf,+input_delay_ns=3.9 +pin_only +fault_macro=7 +sram_stuck1=3c5a,$(TIMED_NEGATIVE)/stuck.log)
 	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,slow,$(TIMED)/$(TOP)_slow.sdf,$(TIMED)/$(PARTITION)_slow.sdf,+input_delay_ns=3.0 +pin_only +period_ns=6.5 $(TIMED_SHORT),$(TIMED_NEGATIVE)/period.log)
 	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,slow,$(TIMED)/$(PARTITION)_fast.sdf,$(TIMED)/$(PARTITION)_slow.sdf,+input_delay_ns=3.9 +pin_only $(TIMED_SHORT),$(TIMED_NEGATIVE)/scope.log)
 	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,slow,$(TIMED)/$(TOP)_slow.sdf,$(TIMED_NEGATIVE)/missing.sdf,+input_delay_ns=3.9 +pin_only $(TIMED_SHORT),$(TIMED_NEGATIVE)/missing.log)
-	@$(MAKE) --no-print-directory TIMED_SUMMARY_DIR=$(TIMED_NEGATIVE) timed-negative-verdicts
+	@$(call timed_run,$(TIMED)/workload.f,workload_tb,slow,$(TIMED)/$(TOP)_slow.sdf,$(TIMED)/$(PARTITION)_slow.sdf,+input_delay_ns=1.0 +period_ns=5.5 +events_file=$(TIMED_NEGATIVE)/events.txt $(TIMED_SHORT),$(TIMED_NEGATIVE)/window.log)
+	@$(MAKE) --no-print-directory timed-negative-verdicts
 	@cat $(TIMED_NEGATIVE)/summary.txt
 	@! grep -q 'MISSED' $(TIMED_NEGATIVE)/summary.txt
 
@@ -173,9 +177,9 @@ timed-negative-verdicts:
 	  && echo "stuck: BIST_STATUS names u_link1.u_xlat1.u_macro alone and bist_fail is 1" >> $(TIMED_NEGATIVE)/summary.txt \
 	  || echo "stuck: MISSED, the fail bit or bist_fail is not that of the faulty macro" >> $(TIMED_NEGATIVE)/summary.txt
 	@$(call timed_expect,period,violations)
-	@grep -q '^FAIL .* changed at .* later than' $(TIMED_NEGATIVE)/period.log \
-	  && echo "period: the output window check fails too: $$(grep -m 1 '^FAIL .* changed at' $(TIMED_NEGATIVE)/period.log)" >> $(TIMED_NEGATIVE)/summary.txt \
-	  || echo "period: MISSED, no output changed outside its window" >> $(TIMED_NEGATIVE)/summary.txt
+	@grep -q '^FAIL .* changed at .* later than' $(TIMED_NEGATIVE)/window.log \
+	  && echo "window: failed as it must: $$(grep -m 1 '^FAIL .* changed at' $(TIMED_NEGATIVE)/window.log)" >> $(TIMED_NEGATIVE)/summary.txt \
+	  || echo "window: MISSED, no output changed outside its window" >> $(TIMED_NEGATIVE)/summary.txt
 	@$(call timed_expect,scope,cells)
 	@$(call timed_expect,missing,sdf_files)
 
