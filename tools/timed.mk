@@ -55,7 +55,7 @@ timed_verdict = awk -v name=$(1) -v corner=$(2) -v pass='$(4)' -v cycles='$(5)' 
       if (match($$0, /TIMINGCHECK [0-9]+ \([0-9]+ applied\)/)) { split(substr($$0, RSTART), t, /[ (]+/); checks += t[3]; if (t[2] != t[3]) bad = bad " checks" } else bad = bad " checks"; \
       if (match($$0, /INTERCONNECT\/PORT [0-9]+ \([0-9]+ applied, [0-9]+ unresolved\)/)) { split(substr($$0, RSTART), w, /[ (,]+/); wires += w[3]; if (w[5] != 0) bad = bad " wires" } else bad = bad " wires"; \
       if ($$0 !~ / 0 infeasible/) infeasible = 1 } \
-    /entries were not applied|cannot open|No such file/ { bad = bad " unapplied" } \
+    /entries were not applied|cannot read|cannot open|No such file/ { bad = bad " unapplied" } \
     /^\[tchk\]/ { split($$0, v, /: /); split(v[2], n, / /); violations = n[1] } \
     $$0 ~ pass { passed = 1 } \
     cycles != "" && $$0 ~ cycles { seen = $$0; sub(/.* after /, "", seen); sub(/ cycles.*/, "", seen) } \
