@@ -4,6 +4,9 @@
 # of $(BUILD) as they stand and fails when one is missing.
 TIMED := $(BUILD)/checks/final/timed
 TIMED_CORNERS := slow fast
+# The runs go side by side, the two scan runs first since they take longest. A failed run shows in the
+# summary, which reads every log.
+TIMED_JOBS := 4
 TIMED_TRIPLET_slow := max
 TIMED_TRIPLET_fast := min
 # Inputs change at the latest time that the input delays allow at the slow corner (setup), and at the
@@ -79,11 +82,8 @@ TIMED_SDFS = $(TIMED)/$(TOP)_$(1).sdf $(TIMED)/$(PARTITION)_$(1).sdf
 check-timed: timed-sdf $(TIMED)/bist.f $(TIMED)/scan.f $(TIMED)/chains.args $(TIMED)/workload.f
 	@$(call timed_need,$(TIMED_SOURCES))
 	@rm -f $(TIMED)/bist_* $(TIMED)/scan_*.log $(TIMED)/scan_*.tchk $(TIMED)/workload_*.log $(TIMED)/workload_*.tchk $(TIMED)/capture_*.txt $(TIMED)/events_*.txt
-	@for corner in $(TIMED_CORNERS); do $(MAKE) --no-print-directory timed-bist-$$corner; done
-	@$(MAKE) --no-print-directory timed-scan-reference || true
-	@for corner in $(TIMED_CORNERS); do $(MAKE) --no-print-directory timed-scan-$$corner; done
-	@$(MAKE) --no-print-directory timed-workload-reference || true
-	@for corner in $(TIMED_CORNERS); do $(MAKE) --no-print-directory timed-workload-$$corner; done
+	@$(MAKE) --no-print-directory -k -j $(TIMED_JOBS) $(foreach run,scan bist workload,$(foreach corner,$(TIMED_CORNERS),timed-$(run)-$(corner))) \
+	  timed-scan-reference timed-workload-reference || true
 	@$(MAKE) --no-print-directory timed-summary
 
 # SUMMARY
