@@ -36,7 +36,7 @@ ci:
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level (the partition first,
 # since the top's levels check reads its verdict), then the project's own checks on the routed design.
-SIGNOFF_STEPS := $(PARTITION) $(TOP) flat assembly own targets
+SIGNOFF_STEPS := $(PARTITION) $(TOP) flat assembly own targets timed
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as is done once after a change
 # that moves them.
@@ -70,6 +70,11 @@ signoff-assembly: ir-assembly
 signoff-own: layout
 	$(MAKE) --no-print-directory check-own STAGE=final
 signoff-targets: layout check-targets
+
+# Timed gate-level runs of BIST, scan shift and capture and a workload at both corners, on SDF written
+# from the routed databases. check-timed-negative shows each of their checks failing.
+signoff-timed: layout
+	$(MAKE) --no-print-directory check-timed
 
 signoff:
 	@mkdir -p $(BUILD)/signoff

@@ -1,4 +1,4 @@
-r11: timed gate-level simulation
+r13: timed gate-level simulation
 ================================
 
 We simulated the release 1.0 routed netlists (commit faa8b72's layout) with
