@@ -27,13 +27,10 @@ read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set unannotated 0
-foreach {line count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {
-    incr unannotated $count
-}
-if {![regexp {Found \d+ unannotated drivers} $annotation] || $unannotated} {
+lassign [unannotated_drivers $annotation] wired open partial
+if {[llength $wired] || $partial} {
     puts $annotation
-    error "write_sdf: $unannotated drivers have no extracted parasitics"
+    error "write_sdf: [expr {[llength $wired] + $partial}] drivers have no extracted parasitics: [lrange $wired 0 9]"
 }
 
 # PARTITION INPUTS
