@@ -136,7 +136,9 @@ proc unannotated_drivers {report} {
     set wired {}
     set open 0
     foreach name $pins {
-        if {[llength [get_nets -quiet -of_objects [get_pins $name]]]} {
+        # OpenSTA gives NULL for the net of an open pin, and the layout tool nothing.
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {[llength $net] && $net ne "NULL"} {
             lappend wired $name
         } else {
             incr open
