@@ -58,7 +58,7 @@ within 15% of their mean length.
 
 Loading a pattern therefore takes 1,134 shift cycles (45.4 us at 25 MHz), and
 the patterns of the two top chains are padded by 263 cycles. These lengths are those of the
-release 1.0 netlists (run r09). They are the scan stitch's
+release 1.0 and 1.1 netlists (runs r09 and r14). They are the scan stitch's
 report of each level (``scan chain`` lines of its log) and were traced again
 on both routed netlists by the chain tracer of the scan shift check, which
 found every flip-flop on a chain. The SRAMs are not in any chain and are off in
@@ -75,7 +75,7 @@ reach a SRAM, and then runs March C- twice on every SRAM in parallel, first on
 the alternating background (``0x5555``) and then on the solid one. The run
 takes 10,259 cycles from the request to ``bist_done``, 89.0 us at 115.2 MHz.
 That is the testbench's count on the RTL and the run from the ``bist_start``
-pin on the assembled release netlists (run r09).
+pin on the assembled release netlists, without and with delays (run r14).
 ``bist_done`` then rises and stays high until the next start or reset, and
 ``bist_fail`` is high if any SRAM failed. Over AHB, ``BIST_STATUS``
 (``0xC018``) gives busy, done, fail and one fail bit per SRAM (bits 19:16 the
@@ -84,3 +84,36 @@ routing SRAMs of ports 0 to 3, bit 20 + 2k + m translation SRAM m of link k).
 After a run every table word is zero and the input ports stay disabled. In the
 system, software must reload the routing and translation tables and then
 write ``PORT_ENABLE``.
+
+Timed simulation
+----------------
+
+Both test features were run on the assembled routed netlists of release 1.1
+with SDF delays written from the routed layout and the sign-off's extracted
+parasitics, at the slow corner with the late delays and at the fast corner
+with the early ones (``make check-timed``, run r14). Every timing check of the
+cell models and of the SRAM models, which repeat the Liberty's checks, was on.
+The bench drives the pins 3.9 ns (10 ns in shift) after the mean clock arrival
+at the slow corner and at the arrival itself at the fast corner, and reads the
+outputs 3.5 ns (10 ns in shift) before the next arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slow corner
+     - fast corner
+   * - BIST from ``bist_start`` at 115.2 MHz
+     - pass in 10,259 cycles
+     - pass in 10,259 cycles
+   * - scan shift at 25 MHz through all ten chains
+     - pattern out intact
+     - pattern out intact
+   * - one capture cycle (``scan_en`` low, ``test_mode`` high), shifted out
+     - equal to the untimed netlist run
+     - equal to the untimed netlist run
+
+No run reported a timing-check violation. A stuck bit planted in translation
+SRAM 1 of link 1 made the timed BIST run fail with ``bist_fail`` high and that
+macro's bit alone set in ``BIST_STATUS`` (run r13). The start over
+``BIST_CTRL`` was simulated without delays only.

@@ -1,5 +1,5 @@
 r12: the partition's Metal5 straps, third attempt
-================================================
+=================================================
 
 The requirements place the partition's grid on Metal5 and TopMetal1. Release
 1.0 had Metal5 straps only over the two translation SRAMs, after two trials in

@@ -162,3 +162,23 @@ and holds the figures that later runs are compared with.
      - 2 and 1,975 edges, cleared
      - 0
      - 275,850, 199,420 (sign-off), spares and ties included
+   * - `r12 <r12_partition_grid.rst>`_
+     - 9489096
+     - barito_link
+     - GDS with Metal5 straps over the core, sign-off grid, IR, slack and routing PASS
+     - +0.383
+     - 0
+     - +0.062
+     - 5 edges, cleared
+     - 0
+     - not recorded
+   * - `r13 <r13_timed_simulation.rst>`_
+     - faa8b72 layout
+     - both
+     - timed gate-level runs of BIST, scan and workload at both corners, all passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
