@@ -147,7 +147,7 @@ timed-workload-%: $(TIMED)/workload.f
 	@$(call timed_run,$(TIMED)/workload.f,workload_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,+input_delay_ns=$(TIMED_INPUT_DELAY_$*) +events_file=$(TIMED)/events_$*.txt,$(TIMED)/workload_$*.log)
 
 # NEGATIVE
-# Each case must fail, for the reason given: a stuck SRAM bit seen by BIST at the slow corner, a
+# Each case must fail, for the reason given: a stuck SRAM bit seen by BIST at either corner, a
 # period below the slow corner's worst path, the partition's SDF applied to the top scope, a missing
 # SDF file, and outputs that a 5.5 ns clock leaves changing after their output delay. All but the
 # first end after 20 us.
@@ -157,6 +157,7 @@ TIMED_SHORT := -timeout 20000000
 check-timed-negative: timed-sdf $(TIMED)/bist.f $(TIMED)/workload.f
 	@mkdir -p $(TIMED_NEGATIVE) && rm -f $(TIMED_NEGATIVE)/summary.txt
 	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,slow,$(TIMED)/$(TOP)_slow.sdf,$(TIMED)/$(PARTITION)_slow.sdf,+input_delay_ns=3.9 +pin_only +fault_macro=7 +sram_stuck1=3c5a,$(TIMED_NEGATIVE)/stuck.log)
+	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,fast,$(TIMED)/$(TOP)_fast.sdf,$(TIMED)/$(PARTITION)_fast.sdf,+input_delay_ns=0.0 +pin_only +fault_macro=7 +sram_stuck1=3c5a,$(TIMED_NEGATIVE)/stuck_fast.log)
 	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,slow,$(TIMED)/$(TOP)_slow.sdf,$(TIMED)/$(PARTITION)_slow.sdf,+input_delay_ns=3.0 +pin_only +period_ns=6.5 $(TIMED_SHORT),$(TIMED_NEGATIVE)/period.log)
 	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,slow,$(TIMED)/$(PARTITION)_fast.sdf,$(TIMED)/$(PARTITION)_slow.sdf,+input_delay_ns=3.9 +pin_only $(TIMED_SHORT),$(TIMED_NEGATIVE)/scope.log)
 	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,slow,$(TIMED)/$(TOP)_slow.sdf,$(TIMED_NEGATIVE)/missing.sdf,+input_delay_ns=3.9 +pin_only $(TIMED_SHORT),$(TIMED_NEGATIVE)/missing.log)
@@ -165,8 +166,8 @@ check-timed-negative: timed-sdf $(TIMED)/bist.f $(TIMED)/workload.f
 	@cat $(TIMED_NEGATIVE)/summary.txt
 	@! grep -q 'MISSED' $(TIMED_NEGATIVE)/summary.txt
 
-# $(call timed_expect,CASE,REASON) passes when the run's verdict is FAILED and names the reason.
-timed_expect = line=$$($(subst $(TIMED)/summary.txt,$(TIMED_NEGATIVE)/verdicts.txt,$(call timed_verdict,$(1),slow,$(TIMED_NEGATIVE)/$(1).log,^GATE BIST PASS,^run from pin: bist_done after))); \
+# $(call timed_expect,CASE,REASON[,CORNER]) passes when the run's verdict is FAILED and names the reason.
+timed_expect = line=$$($(subst $(TIMED)/summary.txt,$(TIMED_NEGATIVE)/verdicts.txt,$(call timed_verdict,$(1),$(if $(3),$(3),slow),$(TIMED_NEGATIVE)/$(1).log,^GATE BIST PASS,^run from pin: bist_done after))); \
                if echo "$$line" | grep -q ' FAILED .*$(2)'; then echo "$(1): failed as it must ($(2)): $$line"; \
                else echo "$(1): MISSED, the run did not fail for $(2): $$line"; fi >> $(TIMED_NEGATIVE)/summary.txt
 
@@ -176,6 +177,11 @@ timed-negative-verdicts:
 	  && grep -q 'bist_fail 1' $(TIMED_NEGATIVE)/stuck.log \
 	  && echo "stuck: BIST_STATUS names u_link1.u_xlat1.u_macro alone and bist_fail is 1" >> $(TIMED_NEGATIVE)/summary.txt \
 	  || echo "stuck: MISSED, the fail bit or bist_fail is not that of the faulty macro" >> $(TIMED_NEGATIVE)/summary.txt
+	@$(call timed_expect,stuck_fast,bench,fast)
+	@grep -q 'failing macros: u_link1.u_xlat1.u_macro$$' $(TIMED_NEGATIVE)/stuck_fast.log \
+	  && grep -q 'bist_fail 1' $(TIMED_NEGATIVE)/stuck_fast.log \
+	  && echo "stuck_fast: BIST_STATUS names u_link1.u_xlat1.u_macro alone and bist_fail is 1" >> $(TIMED_NEGATIVE)/summary.txt \
+	  || echo "stuck_fast: MISSED, the fail bit or bist_fail is not that of the faulty macro" >> $(TIMED_NEGATIVE)/summary.txt
 	@$(call timed_expect,period,violations)
 	@grep -q '^FAIL .* changed at .* later than' $(TIMED_NEGATIVE)/window.log \
 	  && echo "window: failed as it must: $$(grep -m 1 '^FAIL .* changed at' $(TIMED_NEGATIVE)/window.log)" >> $(TIMED_NEGATIVE)/summary.txt \
