@@ -78,7 +78,7 @@ Placement and pins
 ------------------
 
 The block is a 3:2 landscape rectangle. Its size is the abstract's ``SIZE``
-(2495.04 x 1663.20 um in release 1.0). The abstract obstructs
+(2495.04 x 1663.20 um in releases 1.0 and 1.1). The abstract obstructs
 every layer from Metal1 to TopMetal2 over the whole block, so the die routes no
 signal across it.
 
@@ -114,8 +114,8 @@ Power
 -----
 
 The supply pins are the TopMetal2 straps of ``VDD`` and ``VSS``, which run
-east to west over the core, 2.2 um wide at a 50.4 um pitch (32 of each in the
-release 1.0). Each partition's TopMetal1 grid is joined from these
+east to west over the core, 2.2 um wide at a 50.4 um pitch (32 of each in
+releases 1.0 and 1.1). Each partition's TopMetal1 grid is joined from these
 straps inside the block.
 
 The static IR drop of each level is computed with its own straps as ideal
@@ -126,7 +126,7 @@ the die's grid feeds every TopMetal2 strap. TopMetal2 is the kit's top metal,
 so the straps are joined on TopMetal2 itself. Any drop along them or in the
 die's grid comes on top of the block's 3% and is the die's to budget. In the
 assembly, a partition's own drop and the top's drop at its pins together come
-to 0.195% of the supply on ``VDD`` and 0.160% on ``VSS`` (run r09).
+to 0.171% of the supply on ``VDD`` and 0.148% on ``VSS`` (run r14).
 
 Clock
 -----
@@ -145,17 +145,17 @@ insertion delay, than the die's registers that exchange data with the block.
      - earliest register (ns)
      - latest register (ns)
    * - slow
-     - 1.466
-     - 1.747
+     - 1.638
+     - 1.878
    * - typ
-     - 0.933
-     - 1.087
+     - 1.021
+     - 1.166
    * - fast
-     - 0.631
-     - 0.754
+     - 0.672
+     - 0.766
 
 These are the rising-edge figures of the ``barito_er`` timing views at zero
-input transition, from the read-back of the release 1.0 views.
+input transition, from the read-back of the release 1.1 views (run r14).
 
 Reset
 -----

@@ -78,8 +78,9 @@ cell unmatched, no check unapplied and no wire unresolved::
      - 474 events equal to the RTL run, 113 s
      - 474 events equal to the RTL run, 134 s
 
-The whole set takes about 52 minutes on four threads, most of it in the two
-scan runs, so it cannot run in CI.
+The whole set took about 52 minutes one run after another on four threads,
+most of it in the two scan runs, so it cannot run in CI. The runs now go four
+at a time, and the set took 22 minutes on the release 1.1 layout (run r14).
 
 Negative cases
 --------------

@@ -182,3 +182,13 @@ and holds the figures that later runs are compared with.
      - n/a
      - n/a
      - n/a
+   * - `r14 <r14_release.rst>`_
+     - 60cd098
+     - both
+     - release 1.1, ``make signoff`` with the timed runs and ``make handoff`` from a clean checkout, PASS
+     - +0.427, +0.654
+     - 0
+     - +0.067, +0.092
+     - 2 and 2,297 edges, cleared
+     - 0
+     - 275,128, 201,304 (sign-off), spares and ties included

@@ -16,38 +16,44 @@ The pictures in `doc/` are drawn from the routed databases by `make pictures`
 (`flow/picture.tcl`, and `scripts/congestion_picture.py` for the top's
 global-route congestion).
 
-This is release 1.0, tagged `v1.0`. Its layout is that of commit faa8b72,
-which was rebuilt from a clean checkout and signed off again as run r10 with
-every figure below unchanged. Later commits change only documents and run
-records.
+This is release 1.1. Its layout is that of commit 60cd098, which was
+rebuilt from a clean checkout and signed off as run r14. Release 1.1 adds
+Metal5 straps over the whole partition core, spare cells at both levels, timed
+gate-level runs of BIST, scan and a workload, and shift-mode timing views, on
+the frozen RTL, queue depth and outline of release 1.0. Release 1.0 is the
+layout of commit faa8b72 (run r10). No release is tagged in this repository.
+Later commits change documents and run records, and add a fast-corner case to
+the negative checks of the timed runs (commit 0a0db75).
 
 ## Targets and results
 
-Figures of run r09, `make signoff` from a clean checkout of commit 614cf85:
-the sign-off command at both levels and the project's own checks on the same
-routed netlists. Slack is at the slow corner for setup and the fast corner for
-hold, with extracted parasitics, 5% OCV and the specification's uncertainty.
-Cells are counted as placed: every instance of the routed database except
-filler cells.
+Figures of run r14, `make signoff` from a clean checkout of commit
+60cd098: the sign-off command at both levels and the project's own checks
+on the same routed netlists. Slack is at the slow corner for setup and the fast
+corner for hold, with extracted parasitics, 5% OCV and the specification's
+uncertainty. Functional cells are counted as placed: every instance of the
+routed database except filler cells, spare cells and their tie cells.
 
 | target | specification | partition | top | flat, both levels |
 |---|---|---|---|---|
-| clock, func and bist | 8.680 ns | setup +0.514 ns, hold +0.118 ns | setup +0.977 ns, hold +0.084 ns | setup +0.681 ns, hold +0.072 ns |
-| clock, shift | 40 ns | setup +26.56 ns, hold +0.118 ns | setup +26.38 ns, hold +0.111 ns | setup +22.82 ns, hold +0.072 ns |
+| clock, func and bist | 8.680 ns | setup +0.427 ns, hold +0.067 ns | setup +0.654 ns, hold +0.092 ns | setup +0.506 ns, hold +0.055 ns |
+| clock, shift | 40 ns | setup +26.73 ns, hold +0.068 ns | setup +26.16 ns, hold +0.092 ns | setup +22.71 ns, hold +0.055 ns |
 | latency, west input to east output | at most 11 cycles | | 10 cycles | |
 | link throughput, sustained workload | one event every 2 cycles | | 2.000 cycles per event | |
 | late events forwarded | none | | 0 | |
-| BIST, all 12 macros | under 20,000 cycles | | 10,259 (RTL and assembled netlist), pass | |
-| static IR drop per rail | 3%, shared as 1.5% at each level | 0.068% | 0.084% | 0.195%, partition fed at the top's crossings plus the top |
+| BIST, all 12 macros | under 20,000 cycles | | 10,259, pass (RTL, assembled netlist, and timed at both corners) | |
+| static IR drop per rail | 3%, shared as 1.5% at each level | 0.049% | 0.076% | 0.171%, partition fed at the top's crossings plus the top |
 | utilization at the floorplan | 53% | 53.0% | 53.5% | |
 | channels between partitions | at most 30 um | | 20.16 um | |
 | scan chains within 15% of their mean | 10 chains | 2 x 1,134 flops, 0% | 2 x 871 flops, 0% | |
-| port-register clock arrival, both levels together | within 300 ps of the mean (the sign-off's bound for one level) | | | furthest 0.081 ns, skew 0.155 ns |
-| memory paths: slack, test cells | positive, none | +0.853 ns, none | +1.323 ns, none | |
+| port-register clock arrival, both levels together | within 300 ps of the mean (the sign-off's bound for one level) | | | furthest 0.072 ns, skew 0.122 ns |
+| memory paths: slack, test cells | positive, none | +0.754 ns, none | +1.040 ns, none | |
 | DRC, LVS, router, antennas | clean | clean | clean | |
-| cells, placed | about 16,000 and 12,500, 76,500 in all | 16,043 (13,342 after synthesis) | 11,818 (8,181 after synthesis) | 75,990 |
+| grid layers | partition Metal5 and TopMetal1, top TopMetal1 and TopMetal2 | Metal5 and TopMetal1 over the whole core | TopMetal1 and TopMetal2 | |
+| cells, functional, as placed | about 16,000 and 12,500, 76,500 in all | 16,233 (13,342 after synthesis) | 11,788 (8,181 after synthesis) | 76,720 |
+| spare cells | | 160, with 40 tie cells | 128, with 32 tie cells | 768 |
 | die | 3:2 | 2055.84 x 389.34 um | 2495.04 x 1663.20 um (4.150 mm2) | |
-| power, sustained workload | | 13.5 mW | 66.4 mW with the partitions | |
+| power, sustained workload | | 13.4 mW | 65.7 mW with the partitions | |
 
 The queue depth of 43 was chosen from the placed counts of clean layouts at
 depths 40, 42, 43 and 48 (run r08). The kit's DRC deck runs with its extra
@@ -61,34 +67,48 @@ Closed:
   project's own checks pass: flat timing over both levels in every mode and
   corner, the port-register clock check, the assembly IR-drop check, the scan
   shift simulation through all ten chains, the four-state reset simulation,
-  BIST on the assembled netlist, the memory-path report and the floorplan and
-  scan target check. Nothing is pending in `signoff/pending`.
-- The ECO stage (`flow/eco.tcl`) runs between routing and finish with empty
-  change lists, and was seen to apply a change once (run r07).
-- `make handoff` builds the hand-off views and reads each one back.
+  BIST on the assembled netlist, the memory-path report, the floorplan, grid
+  and scan target check, and the timed gate-level runs. Nothing is pending in
+  `signoff/pending`.
+- The partition's grid has Metal5 straps over its whole core, joined to
+  TopMetal1 (specification, section *Power grid*, and run r12). The cause of
+  the two earlier failures was a strap within Metal5's spacing of a rail.
+- Both levels carry spare cells, and one metal-only change on a spare with
+  its back-out was run through the ECO stage with no cell added, moved or
+  resized (specification, section *Spare cells*, and run r11).
+- BIST from the pin, scan shift through all ten chains with one capture cycle,
+  and a short workload ran on the assembled netlists with SDF delays and every
+  timing check of the cell and SRAM models, at the slow and the fast corner
+  (`make check-timed`, run r13 and r14).
+- `make handoff` builds the hand-off views, shift-mode timing views included,
+  and reads each one back.
 
 Not checked, with the reason:
 
 - Metal density. The block carries no metal fill, only filler cells, and the
   die's fill is to cover it (see the integration notes).
-- Gate-level simulation with delays. The sign-off's gate-level runs and the
-  project's scan, reset and BIST runs on the netlists use no cell delays, and
-  the power figures leave glitch power out for the same reason.
 - Dynamic IR drop, and any drop in the die's grid above the block's TopMetal2
   pins. No bump map exists for the die.
-- The inside of the kit's SRAMs, which DRC and LVS take as black boxes.
+- The inside of the kit's SRAMs, which DRC and LVS take as black boxes. The
+  timed runs use the project's SRAM model with the Liberty's checks, since the
+  kit's model carries placeholder check limits and no BIST read delay.
+- Power leaves glitch power out, since its activity comes from a run without
+  cell delays.
 
 Open and weak points:
 
-- The top's global route exceeds the adjusted capacity on 2,141 gcell edges
+- The partition's hold margin is +0.067 ns at the fast corner, against
+  +0.118 ns in release 1.0. The Metal5 straps changed the repair's path
+  through the layout, and the routed repair, whose estimate was above its
+  0.07 ns margin, added no hold buffers (runs r12 and r14).
+- The top's global route exceeds the adjusted capacity on 2,297 gcell edges
   beside the two middle routing SRAMs. Every edge has free tracks and the
-  detailed router clears them, but the strip has little room for change (run
-  r09).
-- The partition's Metal5 carries supply straps only over the translation
-  SRAMs, while the requirements place the partition's grid on Metal5 and
-  TopMetal1. Straps over the standard cells were tried twice and left rails
-  without their vias to TopMetal1 (specification, section *Power grid*, and run
-  r08).
+  detailed router clears them, but the strip has little room for change.
+- The timed runs take 22 minutes with four side by side, so they run in
+  `make signoff` and not in CI. They drive the ports at the mean clock
+  arrival, so hold is exercised there only, and the start over `BIST_CTRL`
+  runs without delays. The SDF gives the SRAMs' BIST read the delay of the
+  functional read, which their Liberty lacks (run r13).
 - The ECO stage runs the routed repair ahead of the change list, so that an
   entry changes only what it names. A change's own timing is reported and
   fixed by further entries, not repaired.
@@ -96,10 +116,9 @@ Open and weak points:
   synchronizer first stage, a queue entry's data reset, a collar's compare
   enable, a top credit bit, `read_done`'s reset). The sign-off reports list
   them.
-- The timing views are written in func mode, and the three SPEF corners scale
-  one extraction's capacitance.
+- The three SPEF corners scale one extraction's capacitance.
 - A functional ECO would bring its RTL as a patch in `eco/`. Make does not yet
-  apply such a patch, since release 1.0 has none.
+  apply such a patch, since no release has one.
 
 The RTL is frozen at commit 206fb11. Every later RTL change needs a reason from
 a report, a review finding or a failing test, stated in its commit.
@@ -127,16 +146,17 @@ top's against the views of the routed partition). Its last line counts the
 steps that passed and failed.
 
     make layout        # both levels to GDS, and the partition's views
-    make signoff       # the above, the sign-off command at both levels, flat timing and the own checks
+    make signoff       # the above, the sign-off command at both levels, flat timing, the own checks and the timed runs
     make handoff       # GDS, LEF, Liberty, netlists, SPEF, SDC and pin order in build/handoff, each read back
     make readback      # the read-back of build/handoff alone
     make ir-assembly   # a partition's IR drop fed at the top's crossings, after both sign-off runs
+    make check-timed   # timed gate-level runs of BIST, scan and a workload at both corners
     make sim           # every testbench run in the RTL simulator
 
 `make signoff` compares the sign-off figures with `runs/signoff.csv`. After a
 change that moves them, `make signoff SIGNOFF_FLAGS=--record` writes them
 again, and the file is committed with the run's record. CI took 11 minutes
-from a fresh clone at commit e7b01db.
+from a fresh clone at commit 60cd098, beside a sign-off run.
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes.
