@@ -93,6 +93,9 @@ Before and after
    * - global route, edges over adjusted capacity, partition / top
      - 2 / 2,141 (5,523 tracks)
      - 2 / 2,297 (5,353 tracks)
+   * - partition signal wire on Metal5 after detailed routing
+     - 286,873 um
+     - 288,891 um, beside eight supply straps
    * - partition grid
      - Metal5 over the SRAMs only
      - Metal5 over the whole core
