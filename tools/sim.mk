@@ -3,15 +3,18 @@ SIM_THREADS ?= 4
 SIM_PERIOD_NS ?= 8.68
 SIM_SEED ?= 1
 
+# The release's sources, which make copies with the patches of eco/ applied. SIM_ROOT=. runs the
+# frozen sources.
+SIM_ROOT ?= $(SOURCES)
 BENCH_TOP = barito_er_tb
-BENCH_INCLUDE = tb
-BENCH_SOURCES = model/barito_model.sv tb/ahb_bench_slave.sv tb/barito_er_tb.sv
-BENCH_MODELS = tb/models/barito_sram_model.v \
-               tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
-               tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+BENCH_INCLUDE = $(SIM_ROOT)/tb
+BENCH_SOURCES = $(SIM_ROOT)/model/barito_model.sv $(SIM_ROOT)/tb/ahb_bench_slave.sv $(SIM_ROOT)/tb/barito_er_tb.sv
+BENCH_MODELS = $(SIM_ROOT)/tb/models/barito_sram_model.v \
+               $(SIM_ROOT)/tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+               $(SIM_ROOT)/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
+RTL_SOURCES ?= $(addprefix $(SIM_ROOT)/,$(RTL))
 
 BENCH_RUNS = workload latency bist bist_fault bist_traffic random reset expiry starve timesync table
 RUN_ARGS_bist_fault = +sram_short=5ac3 +sram_stuck1=3c5a
@@ -21,12 +24,15 @@ VERILATOR_BIN = $(SIM_DIR)/verilator/V$(BENCH_TOP)
 
 # VERILATOR
 
-$(VERILATOR_BIN): $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_MODELS) tb/barito_er_tests.svh | $(SIM_DIR)
+$(VERILATOR_BIN): $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_MODELS) $(SIM_ROOT)/tb/barito_er_tests.svh | $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -I$(BENCH_INCLUDE) -j $(SIM_THREADS) \
 	  --Mdir $(SIM_DIR)/verilator -o V$(BENCH_TOP) \
 	  $(KIT_CELLS) $(BENCH_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) > $(SIM_DIR)/verilator.log 2>&1 \
 	  || (tail -40 $(SIM_DIR)/verilator.log; false)
+
+$(SIM_ROOT)/%: $(if $(filter $(SOURCES),$(SIM_ROOT)),$(SOURCES)/stamp)
+	@true
 
 sim-build: $(VERILATOR_BIN)
 
