@@ -7,11 +7,36 @@ TOP := barito_er
 LEVELS := $(PARTITION) $(TOP)
 MODES := func bist shift
 
+# RELEASE
+# Release 1.2 is release 1.1's layout with the change lists of eco/, and its RTL and testbench are the
+# frozen ones with the patches of eco/. RELEASE=1.1 builds release 1.1: empty change lists and the
+# frozen sources.
+RELEASE ?= 1.2
+.DEFAULT_GOAL := all
+
 include tools/flow.mk
+
+# RELEASE SOURCES
+# A copy of the frozen RTL, model and testbench with the release's patches applied in name order. The
+# copy is made again when the content of a source or a patch changes.
+ECO_PATCHES := $(if $(filter 1.1,$(RELEASE)),,$(sort $(wildcard eco/*.patch)))
+SOURCES := $(BUILD)/sources
+SOURCE_FILES := $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tb/*.svh tb/models/*.v))
+DESIGN_RTL := $(addprefix $(SOURCES)/,$(RTL))
+
+$(SOURCES)/stamp: FORCE
+	@mkdir -p $(@D)
+	@{ sha1sum $(SOURCE_FILES) $(ECO_PATCHES); echo 'release $(RELEASE)'; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else \
+	  rm -rf $(SOURCES)/rtl $(SOURCES)/model $(SOURCES)/tb && cp -r rtl model tb $(SOURCES)/ && \
+	  for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s -N -r - -d $(SOURCES) < $$patch || { echo "$$patch does not apply"; rm -f $@.new; exit 1; }; \
+	  done && mv $@.new $@ && echo "sources of release $(RELEASE) in $(SOURCES): $(words $(ECO_PATCHES)) patches applied"; fi
+sources: $(SOURCES)/stamp
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all FORCE clean place layout pictures flat-timing ci-flow $(foreach level,$(LEVELS),synth-$(level) \
+.PHONY: all FORCE clean sources place layout pictures flat-timing ci-flow $(foreach level,$(LEVELS),synth-$(level) \
         floorplan-$(level) pdn-$(level) global-place-$(level) scan-$(level) place-$(level) cts-$(level) \
         route-$(level) eco-$(level) final-$(level) gds-$(level)) views-$(PARTITION) \
         check-targets check-targets-$(PARTITION) prove-$(PARTITION)
@@ -50,6 +75,8 @@ $(BUILD)/%/global_route.stamp: FORCE
 	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/global_route.tcl constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING CLOCK_TREE ROUTING)
 $(BUILD)/%/detail_route.stamp: FORCE
 	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/detail_route.tcl constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING ROUTING)
+$(BUILD)/%/repair.stamp: FORCE
+	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/eco.tcl constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING ROUTING)
 $(BUILD)/%/eco.stamp: FORCE
 	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/eco.tcl $(ECO_LISTS)/$*.txt constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING ROUTING)
 $(BUILD)/%/finish.stamp: FORCE
@@ -83,6 +110,16 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
 	$(call synthesize,$*,$(@D),constraints/$*_flow.sdc,$(BLACKBOXES_$*))
 	@cat $(@D)/synth_summary.txt
 
+# The release's RTL synthesized on its own, which the sign-off compares with the changed netlists. The
+# layout is synthesized from the frozen RTL.
+$(BUILD)/%/release.stamp: FORCE | $(SOURCES)/stamp
+	$(call stamp,$(SOURCES)/stamp constraints/$*.sdc constraints/$*_flow.sdc tools/synth.tcl tools/flow.mk)
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/release/1_synth.v): RTL = $(DESIGN_RTL)
+$(BUILD)/%/release/1_synth.v: $(BUILD)/%/release.stamp
+	@mkdir -p $(@D) && rm -rf $(@D)/stages
+	$(call synthesize,$*,$(@D),constraints/$*_flow.sdc,$(BLACKBOXES_$*))
+	@cat $(@D)/synth_summary.txt
+
 # OUTLINE
 # Both levels are solved together from both netlists.
 $(BUILD)/outline.tcl: $(BUILD)/outline.stamp $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
@@ -91,32 +128,42 @@ $(BUILD)/outline.tcl: $(BUILD)/outline.stamp $(foreach level,$(LEVELS),$(BUILD)/
 
 # LAYOUT
 # The change lists of the ECO stage. A trial list can be given in another folder, as ECO_LISTS=FOLDER.
-ECO_LISTS ?= eco
+# Release 1.1 has empty lists.
+ECO_LISTS ?= $(if $(filter 1.1,$(RELEASE)),eco/release_1.1,eco)
 PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
                    $(foreach corner,slow typ fast,$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
-FLOORPLAN_NEEDS_$(TOP) := $(PARTITION_VIEWS)
+
+# The top is laid out up to its change list against the views of the partition's start database, so
+# that the partition's change list leaves the top's start as it was.
+START_VIEWS := $(BUILD)/$(PARTITION)/start/$(PARTITION).lef \
+               $(foreach corner,slow typ fast,$(BUILD)/$(PARTITION)/start/$(PARTITION)_$(corner).lib)
+FLOORPLAN_NEEDS_$(TOP) := $(START_VIEWS)
+LAYOUT_VIEWS_$(TOP) := PARTITION_VIEWS=$(BUILD)/$(PARTITION)/start
 
 .SECONDEXPANSION:
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp $(BUILD)/%/1_synth.v $(BUILD)/outline.tcl $$(FLOORPLAN_NEEDS_$$*)
-	$(call layout,$*,flow/floorplan_$*.tcl,$(@D)/2_floorplan.log)
+	$(call layout,$*,flow/floorplan_$*.tcl,$(@D)/2_floorplan.log,$(LAYOUT_VIEWS_$*))
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/pdn.stamp $(BUILD)/%/2_floorplan.odb
-	$(call layout,$*,flow/pdn_$*.tcl,$(@D)/3_pdn.log)
+	$(call layout,$*,flow/pdn_$*.tcl,$(@D)/3_pdn.log,$(LAYOUT_VIEWS_$*))
 $(BUILD)/%/4_gpl.odb: $(BUILD)/%/global_place.stamp $(BUILD)/%/3_pdn.odb
-	$(call layout,$*,flow/global_place.tcl,$(@D)/4_gpl.log)
+	$(call layout,$*,flow/global_place.tcl,$(@D)/4_gpl.log,$(LAYOUT_VIEWS_$*))
 $(BUILD)/%/5_scan.odb: $(BUILD)/%/scan.stamp $(BUILD)/%/4_gpl.odb
-	$(call layout,$*,flow/scan_stitch.tcl,$(@D)/5_scan.log)
+	$(call layout,$*,flow/scan_stitch.tcl,$(@D)/5_scan.log,$(LAYOUT_VIEWS_$*))
 	@grep '^scan chain' $(@D)/5_scan.log
 $(BUILD)/%/6_place.odb: $(BUILD)/%/place.stamp $(BUILD)/%/5_scan.odb
-	$(call layout,$*,flow/place.tcl,$(@D)/6_place.log)
+	$(call layout,$*,flow/place.tcl,$(@D)/6_place.log,$(LAYOUT_VIEWS_$*))
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/cts.stamp $(BUILD)/%/6_place.odb
-	$(call layout,$*,flow/cts.tcl,$(@D)/7_cts.log)
+	$(call layout,$*,flow/cts.tcl,$(@D)/7_cts.log,$(LAYOUT_VIEWS_$*))
 $(BUILD)/%/8_grt.odb: $(BUILD)/%/global_route.stamp $(BUILD)/%/7_cts.odb
-	$(call layout,$*,flow/global_route.tcl,$(@D)/8_grt.log)
+	$(call layout,$*,flow/global_route.tcl,$(@D)/8_grt.log,$(LAYOUT_VIEWS_$*))
 	@grep -h 'GRT-9010\|GRT-0012' $(@D)/8_grt.log | tail -2
 $(BUILD)/%/9_route.odb: $(BUILD)/%/detail_route.stamp $(BUILD)/%/8_grt.odb
-	$(call layout,$*,flow/detail_route.tcl,$(@D)/9_route.log)
-$(BUILD)/%/10_eco.odb: $(BUILD)/%/eco.stamp $(BUILD)/%/9_route.odb
-	$(call layout,$*,flow/eco.tcl,$(@D)/10_eco.log,CHANGES=$(ECO_LISTS)/$*.txt)
+	$(call layout,$*,flow/detail_route.tcl,$(@D)/9_route.log,$(LAYOUT_VIEWS_$*))
+$(BUILD)/%/10_eco_start.odb: $(BUILD)/%/repair.stamp $(BUILD)/%/9_route.odb
+	$(call layout,$*,flow/eco.tcl,$(@D)/10_eco_start.log,ECO_STEP=repair $(LAYOUT_VIEWS_$*))
+	@cat $(@D)/reports/10_eco_start.txt
+$(BUILD)/%/10_eco.odb: $(BUILD)/%/eco.stamp $(BUILD)/%/10_eco_start.odb
+	$(call layout,$*,flow/eco.tcl,$(@D)/10_eco.log,ECO_STEP=list CHANGES=$(ECO_LISTS)/$*.txt $(LAYOUT_VIEWS_$*))
 	@cat $(@D)/reports/10_eco.txt
 $(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp $(BUILD)/%/10_eco.odb
 	$(call layout,$*,flow/finish.tcl,$(@D)/final.log)
@@ -153,11 +200,33 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp $(BUILD)/%/final.odb $$(BLOCK_LEFS_$$
 	@tail -1 $(@D)/gds.log
 
 # PARTITION VIEWS
-# The top is laid out against the abstract and one timing view for each corner of the routed partition.
+# The top is signed off against the abstract and one timing view for each corner of the routed
+# partition.
 $(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/views.stamp $(BUILD)/$(PARTITION)/final.odb
 	$(call layout,$(PARTITION),flow/abstract.tcl,$(@D)/views_lef.log,VIEW=lef)
 $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.stamp $(BUILD)/$(PARTITION)/final.odb
 	$(call layout,$(PARTITION),flow/abstract.tcl,$(@D)/views_$*.log,VIEW=$*)
+
+# START LAYOUT
+# Each level's start database taken through finish with no change list, in start/. The partition's
+# views from it serve the top's layout, and its DEF and GDS are those of the release before the change.
+$(BUILD)/%/start/final.odb: $(BUILD)/%/finish.stamp $(BUILD)/%/10_eco_start.odb
+	@mkdir -p $(@D)/reports
+	cp $(BUILD)/$*/10_eco_start.odb $(@D)/10_eco.odb
+	cp $(BUILD)/$*/reports/10_eco_start_drc.rpt $(@D)/reports/10_eco_drc.rpt
+	$(call layout,$*,flow/finish.tcl,$(@D)/final.log,BUILD=$(@D) $(LAYOUT_VIEWS_$*))
+$(BUILD)/$(PARTITION)/start/$(PARTITION).lef: $(BUILD)/$(PARTITION)/views.stamp $(BUILD)/$(PARTITION)/start/final.odb
+	$(call layout,$(PARTITION),flow/abstract.tcl,$(@D)/views_lef.log,BUILD=$(@D) VIEW=lef)
+$(BUILD)/$(PARTITION)/start/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.stamp $(BUILD)/$(PARTITION)/start/final.odb
+	$(call layout,$(PARTITION),flow/abstract.tcl,$(@D)/views_$*.log,BUILD=$(@D) VIEW=$*)
+
+START_BLOCK_LEFS_$(TOP) := $(BUILD)/$(PARTITION)/start/$(PARTITION).lef
+START_BLOCK_GDS_$(TOP) := $(BUILD)/$(PARTITION)/start/final.gds
+$(BUILD)/%/start/final.gds: $(BUILD)/%/gds.stamp $(BUILD)/%/start/final.odb $$(START_BLOCK_LEFS_$$*) $$(START_BLOCK_GDS_$$*)
+	python3 flow/gds.py --def $(@D)/final.def --top $* --map $(LAYER_MAP) \
+	    $(foreach lef,$(CELL_LEFS) $(START_BLOCK_LEFS_$*),--lef $(lef)) $(foreach gds,$(CELL_GDS) $(START_BLOCK_GDS_$*),--gds $(gds)) \
+	    $@ > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
 
 # PICTURES
 # The layout tool draws no pictures, so OpenROAD draws them from the DEF.

@@ -252,12 +252,12 @@ Registers of link k (base ``0x8000 + 0x100*k``):
      - description
    * - ``0x00``
      - ``LATE_DROPS``
-     - read, write clears
+     - read clears, write clears
      - 0
      - events dropped as late at this link, 32-bit, wraps
    * - ``0x04``
      - ``SENT``
-     - read, write clears
+     - read clears, write clears
      - 0
      - events transferred on the link, 32-bit, wraps
    * - ``0x08``
@@ -313,13 +313,55 @@ Top registers (base ``0xC000``):
      - bit 0 busy, bit 1 done, bit 2 fail, bits 27:16 fail of each macro
    * - ``0x20`` + 4N
      - ``UNROUTED[N]``
-     - read, write clears
+     - read clears, write clears
      - 0
      - events of port N dropped for an empty mask, 32-bit, wraps
 
 ``BIST_STATUS`` bits 19:16 are the routing SRAMs of ports 0 to 3, and bit
-20 + 2k + m is translation SRAM m of link k. ``TIME_NOW`` and the counters read
-the value of the cycle in which the data phase ends.
+20 + 2k + m is translation SRAM m of link k. ``TIME_NOW`` and ``TIME_ERROR``
+read the value of the cycle in which the data phase ends, and ``QUEUE_LEVEL``
+the value of the third cycle before it.
+
+Counters
+~~~~~~~~
+
+``LATE_DROPS``, ``SENT`` and ``UNROUTED[N]`` are cleared by every read and by
+every write. A read returns the events counted since the previous access to
+that counter, or since reset, and the count starts again at once. Every counted
+event is therefore returned by exactly one read, whatever the cycle of the
+read, and the reads of a counter add up to all of its events while no write
+intervenes. A write discards the count, and the data written is ignored.
+
+An event is counted in one cycle. A link counts a transfer in the cycle in
+which ``linkN_valid`` and ``linkN_ready`` are high, and a late drop in the cycle
+in which the queue drops or withdraws the event. Up to three late drops can be
+counted in one cycle. The top counts an event with an empty routing mask in the
+cycle in which it leaves the input unit, which is three cycles after its input
+transfer when the port is not stalled.
+
+With cycle E the one in which the data phase of the access ends
+(``ahb_hreadyout`` high), the boundaries are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - a read returns the events counted up to cycle
+     - after a read, counting starts again with cycle
+     - a write discards the events counted up to cycle
+   * - ``LATE_DROPS``, ``SENT``
+     - E − 5
+     - E − 4
+     - E − 4
+   * - ``UNROUTED[N]``
+     - E − 1
+     - E
+     - E − 1
+
+A link register access always ends six cycles after its address phase, and a
+top register access two cycles after it. The partition samples its registers
+in the cycle after ``cfg_req``, which is cycle E − 3, and its counters take an
+event into the count one cycle after the event.
 
 Where requests meet
 -------------------
@@ -354,9 +396,20 @@ Where requests meet
      - the correction is measured again and replaces the remainder
    * - ``time_sync`` and an AHB write of ``TIME_PRESET`` in one cycle
      - the correction uses the old preset
-   * - an event counted within two cycles of a clearing write
-     - the counter reads 0 after the write, and such an event may be lost
-       from the count
+   * - read of a counter in the cycle in which an event is counted
+     - the event is returned by this read if it was counted by the cycle that
+       the *Counters* table gives, and otherwise by the next read
+   * - reads of a counter in consecutive transfers
+     - each returns the events since the one before, none twice, none lost
+   * - clearing write of a counter during traffic
+     - events counted up to the write's cycle in the *Counters* table are
+       discarded, later ones are counted
+   * - read of a counter, then a write of it in the next transfer (read
+       data phase ends in cycle E)
+     - the read returns its events, and the write discards those counted in
+       cycles E − 4 to E + 2 (link) or E to E + 1 (top)
+   * - write of a counter, then a read of it in the next transfer
+     - the read returns the events counted after the write's boundary
    * - first cycle after reset release
      - ``inN_ready`` low (ports disabled), links idle, AHB address phases taken,
        every partition already out of reset
@@ -466,7 +519,11 @@ signals valid. The partition answers with ``cfg_ack`` high for one cycle, with
 outstanding at a time. ``cfg_addr[10]`` = 0 selects the translation table
 (``cfg_addr[9]`` the SRAM, ``cfg_addr[8:0]`` the word, ``cfg_wmask`` the
 halfwords written); ``cfg_addr[10]`` = 1 selects the link registers by
-``cfg_addr[1:0]`` (0 ``LATE_DROPS``, 1 ``SENT``, 2 ``QUEUE_LEVEL``).
+``cfg_addr[1:0]`` (0 ``LATE_DROPS``, 1 ``SENT``, 2 ``QUEUE_LEVEL``). A register
+request is served in the cycle after ``cfg_req``, and ``cfg_ack`` follows one
+cycle later. A read or write request of a counter clears it in the serving
+cycle. A read answers with the count held in that cycle and keeps the events
+that reach the count at its end. A write discards both.
 
 BIST commands. The command bus is registered at the partition edge and at the
 collar, and the collar drives the macros' BIST ports from its registers.

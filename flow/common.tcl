@@ -12,7 +12,9 @@ set corner_files {
 set rc_spread {slow 1.12 typ 1.0 fast 0.88}
 set sram_masters {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 set partition barito_link
-set partition_views $build/../$partition
+# The top's layout up to its change list reads the views of the partition's start database, so that
+# the partition's change list leaves the top's start as it was.
+set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "$build/../$partition"}]
 
 source flow/$level.tcl
 

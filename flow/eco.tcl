@@ -1,6 +1,7 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_design 9_route
+set step $::env(ECO_STEP)
+load_design [dict get {repair 9_route list 10_eco_start} $step]
 set block [ord::get_db_block]
 file mkdir $build/reports
 set route_report $build/reports/10_eco_drc.rpt
@@ -87,15 +88,26 @@ proc antenna_repair {} {
     }
 }
 
-measure routed
-
 # ROUTED REPAIR
-# The repair comes ahead of the change list, so that the database it leaves is the same whatever the
-# list holds, and an entry changes only what it names and the nets it touches.
-set before [cells]
-run_hook routed_repair
-set repair_lines [compare_cells repair $before [cells]]
-measure repaired
+# The repair is a step of its own ahead of the change list, so that the database it leaves is the same
+# whatever the list holds, and an entry changes only what it names and the nets it touches. That
+# database is the start of every change list and of the sign-off's frozen comparison.
+if {$step eq "repair"} {
+    measure routed
+    set before [cells]
+    run_hook routed_repair
+    set repair_lines [compare_cells repair $before [cells]]
+    measure repaired
+    set file [open $build/reports/10_eco_start.txt w]
+    puts $file [join [concat $measures $repair_lines] \n]
+    close $file
+    file copy -force $route_report $build/reports/10_eco_start_drc.rpt
+    write_db $build/10_eco_start.odb
+    return
+}
+set file [open $build/reports/10_eco_start.txt]
+set start_lines [split [string trim [read $file]] \n]
+close $file
 
 # CHANGE LIST
 # One entry a line, words apart, with # starting a comment. Every name must match exactly one object
@@ -157,6 +169,7 @@ proc hold {objects} {
 
 set unedited [cells]
 set entry_lines {}
+set kinds {}
 set edited {}
 set touched {}
 set applied 0
@@ -272,9 +285,11 @@ foreach entry $entries {
         }
     }
     incr applied
+    lappend kinds [lindex $words 0]
     lappend entry_lines "$level 10_eco line $number $done"
 }
 set entry_lines [linsert $entry_lines 0 "$level 10_eco change list $changes, $applied entries"]
+set rewire_only [expr {[llength [lsearch -all -inline -not -regexp $kinds {^(disconnect|connect|create_net|remove_net)$}]] == 0}]
 
 # INCREMENTAL ROUTE
 # Only new and resized cells are legalized. The rest stay locked, so that their wires stay valid. A
@@ -313,7 +328,13 @@ if {$applied} {
 }
 
 # ANTENNAS
-antenna_repair
+# A list that only rewires pins gets no antenna repair, because a diode would change the base layers.
+# An antenna violation then stops the stage.
+if {$rewire_only} {
+    lappend entry_lines "$level 10_eco rewiring only, no antenna repair"
+} else {
+    antenna_repair
+}
 set antennas [check_antennas -report_file $build/reports/10_eco_antenna.rpt]
 set edit_lines [compare_cells edit $unedited [cells]]
 
@@ -325,7 +346,7 @@ set legal [expr {![catch {check_placement -report_file_name $build/reports/10_ec
     && ![file exists $build/reports/10_eco_placement.rpt]}]
 set placement [expr {$legal ? {legal} : {illegal}}]
 
-set lines [concat $entry_lines $measures $repair_lines $edit_lines]
+set lines [concat $entry_lines $start_lines $measures $edit_lines]
 lappend lines "$level 10_eco antenna violations $antennas" "$level 10_eco placement $placement"
 set file [open $build/reports/10_eco.txt w]
 puts $file [join $lines \n]

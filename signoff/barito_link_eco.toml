@@ -1,0 +1,34 @@
+include = ["signoff/barito_link.limits.toml", "signoff/barito_link.common.toml"]
+design = "designs/barito_link_eco.json"
+
+# Release 1.2: the layout of release 1.1 with the change list of this level, and the RTL and testbench
+# with the patches of eco/.
+[files]
+synth = "build/barito_link/release/1_synth.v"
+def = "build/barito_link/final.def"
+gds = "build/barito_link/final.gds"
+
+# FROZEN
+# The change of release 1.2 is metal only: every cell of the start database keeps its master and
+# place, and the layers above Metal5 keep their shapes.
+[frozen]
+start = "build/barito_link/10_eco_start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1"]
+reason = "release 1.2 changes the counters in metal only, on the spare cells of release 1.1"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
