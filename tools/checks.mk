@@ -71,9 +71,9 @@ check-scan-negative: check-scan
 	@echo "check-scan fails on a cut chain and on a wrong length"
 
 # FOUR-STATE RESET
-check-xprop:
+check-xprop: $(SOURCES)/stamp
 	@$(call need,$(NETLISTS))
-	@$(call file_list,$(CHECKS)/xprop/rtl.f,$(RTL) tests/xprop_tb.sv)
+	@$(call file_list,$(CHECKS)/xprop/rtl.f,$(DESIGN_RTL) tests/xprop_tb.sv)
 	@$(call file_list,$(CHECKS)/xprop/netlist.f,$(NETLISTS) tests/xprop_tb.sv)
 	@$(call simulate,$(CHECKS)/xprop/rtl.f,xprop_tb,,$(CHECKS)/xprop/rtl.log,XPROP PASS)
 	@$(call simulate,$(CHECKS)/xprop/netlist.f,xprop_tb,,$(CHECKS)/xprop/netlist.log,XPROP PASS)

@@ -103,7 +103,7 @@ timed-summary:
 	@for corner in $(TIMED_CORNERS); do \
 	  $(call timed_verdict,workload,$$corner,$(TIMED)/workload_$$corner.log,^WORKLOAD DONE,) > /dev/null; \
 	  if [ -s $(TIMED)/events_$$corner.txt ] && cmp -s $(TIMED)/events_$$corner.txt $(TIMED)/events_rtl.txt; then \
-	    echo "events       $$corner passed, $$(wc -l < $(TIMED)/events_$$corner.txt) outbound events equal to the RTL run, link by link in order"; \
+	    echo "events       $$corner passed, $$(grep -c '^link' $(TIMED)/events_$$corner.txt) outbound events and $$(grep -c '^counter' $(TIMED)/events_$$corner.txt) counter reads equal to the RTL run, link by link in order"; \
 	  else echo "events       $$corner FAILED, the outbound events differ from the RTL run or are missing"; fi >> $(TIMED)/summary.txt; \
 	done
 	@cat $(TIMED)/summary.txt
@@ -133,12 +133,12 @@ timed-scan-%: $(TIMED)/chains.args $(TIMED)/scan.f
 	@$(call timed_run,$(TIMED)/scan.f,scan_shift_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,$$(cat $(TIMED)/chains.args) +input_delay_ns=$(TIMED_SHIFT_INPUT_DELAY_$*) +capture_file=$(TIMED)/capture_$*.txt,$(TIMED)/scan_$*.log)
 
 # WORKLOAD
-# The RTL with the project's SRAM models gives the outbound events of the same stimulus.
+# The release's RTL with the project's SRAM models gives the outbound events of the same stimulus.
 $(TIMED)/workload.f: $(TIMED_NETLISTS) tests/workload_tb.sv tests/barito_er_harness.svh $(TIMED_MODELS)
 	@mkdir -p $(@D)
 	printf '%s\n' +incdir+tests $(CELL_MODELS) $(TIMED_MODELS) $(TIMED_NETLISTS) tests/workload_tb.sv > $@
-$(TIMED)/workload_rtl.f: $(RTL) tests/workload_tb.sv tests/barito_er_harness.svh
-	@$(call file_list,$@,$(RTL) tests/workload_tb.sv)
+$(TIMED)/workload_rtl.f: $(DESIGN_RTL) tests/workload_tb.sv tests/barito_er_harness.svh
+	@$(call file_list,$@,$(DESIGN_RTL) tests/workload_tb.sv)
 
 timed-workload-reference: $(TIMED)/workload_rtl.f
 	@$(call simulate,$(TIMED)/workload_rtl.f,workload_tb,+events_file=$(TIMED)/events_rtl.txt,$(TIMED)/workload_rtl.log,WORKLOAD DONE)
