@@ -4,16 +4,23 @@ SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
+# Each level's sign-off configuration for the release: release 1.2 has its own, with the frozen table
+# of its change lists.
+CONFIG_$(PARTITION) := signoff/$(PARTITION)$(if $(filter 1.1,$(RELEASE)),,_eco).toml
+CONFIG_$(TOP) := signoff/$(TOP)$(if $(filter 1.1,$(RELEASE)),,_eco).toml
+SIGNOFF_RUN_$(PARTITION) := $(BUILD)/signoff/$(basename $(notdir $(CONFIG_$(PARTITION))))
+SIGNOFF_RUN_$(TOP) := $(BUILD)/signoff/$(basename $(notdir $(CONFIG_$(TOP))))
+
 CI_STEPS := function-$(PARTITION) function-$(TOP) flow targets early-$(PARTITION) early-$(TOP)
 
-$(foreach level,$(LEVELS),ci-function-$(level)): ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_$*
+$(foreach level,$(LEVELS),ci-function-$(level)): ci-function-%: $(SOURCES)/stamp
+	$(SIGNOFF) run $(CONFIG_$*) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_$*
 ci-flow-step: ci-flow
 ci-targets: check-targets
 ci-early-$(PARTITION): $(BUILD)/$(PARTITION)/5_scan.def
-	$(SIGNOFF) run signoff/$(PARTITION).toml --early $<
+	$(SIGNOFF) run $(CONFIG_$(PARTITION)) --early $<
 ci-early-$(TOP): $(BUILD)/$(TOP)/1_synth.v $(PARTITION_VIEWS)
-	$(SIGNOFF) run signoff/$(TOP).toml --early $<
+	$(SIGNOFF) run $(CONFIG_$(TOP)) --early $<
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -36,13 +43,13 @@ ci:
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level (the partition first,
 # since the top's levels check reads its verdict), then the project's own checks on the routed design.
-SIGNOFF_STEPS := $(PARTITION) $(TOP) flat assembly own targets timed
+SIGNOFF_STEPS := $(PARTITION) $(TOP) flat assembly own targets timed start
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as is done once after a change
 # that moves them.
 SIGNOFF_FLAGS ?=
-signoff-$(PARTITION) signoff-$(TOP): signoff-%: layout flat-timing
-	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS)
+signoff-$(PARTITION) signoff-$(TOP): signoff-%: layout flat-timing $(SOURCES)/stamp $(BUILD)/%/release/1_synth.v
+	$(SIGNOFF) run $(CONFIG_$*) $(SIGNOFF_FLAGS)
 signoff-flat: flat-timing port-clocks
 	@cat $(BUILD)/flat_timing/summary.txt $(BUILD)/flat_timing/port_clocks_*.txt
 
@@ -58,8 +65,8 @@ port-clocks: flat-timing
 # the top's figure from both levels' sign-off runs on the present layout. IR_ASSEMBLY_BOUND=0.1 shows
 # the check failing.
 IR_OUT := $(BUILD)/partition_ir
-IR_RUN_$(PARTITION) ?= $(BUILD)/signoff/$(PARTITION)
-IR_RUN_$(TOP) ?= $(BUILD)/signoff/$(TOP)
+IR_RUN_$(PARTITION) ?= $(SIGNOFF_RUN_$(PARTITION))
+IR_RUN_$(TOP) ?= $(SIGNOFF_RUN_$(TOP))
 .PHONY: ir-assembly
 ir-assembly: layout
 	@mkdir -p $(IR_OUT) && rm -f $(IR_OUT)/*
@@ -70,6 +77,18 @@ signoff-assembly: ir-assembly
 signoff-own: layout
 	$(MAKE) --no-print-directory check-own STAGE=final
 signoff-targets: layout check-targets
+signoff-start: check-start
+
+# RELEASE 1.1 START
+# Each level's start database taken through finish with no change list must give the DEF and GDS of
+# release 1.1 as run r14 built them, and the partition's abstract must be the start's, since the top
+# was laid out against it. START_SUMS=FILE compares with other sums, which is how the check was seen
+# to fail.
+START_SUMS ?= eco/release_1.1/layout.sha1
+check-start: $(foreach level,$(LEVELS),$(BUILD)/$(level)/start/final.gds) $(PARTITION_VIEWS) $(START_VIEWS)
+	cd $(BUILD) && sha1sum --check --strict $(abspath $(START_SUMS))
+	cmp $(BUILD)/$(PARTITION)/start/$(PARTITION).lef $(BUILD)/$(PARTITION)/$(PARTITION).lef
+	@echo "$(PARTITION).lef: equal to the start's"
 
 # Timed gate-level runs of BIST, scan shift and capture and a workload at both corners, on SDF written
 # from the routed databases. check-timed-negative shows each of their checks failing.
@@ -161,4 +180,4 @@ readback:
 
 .PHONY: readback
 
-.PHONY: port-clocks signoff handoff $(foreach step,$(SIGNOFF_STEPS),signoff-$(step))
+.PHONY: port-clocks signoff handoff check-start $(foreach step,$(SIGNOFF_STEPS),signoff-$(step))

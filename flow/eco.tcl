@@ -103,7 +103,7 @@ if {$step eq "repair"} {
     close $file
     file copy -force $route_report $build/reports/10_eco_start_drc.rpt
     write_db $build/10_eco_start.odb
-    return
+    exit
 }
 set file [open $build/reports/10_eco_start.txt]
 set start_lines [split [string trim [read $file]] \n]

@@ -14,8 +14,11 @@ module workload_tb;
   string events_file;
 
   // TABLES
-  // Every label has a non-zero mask, some of them multicast, and its own synapse address at each link.
+  // Most labels have a non-zero mask, some of them multicast, and its own synapse address at each link.
+  // A few have none, so that the unrouted counters count.
   function automatic logic [3:0] mask_of(int port, int label);
+    if ((label + port) % 11 == 5)
+      return 4'd0;
     return 4'((label * 7 + port * 3) % 15 + 1);
   endfunction
 
@@ -109,6 +112,33 @@ module workload_tb;
     in_valid = 4'd0;
   endtask
 
+  // COUNTER READS
+  // The drop, transfer and unrouted counters are read at fixed cycles during the traffic and twice after
+  // it, and every value goes to the events file, so that the counter logic is compared with the RTL run.
+  bit traffic_done = 1'b0;
+
+  task automatic read_counters(string when);
+    logic [31:0] rdata;
+    logic        error;
+    for (int link = 0; link < 4; link++)
+      for (int offset = 0; offset < 8; offset += 4) begin
+        ahb_read(16'h8000 + 16'h0100 * link + 16'(offset), rdata, error);
+        $fdisplay(file, "counter %s cycle %0d link %0d offset %0d value %08h error %b", when, cycle, link, offset, rdata, error);
+      end
+    for (int port = 0; port < 4; port++) begin
+      ahb_read(16'hC020 + 16'(4 * port), rdata, error);
+      $fdisplay(file, "counter %s cycle %0d port %0d unrouted value %08h error %b", when, cycle, port, rdata, error);
+    end
+  endtask
+
+  task automatic read_during_traffic();
+    while (!traffic_done) begin
+      wait_cycles(29);
+      if (!traffic_done)
+        read_counters("traffic");
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] rdata;
@@ -135,7 +165,15 @@ module workload_tb;
     time_base = rdata[11:0];
     time_read_at = cycle;
     $display("TIME_NOW %03h read in cycle %0d", time_base, time_read_at);
-    run_traffic();
+    fork
+      begin
+        run_traffic();
+        traffic_done = 1'b1;
+      end
+      read_during_traffic();
+    join
+    read_counters("drained");
+    read_counters("again");
     $fclose(file);
 
     for (int link = 0; link < 4; link++)
