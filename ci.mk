@@ -162,3 +162,23 @@ readback:
 .PHONY: readback
 
 .PHONY: port-clocks signoff handoff $(foreach step,$(SIGNOFF_STEPS),signoff-$(step))
+
+# MASK LAYERS
+# The layers that the release's change alters at each level, from the layout before the change (start/,
+# the previous release) and after it. The top's GDS holds the partition's, so its list covers both.
+# The kit's SRAM leaf cells RSC_IHPSG13_CDLYX1 and RM_IHPSG13_1P_COLCTRL2 draw a box on 235/4, which
+# the kit's layer table does not name, so it is named here. Any other unnamed layer fails the target.
+MASK_LAYERS := $(BUILD)/mask_layers
+MASK_LAYER_NAMES := --name 235/4=SRAM_leaf.boundary
+
+$(MASK_LAYERS)/%.txt: $(BUILD)/%/start/final.gds $(BUILD)/%/final.gds scripts/gds_layers.py
+	@mkdir -p $(@D)
+	python3 scripts/gds_layers.py $(MASK_LAYER_NAMES) $(word 1,$^) $(word 2,$^) > $@ 2>&1 || { cat $@; exit 1; }
+	@grep -v ' equal ' $@
+
+mask-layers: $(foreach level,$(LEVELS),$(MASK_LAYERS)/$(level).txt)
+	@{ echo "mask layers of release $(RELEASE) against its start layout, commit $$(git describe --always --dirty)"; \
+	   for level in $(LEVELS); do echo "$$level $$(tail -1 $(MASK_LAYERS)/$$level.txt)"; done; } > $(MASK_LAYERS)/summary.txt
+	@cat $(MASK_LAYERS)/summary.txt
+
+.PHONY: mask-layers
