@@ -1,6 +1,7 @@
 set top_netlist [lindex $argv 0]
 set partition_netlist [lindex $argv 1]
 set args_file [lindex $argv 2]
+set order_file [lindex $argv 3]
 
 # NETLIST READER
 # Reads a flat netlist as written by the layout tool: one module, cells and partitions by name.
@@ -128,6 +129,7 @@ proc trace {module index start} {
     set inverted 0
     set net $start
     set through {}
+    set flops {}
     while 1 {
         set stops [next_stops $module $sinks $drivers $net]
         if {[llength $stops] != 1} {
@@ -137,22 +139,26 @@ proc trace {module index start} {
         set inverted [expr {$inverted ^ $flip}]
         switch $kind {
             port {
-                return [list ok $name $length $inverted $through]
+                return [list ok $name $length $inverted $through $flops]
             }
             flop {
                 global on_chain
                 dict set on_chain [dict get $module name]/$name 1
                 incr length
+                lappend flops $name
                 set net [dict get $drivers $name,Q]
             }
             partition {
                 lassign [split $name ,] inst pin
                 global partition_chains
-                lassign [dict get $partition_chains $pin] status out inner flip
+                lassign [dict get $partition_chains $pin] status out inner flip - inner_flops
                 if {$status ne "ok"} {
                     return [list error "breaks inside $inst at $pin" $length]
                 }
                 incr length $inner
+                foreach flop $inner_flops {
+                    lappend flops $inst/$flop
+                }
                 set inverted [expr {$inverted ^ $flip}]
                 lappend through $inst
                 set net [dict get $drivers $inst,$out]
@@ -203,6 +209,7 @@ set top [read_netlist $top_netlist]
 set top_index [index_sinks $top]
 set top_name [dict get $top name]
 set lines {}
+set chain_flops {}
 set own_lengths {}
 set chain_count [expr {[lindex [dict get $top ports scan_in] 1] + 1}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -212,7 +219,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr failed
         continue
     }
-    lassign $result - out length inverted through
+    lassign $result - out length inverted through flops
+    dict set chain_flops $chain $flops
     set expected [expr {$chain < 2 ? {} : [list u_link[expr {($chain - 2) / 2}]]}]
     set state ok
     if {$out ne "scan_out\[$chain\]" || $through ne $expected} {
@@ -258,6 +266,20 @@ foreach {level lengths} [list $top_name $own_lengths $partition $part_lengths] {
 set channel [open $args_file w]
 puts $channel [join $lines \n]
 close $channel
+
+# CHAIN ORDER
+# With a fourth argument, every flop of the top's chains is written with its chain and its position
+# from scan_in, counted from 1.
+if {$order_file ne ""} {
+    set channel [open $order_file w]
+    dict for {chain flops} $chain_flops {
+        set position 0
+        foreach flop $flops {
+            puts $channel "$chain [incr position] $flop"
+        }
+    }
+    close $channel
+}
 if {$failed} {
     puts "scan chain trace failed"
     exit 1
