@@ -118,7 +118,7 @@ timed-bist-%:
 # and capture gives the reference for the captured bits.
 $(TIMED)/chains.args: $(TIMED_NETLISTS) scripts/scan_shift.tcl
 	@mkdir -p $(@D)
-	tclsh scripts/scan_shift.tcl $(BUILD)/$(TOP)/final.v $(BUILD)/$(PARTITION)/final.v $@ > $(TIMED)/chains.txt \
+	tclsh scripts/scan_shift.tcl $(BUILD)/$(TOP)/final.v $(BUILD)/$(PARTITION)/final.v $@ $(TIMED)/chain_order.txt > $(TIMED)/chains.txt \
 	  || { cat $(TIMED)/chains.txt; exit 1; }
 $(TIMED)/scan.f: $(TIMED_NETLISTS) tests/scan_shift_tb.sv $(TIMED_MODELS)
 	@mkdir -p $(@D)
@@ -131,6 +131,14 @@ timed-scan-reference: $(TIMED)/chains.args $(TIMED)/scan_untimed.f
 
 timed-scan-%: $(TIMED)/chains.args $(TIMED)/scan.f
 	@$(call timed_run,$(TIMED)/scan.f,scan_shift_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,$$(cat $(TIMED)/chains.args) +input_delay_ns=$(TIMED_SHIFT_INPUT_DELAY_$*) +capture_file=$(TIMED)/capture_$*.txt,$(TIMED)/scan_$*.log)
+
+# UNKNOWN CAPTURED BITS
+# Each flop whose captured bit is unknown in the untimed run, counted by register from the chains'
+# order. It runs apart from check-timed, whose verdict it does not change.
+timed-capture-registers: timed-scan-reference
+	tclsh scripts/capture_unknowns.tcl $(TIMED)/chain_order.txt $(TIMED)/capture_untimed.txt > $(TIMED)/capture_registers.txt \
+	  || { cat $(TIMED)/capture_registers.txt; exit 1; }
+	@cat $(TIMED)/capture_registers.txt
 
 # WORKLOAD
 # The RTL with the project's SRAM models gives the outbound events of the same stimulus.
@@ -189,4 +197,4 @@ timed-negative-verdicts:
 	@$(call timed_expect,scope,cells)
 	@$(call timed_expect,missing,sdf_files)
 
-.PHONY: timed-summary timed-scan-reference timed-workload-reference timed-negative-verdicts
+.PHONY: timed-summary timed-scan-reference timed-capture-registers timed-workload-reference timed-negative-verdicts
