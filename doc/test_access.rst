@@ -65,6 +65,84 @@ found every flip-flop on a chain. The SRAMs are not in any chain and are off in
 ``test_mode``, so scan covers the logic around them up to their pins. Their
 contents and sense paths are covered by the BIST.
 
+Unknown captured bits
+~~~~~~~~~~~~~~~~~~~~~
+
+In ``test_mode`` every SRAM is held off through its BIST port, so it takes no
+read and its read data outputs keep whatever the last read left. After
+power-up that value is undefined, and the SRAM models give X. The registers
+loaded from the read data are clocked through clock gates that ``test_mode``
+opens, so they load this unknown value at every capture edge. The read data
+feed no other logic (*Barito-ER specification*, section *Memories*), and no
+other captured bit of run r14 was unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - register
+     - read data of
+     - chain
+     - bits
+   * - top
+     - ``u_input<n>.capture_word``
+     - routing SRAM ``u_input<n>.u_route``
+     - 0
+     - 16 in each port, 64
+   * - top
+     - ``u_input<n>.table_data``
+     - routing SRAM ``u_input<n>.u_route``
+     - 0
+     - 16 in each port, 64
+   * - partition
+     - ``u_link<k>.u_translate.capture0_q``
+     - translation SRAM ``u_link<k>.u_xlat0``
+     - 2k+2
+     - 32 in each partition, 128
+   * - partition
+     - ``u_link<k>.u_translate.capture1_q``
+     - translation SRAM ``u_link<k>.u_xlat1``
+     - 2k+2
+     - 32 in each partition, 128
+   * - partition
+     - ``u_link<k>.u_translate.table_read0_q``
+     - translation SRAM ``u_link<k>.u_xlat0``
+     - 2k+2
+     - 32 in each partition, 128
+   * - partition
+     - ``u_link<k>.u_translate.table_read1_q``
+     - translation SRAM ``u_link<k>.u_xlat1``
+     - 2k+2
+     - 32 in each partition, 128
+   * - all
+     -
+     -
+     -
+     - 640
+
+Every bit of these 24 registers (n and k from 0 to 3) is unknown after the
+capture, and they account for all 640 unknown bits of run r14 (commit
+60cd098). We placed each unknown bit of the untimed capture on its flip-flop
+by the chain order that the chain tracer reads from the routed netlists, and
+counted the flip-flops by register (``scripts/capture_unknowns.tcl``, run by
+``make timed-capture-registers``). The capture, repeated on the routed
+netlists of run r14, is identical bit for bit to that run's untimed capture,
+which the timed captures at both corners equal.
+
+The die's pattern generation must treat the read data outputs of the twelve
+SRAMs as unknown in ``test_mode`` and mask these 640 scan cells in the unload
+of every pattern. Since no SRAM is ever read in ``test_mode``, the mask is the
+same for every pattern. Holding a read enable low does not help, since every
+SRAM is already disabled in ``test_mode``, which is what leaves its outputs
+undefined. The cells shift
+normally, and the values loaded into them drive the logic behind them, so
+only their own capture is lost. A pattern with more than one capture cycle
+must also let the unknown propagate from these registers into the logic that
+they feed. The wires from the read data pins to the capture registers are
+tested at speed by the BIST, whose collars compare the capture registers'
+contents. Those to the table read registers are exercised only by table reads
+over AHB-Lite, not by scan or BIST.
+
 Memory BIST
 -----------
 
@@ -110,8 +188,8 @@ outputs 3.5 ns (10 ns in shift) before the next arrival.
      - pattern out intact
      - pattern out intact
    * - one capture cycle (``scan_en`` low, ``test_mode`` high), shifted out
-     - equal to the untimed netlist run
-     - equal to the untimed netlist run
+     - equal to the untimed netlist run, 640 bits unknown in both
+     - equal to the untimed netlist run, 640 bits unknown in both
 
 No run reported a timing-check violation. A stuck bit planted in translation
 SRAM 1 of link 1 made the timed BIST run fail with ``bist_fail`` high and that
