@@ -168,6 +168,9 @@ readback:
 # the previous release) and after it. The top's GDS holds the partition's, so its list covers both.
 # The kit's SRAM leaf cells RSC_IHPSG13_CDLYX1 and RM_IHPSG13_1P_COLCTRL2 draw a box on 235/4, which
 # the kit's layer table does not name, so it is named here. Any other unnamed layer fails the target.
+# On copies of the release 1.1 GDS the script failed on a missing, a text and a truncated file, an
+# empty layout and a shape on 200/7, and found a moved Metal3 wire, a moved GatPoly shape inside
+# sg13g2_inv_1 and a moved via placement.
 MASK_LAYERS := $(BUILD)/mask_layers
 MASK_LAYER_NAMES := --name 235/4=SRAM_leaf.boundary
 

@@ -74,6 +74,22 @@ The hand-off's constraints are written back by the timer from the routed
 netlist with both corners' parasitics (``scripts/handoff_sdc.tcl``), so they
 name that register as ``-reference_pin`` and read without that procedure.
 
+Mask layers of a change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change is meant to alter metal and via layers only, and the
+die's mask order needs the exact list. ``make mask-layers`` compares each
+level's GDS before the change (the start layout, which is the previous
+release) with the release's GDS, cell by cell, and writes
+``build/mask_layers/LEVEL.txt`` and ``summary.txt``. Every layer in either
+file is listed as equal or changed, with the count of shapes that differ, under
+its name in the kit's layer table, and the last line names the changed
+layers. The ``barito_er`` list is the one for the die, since its GDS holds the
+partitions. The kit's SRAM leaf cells also carry a box on layer 235/4, which
+the kit's table does not name. The target names it ``SRAM_leaf.boundary``,
+and any other unnamed layer stops it. The list for release 1.2 has not been
+made yet, because its layout has not been built.
+
 Placement and pins
 ------------------
 

@@ -151,6 +151,7 @@ steps that passed and failed.
     make readback      # the read-back of build/handoff alone
     make ir-assembly   # a partition's IR drop fed at the top's crossings, after both sign-off runs
     make check-timed   # timed gate-level runs of BIST, scan and a workload at both corners
+    make mask-layers   # the mask layers that the release's change alters, each level against its start layout
     make sim           # every testbench run in the RTL simulator
 
 `make signoff` compares the sign-off figures with `runs/signoff.csv`. After a
