@@ -134,7 +134,9 @@ timed-scan-%: $(TIMED)/chains.args $(TIMED)/scan.f
 
 # UNKNOWN CAPTURED BITS
 # Each flop whose captured bit is unknown in the untimed run, counted by register from the chains'
-# order. It runs apart from check-timed, whose verdict it does not change.
+# order. It runs apart from check-timed, whose verdict it does not change. It was seen to fail on a
+# capture with one bit cut from chain 2, a chain missing from the capture or from the order, and a line
+# it could not read.
 timed-capture-registers: timed-scan-reference
 	tclsh scripts/capture_unknowns.tcl $(TIMED)/chain_order.txt $(TIMED)/capture_untimed.txt > $(TIMED)/capture_registers.txt \
 	  || { cat $(TIMED)/capture_registers.txt; exit 1; }
