@@ -10,9 +10,12 @@ gds = "build/barito_link/final.gds"
 
 # FROZEN
 # The change of release 1.2 is metal only: every cell of the start database keeps its master and
-# place, and the layers above Metal5 keep their shapes.
+# place, and the layers above Metal5 keep their shapes. The start is the database that the change list
+# stage starts from, taken through finish with no change list, which adds the fill that the final
+# layout holds too. It is read as DEF, since the sign-off's layout tool cannot read this flow's
+# databases, and make check-start holds it to release 1.1.
 [frozen]
-start = "build/barito_link/10_eco_start.odb"
+start = "build/barito_link/start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1"]
 reason = "release 1.2 changes the counters in metal only, on the spare cells of release 1.1"
