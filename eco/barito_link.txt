@@ -27,7 +27,8 @@ create_net eco_sent_read
 connect spare_spread01_andor0/X eco_sent_read
 
 # INCREMENT KEPT BY A READ
-# Bits 1:0 of LATE_DROPS and bit 0 of SENT take the increment while a read clears the counter.
+# Bits 1:0 of LATE_DROPS and bit 0 of SENT take the increment while a read clears the counter. SENT's
+# increment is taken from net268, its buffered copy beside the counter, which keeps the new wire short.
 disconnect spare_edge00_andor0/A1
 connect spare_edge00_andor0/A1 u_cfg.late_increment[0]
 disconnect spare_edge00_andor0/A2
@@ -53,7 +54,7 @@ connect u_cfg.late_drops\[1\]$_DFF_PP0_/D eco_late_drops_1
 disconnect spare_spread02_mux0/A0
 connect spare_spread02_mux0/A0 _04464_
 disconnect spare_spread02_mux0/A1
-connect spare_spread02_mux0/A1 u_cfg.sent_increment
+connect spare_spread02_mux0/A1 net268
 disconnect spare_spread02_mux0/S
 connect spare_spread02_mux0/S eco_sent_read
 create_net eco_sent_0
