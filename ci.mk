@@ -43,7 +43,7 @@ ci:
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level (the partition first,
 # since the top's levels check reads its verdict), then the project's own checks on the routed design.
-SIGNOFF_STEPS := $(PARTITION) $(TOP) flat assembly own targets timed start
+SIGNOFF_STEPS := $(PARTITION) $(TOP) flat assembly own targets timed change
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as is done once after a change
 # that moves them.
@@ -77,7 +77,9 @@ signoff-assembly: ir-assembly
 signoff-own: layout
 	$(MAKE) --no-print-directory check-own STAGE=final
 signoff-targets: layout check-targets
-signoff-start: check-start
+# The change against release 1.1: its start layouts, the nets and spares that it changed, and the
+# mask layers that it alters.
+signoff-change: check-start eco-report mask-layers
 
 # RELEASE 1.1 START
 # Each level's start database taken through finish with no change list must give the DEF and GDS of
@@ -204,3 +206,18 @@ mask-layers: $(foreach level,$(LEVELS),$(MASK_LAYERS)/$(level).txt)
 	@cat $(MASK_LAYERS)/summary.txt
 
 .PHONY: mask-layers
+
+# CHANGE REPORT
+# The nets that each level's change list rewired, with their wire before and after, and the spares that
+# it used and left, from the start layout's DEF and the release's. The report failed on a missing file,
+# a truncated DEF, two layouts with different cells and a layout without spares.
+ECO_REPORT := $(BUILD)/eco_report
+
+$(ECO_REPORT)/%.txt: $(BUILD)/%/start/final.odb $(BUILD)/%/final.odb scripts/eco_report.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_report.py $(BUILD)/$*/start/final.def $(BUILD)/$*/final.def > $@ || { cat $@; exit 1; }
+	@cat $@
+
+eco-report: $(foreach level,$(LEVELS),$(ECO_REPORT)/$(level).txt)
+
+.PHONY: eco-report
