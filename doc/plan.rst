@@ -195,7 +195,11 @@ never take the link's slot.
 
 Counters. ``LATE_DROPS`` counts events dropped at insertion, late entries
 removed from the queue and withdrawn link events, each once. ``SENT`` counts
-link transfers.
+link transfers. Both are registered one cycle after their events, and from
+release 1.2 a read or a write clears them in the cycle in which the register
+request is served. A read keeps the increment of that cycle, which its value
+does not hold, so each event is returned by exactly one read. The interface
+note gives the cycles (section *Counters*).
 
 Throughput. Each input port takes one event per cycle, each queue one insertion
 per cycle, and each link sends one event every two cycles. With every queue
@@ -521,6 +525,13 @@ and the queue depth was then set again from the placed count (section *Sizes*),
 the only change since. Every later RTL change needs a reason from a report, a
 review finding or a failing test, written in its commit.
 
+Later releases leave ``rtl/`` as frozen and bring their RTL changes as patches
+in ``eco/`` (section *Later changes*). The design of record of release 1.2 is
+the frozen RTL with ``eco/read_to_clear_rtl.patch`` applied, which make copies
+to ``build/sources/`` with the model and testbench and their patches. The
+layout is still synthesized from ``rtl/``, and the change lists carry the
+patch into it.
+
 Port budgets
 ------------
 
@@ -553,16 +564,26 @@ Flat timing over both levels with extracted parasitics proves these budgets.
 Engineering changes
 -------------------
 
-Changes after release are made on the routed database by a stage of its own
-(``flow/eco.tcl``), between detailed routing and finish. The stage reads
-``9_route`` and runs the routed repair. It then applies the level's change
-list ``eco/LEVEL.txt`` and legalizes the cells that the list resized or added,
-with every other cell locked. A list that only rewires pins is not legalized.
-The nets that the list touched are routed again from an incremental global
-route, and antenna repair is repeated until the rule is met. The stage writes
-``10_eco``, which finish reads. At releases 1.0 and 1.1 both change lists are
-empty, and the stage then only repairs. A trial list can be run from another
+Changes after release are made on the routed database by two steps of
+``flow/eco.tcl``, between detailed routing and finish. The first reads
+``9_route``, runs the routed repair and writes ``10_eco_start``, the start of
+every change list. The second applies the level's change list
+``eco/LEVEL.txt`` to it and legalizes the cells that the list resized or
+added, with every other cell locked. A list that only rewires pins is not
+legalized. The nets that the list touched are routed again from an
+incremental global route, and antenna repair is repeated until the rule is
+met, except after a list that only rewires pins, since a diode would change
+the base layers. The step writes ``10_eco``, which finish reads. At releases
+1.0 and 1.1 both change lists are empty. A trial list can be run from another
 folder with ``ECO_LISTS=FOLDER`` on make's command line.
+
+Make also takes each level's start through finish with no list, in
+``build/LEVEL/start/``. That layout is the previous release, and ``make
+check-start`` holds its DEF and GDS to those of release 1.1. The top is laid
+out up to its change list against the partition views written from the
+partition's start layout, so a change at the partition leaves the top's start
+as it was. The top is then finished, reported and signed off with the views
+of the changed partition, whose abstract must equal the start's.
 
 The repair runs ahead of the list, so the repaired database is the same
 whatever the list holds, and an entry changes only the cells and nets that it
@@ -631,9 +652,13 @@ in the change list, so that only the ECO stage and the stages after it run
 again.
 
 - A functional change also carries its RTL change as a patch in ``eco/``,
-  which make applies to a copy of the RTL for the testbench and the
-  equivalence check. No tool derives the entries. The patched RTL is
-  synthesized, and its changed cones are written as entries.
+  and its testbench and model changes as patches beside it. Make applies
+  them in name order to a copy of ``rtl/``, ``model/`` and ``tb/`` in
+  ``build/sources/``, for the testbench, the sign-off's function checks and a
+  synthesis of the patched RTL (``build/LEVEL/release/1_synth.v``), which the
+  sign-off's ``equiv`` compares with the changed netlist. No tool derives the
+  entries. The patched RTL is synthesized, and its changed cones are written
+  as entries.
 - A metal-only change uses only ``disconnect``, ``connect``, ``create_net``
   and ``remove_net`` on cells that are already placed, the spares among them,
   so nothing is legalized. Its edit lines must show no cell added, resized or
@@ -641,6 +666,43 @@ again.
   base layers.
 - Either kind gets its own sign-off configuration with the same limits, a
   ``[frozen]`` table that holds the unchanged design, and its own targets.
+  Release 1.2 is signed off by ``signoff/barito_link_eco.toml`` and
+  ``signoff/barito_er_eco.toml``. Their ``[frozen]`` table starts from the
+  start layout's DEF and keeps ports, pins, pin order, outline, placement,
+  base layers, the clock tree and the layers above Metal5 with their vias,
+  and their goals hold the cells added, removed, resized and moved at zero.
+  ``RELEASE=1.1`` on make's command line builds and signs off release 1.1
+  with empty change lists, the frozen sources and ``signoff/LEVEL.toml``.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 makes ``LATE_DROPS``, ``SENT`` and ``UNROUTED[N]`` read-to-clear
+(interface note, section *Counters*) in metal only, on the layout of
+release 1.1. We derived the entries from the synthesized patched RTL and the
+routed netlists of release 1.1.
+
+- In the partition, the clear of each counter is one term, the request register
+  and ``address_q[10]`` with the offset and ``write_q``. The three gates that
+  form it (``_15391_``, ``_15385_``, ``_15194_``) take that term's first input
+  on the pin of ``write_q``, so a read clears every bit as a write does.
+- A read must keep the increment of its own cycle. Bits 1:0 of ``LATE_DROPS``
+  and bit 0 of ``SENT`` are the only bits that an increment can set, so their
+  next state is taken from the increment while a read clears, on an and-or
+  spare and two multiplexer spares. A NOR2 spare and an and-or spare with its
+  third input low form the two read clears from the clear term and
+  ``write_q``.
+- At the top, the counters' read data already comes from the count before its
+  clear, so only the clear changes. Each counter's clear is a NAND2 of its
+  index decode and the top-register write, and takes ``top_access``
+  (``_01440_``, a net of release 1.1) in place of the write. No spare is
+  needed.
+
+No change needs a flip-flop. Before the layout, a signature simulation of the
+edited release 1.1 netlists (4,096 random states) matched the patched RTL's
+next state of every counter bit, with every other flip-flop input and output
+unchanged. The sign-off's ``equiv`` and ``rtl`` checks prove the edited
+netlists against the patched RTL and its synthesis.
 
 Spare cells
 ~~~~~~~~~~~
@@ -679,3 +741,71 @@ and set it again. Such a list adds, resizes and moves no cell, so nothing is
 legalized, and only the touched nets are routed again. A change is backed out
 by entries that return the pins to their tie nets and remove the new net, or by
 the empty list. Run r11 shows one such change and its back-out.
+
+Release 1.2 uses five spares of three groups in the partition and none at the
+top (``make eco-report``, run r15). The wire lengths are those of the routed
+nets on each pin after the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - group
+     - kind
+     - function in release 1.2
+     - new wire
+   * - ``spare_spread01_nor0``
+     - spread01
+     - NOR2
+     - read clear of ``LATE_DROPS`` (``eco_late_drops_read``)
+     - output 196 um, inputs +65 and +37 um
+   * - ``spare_spread01_andor0``
+     - spread01
+     - A21O, B1 low
+     - read clear of ``SENT`` (``eco_sent_read``)
+     - output 322 um, inputs +79 and +14 um
+   * - ``spare_edge00_andor0``
+     - edge00
+     - A21O
+     - next state of ``LATE_DROPS`` bit 0
+     - output 81 um, inputs +64 and +48 um
+   * - ``spare_edge00_mux0``
+     - edge00
+     - MUX2
+     - next state of ``LATE_DROPS`` bit 1
+     - output 56 um, inputs +53 and +61 um
+   * - ``spare_spread02_mux0``
+     - spread02
+     - MUX2
+     - next state of ``SENT`` bit 0
+     - output 167 um, inputs +146 and −5 um
+
+The groups are those nearest the counter logic: edge00 stands about 60 um
+from the ``LATE_DROPS`` flip-flops, spread01 about 55 um from the clear terms
+and spread02 about 125 um from ``SENT`` bit 0. The change adds 1,391 um of wire over 20 nets in each
+partition and 85 um over two nets at the top. Left after release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - NAND2
+     - NOR2
+     - INV
+     - BUF
+     - MUX2
+     - A21O
+   * - partition
+     - 40
+     - 19
+     - 40
+     - 20
+     - 18
+     - 18
+   * - top
+     - 32
+     - 16
+     - 32
+     - 16
+     - 16
+     - 16
