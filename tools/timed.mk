@@ -88,7 +88,9 @@ check-timed: timed-sdf $(TIMED)/bist.f $(TIMED)/scan.f $(TIMED)/chains.args $(TI
 
 # SUMMARY
 # One line for each run and corner, read from the logs, and one for each comparison with the untimed
-# or RTL run. A missing log or file fails its line.
+# or RTL run. A missing log or file fails its line. The workload's outbound events and its counter reads
+# are compared apart, since the two are written by separate processes whose lines of one time step the
+# simulators order differently.
 timed-summary:
 	@echo "timed runs of $(BUILD) at commit $$(git describe --always --dirty)" > $(TIMED)/summary.txt
 	@for corner in $(TIMED_CORNERS); do \
@@ -102,9 +104,11 @@ timed-summary:
 	done
 	@for corner in $(TIMED_CORNERS); do \
 	  $(call timed_verdict,workload,$$corner,$(TIMED)/workload_$$corner.log,^WORKLOAD DONE,) > /dev/null; \
-	  if [ -s $(TIMED)/events_$$corner.txt ] && cmp -s $(TIMED)/events_$$corner.txt $(TIMED)/events_rtl.txt; then \
+	  if [ -s $(TIMED)/events_$$corner.txt ] && grep -q '^counter' $(TIMED)/events_$$corner.txt \
+	     && cmp -s <(grep '^link' $(TIMED)/events_$$corner.txt) <(grep '^link' $(TIMED)/events_rtl.txt) \
+	     && cmp -s <(grep '^counter' $(TIMED)/events_$$corner.txt) <(grep '^counter' $(TIMED)/events_rtl.txt); then \
 	    echo "events       $$corner passed, $$(grep -c '^link' $(TIMED)/events_$$corner.txt) outbound events and $$(grep -c '^counter' $(TIMED)/events_$$corner.txt) counter reads equal to the RTL run, link by link in order"; \
-	  else echo "events       $$corner FAILED, the outbound events differ from the RTL run or are missing"; fi >> $(TIMED)/summary.txt; \
+	  else echo "events       $$corner FAILED, the outbound events or counter reads differ from the RTL run or are missing"; fi >> $(TIMED)/summary.txt; \
 	done
 	@cat $(TIMED)/summary.txt
 	@! grep -q FAILED $(TIMED)/summary.txt
