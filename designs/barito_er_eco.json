@@ -56,7 +56,8 @@
       "+test=expiry",
       "+test=starve",
       "+test=timesync",
-      "+test=table"
+      "+test=table",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",
