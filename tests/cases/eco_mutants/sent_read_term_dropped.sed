@@ -1,0 +1,2 @@
+# rtl/barito_link_cfg.v
+s/wire clear_sent = register_op & (address_q/wire clear_sent = register_op \& write_q \& (address_q/
