@@ -9,6 +9,9 @@ SIM_ROOT ?= $(SOURCES)
 BENCH_TOP = barito_er_tb
 BENCH_INCLUDE = $(SIM_ROOT)/tb
 BENCH_SOURCES = $(SIM_ROOT)/model/barito_model.sv $(SIM_ROOT)/tb/ahb_bench_slave.sv $(SIM_ROOT)/tb/barito_er_tb.sv
+# Assertions on the queue's own state, bound into the RTL. The sign-off bench may not look inside the
+# design, so they are not among its files and run only here, with the patches of release 1.2.
+BENCH_CHECKS = $(if $(and $(filter $(SOURCES),$(SIM_ROOT)),$(ECO_PATCHES)),$(SIM_ROOT)/tb/barito_queue_check.sv)
 BENCH_MODELS = $(SIM_ROOT)/tb/models/barito_sram_model.v \
                $(SIM_ROOT)/tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
                $(SIM_ROOT)/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v
@@ -16,7 +19,8 @@ KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcel
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 RTL_SOURCES ?= $(addprefix $(SIM_ROOT)/,$(RTL))
 
-BENCH_RUNS = workload latency bist bist_fault bist_traffic random reset expiry starve timesync table
+BENCH_RUNS = workload latency bist bist_fault bist_traffic random reset expiry starve timesync table \
+             $(if $(filter $(SOURCES),$(SIM_ROOT)),$(if $(ECO_PATCHES),counters))
 RUN_ARGS_bist_fault = +sram_short=5ac3 +sram_stuck1=3c5a
 RUN_ARGS_random = +seed=$(SIM_SEED)
 
@@ -24,11 +28,11 @@ VERILATOR_BIN = $(SIM_DIR)/verilator/V$(BENCH_TOP)
 
 # VERILATOR
 
-$(VERILATOR_BIN): $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_MODELS) $(SIM_ROOT)/tb/barito_er_tests.svh | $(SIM_DIR)
+$(VERILATOR_BIN): $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_MODELS) $(SIM_ROOT)/tb/barito_er_tests.svh | $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -I$(BENCH_INCLUDE) -j $(SIM_THREADS) \
 	  --Mdir $(SIM_DIR)/verilator -o V$(BENCH_TOP) \
-	  $(KIT_CELLS) $(BENCH_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) > $(SIM_DIR)/verilator.log 2>&1 \
+	  $(KIT_CELLS) $(BENCH_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_CHECKS) > $(SIM_DIR)/verilator.log 2>&1 \
 	  || (tail -40 $(SIM_DIR)/verilator.log; false)
 
 $(SIM_ROOT)/%: $(if $(filter $(SOURCES),$(SIM_ROOT)),$(SOURCES)/stamp)
@@ -50,8 +54,8 @@ sim: $(addprefix sim-,$(BENCH_RUNS))
 
 # POPPY
 
-$(SIM_DIR)/poppy.f: $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_MODELS) | $(SIM_DIR)
-	printf '%s\n' +incdir+$(BENCH_INCLUDE) $(KIT_CELLS) $(BENCH_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) > $@
+$(SIM_DIR)/poppy.f: $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_MODELS) | $(SIM_DIR)
+	printf '%s\n' +incdir+$(BENCH_INCLUDE) $(KIT_CELLS) $(BENCH_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_CHECKS) > $@
 
 poppy-%: $(SIM_DIR)/poppy.f | $(SIM_DIR)/logs
 	poppy sim -f $(SIM_DIR)/poppy.f --top $(BENCH_TOP) --seed $(SIM_SEED) \
@@ -60,3 +64,5 @@ poppy-%: $(SIM_DIR)/poppy.f | $(SIM_DIR)/logs
 	  || (grep -E 'ERROR|Error|FAIL' $(SIM_DIR)/logs/poppy-$*.log | head -20; false)
 
 .PHONY: sim sim-build
+
+-include tools/eco_mutants.mk
