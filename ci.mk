@@ -76,6 +76,7 @@ ir-assembly: layout
 signoff-assembly: ir-assembly
 signoff-own: layout
 	$(MAKE) --no-print-directory check-own STAGE=final
+	$(MAKE) --no-print-directory sim
 signoff-targets: layout check-targets
 # The change against release 1.1: its start layouts, the nets and spares that it changed, and the
 # mask layers that it alters.

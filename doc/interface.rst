@@ -327,7 +327,8 @@ Counters
 
 ``LATE_DROPS``, ``SENT`` and ``UNROUTED[N]`` are cleared by every read and by
 every write. A read returns the events counted since the previous access to
-that counter, or since reset, and the count starts again at once. Every counted
+that counter, or since reset, and the count starts again at once. An access
+answered with ERROR clears nothing. Every counted
 event is therefore returned by exactly one read, whatever the cycle of the
 read, and the reads of a counter add up to all of its events while no write
 intervenes. A write discards the count, and the data written is ignored.
@@ -335,7 +336,9 @@ intervenes. A write discards the count, and the data written is ignored.
 An event is counted in one cycle. A link counts a transfer in the cycle in
 which ``linkN_valid`` and ``linkN_ready`` are high, and a late drop in the cycle
 in which the queue drops or withdraws the event. Up to three late drops can be
-counted in one cycle. The top counts an event with an empty routing mask in the
+counted in one cycle. A withdrawn link event is counted in the last cycle in
+which ``linkN_valid`` is high with it, one cycle before the cycle in which the
+event is late. The top counts an event with an empty routing mask in the
 cycle in which it leaves the input unit, which is three cycles after its input
 transfer when the port is not stalled.
 
