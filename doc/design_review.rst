@@ -277,3 +277,104 @@ on them. Each row names the run or check that covers it.
      - low
      - Each release is named by its commit.
      - README
+
+Release 1.2 review
+------------------
+
+Release 1.2 changes the register interface (read-to-clear counters) in metal
+only. Cases E1 to E10 came from working the change through the interface
+note, the frozen layout and the hand-off. Each row names the run or check
+that covers it. The bench runs are those of release 1.2, from
+``build/sources``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A poll takes a read and a clearing write, and every event counted
+       between the two is lost.
+     - high
+     - Every read clears its counter (interface note, *Counters*).
+     - run ``counters``: reads in traffic add up exactly to the bench's
+       count after the drain, at every link and port
+   * - E2
+     - A read in the cycle of a counted event, or of up to three late drops
+       in one cycle, loses the event or returns it twice.
+     - high
+     - A link read keeps the increment of its serving cycle, and the top's
+       read returns the count with the event of its own cycle before the
+       clear. The note gives the boundary cycles.
+     - run ``counters``: 24 boundary cases at E−5/E−4 and E−1/E, back-to-back
+       reads, one cycle with three drops at ``u_link0``; ``make
+       check-eco-mutants``, 15 of 15 mutants killed
+   * - E3
+     - A clearing write beside a read, or during traffic, discards the wrong
+       events.
+     - medium
+     - Write boundaries and the read-then-write and write-then-read outcomes
+       in *Where requests meet*.
+     - runs ``counters`` and ``table``
+   * - E4
+     - The search for the first on-time entry and the drop at the head rely on
+       the late entries forming one run at the queue's head, and nothing
+       asserted it.
+     - medium
+     - An assertion on the queue's state, bound into every partition.
+     - every run of ``make sim`` (in ``make signoff``), seen failing on a
+       queue copy with one term swapped; the sign-off's bench may not look
+       inside the design, so it does not carry the assertion
+   * - E5
+     - A change list at the partition rebuilds the partition's views, and
+       the top would be laid out again from its floorplan against them and
+       lose its frozen start.
+     - high
+     - The top is laid out up to its change list against the views of the
+       partition's start layout, and signed off against the changed
+       partition's views.
+     - ``make check-start``: both start layouts bit-identical to release 1.1
+       (run r14), the changed partition's abstract equal to the start's
+   * - E6
+     - Antenna repair after a rerouted net adds a diode, which changes the
+       base layers of a metal-only change.
+     - medium
+     - A list that only rewires pins gets no antenna repair, and an antenna
+       violation stops the stage.
+     - ECO stage report (0 antenna violations), the sign-off's ``frozen``
+       (base layers unchanged) and ``antenna``
+   * - E7
+     - The sign-off's layout tool cannot read the flow's databases, so a
+       ``[frozen]`` table could not start from the repaired database.
+     - low
+     - The start is the start database taken through finish, read as DEF,
+       which ``make check-start`` holds to release 1.1.
+     - the sign-off's ``frozen`` at both levels (runs r15, r16)
+   * - E8
+     - Chip integration needs the mask layers that a change alters, and a
+       comparison that lists nothing on a bad file would look like no change.
+     - medium
+     - ``make mask-layers`` compares each level's GDS with its start layout
+       layer by layer, and fails on an unreadable file or an unnamed layer.
+     - ``make mask-layers`` in ``make signoff``, seen failing on bad files and
+       finding planted changes; list in the integration notes
+   * - E9
+     - The timed workload never read a counter, so the timed runs would not
+       exercise the changed logic.
+     - low
+     - The workload reads every counter during and after its traffic, and its
+       reads are compared with the RTL run.
+     - ``make check-timed`` (108 counter reads equal at both corners, a
+       changed value fails the line)
+   * - E10
+     - The die's pattern generation did not know which scan cells capture
+       unknown SRAM data.
+     - medium
+     - The test-access note names the 640 scan cells by register, and how to
+       mask them.
+     - ``make timed-capture-registers`` (run r14 capture, 640 bits in 24
+       registers)
