@@ -171,10 +171,11 @@ $(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp $(BUILD)/%/10_eco.odb
 
 # REPORTS
 # Each mode is timed in a session of its own, at both corners, on the parasitics of its stage.
+# Stages ahead of the change list are reported against the partition's start views, like their layout.
 define report_stage
 $$(BUILD)/%/reports/$(1).txt: $$(BUILD)/%/report.stamp $$(BUILD)/%/$(1).odb
 	@mkdir -p $$(@D)
-	$$(foreach mode,$$(MODES),$$(call layout,$$*,flow/report.tcl,$$(@D)/$(1)_$$(mode).log,STAGE=$(1) MODE=$$(mode)) &&) true
+	$$(foreach mode,$$(MODES),$$(call layout,$$*,flow/report.tcl,$$(@D)/$(1)_$$(mode).log,STAGE=$(1) MODE=$$(mode) $(if $(filter final,$(1)),,$$(LAYOUT_VIEWS_$$*))) &&) true
 	@cat $$(foreach mode,$$(MODES),$$(@D)/$(1)_$$(mode).rpt) | grep '^$$*' > $$@
 	@cat $$@
 endef
