@@ -211,11 +211,14 @@ $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.stamp $(BU
 # START LAYOUT
 # Each level's start database taken through finish with no change list, in start/. The partition's
 # views from it serve the top's layout, and its DEF and GDS are those of the release before the change.
-$(BUILD)/%/start/final.odb: $(BUILD)/%/finish.stamp $(BUILD)/%/10_eco_start.odb
-	@mkdir -p $(@D)/reports
-	cp $(BUILD)/$*/10_eco_start.odb $(@D)/10_eco.odb
-	cp $(BUILD)/$*/reports/10_eco_start_drc.rpt $(@D)/reports/10_eco_drc.rpt
-	$(call layout,$*,flow/finish.tcl,$(@D)/final.log,BUILD=$(@D) $(LAYOUT_VIEWS_$*))
+define start_layout
+$$(BUILD)/$(1)/start/final.odb: $$(BUILD)/$(1)/finish.stamp $$(BUILD)/$(1)/10_eco_start.odb
+	@mkdir -p $$(@D)/reports
+	cp $$(BUILD)/$(1)/10_eco_start.odb $$(@D)/10_eco.odb
+	cp $$(BUILD)/$(1)/reports/10_eco_start_drc.rpt $$(@D)/reports/10_eco_drc.rpt
+	$$(call layout,$(1),flow/finish.tcl,$$(@D)/final.log,BUILD=$$(@D) $$(LAYOUT_VIEWS_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call start_layout,$(level))))
 $(BUILD)/$(PARTITION)/start/$(PARTITION).lef: $(BUILD)/$(PARTITION)/views.stamp $(BUILD)/$(PARTITION)/start/final.odb
 	$(call layout,$(PARTITION),flow/abstract.tcl,$(@D)/views_lef.log,BUILD=$(@D) VIEW=lef)
 $(BUILD)/$(PARTITION)/start/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.stamp $(BUILD)/$(PARTITION)/start/final.odb
