@@ -51,6 +51,7 @@ sim-%: sim-build | $(SIM_DIR)/logs
 	  || (grep -E 'ERROR|Error|FAIL' $(SIM_DIR)/logs/$*.log | head -20; false)
 
 sim: $(addprefix sim-,$(BENCH_RUNS))
+	@echo "sim: $(words $(BENCH_RUNS)) runs passed on $(SIM_ROOT): $(BENCH_RUNS)"
 
 # POPPY
 
