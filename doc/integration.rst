@@ -87,8 +87,26 @@ its name in the kit's layer table, and the last line names the changed
 layers. The ``barito_er`` list is the one for the die, since its GDS holds the
 partitions. The kit's SRAM leaf cells also carry a box on layer 235/4, which
 the kit's table does not name. The target lists it as ``unnamed_235_4``,
-and any other unnamed layer stops it. The list for release 1.2 has not been
-made yet, because its layout has not been built.
+and any other unnamed layer stops it.
+
+Release 1.2 against release 1.1 (run r16) alters these mask layers at both
+levels, and no other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - GDS layer/datatype
+   * - Metal1, Metal2, Metal3, Metal4, Metal5
+     - 8/0, 10/0, 30/0, 50/0, 67/0
+   * - Via1, Via2, Via3, Via4
+     - 19/0, 29/0, 49/0, 66/0
+
+Every base layer (Activ, GatPoly, the implants and Cont among them), TopVia1,
+TopMetal1, TopVia2 and TopMetal2 are unchanged, as are the SRAMs and the
+library cells. The partition's abstract is unchanged too, so the die's own
+layout need not be rebuilt around the block. Metal1 changes only at the pins
+of the rewired cells.
 
 Placement and pins
 ------------------

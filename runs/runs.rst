@@ -192,3 +192,13 @@ and holds the figures that later runs are compared with.
      - 2 and 2,297 edges, cleared
      - 0
      - 275,128, 201,304 (sign-off), spares and ties included
+   * - `r15 <r15_read_to_clear.rst>`_
+     - 450e570 to 6f2346f
+     - both
+     - release 1.2 change lists on the spares, frozen, equiv and rtl PASS, partition sign-off PASS, rehearsal PASS at both levels
+     - +0.429, +0.654
+     - 0
+     - +0.068, +0.092
+     - 2 and 2,297 edges, cleared
+     - 0
+     - 275,128, 201,304 (sign-off), no cell changed

@@ -19,6 +19,26 @@ barito_er,setup_slack_ns,0.65429
 barito_er,synth_cells,8181
 barito_er,timed_endpoints,19350
 barito_er,wire_length_um,1.13484e+06
+barito_er_eco,bench_bist_cycles,10259
+barito_er_eco,bench_late_forwarded,0
+barito_er_eco,bench_latency_cycles,10
+barito_er_eco,bench_link_cycles_per_event,2
+barito_er_eco,bench_random_cycles_per_event,2
+barito_er_eco,bench_window_from_ns,6115.1
+barito_er_eco,bench_window_to_ns,40835.1
+barito_er_eco,cell_area_um2,201304
+barito_er_eco,core_area_um2,3.97134e+06
+barito_er_eco,die_area_um2,4.14975e+06
+barito_er_eco,excepted_endpoints,16
+barito_er_eco,exceptions,6
+barito_er_eco,hold_slack_ns,0.091652
+barito_er_eco,max_delays_ns,4
+barito_er_eco,period_ns,8.68
+barito_er_eco,power_mw,65.7394
+barito_er_eco,setup_slack_ns,0.65429
+barito_er_eco,synth_cells,8184
+barito_er_eco,timed_endpoints,19350
+barito_er_eco,wire_length_um,1.13485e+06
 barito_link,bench_bist_cycles,10259
 barito_link,bench_late_forwarded,0
 barito_link,bench_latency_cycles,10
@@ -38,3 +58,22 @@ barito_link,setup_slack_ns,0.427149
 barito_link,synth_cells,13342
 barito_link,timed_endpoints,21413
 barito_link,wire_length_um,1.06036e+06
+barito_link_eco,bench_bist_cycles,10259
+barito_link_eco,bench_late_forwarded,0
+barito_link_eco,bench_latency_cycles,10
+barito_link_eco,bench_link_cycles_per_event,2
+barito_link_eco,bench_random_cycles_per_event,2
+barito_link_eco,bench_window_from_ns,6115.1
+barito_link_eco,bench_window_to_ns,40835.1
+barito_link_eco,cell_area_um2,275128
+barito_link_eco,core_area_um2,755875
+barito_link_eco,die_area_um2,800421
+barito_link_eco,excepted_endpoints,0
+barito_link_eco,exceptions,4
+barito_link_eco,hold_slack_ns,0.067531
+barito_link_eco,period_ns,8.68
+barito_link_eco,power_mw,13.419
+barito_link_eco,setup_slack_ns,0.428516
+barito_link_eco,synth_cells,13359
+barito_link_eco,timed_endpoints,21413
+barito_link_eco,wire_length_um,1.06172e+06

@@ -16,14 +16,27 @@ The pictures in `doc/` are drawn from the routed databases by `make pictures`
 (`flow/picture.tcl`, and `scripts/congestion_picture.py` for the top's
 global-route congestion).
 
-This is release 1.1. Its layout is that of commit 60cd098, which was
-rebuilt from a clean checkout and signed off as run r14. Release 1.1 adds
-Metal5 straps over the whole partition core, spare cells at both levels, timed
-gate-level runs of BIST, scan and a workload, and shift-mode timing views, on
-the frozen RTL, queue depth and outline of release 1.0. Release 1.0 is the
-layout of commit faa8b72 (run r10). No release is tagged in this repository.
-Later commits change documents and run records, and add a fast-corner case to
-the negative checks of the timed runs (commit 0a0db75).
+This is release 1.2, which run r16 rebuilds from a clean checkout and signs
+off (`runs/r16_release.rst`). Release 1.2 makes the
+drop, transfer and unrouted counters read-to-clear (`doc/interface.rst`,
+section *Counters*) as a metal-only change of release 1.1: change lists at
+both levels rewire placed cells and five spare cells of each partition, with
+no cell added, removed, resized or moved, and the base layers, the clock tree
+and the layers above Metal5 unchanged. Release 1.1 is the layout of commit
+60cd098 (run r14), and release 1.0 that of commit faa8b72 (run r10). No
+release is tagged in this repository.
+
+The design of record of release 1.2 is the frozen RTL of `rtl/` (commit
+206fb11) with the patches of `eco/` applied: `make sources` copies `rtl/`,
+`model/` and `tb/` to `build/sources/` and applies `eco/*.patch` in name
+order, and every function check, the sign-off and CI take that copy. The
+layout is synthesized from `rtl/` and laid out as release 1.1, and the change
+lists `eco/barito_link.txt` and `eco/barito_er.txt` carry the patch into it
+(specification, sections *Engineering changes* and *Later changes*). Release
+1.1 stays buildable: `make layout RELEASE=1.1` (and `make signoff RELEASE=1.1`)
+builds it with empty change lists, the frozen sources and the configurations
+`signoff/barito_link.toml` and `signoff/barito_er.toml`. Release 1.2 is signed
+off by `signoff/barito_link_eco.toml` and `signoff/barito_er_eco.toml`.
 
 ## Targets and results
 
