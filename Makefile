@@ -50,9 +50,14 @@ all: place check-targets
 # the stamp is rewritten only when the hash of its inputs differs. $(call stamp,FILES,SECTIONS) takes
 # the level's settings sections by their heading, with spaces written as underscores.
 define stamp
+$(call stamp_of,$*,$(1),$(2))
+endef
+
+# $(call stamp_of,LEVEL,FILES,SECTIONS) is the same for a rule whose target names the level itself.
+define stamp_of
 @mkdir -p $(@D)
-@{ sha1sum $(1); \
-   $(foreach section,$(2),sed -n '/^# $(subst _, ,$(section))$$/,/^# [A-Z][A-Z ]*$$/p' flow/$*.tcl;) \
+@{ sha1sum $(2); \
+   $(foreach section,$(3),sed -n '/^# $(subst _, ,$(section))$$/,/^# [A-Z][A-Z ]*$$/p' flow/$(1).tcl;) \
    echo '$(TOOL_VERSIONS)'; } | sha1sum > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 endef
@@ -139,6 +144,7 @@ START_VIEWS := $(BUILD)/$(PARTITION)/start/$(PARTITION).lef \
                $(foreach corner,slow typ fast,$(BUILD)/$(PARTITION)/start/$(PARTITION)_$(corner).lib)
 FLOORPLAN_NEEDS_$(TOP) := $(START_VIEWS)
 LAYOUT_VIEWS_$(TOP) := PARTITION_VIEWS=$(BUILD)/$(PARTITION)/start
+FINISH_NEEDS_$(TOP) := $(PARTITION_VIEWS)
 
 .SECONDEXPANSION:
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp $(BUILD)/%/1_synth.v $(BUILD)/outline.tcl $$(FLOORPLAN_NEEDS_$$*)
@@ -165,7 +171,7 @@ $(BUILD)/%/10_eco_start.odb: $(BUILD)/%/repair.stamp $(BUILD)/%/9_route.odb
 $(BUILD)/%/10_eco.odb: $(BUILD)/%/eco.stamp $(BUILD)/%/10_eco_start.odb
 	$(call layout,$*,flow/eco.tcl,$(@D)/10_eco.log,ECO_STEP=list CHANGES=$(ECO_LISTS)/$*.txt $(LAYOUT_VIEWS_$*))
 	@cat $(@D)/reports/10_eco.txt
-$(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp $(BUILD)/%/10_eco.odb
+$(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp $(BUILD)/%/10_eco.odb $$(FINISH_NEEDS_$$*)
 	$(call layout,$*,flow/finish.tcl,$(@D)/final.log)
 	@cat $(@D)/reports/final_checks.txt
 
@@ -211,26 +217,37 @@ $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.stamp $(BU
 # START LAYOUT
 # Each level's start database taken through finish with no change list, in start/. The partition's
 # views from it serve the top's layout, and its DEF and GDS are those of the release before the change.
+# The rules are written out for each level, with stamps of their own: as pattern rules beside those of
+# final/, or sharing a stamp with them, make remade one layout whenever it had remade the other.
 define start_layout
-$$(BUILD)/$(1)/start/final.odb: $$(BUILD)/$(1)/finish.stamp $$(BUILD)/$(1)/10_eco_start.odb
+$$(BUILD)/$(1)/start/finish.stamp: FORCE
+	$$(call stamp_of,$(1),flow/common.tcl $$(LAYOUT_HOOKS) flow/finish.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc,FINISH)
+$$(BUILD)/$(1)/start/final.odb: $$(BUILD)/$(1)/start/finish.stamp $$(BUILD)/$(1)/10_eco_start.odb
 	@mkdir -p $$(@D)/reports
 	cp $$(BUILD)/$(1)/10_eco_start.odb $$(@D)/10_eco.odb
 	cp $$(BUILD)/$(1)/reports/10_eco_start_drc.rpt $$(@D)/reports/10_eco_drc.rpt
 	$$(call layout,$(1),flow/finish.tcl,$$(@D)/final.log,BUILD=$$(@D) $$(LAYOUT_VIEWS_$(1)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call start_layout,$(level))))
-$(BUILD)/$(PARTITION)/start/$(PARTITION).lef: $(BUILD)/$(PARTITION)/views.stamp $(BUILD)/$(PARTITION)/start/final.odb
+$(BUILD)/$(PARTITION)/start/views.stamp: FORCE
+	$(call stamp_of,$(PARTITION),flow/common.tcl $(LAYOUT_HOOKS) flow/abstract.tcl constraints/$(PARTITION).sdc constraints/$(PARTITION)_func.sdc constraints/$(PARTITION)_shift.sdc)
+$(BUILD)/$(PARTITION)/start/$(PARTITION).lef: $(BUILD)/$(PARTITION)/start/views.stamp $(BUILD)/$(PARTITION)/start/final.odb
 	$(call layout,$(PARTITION),flow/abstract.tcl,$(@D)/views_lef.log,BUILD=$(@D) VIEW=lef)
-$(BUILD)/$(PARTITION)/start/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.stamp $(BUILD)/$(PARTITION)/start/final.odb
+$(BUILD)/$(PARTITION)/start/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/start/views.stamp $(BUILD)/$(PARTITION)/start/final.odb
 	$(call layout,$(PARTITION),flow/abstract.tcl,$(@D)/views_$*.log,BUILD=$(@D) VIEW=$*)
 
 START_BLOCK_LEFS_$(TOP) := $(BUILD)/$(PARTITION)/start/$(PARTITION).lef
 START_BLOCK_GDS_$(TOP) := $(BUILD)/$(PARTITION)/start/final.gds
-$(BUILD)/%/start/final.gds: $(BUILD)/%/gds.stamp $(BUILD)/%/start/final.odb $$(START_BLOCK_LEFS_$$*) $$(START_BLOCK_GDS_$$*)
-	python3 flow/gds.py --def $(@D)/final.def --top $* --map $(LAYER_MAP) \
-	    $(foreach lef,$(CELL_LEFS) $(START_BLOCK_LEFS_$*),--lef $(lef)) $(foreach gds,$(CELL_GDS) $(START_BLOCK_GDS_$*),--gds $(gds)) \
-	    $@ > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
-	@tail -1 $(@D)/gds.log
+define start_gds
+$$(BUILD)/$(1)/start/gds.stamp: FORCE
+	$$(call stamp_of,$(1),flow/gds.py)
+$$(BUILD)/$(1)/start/final.gds: $$(BUILD)/$(1)/start/gds.stamp $$(BUILD)/$(1)/start/final.odb $$(START_BLOCK_LEFS_$(1)) $$(START_BLOCK_GDS_$(1))
+	python3 flow/gds.py --def $$(@D)/final.def --top $(1) --map $$(LAYER_MAP) \
+	    $$(foreach lef,$$(CELL_LEFS) $$(START_BLOCK_LEFS_$(1)),--lef $$(lef)) $$(foreach gds,$$(CELL_GDS) $$(START_BLOCK_GDS_$(1)),--gds $$(gds)) \
+	    $$@ > $$(@D)/gds.log 2>&1 || { tail -5 $$(@D)/gds.log; exit 1; }
+	@tail -1 $$(@D)/gds.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call start_gds,$(level))))
 
 # PICTURES
 # The layout tool draws no pictures, so OpenROAD draws them from the DEF.

@@ -509,7 +509,10 @@ the signed-off layout of release 1.1 (run r14) holds:
 
 Release 1.0 held 75,990 functional cells. The partition's Metal5 straps and
 the spares changed the repair's choices, not the logic, and the queue depth
-was not moved for them.
+was not moved for them. Release 1.2 adds, removes and moves no cell, so its
+counts as placed are those of release 1.1. Its five spares in use still count
+as spares. The synthesis of its patched RTL, which the sign-off reports, gives
+13,359 and 8,184 cells.
 
 A queue entry costs about 310 placed cells. Between synthesis and placement a
 partition gains the clock tree, the hold and timing repair buffers and the tie
