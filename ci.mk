@@ -48,7 +48,8 @@ SIGNOFF_STEPS := $(PARTITION) $(TOP) flat assembly own targets timed change
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as is done once after a change
 # that moves them.
 SIGNOFF_FLAGS ?=
-signoff-$(PARTITION) signoff-$(TOP): signoff-%: layout flat-timing $(SOURCES)/stamp $(BUILD)/%/release/1_synth.v
+signoff-$(PARTITION) signoff-$(TOP): signoff-%: layout flat-timing $(SOURCES)/stamp $(BUILD)/%/release/1_synth.v \
+                                            $(BUILD)/%/start/final.odb
 	$(SIGNOFF) run $(CONFIG_$*) $(SIGNOFF_FLAGS)
 signoff-flat: flat-timing port-clocks
 	@cat $(BUILD)/flat_timing/summary.txt $(BUILD)/flat_timing/port_clocks_*.txt

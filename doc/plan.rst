@@ -682,7 +682,9 @@ Release 1.2
 
 Release 1.2 makes ``LATE_DROPS``, ``SENT`` and ``UNROUTED[N]`` read-to-clear
 (interface note, section *Counters*) in metal only, on the layout of
-release 1.1. We derived the entries from the synthesized patched RTL and the
+release 1.1. The die's control software polls the counters of every fabric
+on the wafer, and with a read and a clearing write each poll took two
+transfers and lost the events counted between them. We derived the entries from the synthesized patched RTL and the
 routed netlists of release 1.1.
 
 - In the partition, the clear of each counter is one term, the request register

@@ -76,13 +76,29 @@ rules at both levels. SRAM timing uses the kit's Liberty views of the macros.
 
 Closed:
 
-- `signoff run` gives SIGNOFF PASS at `barito_link` and at `barito_er`, and the
-  project's own checks pass: flat timing over both levels in every mode and
-  corner, the port-register clock check, the assembly IR-drop check, the scan
-  shift simulation through all ten chains, the four-state reset simulation,
-  BIST on the assembled netlist, the memory-path report, the floorplan, grid
-  and scan target check, and the timed gate-level runs. Nothing is pending in
+- `signoff run` gives SIGNOFF PASS at `barito_link_eco` and at `barito_er_eco`,
+  the configurations of release 1.2, with their `[frozen]` tables passing
+  (ports, pins, pin order, outline, placement, base layers, clock tree and the
+  layers above Metal5 unchanged since the start layout) and no cell added,
+  removed, resized or moved. The project's own checks pass: flat timing over
+  both levels in every mode and corner, the port-register clock check, the
+  assembly IR-drop check, the scan shift simulation through all ten chains,
+  the four-state reset simulation, BIST on the assembled netlist, the
+  memory-path report, every testbench run with the queue-order assertion, the
+  floorplan, grid and scan target check, the timed gate-level runs, and the
+  start-layout check against release 1.1. Nothing is pending in
   `signoff/pending`.
+- Release 1.2's read-to-clear counters are in metal only at both levels, on
+  five spares of each partition and four rewired gates at the top
+  (specification, sections *Release 1.2* and *Spare cells*, runs r15 and r16).
+  No counter needed a flip-flop. The sign-off's `equiv` and `rtl` prove the
+  changed netlists against the patched RTL and its synthesis. `make
+  mask-layers` lists the mask layers that the change alters (Metal1 to Metal5
+  and Via1 to Via4, integration notes).
+- The testbench of release 1.2 checks every counter read against the
+  interface note's boundaries. Its new run `counters` fails on the unpatched
+  RTL, and `make check-eco-mutants` kills all 15 mutants of the changed lines
+  (run r15).
 - The partition's grid has Metal5 straps over its whole core, joined to
   TopMetal1 (specification, section *Power grid*, and run r12). The cause of
   the two earlier failures was a strap within Metal5's spacing of a rail.
@@ -94,7 +110,8 @@ Closed:
   timing check of the cell and SRAM models, at the slow and the fast corner
   (`make check-timed`, run r13 and r14).
 - `make handoff` builds the hand-off views, shift-mode timing views included,
-  and reads each one back.
+  and reads each one back. The test-access note names the 640 scan cells that
+  capture unknown SRAM data, by register.
 
 Not checked, with the reason:
 
@@ -124,17 +141,29 @@ Open and weak points:
   functional read, which their Liberty lacks (run r13).
 - The ECO stage runs the routed repair ahead of the change list, so that an
   entry changes only what it names. A change's own timing is reported and
-  fixed by further entries, not repaired.
+  fixed by further entries, not repaired. The top's stage measures its change
+  against the partition's start views. The sign-off times it with the changed
+  partition.
+- The queue-order assertion runs in `make sim`, which `make signoff` runs, and
+  not in the sign-off's bench, which may not look inside the design.
+- The bench checks reads of `LATE_DROPS` and `UNROUTED` during traffic against
+  ranges of cycles, since head drops and stalls are not seen at the ports, and
+  accepts either of two cycles for a withdrawal. They are exact after a drain.
+- `make check-eco-mutants` takes about 40 minutes and runs outside `make
+  signoff` and CI.
+- The commit that added the RTL patch (4553c02) names the change but not its
+  reason, the events that a poll of read and clearing write loses. The
+  specification gives it (section *Release 1.2*).
 - Mutants that no port can show survive at both levels (the partition's
   synchronizer first stage, a queue entry's data reset, a collar's compare
   enable, a top credit bit, `read_done`'s reset). The sign-off reports list
   them.
 - The three SPEF corners scale one extraction's capacitance.
-- A functional ECO would bring its RTL as a patch in `eco/`. Make does not yet
-  apply such a patch, since no release has one.
+- The frozen tables start from the start layout's DEF, because the sign-off's
+  layout tool cannot read the flow's databases (a newer schema).
 
 The RTL is frozen at commit 206fb11. Every later RTL change needs a reason from
-a report, a review finding or a failing test, stated in its commit.
+a report, a review finding or a failing test, and lands as a patch in `eco/`.
 
 ## Documents
 
