@@ -202,3 +202,13 @@ and holds the figures that later runs are compared with.
      - 2 and 2,297 edges, cleared
      - 0
      - 275,128, 201,304 (sign-off), no cell changed
+   * - `r16 <r16_release.rst>`_
+     - 34527f4
+     - both
+     - release 1.2, ``make signoff`` with the frozen checks, the timed runs and the change step, and ``make handoff`` from a clean checkout, PASS
+     - +0.429, +0.654
+     - 0
+     - +0.068, +0.092
+     - 2 and 2,297 edges, cleared
+     - 0
+     - 275,128, 201,304 (sign-off), no cell changed

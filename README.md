@@ -16,8 +16,9 @@ The pictures in `doc/` are drawn from the routed databases by `make pictures`
 (`flow/picture.tcl`, and `scripts/congestion_picture.py` for the top's
 global-route congestion).
 
-This is release 1.2, which run r16 rebuilds from a clean checkout and signs
-off (`runs/r16_release.rst`). Release 1.2 makes the
+This is release 1.2. Its layout is that of commit 34527f4, which was rebuilt
+from a clean checkout and signed off as run r16. Later commits change
+documents and run records only. Release 1.2 makes the
 drop, transfer and unrouted counters read-to-clear (`doc/interface.rst`,
 section *Counters*) as a metal-only change of release 1.1: change lists at
 both levels rewire placed cells and five spare cells of each partition, with
@@ -40,8 +41,8 @@ off by `signoff/barito_link_eco.toml` and `signoff/barito_er_eco.toml`.
 
 ## Targets and results
 
-Figures of run r14, `make signoff` from a clean checkout of commit
-60cd098: the sign-off command at both levels and the project's own checks
+Figures of run r16, `make signoff` from a clean checkout of commit
+34527f4: the sign-off command at both levels and the project's own checks
 on the same routed netlists. Slack is at the slow corner for setup and the fast
 corner for hold, with extracted parasitics, 5% OCV and the specification's
 uncertainty. Functional cells are counted as placed: every instance of the
@@ -49,8 +50,8 @@ routed database except filler cells, spare cells and their tie cells.
 
 | target | specification | partition | top | flat, both levels |
 |---|---|---|---|---|
-| clock, func and bist | 8.680 ns | setup +0.427 ns, hold +0.067 ns | setup +0.654 ns, hold +0.092 ns | setup +0.506 ns, hold +0.055 ns |
-| clock, shift | 40 ns | setup +26.73 ns, hold +0.068 ns | setup +26.16 ns, hold +0.092 ns | setup +22.71 ns, hold +0.055 ns |
+| clock, func and bist | 8.680 ns | setup +0.429 ns, hold +0.068 ns | setup +0.654 ns, hold +0.092 ns | setup +0.489 ns, hold +0.054 ns |
+| clock, shift | 40 ns | setup +26.73 ns, hold +0.068 ns | setup +26.16 ns, hold +0.092 ns | setup +22.73 ns, hold +0.054 ns |
 | latency, west input to east output | at most 11 cycles | | 10 cycles | |
 | link throughput, sustained workload | one event every 2 cycles | | 2.000 cycles per event | |
 | late events forwarded | none | | 0 | |
@@ -59,12 +60,13 @@ routed database except filler cells, spare cells and their tie cells.
 | utilization at the floorplan | 53% | 53.0% | 53.5% | |
 | channels between partitions | at most 30 um | | 20.16 um | |
 | scan chains within 15% of their mean | 10 chains | 2 x 1,134 flops, 0% | 2 x 871 flops, 0% | |
-| port-register clock arrival, both levels together | within 300 ps of the mean (the sign-off's bound for one level) | | | furthest 0.072 ns, skew 0.122 ns |
-| memory paths: slack, test cells | positive, none | +0.754 ns, none | +1.040 ns, none | |
+| port-register clock arrival, both levels together | within 300 ps of the mean (the sign-off's bound for one level) | | | furthest 0.069 ns, skew 0.118 ns |
+| memory paths: slack, test cells | positive, none | +0.756 ns, none | +1.040 ns, none | |
 | DRC, LVS, router, antennas | clean | clean | clean | |
 | grid layers | partition Metal5 and TopMetal1, top TopMetal1 and TopMetal2 | Metal5 and TopMetal1 over the whole core | TopMetal1 and TopMetal2 | |
-| cells, functional, as placed | about 16,000 and 12,500, 76,500 in all | 16,233 (13,342 after synthesis) | 11,788 (8,181 after synthesis) | 76,720 |
-| spare cells | | 160, with 40 tie cells | 128, with 32 tie cells | 768 |
+| cells, functional, as placed | about 16,000 and 12,500, 76,500 in all | 16,233 (13,342 after synthesis of the frozen RTL) | 11,788 (8,181) | 76,720 |
+| cells added, removed, resized or moved by the change | none (the change's own goal) | 0 | 0 | |
+| spare cells | | 160, with 40 tie cells, 5 in use | 128, with 32 tie cells, none in use | 768, 20 in use |
 | die | 3:2 | 2055.84 x 389.34 um | 2495.04 x 1663.20 um (4.150 mm2) | |
 | power, sustained workload | | 13.4 mW | 65.7 mW with the partitions | |
 
@@ -108,7 +110,8 @@ Closed:
 - BIST from the pin, scan shift through all ten chains with one capture cycle,
   and a short workload ran on the assembled netlists with SDF delays and every
   timing check of the cell and SRAM models, at the slow and the fast corner
-  (`make check-timed`, run r13 and r14).
+  (`make check-timed`, runs r13, r14 and r16). The workload also reads every
+  counter during its traffic, and the reads equal those of the RTL run.
 - `make handoff` builds the hand-off views, shift-mode timing views included,
   and reads each one back. The test-access note names the 640 scan cells that
   capture unknown SRAM data, by register.
@@ -127,10 +130,16 @@ Not checked, with the reason:
 
 Open and weak points:
 
-- The partition's hold margin is +0.067 ns at the fast corner, against
+- The partition's hold margin is +0.068 ns at the fast corner, against
   +0.118 ns in release 1.0. The Metal5 straps changed the repair's path
   through the layout, and the routed repair, whose estimate was above its
-  0.07 ns margin, added no hold buffers (runs r12 and r14).
+  0.07 ns margin, added no hold buffers (runs r12, r14 and r16).
+- Two survivors of the sign-off's mutant draw over the patched RTL are new in
+  the partition (run r16). One inverts bit 0 of entry 25's deadline in its
+  lateness compare. A port can show it with a slow time base, when an event
+  with an odd deadline stands in entry 25 at that deadline and reaches the
+  head within the tick, but no bench run provokes that case yet. The other
+  holds one collar's SRAM enable high, which no port shows.
 - The top's global route exceeds the adjusted capacity on 2,297 gcell edges
   beside the two middle routing SRAMs. Every edge has free tracks and the
   detailed router clears them, but the strip has little room for change.
@@ -181,7 +190,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants, coverage) at both levels, the partition's flow through scan stitching
+mutants, coverage) at both levels with the configurations of release 1.2, on
+the patched sources, the partition's flow through scan stitching
 with its rule checks and the equivalence proof, the floorplan and scan target
 check on both placed levels, and the early sign-off run at both levels (the
 top's against the views of the routed partition). Its last line counts the
@@ -194,12 +204,16 @@ steps that passed and failed.
     make ir-assembly   # a partition's IR drop fed at the top's crossings, after both sign-off runs
     make check-timed   # timed gate-level runs of BIST, scan and a workload at both corners
     make mask-layers   # the mask layers that the release's change alters, each level against its start layout
+    make eco-report    # the nets that the change lists rewired, and the spares used and left
+    make check-start   # each level's start layout against release 1.1's DEF and GDS
+    make sources       # the release's RTL, model and testbench in build/sources, with the patches of eco/
+    make check-eco-mutants  # mutants of the RTL lines that the release changes, against the testbench
     make sim           # every testbench run in the RTL simulator
 
 `make signoff` compares the sign-off figures with `runs/signoff.csv`. After a
 change that moves them, `make signoff SIGNOFF_FLAGS=--record` writes them
-again, and the file is committed with the run's record. CI took 11 minutes
-from a fresh clone at commit 60cd098, beside a sign-off run.
+again, and the file is committed with the run's record. CI took 13 minutes
+from a fresh clone at commit 34527f4, beside a sign-off run.
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes.
