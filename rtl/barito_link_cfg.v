@@ -104,18 +104,20 @@ module barito_link_cfg (
     end
   end
 
-  wire clear_late_drops = register_op & write_q & (address_q[1:0] == 2'd0);
-  wire clear_sent = register_op & write_q & (address_q[1:0] == 2'd1);
+  // A read or a write of a counter clears it in the cycle in which rdata_q samples it.
+  wire clear_late_drops = register_op & (address_q[1:0] == 2'd0);
+  wire clear_sent = register_op & (address_q[1:0] == 2'd1);
 
   reg [31:0] late_drops;
   reg [31:0] sent;
 
-  // A clearing write wins over an increment in the same cycle.
+  // A read keeps the increment of its own cycle, which the value read does not hold, so no event
+  // is lost or counted twice. A clearing write wins over that increment.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_drops <= 32'd0;
     end else if (clear_late_drops) begin
-      late_drops <= 32'd0;
+      late_drops <= write_q ? 32'd0 : {30'd0, late_increment};
     end else begin
       late_drops <= late_drops + {30'd0, late_increment};
     end
@@ -125,7 +127,7 @@ module barito_link_cfg (
     if (!rst_n) begin
       sent <= 32'd0;
     end else if (clear_sent) begin
-      sent <= 32'd0;
+      sent <= write_q ? 32'd0 : {31'd0, sent_increment};
     end else if (sent_increment) begin
       sent <= sent + 32'd1;
     end
