@@ -1,7 +1,7 @@
 set shift [expr {$sdc_mode eq "shift"}]
 
 # CLOCK
-create_clock -name clk -period [expr {$shift ? 40.0 : 8.680}] [get_ports clk]
+create_clock -name clk -period [expr {$shift ? 40.0 : 8.000}] [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
