@@ -1,6 +1,6 @@
 SIM_DIR ?= build/tb
 SIM_THREADS ?= 4
-SIM_PERIOD_NS ?= 8.68
+SIM_PERIOD_NS ?= 8.0
 SIM_SEED ?= 1
 
 # The release's sources, which make copies with the patches of eco/ applied. SIM_ROOT=. runs the
