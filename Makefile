@@ -8,30 +8,28 @@ LEVELS := $(PARTITION) $(TOP)
 MODES := func bist shift
 
 # RELEASE
-# Release 1.2 is release 1.1's layout with the change lists of eco/, and its RTL and testbench are the
-# frozen ones with the patches of eco/. RELEASE=1.1 builds release 1.1: empty change lists and the
-# frozen sources.
-RELEASE ?= 1.2
+# This tree is release 2.0, the 125 MHz grade: the RTL of rtl/, and the testbench of tb/ with the bench
+# patch of eco/, which make applies to a copy. Release 1.2 is built from its own commit (RELEASE 1.2).
 .DEFAULT_GOAL := all
 
 include tools/flow.mk
 
 # RELEASE SOURCES
-# A copy of the frozen RTL, model and testbench with the release's patches applied in name order. The
-# copy is made again when the content of a source or a patch changes.
-ECO_PATCHES := $(if $(filter 1.1,$(RELEASE)),,$(sort $(wildcard eco/*.patch)))
+# A copy of the RTL, model and testbench with the patches of eco/ applied in name order. The copy is
+# made again when the content of a source or a patch changes.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 SOURCES := $(BUILD)/sources
 SOURCE_FILES := $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tb/*.svh tb/models/*.v))
 DESIGN_RTL := $(addprefix $(SOURCES)/,$(RTL))
 
 $(SOURCES)/stamp: FORCE
 	@mkdir -p $(@D)
-	@{ sha1sum $(SOURCE_FILES) $(ECO_PATCHES); echo 'release $(RELEASE)'; } | sha1sum > $@.new
+	@{ sha1sum $(SOURCE_FILES) $(ECO_PATCHES); } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else \
 	  rm -rf $(SOURCES)/rtl $(SOURCES)/model $(SOURCES)/tb && cp -r rtl model tb $(SOURCES)/ && \
 	  for patch in $(ECO_PATCHES); do \
 	    patch -p1 -s -N -r - -d $(SOURCES) < $$patch || { echo "$$patch does not apply"; rm -f $@.new; exit 1; }; \
-	  done && mv $@.new $@ && echo "sources of release $(RELEASE) in $(SOURCES): $(words $(ECO_PATCHES)) patches applied"; fi
+	  done && mv $@.new $@ && echo "sources in $(SOURCES): $(words $(ECO_PATCHES)) patches applied"; fi
 sources: $(SOURCES)/stamp
 
 .DELETE_ON_ERROR:
@@ -115,16 +113,6 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
 	$(call synthesize,$*,$(@D),constraints/$*_flow.sdc,$(BLACKBOXES_$*))
 	@cat $(@D)/synth_summary.txt
 
-# The release's RTL synthesized on its own, which the sign-off compares with the changed netlists. The
-# layout is synthesized from the frozen RTL.
-$(BUILD)/%/release.stamp: FORCE | $(SOURCES)/stamp
-	$(call stamp,$(SOURCES)/stamp constraints/$*.sdc constraints/$*_flow.sdc tools/synth.tcl tools/flow.mk)
-$(foreach level,$(LEVELS),$(BUILD)/$(level)/release/1_synth.v): RTL = $(DESIGN_RTL)
-$(BUILD)/%/release/1_synth.v: $(BUILD)/%/release.stamp
-	@mkdir -p $(@D) && rm -rf $(@D)/stages
-	$(call synthesize,$*,$(@D),constraints/$*_flow.sdc,$(BLACKBOXES_$*))
-	@cat $(@D)/synth_summary.txt
-
 # OUTLINE
 # Both levels are solved together from both netlists.
 $(BUILD)/outline.tcl: $(BUILD)/outline.stamp $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
@@ -133,43 +121,38 @@ $(BUILD)/outline.tcl: $(BUILD)/outline.stamp $(foreach level,$(LEVELS),$(BUILD)/
 
 # LAYOUT
 # The change lists of the ECO stage. A trial list can be given in another folder, as ECO_LISTS=FOLDER.
-# Release 1.1 has empty lists.
-ECO_LISTS ?= $(if $(filter 1.1,$(RELEASE)),eco/release_1.1,eco)
+ECO_LISTS ?= eco
 PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
                    $(foreach corner,slow typ fast,$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
 
-# The top is laid out up to its change list against the views of the partition's start database, so
-# that the partition's change list leaves the top's start as it was.
-START_VIEWS := $(BUILD)/$(PARTITION)/start/$(PARTITION).lef \
-               $(foreach corner,slow typ fast,$(BUILD)/$(PARTITION)/start/$(PARTITION)_$(corner).lib)
-FLOORPLAN_NEEDS_$(TOP) := $(START_VIEWS)
-LAYOUT_VIEWS_$(TOP) := PARTITION_VIEWS=$(BUILD)/$(PARTITION)/start
+# The top is laid out against the views of the routed partition.
+FLOORPLAN_NEEDS_$(TOP) := $(PARTITION_VIEWS)
 FINISH_NEEDS_$(TOP) := $(PARTITION_VIEWS)
 
 .SECONDEXPANSION:
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp $(BUILD)/%/1_synth.v $(BUILD)/outline.tcl $$(FLOORPLAN_NEEDS_$$*)
-	$(call layout,$*,flow/floorplan_$*.tcl,$(@D)/2_floorplan.log,$(LAYOUT_VIEWS_$*))
+	$(call layout,$*,flow/floorplan_$*.tcl,$(@D)/2_floorplan.log)
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/pdn.stamp $(BUILD)/%/2_floorplan.odb
-	$(call layout,$*,flow/pdn_$*.tcl,$(@D)/3_pdn.log,$(LAYOUT_VIEWS_$*))
+	$(call layout,$*,flow/pdn_$*.tcl,$(@D)/3_pdn.log)
 $(BUILD)/%/4_gpl.odb: $(BUILD)/%/global_place.stamp $(BUILD)/%/3_pdn.odb
-	$(call layout,$*,flow/global_place.tcl,$(@D)/4_gpl.log,$(LAYOUT_VIEWS_$*))
+	$(call layout,$*,flow/global_place.tcl,$(@D)/4_gpl.log)
 $(BUILD)/%/5_scan.odb: $(BUILD)/%/scan.stamp $(BUILD)/%/4_gpl.odb
-	$(call layout,$*,flow/scan_stitch.tcl,$(@D)/5_scan.log,$(LAYOUT_VIEWS_$*))
+	$(call layout,$*,flow/scan_stitch.tcl,$(@D)/5_scan.log)
 	@grep '^scan chain' $(@D)/5_scan.log
 $(BUILD)/%/6_place.odb: $(BUILD)/%/place.stamp $(BUILD)/%/5_scan.odb
-	$(call layout,$*,flow/place.tcl,$(@D)/6_place.log,$(LAYOUT_VIEWS_$*))
+	$(call layout,$*,flow/place.tcl,$(@D)/6_place.log)
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/cts.stamp $(BUILD)/%/6_place.odb
-	$(call layout,$*,flow/cts.tcl,$(@D)/7_cts.log,$(LAYOUT_VIEWS_$*))
+	$(call layout,$*,flow/cts.tcl,$(@D)/7_cts.log)
 $(BUILD)/%/8_grt.odb: $(BUILD)/%/global_route.stamp $(BUILD)/%/7_cts.odb
-	$(call layout,$*,flow/global_route.tcl,$(@D)/8_grt.log,$(LAYOUT_VIEWS_$*))
+	$(call layout,$*,flow/global_route.tcl,$(@D)/8_grt.log)
 	@grep -h 'GRT-9010\|GRT-0012' $(@D)/8_grt.log | tail -2
 $(BUILD)/%/9_route.odb: $(BUILD)/%/detail_route.stamp $(BUILD)/%/8_grt.odb
-	$(call layout,$*,flow/detail_route.tcl,$(@D)/9_route.log,$(LAYOUT_VIEWS_$*))
+	$(call layout,$*,flow/detail_route.tcl,$(@D)/9_route.log)
 $(BUILD)/%/10_eco_start.odb: $(BUILD)/%/repair.stamp $(BUILD)/%/9_route.odb
-	$(call layout,$*,flow/eco.tcl,$(@D)/10_eco_start.log,ECO_STEP=repair $(LAYOUT_VIEWS_$*))
+	$(call layout,$*,flow/eco.tcl,$(@D)/10_eco_start.log,ECO_STEP=repair)
 	@cat $(@D)/reports/10_eco_start.txt
 $(BUILD)/%/10_eco.odb: $(BUILD)/%/eco.stamp $(BUILD)/%/10_eco_start.odb
-	$(call layout,$*,flow/eco.tcl,$(@D)/10_eco.log,ECO_STEP=list CHANGES=$(ECO_LISTS)/$*.txt $(LAYOUT_VIEWS_$*))
+	$(call layout,$*,flow/eco.tcl,$(@D)/10_eco.log,ECO_STEP=list CHANGES=$(ECO_LISTS)/$*.txt)
 	@cat $(@D)/reports/10_eco.txt
 $(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp $(BUILD)/%/10_eco.odb $$(FINISH_NEEDS_$$*)
 	$(call layout,$*,flow/finish.tcl,$(@D)/final.log)
@@ -177,11 +160,10 @@ $(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp $(BUILD)/%/10_eco.odb $$(FINISH_NE
 
 # REPORTS
 # Each mode is timed in a session of its own, at both corners, on the parasitics of its stage.
-# Stages ahead of the change list are reported against the partition's start views, like their layout.
 define report_stage
 $$(BUILD)/%/reports/$(1).txt: $$(BUILD)/%/report.stamp $$(BUILD)/%/$(1).odb
 	@mkdir -p $$(@D)
-	$$(foreach mode,$$(MODES),$$(call layout,$$*,flow/report.tcl,$$(@D)/$(1)_$$(mode).log,STAGE=$(1) MODE=$$(mode) $(if $(filter final,$(1)),,$$(LAYOUT_VIEWS_$$*))) &&) true
+	$$(foreach mode,$$(MODES),$$(call layout,$$*,flow/report.tcl,$$(@D)/$(1)_$$(mode).log,STAGE=$(1) MODE=$$(mode)) &&) true
 	@cat $$(foreach mode,$$(MODES),$$(@D)/$(1)_$$(mode).rpt) | grep '^$$*' > $$@
 	@cat $$@
 endef
@@ -213,41 +195,6 @@ $(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/views.stamp $(BUIL
 	$(call layout,$(PARTITION),flow/abstract.tcl,$(@D)/views_lef.log,VIEW=lef)
 $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.stamp $(BUILD)/$(PARTITION)/final.odb
 	$(call layout,$(PARTITION),flow/abstract.tcl,$(@D)/views_$*.log,VIEW=$*)
-
-# START LAYOUT
-# Each level's start database taken through finish with no change list, in start/. The partition's
-# views from it serve the top's layout, and its DEF and GDS are those of the release before the change.
-# The rules are written out for each level, with stamps of their own: as pattern rules beside those of
-# final/, or sharing a stamp with them, make remade one layout whenever it had remade the other.
-define start_layout
-$$(BUILD)/$(1)/start/finish.stamp: FORCE
-	$$(call stamp_of,$(1),flow/common.tcl $$(LAYOUT_HOOKS) flow/finish.tcl constraints/$(1).sdc constraints/$(1)_flow.sdc,FINISH)
-$$(BUILD)/$(1)/start/final.odb: $$(BUILD)/$(1)/start/finish.stamp $$(BUILD)/$(1)/10_eco_start.odb
-	@mkdir -p $$(@D)/reports
-	cp $$(BUILD)/$(1)/10_eco_start.odb $$(@D)/10_eco.odb
-	cp $$(BUILD)/$(1)/reports/10_eco_start_drc.rpt $$(@D)/reports/10_eco_drc.rpt
-	$$(call layout,$(1),flow/finish.tcl,$$(@D)/final.log,BUILD=$$(@D) $$(LAYOUT_VIEWS_$(1)))
-endef
-$(foreach level,$(LEVELS),$(eval $(call start_layout,$(level))))
-$(BUILD)/$(PARTITION)/start/views.stamp: FORCE
-	$(call stamp_of,$(PARTITION),flow/common.tcl $(LAYOUT_HOOKS) flow/abstract.tcl constraints/$(PARTITION).sdc constraints/$(PARTITION)_func.sdc constraints/$(PARTITION)_shift.sdc)
-$(BUILD)/$(PARTITION)/start/$(PARTITION).lef: $(BUILD)/$(PARTITION)/start/views.stamp $(BUILD)/$(PARTITION)/start/final.odb
-	$(call layout,$(PARTITION),flow/abstract.tcl,$(@D)/views_lef.log,BUILD=$(@D) VIEW=lef)
-$(BUILD)/$(PARTITION)/start/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/start/views.stamp $(BUILD)/$(PARTITION)/start/final.odb
-	$(call layout,$(PARTITION),flow/abstract.tcl,$(@D)/views_$*.log,BUILD=$(@D) VIEW=$*)
-
-START_BLOCK_LEFS_$(TOP) := $(BUILD)/$(PARTITION)/start/$(PARTITION).lef
-START_BLOCK_GDS_$(TOP) := $(BUILD)/$(PARTITION)/start/final.gds
-define start_gds
-$$(BUILD)/$(1)/start/gds.stamp: FORCE
-	$$(call stamp_of,$(1),flow/gds.py)
-$$(BUILD)/$(1)/start/final.gds: $$(BUILD)/$(1)/start/gds.stamp $$(BUILD)/$(1)/start/final.odb $$(START_BLOCK_LEFS_$(1)) $$(START_BLOCK_GDS_$(1))
-	python3 flow/gds.py --def $$(@D)/final.def --top $(1) --map $$(LAYER_MAP) \
-	    $$(foreach lef,$$(CELL_LEFS) $$(START_BLOCK_LEFS_$(1)),--lef $$(lef)) $$(foreach gds,$$(CELL_GDS) $$(START_BLOCK_GDS_$(1)),--gds $$(gds)) \
-	    $$@ > $$(@D)/gds.log 2>&1 || { tail -5 $$(@D)/gds.log; exit 1; }
-	@tail -1 $$(@D)/gds.log
-endef
-$(foreach level,$(LEVELS),$(eval $(call start_gds,$(level))))
 
 # PICTURES
 # The layout tool draws no pictures, so OpenROAD draws them from the DEF.
@@ -316,3 +263,21 @@ ci-flow: check-targets-$(PARTITION) prove-$(PARTITION)
 include ci.mk
 -include tools/checks.mk
 -include tools/timed.mk
+
+# RELEASE 1.2
+# Release 1.2 is built from its own commit, whose sources, flow and settings a checkout of the repository
+# holds in its history: make takes the commit's tree into the build folder and runs its layout there at
+# its own thread count, then compares each level's DEF and GDS with those of run r16.
+RELEASE_1.2_COMMIT := 34527f4
+RELEASE_1.2 := $(BUILD)/release_1.2
+$(RELEASE_1.2)/tree/Makefile:
+	rm -rf $(@D) && mkdir -p $(@D)
+	git cat-file -e $(RELEASE_1.2_COMMIT)^{commit} || { echo "commit $(RELEASE_1.2_COMMIT) of release 1.2 is not in this checkout"; exit 1; }
+	git archive $(RELEASE_1.2_COMMIT) | tar -x -C $(@D)
+release-1.2: $(RELEASE_1.2)/tree/Makefile
+	$(MAKE) -C $(RELEASE_1.2)/tree layout BUILD=$(abspath $(RELEASE_1.2))/build > $(RELEASE_1.2)/layout.log 2>&1 \
+	    || { tail -20 $(RELEASE_1.2)/layout.log; exit 1; }
+	cd $(RELEASE_1.2)/build && sha1sum --check --strict $(abspath runs/r16_layout.sha1)
+	@echo "release 1.2 rebuilt from commit $(RELEASE_1.2_COMMIT): DEF and GDS of both levels equal to run r16's"
+
+.PHONY: release-1.2

@@ -4,10 +4,9 @@ SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
-# Each level's sign-off configuration for the release: release 1.2 has its own, with the frozen table
-# of its change lists.
-CONFIG_$(PARTITION) := signoff/$(PARTITION)$(if $(filter 1.1,$(RELEASE)),,_eco).toml
-CONFIG_$(TOP) := signoff/$(TOP)$(if $(filter 1.1,$(RELEASE)),,_eco).toml
+# Each level's sign-off configuration of release 2.0, the 125 MHz grade.
+CONFIG_$(PARTITION) := signoff/$(PARTITION)_125.toml
+CONFIG_$(TOP) := signoff/$(TOP)_125.toml
 SIGNOFF_RUN_$(PARTITION) := $(BUILD)/signoff/$(basename $(notdir $(CONFIG_$(PARTITION))))
 SIGNOFF_RUN_$(TOP) := $(BUILD)/signoff/$(basename $(notdir $(CONFIG_$(TOP))))
 
@@ -43,13 +42,12 @@ ci:
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level (the partition first,
 # since the top's levels check reads its verdict), then the project's own checks on the routed design.
-SIGNOFF_STEPS := $(PARTITION) $(TOP) flat assembly own targets timed change
+SIGNOFF_STEPS := $(PARTITION) $(TOP) flat assembly own targets timed
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as is done once after a change
 # that moves them.
 SIGNOFF_FLAGS ?=
-signoff-$(PARTITION) signoff-$(TOP): signoff-%: layout flat-timing $(SOURCES)/stamp $(BUILD)/%/release/1_synth.v \
-                                            $(BUILD)/%/start/final.odb
+signoff-$(PARTITION) signoff-$(TOP): signoff-%: layout flat-timing $(SOURCES)/stamp
 	$(SIGNOFF) run $(CONFIG_$*) $(SIGNOFF_FLAGS)
 signoff-flat: flat-timing port-clocks
 	@cat $(BUILD)/flat_timing/summary.txt $(BUILD)/flat_timing/port_clocks_*.txt
@@ -79,21 +77,6 @@ signoff-own: layout
 	$(MAKE) --no-print-directory check-own STAGE=final
 	$(MAKE) --no-print-directory sim
 signoff-targets: layout check-targets
-# The change against release 1.1: its start layouts, the nets and spares that it changed, and the
-# mask layers that it alters.
-signoff-change: check-start eco-report mask-layers
-
-# RELEASE 1.1 START
-# Each level's start database taken through finish with no change list must give the DEF and GDS of
-# release 1.1 as run r14 built them, and the partition's abstract must be the start's, since the top
-# was laid out against it. START_SUMS=FILE compares with other sums, which is how the check was seen
-# to fail.
-START_SUMS ?= eco/release_1.1/layout.sha1
-check-start: $(foreach level,$(LEVELS),$(BUILD)/$(level)/start/final.gds) $(PARTITION_VIEWS) $(START_VIEWS)
-	cd $(BUILD) && sha1sum --check --strict $(abspath $(START_SUMS))
-	cmp $(BUILD)/$(PARTITION)/start/$(PARTITION).lef $(BUILD)/$(PARTITION)/$(PARTITION).lef
-	@echo "$(PARTITION).lef: equal to the start's"
-
 # Timed gate-level runs of BIST, scan shift and capture and a workload at both corners, on SDF written
 # from the routed databases. check-timed-negative shows each of their checks failing.
 signoff-timed: layout
@@ -184,42 +167,4 @@ readback:
 
 .PHONY: readback
 
-.PHONY: port-clocks signoff handoff check-start $(foreach step,$(SIGNOFF_STEPS),signoff-$(step))
-
-# MASK LAYERS
-# The layers that the release's change alters at each level, from the layout before the change (start/,
-# the previous release) and after it. The top's GDS holds the partition's, so its list covers both.
-# The kit's SRAM leaf cells RSC_IHPSG13_CDLYX1 and RM_IHPSG13_1P_COLCTRL2 draw a box on 235/4, which
-# the kit's layer table does not name, so it is named here. Any other unnamed layer fails the target.
-# On copies of the release 1.1 GDS the script failed on a missing, a text and a truncated file, an
-# empty layout and a shape on 200/7, and found a moved Metal3 wire, a moved GatPoly shape inside
-# sg13g2_inv_1 and a moved via placement.
-MASK_LAYERS := $(BUILD)/mask_layers
-MASK_LAYER_NAMES := --name 235/4=unnamed_235_4
-
-$(MASK_LAYERS)/%.txt: $(BUILD)/%/start/final.gds $(BUILD)/%/final.gds scripts/gds_layers.py
-	@mkdir -p $(@D)
-	python3 scripts/gds_layers.py $(MASK_LAYER_NAMES) $(word 1,$^) $(word 2,$^) > $@ 2>&1 || { cat $@; exit 1; }
-	@grep -v ' equal ' $@
-
-mask-layers: $(foreach level,$(LEVELS),$(MASK_LAYERS)/$(level).txt)
-	@{ echo "mask layers of release $(RELEASE) against its start layout, commit $$(git describe --always --dirty)"; \
-	   for level in $(LEVELS); do echo "$$level $$(tail -1 $(MASK_LAYERS)/$$level.txt)"; done; } > $(MASK_LAYERS)/summary.txt
-	@cat $(MASK_LAYERS)/summary.txt
-
-.PHONY: mask-layers
-
-# CHANGE REPORT
-# The nets that each level's change list rewired, with their wire before and after, and the spares that
-# it used and left, from the start layout's DEF and the release's. The report failed on a missing file,
-# a truncated DEF, two layouts with different cells and a layout without spares.
-ECO_REPORT := $(BUILD)/eco_report
-
-$(ECO_REPORT)/%.txt: $(BUILD)/%/start/final.odb $(BUILD)/%/final.odb scripts/eco_report.py
-	@mkdir -p $(@D)
-	python3 scripts/eco_report.py $(BUILD)/$*/start/final.def $(BUILD)/$*/final.def > $@ || { cat $@; exit 1; }
-	@cat $@
-
-eco-report: $(foreach level,$(LEVELS),$(ECO_REPORT)/$(level).txt)
-
-.PHONY: eco-report
+.PHONY: port-clocks signoff handoff $(foreach step,$(SIGNOFF_STEPS),signoff-$(step))
