@@ -7,7 +7,7 @@ set clock clk
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set views [expr {$mode eq "func" ? $level : "${level}_$mode"}]
 set label [expr {$mode eq "func" ? $tool : "$tool $mode"}]
-set period [dict get {func 8.680 shift 40.0} $mode]
+set period [dict get {func 8.000 shift 40.0} $mode]
 
 # Inputs that carry no budget in the timing views, which are written in func mode. rst_n is released
 # through the synchronizers and bounded by set_max_delay alone, test_mode and scan_en are held by case

@@ -1,8 +1,10 @@
-  // +period_ns runs the clock at another period, which the negative timed check uses.
+  // +period_ns runs the clock at another period, which the negative timed check uses. The period is
+  // printed, so that each log names the period it ran at.
   function automatic real period_argument();
     real value;
     if (!$value$plusargs("period_ns=%f", value))
-      value = 8.68;
+      value = 8.0;
+    $display("clock period %.3f ns", value);
     return value;
   endfunction
 
