@@ -7,6 +7,8 @@ TIMED_CORNERS := slow fast
 # The runs go side by side, the two scan runs first since they take longest. A failed run shows in the
 # summary, which reads every log.
 TIMED_JOBS := 4
+# The functional runs go at the period of func and bist, which every log names.
+TIMED_PERIOD := 8.0
 TIMED_TRIPLET_slow := max
 TIMED_TRIPLET_fast := min
 # Inputs change at the latest time that the input delays allow at the slow corner (setup), and at the
@@ -115,7 +117,7 @@ timed-summary:
 	@[ $$(grep -c ' passed' $(TIMED)/summary.txt) -eq 10 ] || { echo "check-timed: the summary lacks some of its 10 runs"; exit 1; }
 
 timed-bist-%:
-	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,+input_delay_ns=$(TIMED_INPUT_DELAY_$*) +pin_only,$(TIMED)/bist_$*.log)
+	@$(call timed_run,$(TIMED)/bist.f,gate_bist_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,+input_delay_ns=$(TIMED_INPUT_DELAY_$*) +pin_only +period_ns=$(TIMED_PERIOD),$(TIMED)/bist_$*.log)
 
 # SCAN
 # The chains are traced on the routed netlists for their lengths. The untimed run of the same pattern
@@ -158,7 +160,7 @@ timed-workload-reference: $(TIMED)/workload_rtl.f
 	@$(call simulate,$(TIMED)/workload_rtl.f,workload_tb,+events_file=$(TIMED)/events_rtl.txt,$(TIMED)/workload_rtl.log,WORKLOAD DONE)
 
 timed-workload-%: $(TIMED)/workload.f
-	@$(call timed_run,$(TIMED)/workload.f,workload_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,+input_delay_ns=$(TIMED_INPUT_DELAY_$*) +events_file=$(TIMED)/events_$*.txt,$(TIMED)/workload_$*.log)
+	@$(call timed_run,$(TIMED)/workload.f,workload_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,+input_delay_ns=$(TIMED_INPUT_DELAY_$*) +period_ns=$(TIMED_PERIOD) +events_file=$(TIMED)/events_$*.txt,$(TIMED)/workload_$*.log)
 
 # NEGATIVE
 # Each case must fail, for the reason given: a stuck SRAM bit seen by BIST at either corner, a
