@@ -20,5 +20,6 @@ The run was made from commit 77901c9 with an empty build folder::
 
 Both levels came out bit-identical to run r16. The sign-off of release 1.2 was
 not repeated, since its inputs are those of run r16. The target needs the
-repository's history, which a shallow clone lacks; it then stops with the
-message that the commit is not in the checkout.
+repository's history. Given a commit that the checkout lacks (``make
+release-1.2 RELEASE_1.2_COMMIT=0123456``) it stopped with the message that
+the commit of release 1.2 is not in this checkout.
