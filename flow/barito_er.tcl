@@ -61,6 +61,17 @@ set clock_cluster_size 8                        ;# the library's fanout limit
 set clock_max_skew 0.15                         ;# bound on the tree's skew, where the tree builder takes one
 set setup_margin 0.1
 set hold_margin 0.1                             ;# the SRAMs' inputs need this much at the fast corner
+# The SRAM clock pins are hung on the tree this far ahead of the registers' mean arrival at the slow
+# corner, which gives the read data the time that the address, data and enable paths do not need.
+set macro_clock_lead 0.6
+set macro_clock_tolerance 0.05
+set macro_clock_buffer sg13g2_buf_8             ;# drives the wire from the tree net to the pin
+set macro_clock_guess 0.15                      ;# first guess of the delay from tree net to pin
+set macro_clock_distance_price 0.0005           ;# ns per um between tree net and pin
+set macro_clock_tries 6
+set macro_clock_step_buffer sg13g2_buf_2        ;# adds the rest in front of the pin
+set macro_clock_step_guess 0.08
+set macro_clock_stages 6                        ;# buffers at most between tree net and pin
 
 # ROUTING
 set antenna_cell sg13g2_antennanp

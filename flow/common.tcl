@@ -149,6 +149,20 @@ proc unannotated_drivers {report} {
     list $wired $open $partial
 }
 
+# The mean clock arrival at the registers at the slow corner. Registers are the clock pins of cells,
+# not of blocks, so neither the SRAMs nor a partition count.
+proc register_mean {} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {![llength $arrivals]} {
+        error "no register clock pins in $::level"
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
 proc matches_any {name patterns} {
     foreach pattern $patterns {
         if {[string match $pattern $name]} { return 1 }
