@@ -1,9 +1,10 @@
 source flow/common.tcl
 set stage $::env(STAGE)
 set out $::env(OUT)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set negative [expr {[info exists ::env(NEGATIVE)] ? $::env(NEGATIVE) : ""}]
 set ::clock_tree_built [expr {$stage ne "6_place"}]
-load_design $stage func
+load_design $stage $mode
 set block [ord::get_db_block]
 file mkdir $out
 
@@ -12,12 +13,21 @@ file mkdir $out
 # partition's BIST command bus.
 set test_ports {test_mode scan_en scan_in* bist_*}
 set test_registers {*u_collar* u_bist.* bist_*_q*}
-set pin_groups {
-    address A_ADDR*
-    data A_DIN*
-    mask A_BM*
-    enables {A_MEN A_WEN A_REN}
-}
+# The BIST port is timed in bist mode. A_BIST_EN has no arc in the macro's views, so it is left out.
+set pin_groups [dict get {
+    func {
+        address A_ADDR*
+        data A_DIN*
+        mask A_BM*
+        enables {A_MEN A_WEN A_REN}
+    }
+    bist {
+        bist_address A_BIST_ADDR*
+        bist_data A_BIST_DIN*
+        bist_mask A_BIST_BM*
+        bist_enables {A_BIST_MEN A_BIST_WEN A_BIST_REN}
+    }
+} $mode]
 
 proc is_sequential {inst} {
     set master [$inst getMaster]
@@ -78,6 +88,10 @@ if {$negative eq "test_gate"} {
     $gate setLocation {*}[[[lindex $loads 0] getInst] getLocation]
     $gate setPlacementStatus PLACED
     puts "negative test: [$gate getName] inserted after [$sram getName]/A_DOUT\[0\]"
+} elseif {$negative eq "hold"} {
+    # A hold uncertainty of 3 ns is more than any path into or out of the SRAMs can give.
+    set_clock_uncertainty -hold 3.0 [get_clocks clk]
+    puts "negative test: hold uncertainty 3.0 ns"
 } elseif {$negative eq "period"} {
     # The SRAM's 6.45 ns clock to read data cannot fit a 4 ns period.
     create_clock -name clk -period 4.0 [get_ports clk]
@@ -207,20 +221,38 @@ if {![llength $srams]} {
 set lines {}
 set findings {}
 set worst {}
+set worst_hold {}
 set unconstrained 0
 
-proc group_slack {sram pattern direction} {
-    set cell [get_cells [$sram getName]]
+# Setup is taken at the slow corner and hold at both, so each result names the corner of its worst
+# hold. Paths into a group end at its pins, and paths out of the read data pass through them.
+proc group_pins {sram pattern direction} {
     set filter [join [lmap name $pattern { format {lib_pin_name =~ %s} $name }] " || "]
-    set pins [get_pins -of_objects $cell -filter "direction == $direction && ($filter)"]
-    if {$direction eq "input"} {
-        set paths [find_timing_paths -to $pins -path_delay max -corner slow]
-    } else {
-        set paths [find_timing_paths -through $pins -path_delay max -corner slow]
-    }
+    get_pins -of_objects [get_cells [$sram getName]] -filter "direction == $direction && ($filter)"
+}
+
+proc worst_path {pins direction delay corner} {
+    set where [expr {$direction eq "input" ? "-to" : "-through"}]
+    set paths [find_timing_paths $where $pins -path_delay $delay -corner $corner]
     if {![llength $paths]} { return {} }
     set path [lindex $paths 0]
     list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+
+proc group_timing {sram pattern direction} {
+    global corners
+    set pins [group_pins $sram $pattern $direction]
+    set setup [worst_path $pins $direction max slow]
+    if {![llength $setup]} { return {} }
+    set hold {}
+    foreach corner $corners {
+        set path [worst_path $pins $direction min $corner]
+        if {![llength $path]} { return {} }
+        if {![llength $hold] || [lindex $path 0] < [lindex $hold 0]} {
+            set hold [list [lindex $path 0] $corner]
+        }
+    }
+    list {*}$setup {*}$hold
 }
 
 proc note_cells {sram group cells} {
@@ -235,6 +267,32 @@ proc note_cells {sram group cells} {
     }
 }
 
+# CLOCK ARRIVAL
+# The SRAM clock pins are designed to lead the registers' mean arrival, and each is reported with its
+# lead at the slow corner. A clock pin that the clock does not reach fails.
+set register_mean [register_mean]
+foreach sram $srams {
+    set clocks {}
+    foreach pin [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input && is_clock == 1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        set name [lindex [split [get_full_name $pin] /] end]
+        if {$arrival eq ""} {
+            lappend lines [format "%-28s %-12s FAIL %s has no clock arrival" [$sram getName] clock $name]
+            incr unconstrained
+            continue
+        }
+        lappend clocks [format "%s %.3f ns (lead %.3f)" $name $arrival [expr {$register_mean - $arrival}]]
+    }
+    if {![llength $clocks]} {
+        lappend lines [format "%-28s %-12s FAIL no clock pin reached by the clock" [$sram getName] clock]
+        incr unconstrained
+        continue
+    }
+    lappend lines [format "%-28s %-12s %s, registers' mean %.3f ns" [$sram getName] clock [join $clocks ", "] $register_mean]
+}
+
+# PINS INTO THE SRAMS
+# Test logic on these paths is a finding in func mode alone, since the BIST port is test logic itself.
 foreach sram $srams {
     foreach {group pattern} $pin_groups {
         set iterms [lmap iterm [$sram getITerms] { if {[matches_any [[$iterm getMTerm] getName] $pattern] && [$iterm getNet] ne "NULL"} { set iterm } else continue }]
@@ -248,29 +306,34 @@ foreach sram $srams {
             set cells [dict merge $cells $found]
             set starts [dict merge $starts $reached]
         }
-        dict for {start inst} $starts {
-            if {$inst eq "port" ? [matches_any $start $test_ports] : ([is_test_register $inst] || [is_clock_gate $inst])} {
-                lappend findings [list [$sram getName] $group $start [expr {$inst eq "port" ? "port" : [[$inst getMaster] getName]}] "test start point"]
+        if {$mode eq "func"} {
+            dict for {start inst} $starts {
+                if {$inst eq "port" ? [matches_any $start $test_ports] : ([is_test_register $inst] || [is_clock_gate $inst])} {
+                    lappend findings [list [$sram getName] $group $start [expr {$inst eq "port" ? "port" : [[$inst getMaster] getName]}] "test start point"]
+                }
             }
+            note_cells $sram $group $cells
         }
-        note_cells $sram $group $cells
-        set timing [group_slack $sram $pattern input]
         if {!$driven} {
-            lappend lines [format "%-28s %-8s tied" [$sram getName] $group]
+            lappend lines [format "%-28s %-12s tied" [$sram getName] $group]
             continue
         }
+        set timing [group_timing $sram $pattern input]
         if {![llength $timing]} {
-            lappend lines [format "%-28s %-8s FAIL no constrained path into %d driven pins" [$sram getName] $group $driven]
+            lappend lines [format "%-28s %-12s FAIL no constrained path into %d driven pins" [$sram getName] $group $driven]
             incr unconstrained
             continue
         }
-        lassign $timing slack from to
+        lassign $timing slack from to hold corner
         lappend worst $slack
-        lappend lines [format "%-28s %-8s slack %7.3f ns  %3d cells  from %s" [$sram getName] $group $slack [dict size $cells] $from]
+        lappend worst_hold $hold
+        lappend lines [format "%-28s %-12s setup %7.3f ns  hold %6.3f ns (%s)  %3d cells  from %s" \
+            [$sram getName] $group $slack $hold $corner [dict size $cells] $from]
     }
 
+    # READ DATA
     # The read data must reach registers of the function only, at their D pins, where the scan mux of
-    # the register itself is allowed.
+    # the register itself is allowed. In bist mode the same paths carry the BIST reads to the collar.
     set cells {}
     set ends {}
     foreach iterm [$sram getITerms] {
@@ -279,43 +342,55 @@ foreach sram $srams {
         set cells [dict merge $cells $found]
         set ends [dict merge $ends $reached]
     }
-    note_cells $sram "read" $cells
-    dict for {end iterm} $ends {
-        if {$iterm eq "port"} {
-            lappend findings [list [$sram getName] read $end port "read data leaves the level"]
-            continue
-        }
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {[is_test_register $inst] || [is_clock_gate $inst] || ($pin ne "D" && ![[$inst getMaster] isBlock])} {
-            lappend findings [list [$sram getName] read $end [[$inst getMaster] getName] "test end point"]
+    if {$mode eq "func"} {
+        note_cells $sram "read" $cells
+        dict for {end iterm} $ends {
+            if {$iterm eq "port"} {
+                lappend findings [list [$sram getName] read $end port "read data leaves the level"]
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[is_test_register $inst] || [is_clock_gate $inst] || ($pin ne "D" && ![[$inst getMaster] isBlock])} {
+                lappend findings [list [$sram getName] read $end [[$inst getMaster] getName] "test end point"]
+            }
         }
     }
-    set timing [group_slack $sram A_DOUT* output]
+    set timing [group_timing $sram A_DOUT* output]
     if {![llength $timing]} {
-        lappend lines [format "%-28s %-8s FAIL no constrained path from the read data" [$sram getName] read]
+        lappend lines [format "%-28s %-12s FAIL no constrained path from the read data" [$sram getName] read]
         incr unconstrained
         continue
     }
-    lassign $timing slack from to
+    lassign $timing slack from to hold corner
     lappend worst $slack
-    lappend lines [format "%-28s %-8s slack %7.3f ns  %3d cells  to %s (%d end points)" [$sram getName] read $slack [dict size $cells] $to [dict size $ends]]
+    lappend worst_hold $hold
+    lappend lines [format "%-28s %-12s setup %7.3f ns  hold %6.3f ns (%s)  %3d cells  to %s (%d end points)" \
+        [$sram getName] read $slack $hold $corner [dict size $cells] $to [dict size $ends]]
 }
 
 # REPORT
-set worst_slack [expr {[llength $worst] ? [tcl::mathfunc::min {*}$worst] : "none"}]
-lappend lines [format "%s %s worst functional setup slack into and out of the SRAMs %s ns (slow corner), %d pin groups without a path" \
-    $level $stage [expr {[llength $worst] ? [format %.3f $worst_slack] : "none"}] $unconstrained]
+proc least {values} {
+    expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "none"}
+}
+set worst_slack [least $worst]
+set worst_hold_slack [least $worst_hold]
+lappend lines [format "%s %s %s worst setup slack into and out of the SRAMs %s ns (slow corner), %d pin groups without a path" \
+    $level $stage $mode [expr {[llength $worst] ? [format %.3f $worst_slack] : "none"}] $unconstrained]
+lappend lines [format "%s %s %s worst hold slack into and out of the SRAMs %s ns (slow and fast corners)" \
+    $level $stage $mode [expr {[llength $worst_hold] ? [format %.3f $worst_hold_slack] : "none"}]]
 foreach finding $findings {
     lassign $finding sram group cell master reason
     lappend lines [format "test cell on %s %s path: %s (%s), %s" $sram $group $cell $master $reason]
 }
-lappend lines [format "%s %s %d test cells on the functional memory paths" $level $stage [llength $findings]]
+if {$mode eq "func"} {
+    lappend lines [format "%s %s %d test cells on the functional memory paths" $level $stage [llength $findings]]
+}
 puts [join $lines \n]
-set file [open $out/${level}_$stage.rpt w]
+set file [open $out/${level}_${stage}_$mode.rpt w]
 puts $file [join $lines \n]
 close $file
 
-if {$unconstrained || $worst_slack < 0 || [llength $findings]} {
-    error "memory paths of $level at $stage: worst slack $worst_slack ns, $unconstrained pin groups without a path, [llength $findings] test cells"
+if {$unconstrained || ![llength $worst] || $worst_slack < 0 || $worst_hold_slack < 0 || [llength $findings]} {
+    error "memory paths of $level at $stage in $mode: worst setup slack $worst_slack ns, worst hold slack $worst_hold_slack ns, $unconstrained pin groups without a path, [llength $findings] test cells"
 }
