@@ -105,20 +105,23 @@ memory_paths = LEVEL=$(1) BUILD=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) LAYOUT_HOOKS=$
 check-memory-paths:
 	@$(call need,$(DATABASES))
 	@mkdir -p $(CHECKS)/memory_paths && rm -f $(CHECKS)/memory_paths/*.rpt
-	@status=0; for level in $(PARTITION) $(TOP); do \
-	  $(call memory_paths,$$level,OUT=$(CHECKS)/memory_paths,$(CHECKS)/memory_paths/$$level.log) || status=1; \
-	  cat $(CHECKS)/memory_paths/$${level}_$(STAGE).rpt 2>/dev/null || { tail -20 $(CHECKS)/memory_paths/$$level.log; status=1; }; \
-	done; exit $$status
+	@status=0; for level in $(PARTITION) $(TOP); do for mode in func bist; do \
+	  $(call memory_paths,$$level,MODE=$$mode OUT=$(CHECKS)/memory_paths,$(CHECKS)/memory_paths/$${level}_$$mode.log) || status=1; \
+	  cat $(CHECKS)/memory_paths/$${level}_$(STAGE)_$$mode.rpt 2>/dev/null || { tail -20 $(CHECKS)/memory_paths/$${level}_$$mode.log; status=1; }; \
+	done; done; exit $$status
 
-# A test gate on one read data bit, and a period the read data cannot meet, must each fail.
+# A test gate on one read data bit, a period the read data cannot meet and a hold uncertainty that no
+# path meets must each fail, the period in both modes.
 check-memory-paths-negative:
 	@$(call need,$(BUILD)/$(PARTITION)/$(STAGE).odb)
 	@mkdir -p $(CHECKS)/memory_paths/negative
-	@for case in test_gate:'test cell on .*negative_test_gate' period:'slack into and out of the SRAMs -'; do \
-	  log=$(CHECKS)/memory_paths/negative/$${case%%:*}.log; \
-	  if $(call memory_paths,$(PARTITION),OUT=$(CHECKS)/memory_paths/negative NEGATIVE=$${case%%:*},$$log); then \
-	    echo "memory paths with $${case%%:*} passed, but must fail"; exit 1; fi; \
-	  grep -E -q "$${case#*:}" $$log || { tail -20 $$log; echo "memory paths with $${case%%:*} failed for another reason"; exit 1; }; \
+	@for case in func:test_gate:'test cell on .*negative_test_gate' func:period:'setup slack into and out of the SRAMs -' \
+	             bist:period:'setup slack into and out of the SRAMs -' func:hold:'hold slack into and out of the SRAMs -'; do \
+	  mode=$${case%%:*}; rest=$${case#*:}; name=$${rest%%:*}; pattern=$${rest#*:}; \
+	  log=$(CHECKS)/memory_paths/negative/$${mode}_$$name.log; \
+	  if $(call memory_paths,$(PARTITION),MODE=$$mode OUT=$(CHECKS)/memory_paths/negative NEGATIVE=$$name,$$log); then \
+	    echo "memory paths in $$mode with $$name passed, but must fail"; exit 1; fi; \
+	  grep -E -q "$$pattern" $$log || { tail -20 $$log; echo "memory paths in $$mode with $$name failed for another reason"; exit 1; }; \
 	  grep -E 'negative test|test cell on|slack into' $$log; \
 	done
-	@echo "check-memory-paths fails on a test gate and on an impossible period"
+	@echo "check-memory-paths fails on a test gate, on an impossible period and on an impossible hold uncertainty"
