@@ -235,6 +235,19 @@ $(BUILD)/%/proof/passed: $(BUILD)/%/proof.stamp $(BUILD)/%/5_scan.odb $(BUILD)/%
 	@touch $@
 prove-$(PARTITION): $(BUILD)/$(PARTITION)/proof/passed
 
+# PENDING LISTS
+# Every pending row names one failing item of a configuration of this release with its figure, or one
+# of the project's own checks, so that no row covers a whole check. Each row of the bad list must fail.
+check-pending:
+	python3 scripts/check_pending.py signoff/pending tb/pending
+	@if python3 scripts/check_pending.py tests/cases/pending/bad.txt > $(BUILD)/check_pending_bad.txt; then \
+	  echo "the bad pending list passed"; exit 1; fi
+	@tail -1 $(BUILD)/check_pending_bad.txt | grep -qx 'pending rows: 5, faults: 5' \
+	    || { cat $(BUILD)/check_pending_bad.txt; echo "the bad pending rows were not all refused"; exit 1; }
+	@echo "check-pending: the bad list fails on each of its 5 rows"
+
+.PHONY: check-pending
+
 # TARGETS
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/1_synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_floorplan.odb))
