@@ -6,7 +6,9 @@ set channel 20.16                               ;# 20 um on the Metal3 track pit
 set east_band 20.0                              ;# rows for the link port buffers
 set routing_sram RM_IHPSG13_1P_512x16_c2_bm_bist
 set sram_halo 30.0
-set sram_orientation R0                         ;# pins on the south edge, facing the input unit below
+# Turned a quarter, each SRAM is 191.34 um wide instead of 236.80, which leaves 187 um beside it for
+# the north-south wires instead of 142. Its pins then face east, towards the input unit and the spine.
+set sram_orientation R90
 set pin_layers {Metal3 Metal2}                  ;# horizontal, vertical
 set partition_halo 0.96                         ;# two sites between the rows and each partition
 set partition_keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -20,9 +22,6 @@ set tm1_offset 12.6
 set tm2_width 2.2
 set tm2_pitch 50.4
 set tm2_offset 12.6
-set sram_strap_width 2.0
-set sram_strap_pitch 20.16
-set sram_strap_offset 6.0
 
 # PLACEMENT AND ROUTING
 set signal_layers Metal2-Metal5

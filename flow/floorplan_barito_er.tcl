@@ -20,7 +20,7 @@ make_kit_tracks
 
 # ROUTING SRAMS
 # Each SRAM sits against the west edge in the band of its own input port (u_link0's band at the north),
-# pins down into the port register, capture and launch registers below it.
+# pins east into the port register, capture and launch registers beside it.
 set bands {}
 foreach y $outline_partition_ys {
     lappend bands [list $y [expr {$y + $outline_partition_height}]]
@@ -28,7 +28,9 @@ foreach y $outline_partition_ys {
 set srams [insts_of $routing_sram]
 foreach sram $srams band $bands {
     lassign $band bottom top
-    set height [microns [[$sram getMaster] getHeight]]
+    set master [$sram getMaster]
+    set turned [expr {$sram_orientation in {R90 R270 MXR90 MYR90}}]
+    set height [microns [expr {$turned ? [$master getWidth] : [$master getHeight]}]]
     set y [expr {round(($bottom + $top - $height) / 2 / 0.42) * 0.42}]
     place_macro -macro_name [$sram getName] -location [list $core_x $y] -orientation $sram_orientation -exact
     $sram setPlacementStatus FIRM

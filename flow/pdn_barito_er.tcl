@@ -26,12 +26,58 @@ define_pdn_grid -name partitions -macro -cells $partition -grid_over_boundary -v
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # ROUTING SRAMS
-# The SRAMs' supply pins run upright on Metal4, so Metal5 straps cross them and reach TopMetal1.
+# Turned a quarter, the SRAMs' Metal4 supply pins run east to west like Metal5, so the core grid's
+# TopMetal1 straps meet them through via stacks. With the SRAMs against the core's west edge, a VDD
+# strap falls on each of the short VDD! pins along the east edge of the SRAM.
 define_pdn_grid -name sram -macro -cells $routing_sram -grid_over_boundary -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
 pdngen
+
+# SRAM SUPPLY PINS
+# Every shape of an SRAM's supply pins must carry a via stack of the grid, since a shape that no strap
+# crosses leaves part of the array unfed without any message from the grid generator.
+set block [ord::get_db_block]
+set stacks {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} { set via [$box getTechVia] }
+            if {[[$via getBottomLayer] getName] eq "Metal4"} {
+                lappend stacks [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set unfed {}
+foreach sram [insts_of $routing_sram] {
+    set transform [$sram getTransform]
+    foreach mterm [[$sram getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        set net [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set box [odb::Rect]
+                $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                $transform apply $box
+                set fed 0
+                foreach stack $stacks {
+                    lassign $stack stack_net x0 y0 x1 y1
+                    if {$stack_net eq $net && $x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1} {
+                        set fed 1
+                        break
+                    }
+                }
+                if {!$fed} { lappend unfed "[$sram getName]/[$mterm getName] at [microns [$box xMin]] [microns [$box yMin]]" }
+            }
+        }
+    }
+}
+if {[llength $unfed]} {
+    error "[llength $unfed] SRAM supply pin shapes carry no via of the grid:\n  [join [lrange $unfed 0 9] "\n  "]"
+}
+puts "SRAM supply pin shapes: all carry vias of the grid"
 
 write_db $build/3_pdn.odb

@@ -87,10 +87,11 @@ if {[llength $partitions]} {
 }
 
 # SRAMS FACE THEIR LOGIC
-# The edge that holds an SRAM's signal pins must open onto rows of the core, not onto the core's
-# boundary or another macro.
+# Every SRAM of the level stands in the level's own orientation, and the edge that holds its signal
+# pins must open onto rows of the core, not onto the core's boundary or another macro.
 foreach sram $srams {
     set box [$sram getBBox]
+    result [expr {[$sram getOrient] eq $sram_orientation}] "[$sram getName] orientation [$sram getOrient] (target $sram_orientation)"
     set near {}
     foreach iterm [$sram getITerms] {
         if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
