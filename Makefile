@@ -235,6 +235,16 @@ $(BUILD)/%/proof/passed: $(BUILD)/%/proof.stamp $(BUILD)/%/5_scan.odb $(BUILD)/%
 	@touch $@
 prove-$(PARTITION): $(BUILD)/$(PARTITION)/proof/passed
 
+# TRACK BUDGET
+# The nets that cross each routing SRAM row of the top north to south against the Metal2 and Metal4
+# tracks beside the SRAM, on the database with the clock tree.
+$(BUILD)/$(TOP)/reports/track_budget.txt: $(BUILD)/$(TOP)/7_cts.odb scripts/track_budget.tcl
+	$(call layout,$(TOP),scripts/track_budget.tcl,$(BUILD)/$(TOP)/track_budget.log,BUDGET_STAGE=7_cts)
+	@cat $@
+track-budget: $(BUILD)/$(TOP)/reports/track_budget.txt
+
+.PHONY: track-budget
+
 # PENDING LISTS
 # Every pending row names one failing item of a configuration of this release with its figure, or one
 # of the project's own checks, so that no row covers a whole check. Each row of the bad list must fail.
