@@ -165,7 +165,7 @@ to 0.171% of the supply on ``VDD`` and 0.148% on ``VSS`` (run r14).
 Clock
 -----
 
-``clk`` is the only clock. Its period is 8.680 ns in func and bist and 40 ns
+``clk`` is the only clock. Its period is 8.000 ns in func and bist and 40 ns
 in scan shift. The port budgets count from the mean arrival of ``clk`` at the
 block's registers. The timing views carry the block's clock insertion delay as
 clock tree paths at ``clk``, and every arc from ``clk`` includes it. The die's

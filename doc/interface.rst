@@ -25,7 +25,7 @@ Top-level ports
      - in
      - 1
      - west
-     - fabric clock, 8.680 ns (func, bist), 40 ns (shift)
+     - fabric clock, 8.000 ns (func, bist), 40 ns (shift)
    * - ``rst_n``
      - in
      - 1
