@@ -2,7 +2,8 @@ Barito-ER specification
 =======================
 
 Barito-ER is the event-routing fabric of one die of a wafer-scale neuromorphic
-system, in IHP SG13G2 at 115.2 MHz. Four event input ports on the west edge
+system, in IHP SG13G2 at 125 MHz (release 2.0; release 1.2 runs at 115.2 MHz).
+Four event input ports on the west edge
 look up each event's source label in a routing table. A multicast spine copies
 the event to the link partitions that the lookup names. Each of the four
 partitions (``barito_link``, instances ``u_link0`` to ``u_link3``) arbitrates
@@ -115,8 +116,11 @@ that loads at the end of that cycle.
      - link transfer
      -
 
-That is ten cycles against the specification's bound of eleven. The eleventh
-is held in reserve for an insert register beside the queue.
+That is ten cycles against the specification's bound of eleven. Release 2.0
+keeps the eleventh unused. An insert register ahead of the link output register
+would test an event's lateness one cycle later, so an event whose deadline falls
+on that cycle's tick would be dropped where release 1.2 sends it. The
+one-cycle sorted insert therefore closes at 8.000 ns.
 
 Input units
 -----------
@@ -310,12 +314,12 @@ to the flip-flops.
      - 0
      - 0
      - functional port
-     - 8.680 ns
+     - 8.000 ns
    * - ``bist``
      - 0
      - 0
      - BIST port
-     - 8.680 ns
+     - 8.000 ns
    * - ``shift``
      - 1
      - 1
@@ -359,8 +363,60 @@ register.
      - 416.64 x 191.34
 
 Read data arrives 6.45 ns after the clock at the slow corner, 6.77 ns with the
-5% derate, which leaves about 1.4 ns to the capture register after the 260 ps
-uncertainty and setup. The capture registers are placed against the macro pins.
+5% derate. At 8.000 ns that leaves too little to the capture register after the
+260 ps uncertainty and setup, so the clock arrival at each SRAM is designed
+(section *SRAM clock*). The capture registers are placed against the macro
+pins.
+
+SRAM clock
+~~~~~~~~~~
+
+Each SRAM clock pin comes off the clock net before the tree is built and is
+hung on the tree afterwards through buffers of its own, so that it arrives
+0.60 ns ahead of the registers' mean arrival at the slow corner (about
+0.25 ns at the fast corner). The capture and launch registers stay on the
+balanced register tree. ``A_BIST_CLK`` takes the same arrival as ``A_CLK``
+through its clock gate, because the macro's views time ``A_DOUT`` from
+``A_CLK`` alone while BIST reads are clocked by ``A_BIST_CLK``. The clock tree
+stage (``flow/cts.tcl``) finds every SRAM and its clock pins by query and picks
+the tree net that brings each pin to its target. The lead is a setting of the
+CLOCK TREE section of each level, and must lie between 0.50 and 0.75 ns at
+every SRAM clock pin.
+
+The lead gives the read path back the 0.68 ns that it loses from 8.680 to
+8.000 ns, less the derate on the split clock path, and the address side, which
+has several nanoseconds to spare, pays for it. A larger lead gains nothing that
+the read path needs. Figures are at the slow corner with the 5% derate unless
+marked fast, from the clock tree stage of commit 3421259.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - budget (ns)
+     - at the clock tree stage (ns)
+   * - read data into the capture register
+     - 8.000 - 0.26 uncertainty - 6.77 clock to output - 0.30 buffer and wire
+       - 0.39 setup + 0.60 lead - 0.07 derate on the split clock path = +0.81
+     - +0.72 to +0.84 partition, +0.84 to +1.27 top
+   * - address, data, mask and enables into the SRAM
+     - launch 0.40, logic and wire up to 4.4, SRAM setup up to 0.7, 0.26
+       uncertainty and the 0.60 lead, within 8.000
+     - at least +3.98 partition, +2.54 top
+   * - BIST port (``bist``)
+     - collar register to pin, as above
+     - at least +5.5
+   * - hold into the SRAM (fast)
+     - library hold 0.28 to 0.34 + 0.05 uncertainty - 0.25 lead, met by repair
+       with its 0.1 margin
+     - +0.10
+   * - hold of the read data (fast)
+     - 2.2 clock to output - 0.25 lead - 0.05 - capture hold
+     - at least +1.88
+
+``make check-memory-paths`` reports both sides of every SRAM in ``func`` and
+``bist``, hold at both corners and each clock pin's lead, with the figures of
+the routed layout in the run records.
 
 Scan
 ----
@@ -541,7 +597,11 @@ Port budgets
 The partition budgets follow from the top floorplan. A partition input is
 driven by a register at the top, and its wire runs through the west strip and
 a channel to the partition's west edge, at most about 2.6 mm. The link outputs
-run only through the 20 um band at the east edge to the die's pins.
+run only through the 20 um band at the east edge to the die's pins. The wire
+delays are absolute, so the budgets in nanoseconds hold at 8.000 ns as they
+did at 8.680 ns, and the partition's own share of the cycle falls by 0.68 ns.
+The 2.0 floorplan keeps the partition column, the channels and the east band
+of release 1.x, and the partitions' west pins in stream order.
 
 .. list-table::
    :header-rows: 1
@@ -580,13 +640,10 @@ the base layers. The step writes ``10_eco``, which finish reads. At releases
 1.0 and 1.1 both change lists are empty. A trial list can be run from another
 folder with ``ECO_LISTS=FOLDER`` on make's command line.
 
-Make also takes each level's start through finish with no list, in
-``build/LEVEL/start/``. That layout is the previous release, and ``make
-check-start`` holds its DEF and GDS to those of release 1.1. The top is laid
-out up to its change list against the partition views written from the
-partition's start layout, so a change at the partition leaves the top's start
-as it was. The top is then finished, reported and signed off with the views
-of the changed partition, whose abstract must equal the start's.
+Release 2.0 is a new layout, and both of its change lists are empty. The
+start layouts, their check against release 1.1 and the mask-layer list of
+release 1.2 belong to the commit of release 1.2, which ``make release-1.2``
+builds (section *Later changes*).
 
 The repair runs ahead of the list, so the repaired database is the same
 whatever the list holds, and an entry changes only the cells and nets that it
@@ -652,7 +709,10 @@ The frozen database is the one that make rebuilds from the release commit with
 empty change lists, since a clean build gives the same DEF and GDS each time. A
 later change leaves the frozen RTL and scripts as they are and lands as entries
 in the change list, so that only the ECO stage and the stages after it run
-again.
+again. Release 1.2 was made this way on release 1.1, and the make rules and
+configurations for it stand in its commit (34527f4). ``make release-1.2`` takes
+that commit's tree into ``build/release_1.2/``, builds its layout there and
+holds each level's DEF and GDS to those of run r16 (run r18).
 
 - A functional change also carries its RTL change as a patch in ``eco/``,
   and its testbench and model changes as patches beside it. Make applies
@@ -674,8 +734,9 @@ again.
   start layout's DEF and keeps ports, pins, pin order, outline, placement,
   base layers, the clock tree and the layers above Metal5 with their vias,
   and their goals hold the cells added, removed, resized and moved at zero.
-  ``RELEASE=1.1`` on make's command line builds and signs off release 1.1
-  with empty change lists, the frozen sources and ``signoff/LEVEL.toml``.
+  In that commit, ``RELEASE=1.1`` on make's command line builds and signs off
+  release 1.1 with empty change lists, the frozen sources and
+  ``signoff/LEVEL.toml``.
 
 Release 1.2
 ~~~~~~~~~~~
