@@ -111,7 +111,6 @@ module barito_er (
   wire [3:0]   cfg_ack;
   wire [127:0] cfg_rdata;
   wire         bist_busy;
-  wire         bist_starting;
   wire         bist_request;
   wire [3:0]   route_fail;
   wire [7:0]   link_fail;
@@ -151,7 +150,6 @@ module barito_er (
     .cfg_rdata        (cfg_rdata),
     .bist_start       (bist_start),
     .bist_busy        (bist_busy),
-    .bist_starting    (bist_starting),
     .bist_done        (bist_done),
     .bist_fail        (bist_fail),
     .macro_fail       ({link_fail, route_fail}),
@@ -189,7 +187,6 @@ module barito_er (
     .drained            (drained),
     .macro_fail         ({link_fail, route_fail}),
     .busy               (bist_busy),
-    .starting           (bist_starting),
     .done               (bist_done),
     .fail               (bist_fail),
     .link_bist_en       (link_bist_en),

@@ -34,7 +34,6 @@ module barito_er_ahb (
   input  [127:0] cfg_rdata,         // answers of links 3 to 0
   input          bist_start,
   input          bist_busy,
-  input          bist_starting,
   input          bist_done,
   input          bist_fail,
   input  [11:0]  macro_fail,
@@ -49,7 +48,6 @@ module barito_er_ahb (
   reg        decode;
   reg [15:1] address;
   reg        writing;
-  reg        word;
   reg        half;
 
   always @(posedge clk or negedge rst_n) begin
@@ -64,33 +62,99 @@ module barito_er_ahb (
     if (!rst_n) begin
       address <= 15'd0;
       writing <= 1'b0;
-      word <= 1'b0;
       half <= 1'b0;
     end else if (address_phase) begin
       address <= ahb_haddr[15:1];
       writing <= ahb_hwrite;
-      word <= ahb_hsize == 3'b010;
       half <= ahb_hsize == 3'b001;
     end
   end
 
   // DECODE
 
-  wire [3:0] index = address[5:2];
-  wire route_hit = (address[15:13] == 3'b000) & word;
-  wire xlat_hit = (address[15:14] == 2'b01) & (word | half);
-  wire link_hit = (address[15:10] == 6'b100000) & (address[7:4] == 4'd0) & (address[3:2] != 2'b11) & word;
-  wire top_hit = (address[15:6] == 10'b1100000000) & (index != 4'd7) & (index < 4'd12) & word;
+  // The map is decoded from the pins in the address phase. Each term is registered high for the
+  // first data-phase cycle only, so the write data and bist_start meet no decode.
+  wire [3:0] phase_index = ahb_haddr[5:2];
+  wire phase_word = ahb_hsize == 3'b010;
+  wire phase_half = ahb_hsize == 3'b001;
+  wire route_hit = (ahb_haddr[15:13] == 3'b000) & phase_word;
+  wire xlat_hit = (ahb_haddr[15:14] == 2'b01) & (phase_word | phase_half);
+  wire link_hit = (ahb_haddr[15:10] == 6'b100000) & (ahb_haddr[7:4] == 4'd0) & (ahb_haddr[3:2] != 2'b11) & phase_word;
+  wire top_hit = (ahb_haddr[15:6] == 10'b1100000000) & (phase_index != 4'd7) & (phase_index < 4'd12) & phase_word;
+  wire top_phase = address_phase & top_hit;
+
+  reg        unmapped;
+  reg        refusable;              // table access or PORT_ENABLE write
+  reg        route_selected;
+  reg        xlat_selected;
+  reg        link_selected;
+  reg        top_read;
+  reg        top_write;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unmapped <= 1'b0;
+      refusable <= 1'b0;
+      route_selected <= 1'b0;
+      xlat_selected <= 1'b0;
+      link_selected <= 1'b0;
+      top_read <= 1'b0;
+      top_write <= 1'b0;
+    end else begin
+      unmapped <= address_phase & ~(route_hit | xlat_hit | link_hit | top_hit);
+      refusable <= address_phase & (route_hit | xlat_hit | (top_hit & ahb_hwrite & (phase_index == 4'd0)));
+      route_selected <= address_phase & route_hit;
+      xlat_selected <= address_phase & xlat_hit;
+      link_selected <= address_phase & link_hit;
+      top_read <= top_phase & ~ahb_hwrite;
+      top_write <= top_phase & ahb_hwrite;
+    end
+  end
+
+  // TOP REGISTER SELECTS
+
+  // The selects take the offset alone. Every use also takes top_read or top_write, which hold the hit.
+  reg       port_enable_select;
+  reg       time_now_select;
+  reg       time_preset_select;
+  reg       time_div_select;
+  reg       time_error_select;
+  reg       bist_ctrl_select;
+  reg       bist_status_select;
+  reg [3:0] unrouted_select;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_enable_select <= 1'b0;
+      time_now_select <= 1'b0;
+      time_preset_select <= 1'b0;
+      time_div_select <= 1'b0;
+      time_error_select <= 1'b0;
+      bist_ctrl_select <= 1'b0;
+      bist_status_select <= 1'b0;
+      unrouted_select <= 4'd0;
+    end else begin
+      port_enable_select <= address_phase & (phase_index == 4'd0);
+      time_now_select <= address_phase & (phase_index == 4'd1);
+      time_preset_select <= address_phase & (phase_index == 4'd2);
+      time_div_select <= address_phase & (phase_index == 4'd3);
+      time_error_select <= address_phase & (phase_index == 4'd4);
+      bist_ctrl_select <= address_phase & (phase_index == 4'd5);
+      bist_status_select <= address_phase & (phase_index == 4'd6);
+      unrouted_select <= {4{address_phase & (phase_index[3:2] == 2'b10)}} & (4'b0001 << phase_index[1:0]);
+    end
+  end
+
+  // ACCESS
+
   // A BIST_CTRL write never meets a table access or a PORT_ENABLE write, so only the pin is
-  // looked at here, which keeps ahb_hwdata off the decode.
+  // looked at here, which keeps ahb_hwdata off the refusal.
   wire bist_hold = bist_busy | bist_start;
-  wire refused = bist_hold & (route_hit | xlat_hit | (top_hit & writing & (index == 4'd0)));
-  wire failed = decode & (~(route_hit | xlat_hit | link_hit | top_hit) | refused);
-  wire top_read = decode & top_hit & ~writing;
-  wire top_write = decode & top_hit & writing & ~refused;
+  wire refused = bist_hold & refusable;
+  wire failed = unmapped | refused;
   wire top_access = top_read | top_write;
-  wire route_access = decode & route_hit & ~refused;
-  wire cfg_access = decode & (xlat_hit | link_hit) & ~refused;
+  wire route_access = route_selected & ~refused;
+  wire cfg_access = (xlat_selected | link_selected) & ~refused;
 
   // WRITE DATA
 
@@ -110,10 +174,18 @@ module barito_er_ahb (
   reg [11:0] preset;
   reg [15:0] divider;
 
-  wire enable_write = top_write & (index == 4'd0);
+  wire enable_write = top_write & port_enable_select;
+  wire control_write = top_write & bist_ctrl_select;
 
-  assign port_enable_next = (bist_busy | bist_starting) ? 4'd0 : enable_write ? ahb_hwdata[3:0] : port_enable;
-  assign bist_request = decode & top_hit & writing & (index == 4'd5) & ahb_hwdata[0];
+  // The write data and bist_start enter the last two gates, since both arrive late and the enables
+  // sit down the west strip. A BIST_CTRL write keeps the enables only when its bit 0 is zero. A
+  // refused PORT_ENABLE write is held off by bist_hold alone, so the refusal stays off this path.
+  wire [3:0] enable_kept = port_enable & ~{4{enable_write | control_write}};
+  wire [3:0] enable_kept_by_zero = port_enable & {4{control_write}};
+  wire [3:0] enable_written = ({4{enable_write}} & ahb_hwdata[3:0]) | enable_kept | (enable_kept_by_zero & ~{4{ahb_hwdata[0]}});
+
+  assign port_enable_next = bist_hold ? 4'd0 : enable_written;
+  assign bist_request = control_write & ahb_hwdata[0];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,7 +198,7 @@ module barito_er_ahb (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       preset <= 12'd0;
-    end else if (top_write & (index == 4'd2)) begin
+    end else if (top_write & time_preset_select) begin
       preset <= ahb_hwdata[11:0];
     end
   end
@@ -134,7 +206,7 @@ module barito_er_ahb (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       divider <= 16'd0;
-    end else if (top_write & (index == 4'd3)) begin
+    end else if (top_write & time_div_select) begin
       divider <= ahb_hwdata[15:0];
     end
   end
@@ -149,11 +221,9 @@ module barito_er_ahb (
   genvar port;
   generate
     for (port = 0; port < 4; port = port + 1) begin : g_unrouted
-      localparam [3:0] INDEX = 4'd8 + port;
-
       reg  [31:0] count;
       wire [31:0] count_plus_one = count + 32'd1;
-      wire clear = top_access & (index == INDEX);
+      wire clear = top_access & unrouted_select[port];
 
       // A read returns the count with the event of its own cycle, and then clears it. A clearing
       // write wins over an increment in the same cycle.
@@ -175,23 +245,16 @@ module barito_er_ahb (
 
   // Time, error and the unrouted counts are read as they will be in the cycle in which the data phase
   // ends, a count before the clear of its read.
-  reg [31:0] top_value;
-
-  always @* begin
-    case (index)
-      4'd0: top_value = {28'd0, port_enable};
-      4'd1: top_value = {20'd0, time_next};
-      4'd2: top_value = {20'd0, preset};
-      4'd3: top_value = {16'd0, divider};
-      4'd4: top_value = {20'd0, error_next};
-      4'd6: top_value = {4'd0, macro_fail, 13'd0, bist_fail, bist_done, bist_busy};
-      4'd8: top_value = unrouted_counted[31:0];
-      4'd9: top_value = unrouted_counted[63:32];
-      4'd10: top_value = unrouted_counted[95:64];
-      4'd11: top_value = unrouted_counted[127:96];
-      default: top_value = 32'd0;
-    endcase
-  end
+  wire [31:0] top_value = ({32{port_enable_select}} & {28'd0, port_enable})
+                        | ({32{time_now_select}} & {20'd0, time_next})
+                        | ({32{time_preset_select}} & {20'd0, preset})
+                        | ({32{time_div_select}} & {16'd0, divider})
+                        | ({32{time_error_select}} & {20'd0, error_next})
+                        | ({32{bist_status_select}} & {4'd0, macro_fail, 13'd0, bist_fail, bist_done, bist_busy})
+                        | ({32{unrouted_select[0]}} & unrouted_counted[31:0])
+                        | ({32{unrouted_select[1]}} & unrouted_counted[63:32])
+                        | ({32{unrouted_select[2]}} & unrouted_counted[95:64])
+                        | ({32{unrouted_select[3]}} & unrouted_counted[127:96]);
 
   // ROUTING TABLES
 
@@ -244,7 +307,7 @@ module barito_er_ahb (
   reg        answered;
   reg [31:0] answer;
 
-  wire [1:0] link = xlat_hit ? address[13:12] : address[9:8];
+  wire [1:0] link = xlat_selected ? address[13:12] : address[9:8];
   wire [3:0] link_select = 4'b0001 << link;
 
   always @(posedge clk or negedge rst_n) begin
@@ -267,7 +330,7 @@ module barito_er_ahb (
       target <= 4'd0;
     end else if (cfg_access) begin
       request_write <= writing;
-      request_addr <= xlat_hit ? {1'b0, address[11:2]} : {1'b1, 8'd0, address[3:2]};
+      request_addr <= xlat_selected ? {1'b0, address[11:2]} : {1'b1, 8'd0, address[3:2]};
       request_mask <= half ? {address[1], ~address[1]} : 2'b11;
       target <= link_select;
     end

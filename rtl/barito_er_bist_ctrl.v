@@ -7,7 +7,6 @@ module barito_er_bist_ctrl (
   input         drained,
   input  [11:0] macro_fail,
   output        busy,
-  output        starting,
   output        done,
   output        fail,
   output        link_bist_en,
@@ -40,7 +39,7 @@ module barito_er_bist_ctrl (
   reg [8:0] address;
 
   assign busy = phase != IDLE;
-  assign starting = ~busy & (bist_start | request);
+  wire starting = ~busy & (bist_start | request);
 
   // MARCH ELEMENTS
 
