@@ -1,2 +1,2 @@
 # rtl/barito_er_ahb.v
-s/4'd9: top_value = unrouted_counted\[63:32\];/4'd9: top_value = unrouted_counted[95:64];/
+s/({32{unrouted_select\[1\]}} & unrouted_counted\[63:32\])/({32{unrouted_select[1]}} \& unrouted_counted[95:64])/

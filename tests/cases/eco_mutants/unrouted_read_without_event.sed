@@ -1,2 +1,2 @@
 # rtl/barito_er_ahb.v
-s/4'd8: top_value = unrouted_counted\[31:0\];/4'd8: top_value = unrouted_counted[31:0] - {31'd0, unrouted[0]};/
+s/({32{unrouted_select\[0\]}} & unrouted_counted\[31:0\])/({32{unrouted_select[0]}} \& (unrouted_counted[31:0] - {31'd0, unrouted[0]}))/

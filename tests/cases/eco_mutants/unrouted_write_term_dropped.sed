@@ -1,2 +1,2 @@
 # rtl/barito_er_ahb.v
-s/wire clear = top_access & (index == INDEX);/wire clear = top_read \& (index == INDEX);/
+s/wire clear = top_access & unrouted_select\[port\];/wire clear = top_read \& unrouted_select[port];/
