@@ -1,0 +1,66 @@
+#!/bin/bash
+set -euo pipefail
+base=$1
+out=$2
+rm -rf "$out"
+mkdir -p "$out"
+
+# prove UNIT REGISTERS... proves the unit of rtl/ equal at its ports, cycle by cycle, to the same
+# unit at commit $base. Registers that both hold keep their names, so that each is matched and proved
+# with the outputs, and every other name is hidden.
+prove() {
+    local unit=$1
+    shift
+    local keep=""
+    for register in "$@"; do
+        keep="$keep w:$register %d"
+    done
+    cat > "$out/$unit.ys" <<SCRIPT
+read_verilog $out/${unit}_gold.v
+read_verilog $out/${unit}_gate.v
+hierarchy -check
+proc
+opt_clean
+async2sync
+rename -hide w:* i:* %d o:* %d$keep
+equiv_make gold gate equiv
+hierarchy -top equiv
+equiv_simple -seq 3
+equiv_induct -seq 3
+equiv_status -assert
+SCRIPT
+    if yosys -q -l "$out/$unit.log" "$out/$unit.ys" > /dev/null 2>&1; then
+        echo "$unit: $(grep -o 'Of those cells.*' "$out/$unit.log")"
+    else
+        echo "$unit: NOT PROVED, $(grep -o 'Of those cells.*' "$out/$unit.log" || tail -1 "$out/$unit.log")"
+        return 1
+    fi
+}
+
+# AHB SLAVE
+# The earlier slave took bist_starting from the BIST controller, which forms it from the slave's own
+# request, so the gold side forms it the same way.
+git show "$base:rtl/barito_er_ahb.v" \
+    | sed -e 's/^module barito_er_ahb (/module gold (/' \
+          -e '/^  input          bist_starting,$/d' \
+          -e 's/^  \/\/ ADDRESS PHASE$/  wire bist_starting = ~bist_busy \& (bist_start | bist_request);\n\n&/' \
+    > "$out/ahb_gold.v"
+grep -q 'wire bist_starting' "$out/ahb_gold.v" || { echo "ahb: bist_starting not found at $base"; exit 1; }
+sed 's/^module barito_er_ahb (/module gate (/' rtl/barito_er_ahb.v > "$out/ahb_gate.v"
+
+# TIME BASE
+# The partitions' copy of time_next must equal the earlier time_next.
+git show "$base:rtl/barito_er_time_base.v" \
+    | sed -e 's/^module barito_er_time_base (/module gold (/' \
+          -e 's/^  output \[11:0\] time_next,$/&\n  output [11:0] link_time_next,/' \
+          -e 's/^  assign time_next = next;$/&\n  assign link_time_next = next;/' \
+    > "$out/time_base_gold.v"
+grep -q 'assign link_time_next' "$out/time_base_gold.v" || { echo "time base: time_next not found at $base"; exit 1; }
+sed 's/^module barito_er_time_base (/module gate (/' rtl/barito_er_time_base.v > "$out/time_base_gate.v"
+
+failed=0
+prove ahb decode address writing half wdata port_enable preset divider "*count" route_read route_write \
+    route_capture route_return request request_write request_addr request_mask target waiting answered \
+    answer ready_out resp_out rdata_out || failed=1
+prove time_base count tick next error || failed=1
+exit $failed
