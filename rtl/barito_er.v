@@ -78,18 +78,20 @@ module barito_er (
   // TIME BASE
 
   wire [11:0]  time_next;
+  wire [11:0]  link_time_next;
   wire [11:0]  error_next;
   wire [11:0]  time_preset;
   wire [15:0]  time_divider;
 
   barito_er_time_base u_time_base (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .time_sync  (time_sync),
-    .preset     (time_preset),
-    .divider    (time_divider),
-    .time_next  (time_next),
-    .error_next (error_next)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .time_sync      (time_sync),
+    .preset         (time_preset),
+    .divider        (time_divider),
+    .time_next      (time_next),
+    .link_time_next (link_time_next),
+    .error_next     (error_next)
   );
 
   // AHB-LITE SLAVE
@@ -111,7 +113,6 @@ module barito_er (
   wire [3:0]   cfg_ack;
   wire [127:0] cfg_rdata;
   wire         bist_busy;
-  wire         bist_starting;
   wire         bist_request;
   wire [3:0]   route_fail;
   wire [7:0]   link_fail;
@@ -151,7 +152,6 @@ module barito_er (
     .cfg_rdata        (cfg_rdata),
     .bist_start       (bist_start),
     .bist_busy        (bist_busy),
-    .bist_starting    (bist_starting),
     .bist_done        (bist_done),
     .bist_fail        (bist_fail),
     .macro_fail       ({link_fail, route_fail}),
@@ -189,7 +189,6 @@ module barito_er (
     .drained            (drained),
     .macro_fail         ({link_fail, route_fail}),
     .busy               (bist_busy),
-    .starting           (bist_starting),
     .done               (bist_done),
     .fail               (bist_fail),
     .link_bist_en       (link_bist_en),
@@ -591,7 +590,7 @@ module barito_er (
   barito_link u_link0 (
     .clk          (clk),
     .rst_n        (link_rst_n),
-    .time_next    (time_next),
+    .time_next    (link_time_next),
     .in0_valid    (stream_valid[0]),
     .in0_data     (stream_data[31:0]),
     .in0_late     (stream_late[0]),
@@ -636,7 +635,7 @@ module barito_er (
   barito_link u_link1 (
     .clk          (clk),
     .rst_n        (link_rst_n),
-    .time_next    (time_next),
+    .time_next    (link_time_next),
     .in0_valid    (stream_valid[1]),
     .in0_data     (stream_data[63:32]),
     .in0_late     (stream_late[1]),
@@ -681,7 +680,7 @@ module barito_er (
   barito_link u_link2 (
     .clk          (clk),
     .rst_n        (link_rst_n),
-    .time_next    (time_next),
+    .time_next    (link_time_next),
     .in0_valid    (stream_valid[2]),
     .in0_data     (stream_data[95:64]),
     .in0_late     (stream_late[2]),
@@ -726,7 +725,7 @@ module barito_er (
   barito_link u_link3 (
     .clk          (clk),
     .rst_n        (link_rst_n),
-    .time_next    (time_next),
+    .time_next    (link_time_next),
     .in0_valid    (stream_valid[3]),
     .in0_data     (stream_data[127:96]),
     .in0_late     (stream_late[3]),
