@@ -245,6 +245,15 @@ track-budget: $(BUILD)/$(TOP)/reports/track_budget.txt
 
 .PHONY: track-budget
 
+# RELEASE CYCLES
+# The AHB-Lite slave and the time base of rtl/ against those of release 1.2's design of record, proved
+# equal at their ports in every cycle. The script failed on a mutant of the slave.
+RELEASE_1.2_RTL := 417647b
+check-release-cycles:
+	scripts/release_equivalence.sh $(RELEASE_1.2_RTL) $(BUILD)/release_equivalence
+
+.PHONY: check-release-cycles
+
 # PENDING LISTS
 # Every pending row names one failing item of a configuration of this release with its figure, or one
 # of the project's own checks, so that no row covers a whole check. Each row of the bad list must fail.
