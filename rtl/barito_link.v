@@ -358,6 +358,22 @@ module barito_link #(
     .fail           (bist_fail[1])
   );
 
+  // CURRENT TIME
+
+  // Registering time_next itself would delay every time_sync correction by one cycle, so the queue
+  // keeps the time of this cycle and takes only the step from the port. Two bits give the step
+  // exactly, since the time base never moves by more than two.
+  reg  [11:0] time_now;                 // time_next of the previous cycle
+  wire [1:0]  time_step = time_next[1:0] - time_now[1:0];
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      time_now <= 12'd0;
+    end else begin
+      time_now <= time_next;
+    end
+  end
+
   // QUEUE AND LINK OUTPUT
 
   wire        output_empty;
@@ -375,7 +391,8 @@ module barito_link #(
     .clk            (clk),
     .rst_n          (reset_n),
     .test_mode      (test_mode),
-    .time_next      (time_next),
+    .time_now       (time_now),
+    .time_step      (time_step),
     .insert_valid   (insert_valid),
     .insert_late    (insert_late),
     .insert_event   (insert_event),
@@ -391,7 +408,8 @@ module barito_link #(
   barito_link_output u_output (
     .clk            (clk),
     .rst_n          (reset_n),
-    .time_next      (time_next),
+    .time_now       (time_now),
+    .time_step      (time_step),
     .head_take      (head_take),
     .head_event     (queue_head_event),
     .head_late_next (queue_head_late_next),

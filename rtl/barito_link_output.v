@@ -2,7 +2,8 @@
 module barito_link_output (
   input         clk,
   input         rst_n,
-  input  [11:0] time_next,
+  input  [11:0] time_now,
+  input  [1:0]  time_step,         // time_next - time_now, 0 to 2
   input         head_take,
   input  [31:0] head_event,
   input         head_late_next,
@@ -17,9 +18,19 @@ module barito_link_output (
   reg        valid_q;
   reg [31:0] data_q;
 
-  wire [11:0] until_next = data_q[31:20] - time_next;
+  // LATENESS
+
+  // The held event is on time, so it turns late exactly when its key is below the step.
+  wire [11:0] deadline = data_q[31:20];
+  wire [11:0] time_plus_one = time_now + 12'd1;
+  wire key_zero = deadline == time_now;
+  wire key_one = deadline == time_plus_one;
+  wire turns_late = (key_zero & |time_step) | (key_one & time_step[1]);
+
+  // TRANSFER AND WITHDRAWAL
+
   wire sent = valid_q & link_ready;
-  wire held_turns_late = valid_q & ~link_ready & until_next[11];
+  wire held_turns_late = valid_q & ~link_ready & turns_late;
 
   // The register holds only events that are on time in the current cycle, so its valid is also its late bit.
   always @(posedge clk or negedge rst_n) begin
@@ -28,7 +39,7 @@ module barito_link_output (
     end else if (head_take) begin
       valid_q <= ~head_late_next;
     end else if (valid_q) begin
-      valid_q <= ~link_ready & ~until_next[11];
+      valid_q <= ~link_ready & ~turns_late;
     end
   end
 

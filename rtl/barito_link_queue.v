@@ -5,7 +5,8 @@ module barito_link_queue #(
   input         clk,
   input         rst_n,
   input         test_mode,
-  input  [11:0] time_next,
+  input  [11:0] time_now,
+  input  [1:0]  time_step,         // time_next - time_now, 0 to 2
   input         insert_valid,
   input         insert_late,
   input  [31:0] insert_event,      // link format
@@ -26,19 +27,32 @@ module barito_link_queue #(
   wire [N-1:0]    late_update;
   wire [N-1:0]    before_new;
 
+  // TIME STEP
+
+  // An on-time entry turns late in the next cycle exactly when its key is below the step, which is at
+  // most two. Keys 0 and 1 are tested against the registered time, so the late step enters last.
+  wire step_one = |time_step;
+  wire step_two = time_step[1];
+  wire [11:0] time_plus_one = time_now + 12'd1;
+  wire [N-1:0] key_zero;
+  wire [N-1:0] key_one;
+
   // COMPARE
 
   wire [11:0] insert_deadline = insert_event[31:20];
-  wire [11:0] insert_until_next = insert_deadline - time_next;
+  wire insert_key_zero = insert_deadline == time_now;
+  wire insert_key_one = insert_deadline == time_plus_one;
+  wire insert_late_next = (insert_key_zero & step_one) | (insert_key_one & step_two);
 
   genvar i;
   generate
     for (i = 0; i < N; i = i + 1) begin : g_compare
       wire [11:0] deadline = entry_data[32*i+20 +: 12];
-      wire [11:0] until_next = deadline - time_next;
       wire [11:0] new_after = insert_deadline - deadline;
 
-      assign late_update[i] = late[i] | until_next[11];
+      assign key_zero[i] = deadline == time_now;
+      assign key_one[i] = deadline == time_plus_one;
+      assign late_update[i] = late[i] | (key_zero[i] & step_one) | (key_one[i] & step_two);
 
       // Late entries and on-time entries whose key is at most the new key stay ahead of it.
       assign before_new[i] = valid[i] & (late[i] | ~new_after[11]);
@@ -54,7 +68,14 @@ module barito_link_queue #(
   wire [N-1:0] late_soon = valid & late_update;
   wire [N-1:0] on_time_next = valid & ~late_update;
   wire [N-1:0] first_on_time = on_time_next & {late_soon[N-2:0], 1'b1};
-  wire take = output_empty & (|on_time_next);
+
+  // The reductions are made for each step from registers, and the step only picks one of them.
+  wire [N-1:0] on_time = valid & ~late;
+  wire on_time_step_zero = |on_time;
+  wire on_time_step_one = |(on_time & ~key_zero);
+  wire on_time_step_two = |(on_time & ~key_zero & ~key_one);
+  wire any_on_time_next = step_two ? on_time_step_two : (step_one ? on_time_step_one : on_time_step_zero);
+  wire take = output_empty & any_on_time_next;
   wire drop_head = ~take & late_entries[0];
   wire [N-1:0] from_removal = take ? ~late_soon : {N{drop_head}};
 
@@ -81,7 +102,7 @@ module barito_link_queue #(
 
   wire [N-1:0] load = take_new | (take_ahead & valid_ahead) | (take_behind & valid_behind);
   wire [N-1:0] valid_next = load | (keep & valid);
-  wire [N-1:0] late_next = (take_new & {N{insert_until_next[11]}})
+  wire [N-1:0] late_next = (take_new & {N{insert_late_next}})
                          | (take_ahead & late_ahead)
                          | (take_behind & late_behind)
                          | (keep & late_update);
