@@ -178,8 +178,7 @@ module barito_link_translate (
 
   reg        insert_valid_q;
   reg [11:0] insert_deadline;
-  reg        insert_half;
-  reg        insert_sram;
+  reg  [3:0] insert_select;         // capture1 high, capture1 low, capture0 high, capture0 low
   reg [1:0]  insert_class;
   reg [1:0]  insert_spare;
   reg        insert_late_q;
@@ -188,24 +187,26 @@ module barito_link_translate (
     if (!rst_n) begin
       insert_valid_q <= 1'b0;
       insert_deadline <= 12'd0;
-      insert_half <= 1'b0;
-      insert_sram <= 1'b0;
+      insert_select <= 4'b0001;
       insert_class <= 2'd0;
       insert_spare <= 2'd0;
       insert_late_q <= 1'b0;
     end else begin
       insert_valid_q <= read_valid_q;
       insert_deadline <= read_deadline;
-      insert_half <= read_half;
-      insert_sram <= read_sram;
+      insert_select <= {read_sram & read_half, read_sram & ~read_half, ~read_sram & read_half, ~read_sram & ~read_half};
       insert_class <= read_class;
       insert_spare <= read_spare;
       insert_late_q <= read_late | read_until_next[11];
     end
   end
 
-  wire [31:0] chosen_word = insert_sram ? capture1_q : capture0_q;
-  wire [15:0] synapse = insert_half ? chosen_word[31:16] : chosen_word[15:0];
+  // The half is selected one-hot from a register, which keeps a single AND-OR ahead of the broadcast
+  // into every queue entry.
+  wire [15:0] synapse = ({16{insert_select[0]}} & capture0_q[15:0])
+                      | ({16{insert_select[1]}} & capture0_q[31:16])
+                      | ({16{insert_select[2]}} & capture1_q[15:0])
+                      | ({16{insert_select[3]}} & capture1_q[31:16]);
 
   assign read_valid = read_valid_q;
   assign insert_valid = insert_valid_q;
