@@ -7,7 +7,7 @@ MUTANT_CASES := $(sort $(wildcard tests/cases/eco_mutants/*.sed))
 MUTANT_NAMES := $(basename $(notdir $(MUTANT_CASES)))
 MUTANT_SURVIVORS := tests/cases/eco_mutants/survivors.txt
 MUTANT_DIR := $(BUILD)/eco_mutants
-MUTANT_RUNS := counters table random reset
+MUTANT_RUNS := counters table random reset expiry timesync latency workload starve
 MUTANT_THREADS ?= 4
 MUTANT_TIMEOUT := 300
 
