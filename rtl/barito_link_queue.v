@@ -151,13 +151,19 @@ module barito_link_queue #(
 
   // LEVEL
 
-  reg [6:0] level_q;
+  // Both neighbours of the level come from the register, so the late removal only selects.
+  reg  [6:0] level_q;
+  wire       removal = take | drop_head;
+  wire [6:0] level_up = level_q + 7'd1;
+  wire [6:0] level_down = level_q - 7'd1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level_q <= 7'd0;
-    end else begin
-      level_q <= level_q + {6'd0, insert} - {6'd0, take | drop_head};
+    end else if (insert & ~removal) begin
+      level_q <= level_up;
+    end else if (removal & ~insert) begin
+      level_q <= level_down;
     end
   end
 
