@@ -7,8 +7,10 @@ MUTANT_CASES := $(sort $(wildcard tests/cases/eco_mutants/*.sed))
 MUTANT_NAMES := $(basename $(notdir $(MUTANT_CASES)))
 MUTANT_SURVIVORS := tests/cases/eco_mutants/survivors.txt
 MUTANT_DIR := $(BUILD)/eco_mutants
-# The BIST and time runs reach the refusal, the BIST request and the time base of release 2.0.
-MUTANT_RUNS := counters table random reset bist bist_traffic timesync
+# The counter and table runs reach the changed counters, the BIST and time runs the refusal, the BIST
+# request and the time base, and the expiry, latency, workload and starve runs the lateness tests of
+# release 2.0.
+MUTANT_RUNS := counters table random reset bist bist_traffic timesync expiry latency workload starve
 MUTANT_TIMEOUT := 300
 
 # Poppy compiles and runs a mutant's bench in a few seconds a run, where a Verilator build took two
