@@ -66,8 +66,26 @@ and wafer is read modulo 4096: a die 2,100 ticks behind is treated as 1,996
 ticks ahead and holds for 1,996 ticks.
 
 The partitions receive ``time_next``, the time of the next cycle, from a
-register at the top. Their late bits already hold the lateness of the current
-cycle, so they need no copy of the current time.
+register at the top (``link_next``, which loads the same value as the time
+base's own ``next`` and drives only the partitions). Registering ``time_next``
+again at the partition's edge would make the partition need the time two
+cycles ahead, which depends on ``time_sync`` one cycle earlier, so every
+correction would take effect one cycle later at the ports. Each partition
+instead keeps ``time_now``, the ``time_next`` of the previous cycle, which is
+the time of the current cycle (both reset to 0 with ``time_next`` at 1), and
+takes only the step ``time_next - time_now`` from the port. Since ``now``
+never moves by more than two, the step is 0, 1 or 2, and its two low bits
+give it exactly.
+
+An event whose late bit is clear has a key below 2048 in the current cycle.
+It turns late in the next cycle exactly when its key is below the step, that
+is, when its deadline equals ``time_now`` and the step is at least one, or
+equals ``time_now + 1`` and the step is two. The queue entries, the inserted
+event and the event held in the link output register are tested that way. The
+deadline compares use registers only, and the step from the port enters at the
+last gate, so the removal select, the insert position and the head mux start
+from registers. The receive buffers and the translation stage keep the 12-bit
+subtract from ``time_next``, which has margin there.
 
 Pipeline and latency
 --------------------
