@@ -173,6 +173,28 @@ Credits come back over ``inN_credit``, registered on both sides. The round trip
 is three cycles (send, pop, credit register at the partition, credit register
 at the top), so three entries let one stream carry one event per cycle.
 
+AHB-Lite slave
+--------------
+
+The slave decodes each transfer in its address phase. The map hits, the size
+checks, the read and write strobes, the refusal term and a select for each top
+register are formed from ``ahb_haddr``, ``ahb_hsize`` and ``ahb_hwrite`` and
+registered, and each of these registers is high in the first data-phase cycle
+only, where it equals the decode that release 1.2 made of its address register.
+The data phase therefore starts from registers:
+
+- ``ahb_hwdata`` meets no decode. It loads the write-data register,
+  ``TIME_PRESET`` and ``TIME_DIV`` through their load muxes, and reaches the
+  port enables and the BIST request within two gates.
+- ``bist_start`` refuses a table access or a ``PORT_ENABLE`` write whose first
+  data-phase cycle it meets, and clears the port enables in that cycle, as in
+  release 1.2.
+- Top register reads are an AND-OR of registered selects.
+
+``make check-release-cycles`` (``scripts/release_equivalence.sh``) proves the
+slave and the time base equal at their ports, in every cycle, to those of
+release 1.2's design of record (commit 417647b).
+
 Link partition
 --------------
 
