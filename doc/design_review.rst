@@ -378,3 +378,65 @@ that covers it. The bench runs are those of release 1.2, from
        mask them.
      - ``make timed-capture-registers`` (run r14 capture, 640 bits in 24
        registers)
+
+Release 2.0 review
+------------------
+
+Release 2.0 runs the fabric at 8.000 ns. The plan's section on the 125 MHz
+grade was reviewed against the requirements in one pass, by reading alone,
+and cases F1 to F4 came from it. Each row names the run or check that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A speed change loads a queue entry's late bit one cycle late, so an
+       entry with key 0 and a step of 1 is sent in the cycle after it turned
+       late. The bench fails, but a pending row that covers the whole bench
+       lets the function checks, and CI, pass.
+     - high
+     - Every pending row names one failing item of a 2.0 configuration with
+       its figure, or one of the project's own checks, and release 2.0 needs
+       SIGNOFF PASS with no row.
+     - ``make check-pending`` in CI, seen failing on each row of
+       ``tests/cases/pending/bad.txt`` (a star row, a whole check, a row
+       without a figure, a star item, a release 1.2 name); the release
+       sign-off with nothing pending is still to come
+   * - F2
+     - The bench's clock defaults to 8.680 ns, so the workload gives the power
+       run 92% of the 125 MHz toggle rate, and the timed runs never run at
+       8.000 ns.
+     - medium
+     - The 2.0 design descriptions give every bench run ``+period_ns=8.0``,
+       and the timed runs pass the same period.
+     - the sign-off's ``design`` check and its power figure at
+       ``period_ns=8``; every timed log names its period (``clock period
+       8.000 ns``)
+   * - F3
+     - An insert register ahead of the link output register tests an event's
+       lateness one cycle later, so an event whose deadline falls on that
+       cycle's tick is dropped where release 1.2 sends it.
+     - medium
+     - No reserve cycle in 2.0. The sorted insert stays in one cycle, with
+       the step of ``time_next`` brought in last, and the reference model is
+       unchanged.
+     - the locked runs ``latency``, ``expiry`` and ``counters`` on the 2.0
+       RTL (``make sim``, the sign-off's ``bench``) and netlists (the
+       sign-off's ``gatesim``); latency stays 10 cycles
+   * - F4
+     - Metal5 runs east to west and TopMetal1 carries the top's grid, so no
+       north-south wire crosses a routing SRAM over the macro, and a Metal5
+       lever frees none of the overflowed edges.
+     - medium
+     - A track budget of every SRAM row, and the SRAMs turned to R90, which
+       leaves 187 um beside each instead of 142 um. Fences for the input
+       units were tried and made it worse.
+     - ``make track-budget``; runs r19 and r20 with the congestion pictures
+       before and after. The overflow is not closed
