@@ -212,3 +212,33 @@ and holds the figures that later runs are compared with.
      - 2 and 2,297 edges, cleared
      - 0
      - 275,128, 201,304 (sign-off), no cell changed
+   * - `r17 <r17_trial.rst>`_
+     - 5e2e8bb on the r16 layout
+     - both
+     - release 1.2's routed layout timed at 8.000 ns by the flow
+     - -0.397, +0.039
+     - -223.655, 0
+     - +0.054, +0.084
+     - n/a
+     - n/a
+     - n/a
+   * - `r18 <r18_release_1.2_rebuild.rst>`_
+     - 77901c9, building 34527f4
+     - both
+     - release 1.2 rebuilt from its commit, DEF and GDS equal to r16's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r19 <r19_west_strip.rst>`_
+     - 2b41b1f
+     - barito_er
+     - routing SRAMs at R90, detailed route on the function of release 1.2
+     - +0.571
+     - 0
+     - +0.070
+     - 1,268 edges, cleared
+     - 0
+     - not recorded
