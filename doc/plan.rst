@@ -486,6 +486,84 @@ cross in the top's west strip. The top's west strip places each routing SRAM at 
 height of its input port with its pins facing its capture register, and the
 spine runs north to south along the strip's east side.
 
+West strip
+~~~~~~~~~~
+
+Each routing SRAM stands in orientation R90 against the core's west edge,
+centred in its band, with its pins facing east towards its input unit and the
+spine. Turned, it is 191.34 um wide instead of 236.80 um, which leaves about
+183 um of the 374 um strip beside it for the north-south wires, against 142 um
+at R0. Metal5 runs east to west and TopMetal1 carries the grid, so every
+north-south wire across an SRAM row uses Metal2 or Metal4, in that gap or in
+the 20 um die margin west of the SRAM. The SRAM's Metal4 supply pins then run
+east to west, and the core grid's TopMetal1 straps reach them through via
+stacks. The grid stage fails if any SRAM supply pin shape has no via.
+
+``make track-budget`` cuts each SRAM row every 7.2 um on the database with the
+clock tree. A net is counted at a cut when its pins lie on both sides of it and
+one pin lies west of the partitions, and each net is classed by its driver
+and sinks. The supply is the free Metal2 and Metal4 tracks on both sides of the
+SRAM, less those under the grid's stacks, scaled by the router's layer
+adjustments (0.35 of Metal2 and 0.85 of Metal4 remain). At the worst cut of
+each row, on the first full pass of release 2.0 (run r20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - nets crossing
+     - configuration
+     - input units and launch buses
+     - spine streams
+     - BIST
+     - tracks
+     - margin
+   * - 0 (``u_input0``)
+     - 426
+     - 208
+     - 31
+     - 77
+     - 37
+     - 473
+     - +47
+   * - 1 (``u_input1``)
+     - 471
+     - 174
+     - 139
+     - 54
+     - 44
+     - 473
+     - +2
+   * - 2 (``u_input2``)
+     - 496
+     - 130
+     - 185
+     - 71
+     - 43
+     - 473
+     - -23
+   * - 3 (``u_input3``)
+     - 349
+     - 90
+     - 125
+     - 39
+     - 33
+     - 473
+     - +124
+
+The rest of each row's nets (60 to 73) are time, clock and reset, scan and
+test wires.
+Demand is about 450 to 500 nets along the strip from y = 400 to 1,350 um,
+wherever the SRAMs stand, so the middle rows keep no tracks in hand for the
+global router, which ends with gcell edges over the adjusted capacity (run
+r20). The detailed router clears them. The largest kind is the configuration,
+because the AHB-Lite slave sits at the north edge with its pins and its write
+buses and the partitions' 32-bit read data run the length of the strip.
+Fences that kept each input unit in its own band made the overflow worse (run
+r19), because the layout tool closes a region's rows to every other cell and
+half of a unit's nets are payload bits broadcast to the launch registers
+beside all four partitions.
+
 Partitions route signals on Metal1 to Metal5 with their grid on Metal5 and
 TopMetal1. The top routes signals up to Metal5 and power on TopMetal1 and
 TopMetal2, and joins each partition's TopMetal1 from TopMetal2.
@@ -543,41 +621,54 @@ as it is high, which leaves one unknown, the die height, solved by
    :header-rows: 1
 
    * - item
-     - value
+     - release 2.0
+     - release 1.2
    * - partition cells and SRAMs (A_p)
-     - 400,572 um2 (13,342 cells and two SRAMs of 79,720 um2)
+     - 408,825 um2 (13,171 cells and two SRAMs of 79,720 um2)
+     - 400,572 um2 (13,342 cells)
    * - top cells and SRAMs (A_t)
-     - 345,119 um2 (8,181 cells and four SRAMs of 45,309 um2)
+     - 345,241 um2 (7,535 cells and four SRAMs of 45,309 um2)
+     - 345,119 um2 (8,181 cells)
    * - partition core
+     - 2061.60 x 374.22 um, 53.0%
      - 2040.48 x 370.44 um, 53.0%
    * - partition, with its core margins
+     - 2076.96 x 391.86 um, 0.814 mm2
      - 2055.84 x 389.34 um, 0.800 mm2
    * - die
+     - 2511.84 x 1674.54 um, 4.206 mm2
      - 2495.04 x 1663.20 um, 4.150 mm2
    * - core of the top
-     - 2454.72 x 1617.84 um, 20 um inside the die
+     - 2471.52 x 1629.18 um, 20 um inside the die
+     - 2454.72 x 1617.84 um
    * - channels between partitions
      - 20.16 um (the specification allows 30)
+     - 20.16 um
    * - band between partitions and east edge
      - 20 um
+     - 20 um
    * - west strip
+     - 374.40 um
      - 378.72 um
    * - top core beside the partitions and channels
+     - 642,809 um2, 53.7%
      - 645,324 um2, 53.5%
 
-These figures come from the synthesized netlists of the frozen RTL (commit
-206fb11). Both levels are measured again on the floorplan with the scan netlist
-by ``make check-targets``. The outline at RTL freeze is a die of 2495.04 x
-1663.20 um (4,149,773 um2) and a partition of 2055.84 x 389.34 um
-(800,420 um2).
+The figures of release 2.0 come from the synthesized netlists of the RTL
+frozen at commit 240d099 (``build/outline.txt``), those of release 1.2 from
+its frozen RTL (commit 206fb11). Both levels are measured again on the
+floorplan with the scan netlist by ``make check-targets``. The outline of
+release 2.0 at RTL freeze is a die of 2511.84 x 1674.54 um (4,206,177 um2)
+and a partition of 2076.96 x 391.86 um (813,877 um2). The partitions grew more
+than the top, so the west strip narrowed by 4.3 um.
 
 Functional cells are counted as placed: every instance of the routed database
 except filler cells, spare cells and their tie cells, summed over the four
 partitions and the top. The specification plans about 76,500 cells as placed,
 about 16,000 in each partition and 12,500 at the top, and lets the queue depth
-move between 40 and 64. We laid out both levels at depths 40, 42, 43 and 48 and
-took the depth whose total came nearest 76,500 (run r08). At ``QUEUE_DEPTH`` 43
-the signed-off layout of release 1.1 (run r14) holds:
+move between 40 and 64. Release 1.x took ``QUEUE_DEPTH`` 43 from the placed
+counts at depths 40, 42, 43 and 48 (run r08), and the locked testbench of
+release 2.0 keeps it. The first full pass of release 2.0 (run r20) holds:
 
 .. list-table::
    :header-rows: 1
@@ -588,48 +679,44 @@ the signed-off layout of release 1.1 (run r14) holds:
      - spares
      - spare tie cells
    * - partition
-     - 13,342
-     - 16,233
+     - 13,171
+     - 16,589
      - 160
      - 40
    * - top
-     - 8,181
-     - 11,788
+     - 7,535
+     - 11,767
      - 128
      - 32
    * - four partitions and the top
-     - 61,549
-     - 76,720
+     - 60,219
+     - 78,123
      - 768
      - 192
 
-Release 1.0 held 75,990 functional cells. The partition's Metal5 straps and
-the spares changed the repair's choices, not the logic, and the queue depth
-was not moved for them. Release 1.2 adds, removes and moves no cell, so its
-counts as placed are those of release 1.1. Its five spares in use still count
-as spares. The synthesis of its patched RTL, which the sign-off reports, gives
-13,359 and 8,184 cells.
-
-A queue entry costs about 310 placed cells. Between synthesis and placement a
-partition gains the clock tree, the hold and timing repair buffers and the tie
-cells of its flip-flops. The top gains 1,176 antenna diodes beside the
-partitions' pins, which its own count includes. Nothing was added to reach the
-plan and no function was cut.
+That is 2.1% above the plan's 76,500, and 1,403 cells above release 1.2's
+76,720. A partition holds 356 cells more than in release 1.2. Its changes
+that add cells are the two deadline compares of every queue entry against the
+current time and the next, the partition's copy of the current time, the
+buffers that hang the two SRAMs' clock pins on the tree, and the repair for a
+shorter period. The top holds 21 cells fewer, and its AHB-Lite decode in the
+address phase took its synthesis from 7,639 to 7,535 cells. Between synthesis and placement a level gains the clock tree, the
+hold and timing repair buffers and the tie cells of its flip-flops, and the
+top also its antenna diodes beside the partitions' pins. Nothing was added to
+reach the plan and no function was cut.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 206fb11. It was first frozen at commit 24924f7,
-and the queue depth was then set again from the placed count (section *Sizes*),
-the only change since. Every later RTL change needs a reason from a report, a
-review finding or a failing test, written in its commit.
-
-Later releases leave ``rtl/`` as frozen and bring their RTL changes as patches
-in ``eco/`` (section *Later changes*). The design of record of release 1.2 is
-the frozen RTL with ``eco/read_to_clear_rtl.patch`` applied, which make copies
-to ``build/sources/`` with the model and testbench and their patches. The
-layout is still synthesized from ``rtl/``, and the change lists carry the
-patch into it.
+The RTL of release 2.0 is frozen at commit 240d099. It is release 1.2's
+design of record (the frozen RTL of commit 206fb11 with the read-to-clear
+patch, folded into ``rtl/`` at commit 417647b) with the changes for 8.000 ns:
+the partition's current time and the step of ``time_next`` brought in last,
+the inserted synapse half selected one-hot from a register, the queue level
+from precomputed sums, the AHB-Lite decode in the address phase, and the
+partitions' copy of ``time_next`` at the top. Every later RTL change needs a
+reason from a report, a review finding or a failing test, written in its
+commit.
 
 Port budgets
 ------------
