@@ -556,9 +556,10 @@ test wires.
 Demand is about 450 to 500 nets along the strip from y = 400 to 1,350 um,
 wherever the SRAMs stand, so the middle rows keep no tracks in hand for the
 global router, which ends with gcell edges over the adjusted capacity (run
-r20). The detailed router clears them. The largest kind is the configuration,
-because the AHB-Lite slave sits at the north edge with its pins and its write
-buses and the partitions' 32-bit read data run the length of the strip.
+r20). The detailed router clears them. The largest kinds are the
+configuration, because the AHB-Lite slave sits at the north edge with its pins
+and its write buses and the partitions' 32-bit read data run the length of the
+strip, and the input units' own nets.
 Fences that kept each input unit in its own band made the overflow worse (run
 r19), because the layout tool closes a region's rows to every other cell and
 half of a unit's nets are payload bits broadcast to the launch registers
