@@ -244,6 +244,7 @@ if {![llength $pins]} {
 set step [dbu 7.2]
 set lines {}
 set table {}
+set crossings {}
 set failed 0
 foreach sram $srams {
     set box [$sram getBBox]
@@ -261,7 +262,13 @@ foreach sram $srams {
     }
     lassign $worst y crossing
     set kinds {}
-    foreach net $crossing { dict incr kinds [kind_of $net] }
+    foreach net $crossing {
+        set kind [kind_of $net]
+        dict incr kinds $kind
+        set drivers [lmap item [named_sources $net] { regsub {^(cell|pin|port) } $item {} }]
+        set sinks [lsort -unique [lmap item [sinks_of $net] { regsub {^(cell|pin|port) } $item {} }]]
+        lappend crossings [join [list $row $kind [$net getName] [join $drivers ", "] [llength $sinks] [join $sinks ", "]] \t]
+    }
 
     set supply 0.0
     set detail {}
@@ -292,5 +299,9 @@ close $file
 set file [open $build/reports/track_budget.csv w]
 puts $file "row,sram,cut_um,nets,tracks,margin"
 puts $file [join $table \n]
+close $file
+set file [open $build/reports/track_budget_nets.tsv w]
+puts $file "row\tkind\tnet\tdrivers\tsinks\tsink_names"
+puts $file [join $crossings \n]
 close $file
 puts [join $lines \n]
