@@ -204,7 +204,7 @@ doc/layout_%.png: $(BUILD)/%/picture.stamp $(BUILD)/%/final.odb $$(BLOCK_LEFS_$$
 	    || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
 	@ls -l $@
 
-# The top's global-route overflow over its outline, from the router's congestion report.
+# Each level's global-route overflow over its outline, from the router's congestion report.
 doc/congestion_%.png: scripts/congestion_picture.py $(BUILD)/%/final.odb $$(BLOCK_LEFS_$$*)
 	python3 scripts/congestion_picture.py $(BUILD)/$*/final.def $(BUILD)/$*/reports/8_congestion.rpt $@ \
 	    $(CELL_LEFS) $(BLOCK_LEFS_$*)
@@ -282,7 +282,7 @@ $(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/final.gds))
 views-$(PARTITION): $(PARTITION_VIEWS)
 place: $(foreach level,$(LEVELS),place-$(level))
 layout: $(foreach level,$(LEVELS),final-$(level) gds-$(level)) views-$(PARTITION)
-pictures: $(foreach level,$(LEVELS),doc/layout_$(level).png) doc/congestion_$(TOP).png
+pictures: $(foreach level,$(LEVELS),doc/layout_$(level).png doc/congestion_$(level).png)
 flat-timing: $(BUILD)/flat_timing/summary.txt
 
 clean:
