@@ -89,6 +89,8 @@ partitions. The kit's SRAM leaf cells also carry a box on layer 235/4, which
 the kit's table does not name. The target lists it as ``unnamed_235_4``,
 and any other unnamed layer stops it.
 
+The target belongs to release 1.2 and runs in the tree of its commit
+(``make release-1.2`` builds it). Release 2.0 is a new layout of every layer.
 Release 1.2 against release 1.1 (run r16) alters these mask layers at both
 levels, and no other:
 
@@ -112,7 +114,8 @@ Placement and pins
 ------------------
 
 The block is a 3:2 landscape rectangle. Its size is the abstract's ``SIZE``
-(2495.04 x 1663.20 um in releases 1.0 and 1.1). The abstract obstructs
+(2511.84 x 1674.54 um in release 2.0, 2495.04 x 1663.20 um in releases 1.0 to
+1.2). The abstract obstructs
 every layer from Metal1 to TopMetal2 over the whole block, so the die routes no
 signal across it.
 
@@ -148,8 +151,8 @@ Power
 -----
 
 The supply pins are the TopMetal2 straps of ``VDD`` and ``VSS``, which run
-east to west over the core, 2.2 um wide at a 50.4 um pitch (32 of each in
-releases 1.0 and 1.1). Each partition's TopMetal1 grid is joined from these
+east to west over the core, 2.2 um wide at a 50.4 um pitch (32 of ``VDD`` and
+33 of ``VSS`` in release 2.0, 32 of each in releases 1.0 to 1.2). Each partition's TopMetal1 grid is joined from these
 straps inside the block.
 
 The static IR drop of each level is computed with its own straps as ideal
@@ -160,7 +163,8 @@ the die's grid feeds every TopMetal2 strap. TopMetal2 is the kit's top metal,
 so the straps are joined on TopMetal2 itself. Any drop along them or in the
 die's grid comes on top of the block's 3% and is the die's to budget. In the
 assembly, a partition's own drop and the top's drop at its pins together come
-to 0.171% of the supply on ``VDD`` and 0.148% on ``VSS`` (run r14).
+to 0.218% of the supply on ``VDD`` and 0.191% on ``VSS`` at 8.000 ns (run r20),
+against 0.171% and 0.148% at release 1.1 (run r14).
 
 Clock
 -----
