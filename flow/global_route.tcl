@@ -46,7 +46,11 @@ global_connect
 detailed_placement
 
 # GLOBAL ROUTE
-global_route {*}$global_route_options -congestion_report_file $build/reports/8_congestion.rpt
+# The router writes the congestion report only where an edge is over capacity, so the report of an
+# earlier route is removed ahead of each, and an empty one stands for a route without overflow.
+set congestion_report $build/reports/8_congestion.rpt
+file delete -force $congestion_report
+global_route {*}$global_route_options -congestion_report_file $congestion_report
 
 # REPAIR
 estimate_parasitics -global_routing
@@ -55,7 +59,11 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental {*}$global_route_options -congestion_report_file $build/reports/8_congestion.rpt
+file delete -force $congestion_report
+global_route -end_incremental {*}$global_route_options -congestion_report_file $congestion_report
+if {![file exists $congestion_report]} {
+    close [open $congestion_report w]
+}
 
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
