@@ -249,10 +249,24 @@ track-budget: $(BUILD)/$(TOP)/reports/track_budget.txt
 # The AHB-Lite slave and the time base of rtl/ against those of release 1.2's design of record, proved
 # equal at their ports in every cycle. The script failed on a mutant of the slave.
 RELEASE_1.2_RTL := 417647b
-check-release-cycles:
+check-release-cycles: check-release-queue
 	scripts/release_equivalence.sh $(RELEASE_1.2_RTL) $(BUILD)/release_equivalence
 
-.PHONY: check-release-cycles
+# The queue and link output register against release 1.2's, under the time base's rules. The queue is
+# proved at QUEUE_PROOF_DEPTH entries, below the design's 43, to keep the induction step short. The
+# mutant that compares key 1 with time_now + 2 must fail the proof on an output or lemma.
+QUEUE_PROOF_DEPTH := 4
+QUEUE_PROOF_MUTANT := tests/cases/eco_mutants/queue_time_plus_two.sed
+check-release-queue:
+	QUEUE_DEPTH=$(QUEUE_PROOF_DEPTH) scripts/release_queue_proof.sh $(RELEASE_1.2_RTL) $(BUILD)/release_queue
+	@if QUEUE_DEPTH=$(QUEUE_PROOF_DEPTH) scripts/release_queue_proof.sh $(RELEASE_1.2_RTL) \
+	    $(BUILD)/release_queue_mutant $(QUEUE_PROOF_MUTANT) > $(BUILD)/release_queue_mutant.txt; then \
+	  echo "the queue proof passed on $(QUEUE_PROOF_MUTANT)"; exit 1; fi
+	@grep -q 'NOT PROVED.*failed assertion' $(BUILD)/release_queue_mutant.txt \
+	    || { cat $(BUILD)/release_queue_mutant.txt; echo "the mutant did not fail on an assertion"; exit 1; }
+	@echo "check-release-queue: $(QUEUE_PROOF_MUTANT) fails, $$(grep -o 'failed assertion.*' $(BUILD)/release_queue_mutant.txt)"
+
+.PHONY: check-release-cycles check-release-queue
 
 # PENDING LISTS
 # Every pending row names one failing item of a configuration of this release with its figure, or one
