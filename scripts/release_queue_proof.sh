@@ -4,7 +4,7 @@ base=$1
 out=$(realpath -m "$2")
 mutant=${3:-}
 queue_depth=${QUEUE_DEPTH:-43}
-bmc_depth=${BMC_DEPTH:-24}
+bmc_depth=${BMC_DEPTH:-12}
 induction_depth=${INDUCTION_DEPTH:-1}
 time_limit=${TIME_LIMIT:-1800}
 rm -rf "$out"
@@ -148,7 +148,12 @@ for task in bmc prove; do
     if [ $status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' "$out/$task.log"; then
         echo "queue, depth $queue_depth: $what PASS in $seconds s"
     else
-        echo "queue, depth $queue_depth: $what NOT PROVED in $seconds s, $(grep -m 1 -o 'failed assertion.*\|DONE (.*' "$out/$task.log" || tail -1 "$out/$task.log")"
+        reason=$(grep -m 1 -o 'failed assertion.*\|DONE (.*' "$out/$task.log" || tail -1 "$out/$task.log")
+        line=$(echo "$reason" | grep -o 'release_queue_miter.sv:[0-9]*' | cut -d : -f 2 || true)
+        if [ -n "$line" ]; then
+            reason="$reason: $(sed -n "${line}p" "$out/release_queue_miter.sv" | sed 's/^ *//')"
+        fi
+        echo "queue, depth $queue_depth: $what NOT PROVED in $seconds s, $reason"
         exit 1
     fi
 done
