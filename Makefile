@@ -253,8 +253,9 @@ check-release-cycles: check-release-queue
 	scripts/release_equivalence.sh $(RELEASE_1.2_RTL) $(BUILD)/release_equivalence
 
 # The queue and link output register against release 1.2's, under the time base's rules. The queue is
-# proved at QUEUE_PROOF_DEPTH entries, below the design's 43, to keep the induction step short. The
-# mutant that compares key 1 with time_now + 2 must fail the proof on an output or lemma.
+# proved at 4 entries, below the design's 43, because the induction step did not finish within 10
+# minutes at 8 entries or 15 minutes at 43. The mutant that compares key 1 with time_now + 2 must fail
+# the proof on an output or lemma.
 QUEUE_PROOF_DEPTH := 4
 QUEUE_PROOF_MUTANT := tests/cases/eco_mutants/queue_time_plus_two.sed
 check-release-queue:
