@@ -87,6 +87,15 @@ last gate, so the removal select, the insert position and the head mux start
 from registers. The receive buffers and the translation stage keep the 12-bit
 subtract from ``time_next``, which has margin there.
 
+``make check-release-queue`` proves the queue and the link output register,
+with ``time_now`` and the step, equal at their outputs in every cycle from reset
+to those of release 1.2 (commit 417647b). The proof assumes only that
+``time_next`` is 1 in the first cycle after reset and then moves by 0, 1 or 2
+per cycle, that an event inserted with ``insert_late`` low has a key below
+2048, and that ``test_mode`` is low. It closes by induction at a queue depth of
+4 entries. At 43 entries only the first 4 cycles were checked, since the
+induction step did not finish within 900 s.
+
 Pipeline and latency
 --------------------
 
