@@ -183,17 +183,21 @@ insertion delay, than the die's registers that exchange data with the block.
      - earliest register (ns)
      - latest register (ns)
    * - slow
-     - 1.638
-     - 1.878
+     - 1.144
+     - 2.031
    * - typ
-     - 1.021
-     - 1.166
+     - 0.707
+     - 1.251
    * - fast
-     - 0.672
-     - 0.766
+     - 0.460
+     - 0.802
 
 These are the rising-edge figures of the ``barito_er`` timing views at zero
-input transition, from the read-back of the release 1.1 views (run r14).
+input transition, from the read-back of the release 2.0 views built after run
+r20 (release 1.1: 1.638 to 1.878 ns at the slow corner, run r14). The earliest
+arrivals are the SRAM clock pins, which release 2.0 clocks about 0.6 ns ahead
+of the registers by design (specification, section *SRAM clock*). The
+registers themselves lie within the last 0.3 ns of each range.
 
 Reset
 -----

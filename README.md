@@ -49,7 +49,7 @@ routed database except filler cells, spare cells and their tie cells.
 | latency, west input to east output | at most 11 cycles | | 10 cycles | | 10 cycles |
 | link throughput, sustained workload | one event every 2 cycles | | 2.000 cycles per event | | 2.000 |
 | late events forwarded | none | | 0 | | 0 |
-| BIST, all 12 macros | under 20,000 cycles | | 10,259, pass (RTL and assembled netlist) | | 10,259 |
+| BIST, all 12 macros | under 20,000 cycles | | 10,259, pass (RTL, assembled netlist, and timed at both corners) | | 10,259 |
 | static IR drop per rail | 3%, shared as 1.5% at each level | 0.071% | 0.088% | 0.218%, partition fed at the top's crossings plus the top | 0.171% |
 | utilization at the floorplan | 53% | 53.0% | 53.5% | | 53.0%, 53.5% |
 | channels between partitions | at most 30 um | | 20.16 um | | 20.16 um |
@@ -78,7 +78,10 @@ Closed in run r20:
   over both levels, the port-register clock check, the assembly IR drop, the
   scan shift through all ten chains, the four-state reset simulation, BIST on
   the assembled netlist, the memory-path report, every testbench run with the
-  queue-order assertion and the floorplan and scan target check passed.
+  queue-order assertion, the floorplan and scan target check, and the timed
+  gate-level runs of BIST, scan with one capture and the workload at 8.000 ns
+  at both corners passed. `make handoff` then built the hand-off views, and
+  their read-back gave 91 lines with no miss.
 - The trial of release 1.2's layout at 8.000 ns (run r17) listed the failing
   paths by class. The RTL took the step of `time_next` out of the queue's and
   the link register's lateness tests, selects the inserted half one-hot from a
@@ -123,7 +126,8 @@ Not checked, with the reason:
 - The inside of the kit's SRAMs, which DRC and LVS take as black boxes.
 - Power leaves glitch power out, since its activity comes from a run without
   cell delays.
-- The hand-off views of release 2.0 were not built in run r20.
+- The release bars (`signoff run --release`), which need SIGNOFF PASS with
+  nothing pending.
 
 ## Documents
 
