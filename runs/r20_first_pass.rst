@@ -175,11 +175,23 @@ Every log names its period (``clock period 8.000 ns``). The whole ``make
 signoff`` took 61 minutes and ended with 5 steps passed and 2 failed, the two
 sign-off steps.
 
+After the pass
+--------------
+
+``make handoff`` built the hand-off views of this layout, and their read-back
+gave 91 lines with no miss. ``make timed-capture-registers`` placed the 640
+unknown bits of the capture on the same 24 SRAM read-data registers as in run
+r14. ``make check-eco-mutants`` judged all 116 mutants of the lines that
+release 2.0 changes in 4 minutes: 94 killed, 15 survivors that a port could
+show and 7 that no port can show, each listed with its case or reason. The
+global-route stage was then changed to remove an earlier congestion report,
+since the partition's picture had been drawn from a report of an earlier
+layout. ``make layout`` then gave the same DEF, GDS and netlists, bit for bit.
+
 Not run or not met
 ------------------
 
 - The partition's mutant bar (pending row ``barito_link_125:mutants:all``).
 - The global-route overflow at the top (target: none).
-- ``make handoff`` and the read-back of the 2.0 views.
 - The release bars (``signoff run --release``), which need SIGNOFF PASS with
   nothing pending.

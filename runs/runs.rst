@@ -242,3 +242,13 @@ and holds the figures that later runs are compared with.
      - 1,268 edges, cleared
      - 0
      - not recorded
+   * - `r20 <r20_first_pass.rst>`_
+     - 0f5af47
+     - both
+     - release 2.0 at 8.000 ns, ``make signoff``: FAIL on the partition's mutant bar and the top's levels check alone, every own check and the timed runs passing
+     - +0.614, +0.363
+     - 0
+     - +0.091, +0.110
+     - none and 2,435 edges, cleared
+     - 0
+     - 280,450, 198,027 (sign-off)
