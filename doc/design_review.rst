@@ -285,7 +285,9 @@ Release 1.2 changes the register interface (read-to-clear counters) in metal
 only. Cases E1 to E10 came from working the change through the interface
 note, the frozen layout and the hand-off. Each row names the run or check
 that covers it. The bench runs are those of release 1.2, from
-``build/sources``.
+``build/sources``. The change's own targets (``make check-start``, ``make
+mask-layers``, ``make eco-report``) stand in the tree of release 1.2's commit,
+which ``make release-1.2`` builds.
 
 .. list-table::
    :header-rows: 1
