@@ -188,6 +188,17 @@ global-route stage was then changed to remove an earlier congestion report,
 since the partition's picture had been drawn from a report of an earlier
 layout. ``make layout`` then gave the same DEF, GDS and netlists, bit for bit.
 
+With the pending row in place, the sign-off command ran again at both levels on
+that layout (``make signoff-barito_link signoff-barito_er``, commit 5b39193)::
+
+    SIGNOFF OPEN barito_link_125 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF OPEN barito_er_125 (not signed off): 30 passed; open: levels; not applicable: frozen, rebuilt, faults
+            fail barito_link: build/signoff/barito_link_125/report.json says OPEN [open: listed at the block's level]
+    PASS  record       22 of 22 items passed, 0 s
+
+Every figure equalled the first pass's, and the record check compared both
+levels with the figures that the first pass wrote.
+
 Not run or not met
 ------------------
 

@@ -115,7 +115,11 @@ Open, each with its figure in `signoff/pending` or below:
   joint mean (bound 0.300 ns), against 0.069 ns at release 1.2, since the top's
   registers are clocked 0.21 ns later than the partitions'.
 - The first pass ran with the partition's pending row added after its start,
-  so both verdicts read FAIL, the top's on its levels check.
+  so both verdicts read FAIL, the top's on its levels check. Run again on the
+  same layout with the row in place, the sign-off gives SIGNOFF OPEN at
+  `barito_link_125` (28 passed, open: mutants) and at `barito_er_125` (30
+  passed, open: levels, which follows the partition's OPEN), with the record
+  check passing at both levels.
 
 Not checked, with the reason:
 
