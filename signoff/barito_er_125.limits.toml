@@ -80,3 +80,8 @@ max = 19999
 [[goal]]
 figure = "bench_late_forwarded"
 max = 0
+
+# Outline of the 2.0 RTL freeze: 2511.84 x 1674.54 um, from 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 4206200

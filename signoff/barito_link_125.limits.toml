@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline of the 2.0 RTL freeze: 2076.96 x 391.86 um, from 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 813900
