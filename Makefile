@@ -128,6 +128,7 @@ PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
 # The top is laid out against the views of the routed partition.
 FLOORPLAN_NEEDS_$(TOP) := $(PARTITION_VIEWS)
 FINISH_NEEDS_$(TOP) := $(PARTITION_VIEWS)
+REPAIR_NEEDS_$(TOP) := $(BUILD)/$(PARTITION)/$(PARTITION)_slow.lib
 
 .SECONDEXPANSION:
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp $(BUILD)/%/1_synth.v $(BUILD)/outline.tcl $$(FLOORPLAN_NEEDS_$$*)
@@ -148,7 +149,7 @@ $(BUILD)/%/8_grt.odb: $(BUILD)/%/global_route.stamp $(BUILD)/%/7_cts.odb
 	@grep -h 'GRT-9010\|GRT-0012' $(@D)/8_grt.log | tail -2
 $(BUILD)/%/9_route.odb: $(BUILD)/%/detail_route.stamp $(BUILD)/%/8_grt.odb
 	$(call layout,$*,flow/detail_route.tcl,$(@D)/9_route.log)
-$(BUILD)/%/10_eco_start.odb: $(BUILD)/%/repair.stamp $(BUILD)/%/9_route.odb
+$(BUILD)/%/10_eco_start.odb: $(BUILD)/%/repair.stamp $(BUILD)/%/9_route.odb $$(REPAIR_NEEDS_$$*)
 	$(call layout,$*,flow/eco.tcl,$(@D)/10_eco_start.log,ECO_STEP=repair)
 	@cat $(@D)/reports/10_eco_start.txt
 $(BUILD)/%/10_eco.odb: $(BUILD)/%/eco.stamp $(BUILD)/%/10_eco_start.odb

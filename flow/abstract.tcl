@@ -22,4 +22,19 @@ if {$view eq "lef"} {
     set ::clock_tree_built 1
     read_constraints $mode
     write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib
+
+    # The top brings its partition clock pins to the time at which the registers' mean arrival meets its
+    # own registers' mean. That arrival depends on the slew at the clock pin, so it is given for several.
+    if {$mode eq "func"} {
+        set lines {}
+        foreach slew $clock_insertion_slews {
+            set_input_transition $slew [get_ports clk]
+            lappend lines [format "%s slew %.3f ns registers' mean clock arrival %.4f ns at the %s corner" \
+                $level $slew [register_mean] $corner]
+        }
+        file mkdir $build/reports
+        set file [open $build/reports/clock_insertion_$corner.txt w]
+        puts $file [join $lines \n]
+        close $file
+    }
 }

@@ -71,6 +71,12 @@ set macro_clock_tries 6
 set macro_clock_step_buffer sg13g2_buf_2        ;# adds the rest in front of the pin
 set macro_clock_step_guess 0.08
 set macro_clock_stages 6                        ;# buffers at most between tree net and pin
+# The partitions' clock pins are brought to the top registers' mean after routing (change list stage).
+set partition_clock_buffer sg13g2_buf_2
+set partition_clock_tolerance 0.03
+set partition_clock_stages 6
+set partition_clock_rounds 4
+set partition_clock_step_guess 0.15
 
 # ROUTING
 set antenna_cell sg13g2_antennanp

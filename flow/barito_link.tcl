@@ -72,6 +72,7 @@ set macro_clock_tries 6
 set macro_clock_step_buffer sg13g2_buf_2        ;# adds the rest in front of the pin
 set macro_clock_step_guess 0.08
 set macro_clock_stages 6                        ;# buffers at most between tree net and pin
+set clock_insertion_slews {0.0 0.05 0.10 0.15 0.20 0.30}   ;# clock pin slews at which the views give the insertion
 
 # ROUTING
 set antenna_cell sg13g2_antennanp

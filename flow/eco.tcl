@@ -88,18 +88,153 @@ proc antenna_repair {} {
     }
 }
 
+# PARTITION CLOCKS
+# The tree builder places each partition's clock pin by the insertion of its timing view and by wires
+# estimated at placement, and the extracted top tree comes out later than estimated, which left the
+# partitions' registers 0.21 ns ahead of the top's at run r20. Buffers in front of each partition's clock
+# pin bring its registers' mean to the top registers' mean at the slow corner. The partition's slow view
+# session gives its registers' mean behind the pin for several pin slews. The buffers' delay is known
+# only once they are routed and extracted, so a round after each route adds or removes one buffer a pin.
+proc partition_insertion {slew} {
+    global partition_views
+    set name $partition_views/reports/clock_insertion_slow.txt
+    set file [open $name]
+    set points {}
+    foreach line [split [string trim [read $file]] \n] {
+        if {![regexp {slew ([0-9.]+) ns registers' mean clock arrival ([0-9.]+) ns} $line -> at mean]} {
+            error "unread line in $name: $line"
+        }
+        lappend points [list $at $mean]
+    }
+    close $file
+    if {[llength $points] < 2} {
+        error "$name gives fewer than two slews"
+    }
+    set points [lsort -real -index 0 $points]
+    set slew [expr {min(max($slew, [lindex $points 0 0]), [lindex $points end 0])}]
+    foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
+        lassign $low x0 y0
+        lassign $high x1 y1
+        if {$slew <= $x1} {
+            return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        }
+    }
+}
+
+proc route_nets {names} {
+    global block route_report route_iterations global_route_options
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental {*}$global_route_options
+    detailed_route -output_drc $route_report -droute_end_iter $route_iterations
+}
+
+proc balance_partition_clocks {} {
+    global block partition partition_clock_buffer partition_clock_tolerance partition_clock_stages \
+        partition_clock_rounds partition_clock_step_guess balance_lines
+    set chains {}
+    foreach inst [insts_of $partition] {
+        dict set chains [$inst getName] {}
+    }
+    for {set round 1} {$round <= $partition_clock_rounds} {incr round} {
+        set top_mean [register_mean]
+        set changed {}
+        set touched {}
+        set lines {}
+        global_route -start_incremental
+        dict for {name chain} $chains {
+            set pin [get_pins $name/clk]
+            set arrival [get_property $pin arrival_max_rise]
+            set slew [get_property $pin slew_max_rise]
+            set insertion [partition_insertion $slew]
+            set error [expr {$arrival + $insertion - $top_mean}]
+            lappend lines [format "%s 10_eco round %d partition clock %s/clk through %d buffers: arrival %.3f ns, slew %.3f ns, registers' mean %.3f against the top's %.3f ns" \
+                $::level $round $name [llength $chain] $arrival $slew [expr {$arrival + $insertion}] $top_mean]
+            if {abs($error) <= $partition_clock_tolerance} continue
+            if {$error > 0} {
+                # A chain only loses a buffer whose removal comes nearer to the mean.
+                if {![llength $chain]} continue
+                set last [lindex $chain end]
+                set input [get_pins $last/A]
+                set step [expr {$arrival - [get_property $input arrival_max_rise]}]
+                if {$error < $step / 2.0} continue
+                unset_dont_touch [get_cells $last]
+                lappend touched [get_full_name [get_nets -of_objects $input]]
+                remove_buffers [get_cells $last]
+                dict set chains $name [lrange $chain 0 end-1]
+                lappend changed $name
+            } else {
+                # A chain only gains a buffer that comes nearer to the mean, its delay taken from the
+                # chain's last buffer.
+                if {[llength $chain] >= $partition_clock_stages} continue
+                set step $partition_clock_step_guess
+                if {[llength $chain]} {
+                    set step [expr {$arrival - [get_property [get_pins [lindex $chain end]/A] arrival_max_rise]}]
+                }
+                if {$step > -2.0 * $error} continue
+                set iterm [[$block findInst $name] findITerm clk]
+                set box [$iterm getBBox]
+                set buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins $pin \
+                    -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+                    -buffer_name ${name}_clock_${round}_ -net_name ${name}_clock_${round}_]
+                set_dont_touch [get_cells [$buffer getName]]
+                dict set chains $name [concat $chain [list [$buffer getName]]]
+                lappend changed [$buffer getName]
+            }
+        }
+        set balance_lines [concat $balance_lines $lines]
+        puts [join $lines \n]
+        if {![llength $changed]} {
+            global_route -end_incremental
+            break
+        }
+        set locked {}
+        set new [concat {*}[dict values $chains]]
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        foreach name [dict keys $chains] {
+            lappend touched [[[[$block findInst $name] findITerm clk] getNet] getName]
+        }
+        foreach name $new {
+            foreach term [[$block findInst $name] getITerms] {
+                if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+                    lappend touched [[$term getNet] getName]
+                }
+            }
+        }
+        route_nets $touched
+        measure "round $round"
+    }
+}
+
 # ROUTED REPAIR
 # The repair is a step of its own ahead of the change list, so that the database it leaves is the same
 # whatever the list holds, and an entry changes only what it names and the nets it touches. That
 # database is the start of every change list and of the sign-off's frozen comparison.
 if {$step eq "repair"} {
+    set balance_lines {}
     measure routed
     set before [cells]
+    if {[llength [insts_of $partition]]} {
+        balance_partition_clocks
+    }
     run_hook routed_repair
     set repair_lines [compare_cells repair $before [cells]]
     measure repaired
     set file [open $build/reports/10_eco_start.txt w]
-    puts $file [join [concat $measures $repair_lines] \n]
+    puts $file [join [concat $balance_lines $measures $repair_lines] \n]
     close $file
     file copy -force $route_report $build/reports/10_eco_start_drc.rpt
     write_db $build/10_eco_start.odb
