@@ -19,6 +19,8 @@ set rail_width 0.44
 set tm1_width 2.2
 set tm1_pitch 50.4
 set tm1_offset 12.6
+set tm1_west_straps 5                           ;# up to the VDD strap just east of the SRAMs' halo
+set tm1_east_offset 340.2                       ;# from the VDD strap 34 um west of the partitions
 set tm2_width 2.2
 set tm2_pitch 50.4
 set tm2_offset 12.6

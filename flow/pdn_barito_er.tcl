@@ -15,7 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Power runs on TopMetal1 and TopMetal2, and the TopMetal2 straps are the die's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset
+# The strip between the routing SRAMs and the partitions keeps only the straps near its two ends, so
+# that the via stacks leave its Metal2 and Metal4 tracks to the spine. The rails there are fed from
+# both ends.
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset \
+    -number_of_straps $tm1_west_straps
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_east_offset \
+    -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset $tm2_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
