@@ -219,11 +219,11 @@ $(BUILD)/flat_timing/summary.txt: $(BUILD)/flat_timing.stamp $(foreach level,$(L
 	@cat $@
 
 # CHECKS
-# The floorplan and scan targets: utilization on each floorplan with the scan netlist, and the rest on
-# the placed design.
-CHECK_STAGES_check-targets := $(foreach level,$(LEVELS),$(level):2_floorplan $(level):6_place)
+# The floorplan and scan targets: utilization on each floorplan with the scan netlist, the rest on the
+# placed design, and the global route's overflow.
+CHECK_STAGES_check-targets := $(foreach level,$(LEVELS),$(level):2_floorplan $(level):6_place $(level):8_grt)
 CHECK_STAGES_check-targets-$(PARTITION) := $(PARTITION):2_floorplan $(PARTITION):5_scan
-check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/6_place.txt)
+check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/6_place.txt $(BUILD)/$(level)/8_grt.odb)
 check-targets-$(PARTITION): $(BUILD)/$(PARTITION)/5_scan.odb
 check-targets check-targets-$(PARTITION):
 	@rm -f $(BUILD)/check_targets.txt $(BUILD)/check_targets.missed

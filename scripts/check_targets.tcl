@@ -40,6 +40,34 @@ proc overlaps {a b} {
     expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 
+# GLOBAL ROUTE
+# The router's congestion report lists each gcell edge over its adjusted capacity at the end of the
+# global route stage, and an empty report stands for none.
+if {$stage eq "8_grt"} {
+    set name $build/reports/8_congestion.rpt
+    if {![file readable $name]} {
+        error "no congestion report $name"
+    }
+    set file [open $name]
+    set text [read $file]
+    close $file
+    set edges [regexp -all -line {^violation type: } $text]
+    set entries [regexp -all -line {^\s*bbox = } $text]
+    if {$edges != $entries} {
+        error "$name: $edges violations but $entries boxes"
+    }
+    # The router's own count at the end of the stage, which the report should agree with on none.
+    set file [open $build/8_grt.log]
+    set counts [regexp -all -inline -line {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} [read $file]]
+    close $file
+    set counted [expr {[llength $counts] ? "[lindex $counts end-1] edges over by [lindex $counts end] tracks" : "no edge over"}]
+    if {($edges == 0) != ($counted eq "no edge over")} {
+        error "the congestion report ($edges edges) and the router's log ($counted) disagree"
+    }
+    result [expr {$edges == 0}] "global route: $edges gcell edges in the congestion report, the router's last count $counted (target none)"
+    finish
+}
+
 set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
 set srams [lmap inst $macros { if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} { set inst } else continue }]
 set partitions [insts_of $partition]
