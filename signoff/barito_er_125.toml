@@ -13,3 +13,9 @@ report = "build/signoff/barito_link_125/report.json"
 lef = "build/barito_link/barito_link.lef"
 gds = "build/barito_link/final.gds"
 lib = { slow = "build/barito_link/barito_link_slow.lib", typical = "build/barito_link/barito_link_typ.lib", fast = "build/barito_link/barito_link_fast.lib" }
+
+# The second bench of the top, whose cases show the queue's key compares at the ports.
+[[extra_bench]]
+top = "barito_er_extra_tb"
+files = ["tests/extra_bench/barito_er_extra_tb.sv"]
+plusargs = ["+case=take_keys", "+case=held", "+case=deep", "+case=entry_25", "+case=bist_refusal", "+case=registers"]
