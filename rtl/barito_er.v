@@ -103,15 +103,24 @@ module barito_er (
   wire [3:0]   table_capture;
   wire [8:0]   table_addr;
   wire [15:0]  table_wdata;
-  wire [63:0]  table_rdata;
+  wire [15:0]  table_rdata;
+  wire [15:0]  route_rdata0;
+  wire [15:0]  route_rdata1;
+  wire [15:0]  route_rdata2;
+  wire [15:0]  route_rdata3;
   wire         table_busy;
   wire [3:0]   cfg_req;
   wire         cfg_write;
   wire [10:0]  cfg_addr;
   wire [31:0]  cfg_wdata;
   wire [1:0]   cfg_wmask;
-  wire [3:0]   cfg_ack;
-  wire [127:0] cfg_rdata;
+  wire         cfg_ack;
+  wire [31:0]  cfg_rdata;
+  wire [3:0]   link_ack;
+  wire [31:0]  link_rdata0;
+  wire [31:0]  link_rdata1;
+  wire [31:0]  link_rdata2;
+  wire [31:0]  link_rdata3;
   wire         bist_busy;
   wire         bist_request;
   wire [3:0]   route_fail;
@@ -157,6 +166,23 @@ module barito_er (
     .macro_fail       ({link_fail, route_fail}),
     .bist_request     (bist_request)
   );
+
+  // CONFIGURATION ANSWERS
+
+  // Every unit drives zero but in the cycle of its own read answer, and the slave waits for each
+  // answer before it sends the next request, so the answers are ORed into one bus. The ORs chain
+  // from the south end of the strip to the slave at the north.
+  wire [15:0]  route_rdata_from2 = route_rdata3 | route_rdata2;
+  wire [15:0]  route_rdata_from1 = route_rdata_from2 | route_rdata1;
+  assign table_rdata = route_rdata_from1 | route_rdata0;
+
+  wire         link_ack_from2 = link_ack[3] | link_ack[2];
+  wire         link_ack_from1 = link_ack_from2 | link_ack[1];
+  assign cfg_ack = link_ack_from1 | link_ack[0];
+
+  wire [31:0]  link_rdata_from2 = link_rdata3 | link_rdata2;
+  wire [31:0]  link_rdata_from1 = link_rdata_from2 | link_rdata1;
+  assign cfg_rdata = link_rdata_from1 | link_rdata0;
 
   // BIST CONTROLLER
 
@@ -234,7 +260,7 @@ module barito_er (
     .table_capture (table_capture[0]),
     .table_addr    (table_addr),
     .table_wdata   (table_wdata),
-    .table_rdata   (table_rdata[15:0]),
+    .table_rdata   (route_rdata0),
     .bist_en       (route_bist_en),
     .bist_men      (route_bist_men),
     .bist_wen      (route_bist_wen),
@@ -265,7 +291,7 @@ module barito_er (
     .table_capture (table_capture[1]),
     .table_addr    (table_addr),
     .table_wdata   (table_wdata),
-    .table_rdata   (table_rdata[31:16]),
+    .table_rdata   (route_rdata1),
     .bist_en       (route_bist_en),
     .bist_men      (route_bist_men),
     .bist_wen      (route_bist_wen),
@@ -296,7 +322,7 @@ module barito_er (
     .table_capture (table_capture[2]),
     .table_addr    (table_addr),
     .table_wdata   (table_wdata),
-    .table_rdata   (table_rdata[47:32]),
+    .table_rdata   (route_rdata2),
     .bist_en       (route_bist_en),
     .bist_men      (route_bist_men),
     .bist_wen      (route_bist_wen),
@@ -327,7 +353,7 @@ module barito_er (
     .table_capture (table_capture[3]),
     .table_addr    (table_addr),
     .table_wdata   (table_wdata),
-    .table_rdata   (table_rdata[63:48]),
+    .table_rdata   (route_rdata3),
     .bist_en       (route_bist_en),
     .bist_men      (route_bist_men),
     .bist_wen      (route_bist_wen),
@@ -612,8 +638,8 @@ module barito_er (
     .cfg_addr     (cfg_addr),
     .cfg_wdata    (cfg_wdata),
     .cfg_wmask    (cfg_wmask),
-    .cfg_ack      (cfg_ack[0]),
-    .cfg_rdata    (cfg_rdata[31:0]),
+    .cfg_ack      (link_ack[0]),
+    .cfg_rdata    (link_rdata0),
     .bist_en      (link_bist_en),
     .bist_men     (link_bist_men),
     .bist_wen     (link_bist_wen),
@@ -657,8 +683,8 @@ module barito_er (
     .cfg_addr     (cfg_addr),
     .cfg_wdata    (cfg_wdata),
     .cfg_wmask    (cfg_wmask),
-    .cfg_ack      (cfg_ack[1]),
-    .cfg_rdata    (cfg_rdata[63:32]),
+    .cfg_ack      (link_ack[1]),
+    .cfg_rdata    (link_rdata1),
     .bist_en      (link_bist_en),
     .bist_men     (link_bist_men),
     .bist_wen     (link_bist_wen),
@@ -702,8 +728,8 @@ module barito_er (
     .cfg_addr     (cfg_addr),
     .cfg_wdata    (cfg_wdata),
     .cfg_wmask    (cfg_wmask),
-    .cfg_ack      (cfg_ack[2]),
-    .cfg_rdata    (cfg_rdata[95:64]),
+    .cfg_ack      (link_ack[2]),
+    .cfg_rdata    (link_rdata2),
     .bist_en      (link_bist_en),
     .bist_men     (link_bist_men),
     .bist_wen     (link_bist_wen),
@@ -747,8 +773,8 @@ module barito_er (
     .cfg_addr     (cfg_addr),
     .cfg_wdata    (cfg_wdata),
     .cfg_wmask    (cfg_wmask),
-    .cfg_ack      (cfg_ack[3]),
-    .cfg_rdata    (cfg_rdata[127:96]),
+    .cfg_ack      (link_ack[3]),
+    .cfg_rdata    (link_rdata3),
     .bist_en      (link_bist_en),
     .bist_men     (link_bist_men),
     .bist_wen     (link_bist_wen),

@@ -23,15 +23,15 @@ module barito_er_ahb (
   output [3:0]   table_capture,
   output [8:0]   table_addr,
   output [15:0]  table_wdata,
-  input  [63:0]  table_rdata,       // read registers of ports 3 to 0
+  input  [15:0]  table_rdata,       // read registers of the four ports, ORed
   output         table_busy,
   output [3:0]   cfg_req,
   output         cfg_write,
   output [10:0]  cfg_addr,
   output [31:0]  cfg_wdata,
   output [1:0]   cfg_wmask,
-  input  [3:0]   cfg_ack,
-  input  [127:0] cfg_rdata,         // answers of links 3 to 0
+  input          cfg_ack,           // acknowledges of the four links, ORed
+  input  [31:0]  cfg_rdata,         // answers of the four links, ORed
   input          bist_start,
   input          bist_busy,
   input          bist_done,
@@ -279,17 +279,6 @@ module barito_er_ahb (
     end
   end
 
-  reg [15:0] route_value;
-
-  always @* begin
-    case (address[12:11])
-      2'd0: route_value = table_rdata[15:0];
-      2'd1: route_value = table_rdata[31:16];
-      2'd2: route_value = table_rdata[47:32];
-      default: route_value = table_rdata[63:48];
-    endcase
-  end
-
   assign table_read = route_read;
   assign table_write = route_write;
   assign table_capture = route_capture;
@@ -302,7 +291,6 @@ module barito_er_ahb (
   reg        request_write;
   reg [10:0] request_addr;
   reg [1:0]  request_mask;
-  reg [3:0]  target;
   reg        waiting;
   reg        answered;
   reg [31:0] answer;
@@ -318,7 +306,7 @@ module barito_er_ahb (
     end else begin
       request <= {4{cfg_access}} & link_select;
       waiting <= cfg_access | (waiting & ~answered);
-      answered <= |cfg_ack;
+      answered <= cfg_ack;
     end
   end
 
@@ -327,23 +315,20 @@ module barito_er_ahb (
       request_write <= 1'b0;
       request_addr <= 11'd0;
       request_mask <= 2'd0;
-      target <= 4'd0;
     end else if (cfg_access) begin
       request_write <= writing;
       request_addr <= xlat_selected ? {1'b0, address[11:2]} : {1'b1, 8'd0, address[3:2]};
       request_mask <= half ? {address[1], ~address[1]} : 2'b11;
-      target <= link_select;
     end
   end
 
+  // Only one request is ever outstanding, and a partition drives its answer only in the cycle of
+  // its read acknowledge, so the bus needs no select and answer loads it in every cycle.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       answer <= 32'd0;
-    end else if (|cfg_ack) begin
-      answer <= ({32{target[0]}} & cfg_rdata[31:0])
-              | ({32{target[1]}} & cfg_rdata[63:32])
-              | ({32{target[2]}} & cfg_rdata[95:64])
-              | ({32{target[3]}} & cfg_rdata[127:96]);
+    end else begin
+      answer <= cfg_rdata;
     end
   end
 
@@ -387,7 +372,7 @@ module barito_er_ahb (
     end else if (top_read) begin
       rdata_out <= top_value;
     end else if (route_return) begin
-      rdata_out <= {16'd0, route_value};
+      rdata_out <= {16'd0, table_rdata};
     end else if (answered & ~request_write) begin
       rdata_out <= answer;
     end

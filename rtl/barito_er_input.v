@@ -287,6 +287,19 @@ module barito_er_input (
     end
   end
 
-  assign table_rdata = table_data;
+  // The read register is masked after its output rather than cleared, so that the macro's read data
+  // stays the only input of its D pins. The mask opens in the cycle in which the slave takes the
+  // word, and the top ORs the four ports' words into one bus.
+  reg table_answer;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_answer <= 1'b0;
+    end else begin
+      table_answer <= table_capture;
+    end
+  end
+
+  assign table_rdata = table_data & {16{table_answer}};
 
 endmodule

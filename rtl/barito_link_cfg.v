@@ -157,6 +157,8 @@ module barito_link_cfg (
     end
   end
 
+  // The answer is zero outside the cycle of a read acknowledge, because the top ORs the answers of
+  // the four partitions into one bus.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= 32'd0;
@@ -164,6 +166,8 @@ module barito_link_cfg (
       rdata_q <= register_value;
     end else if (read_done) begin
       rdata_q <= address_q[9] ? table_read1 : table_read0;
+    end else begin
+      rdata_q <= 32'd0;
     end
   end
 
