@@ -171,17 +171,18 @@ module barito_er (
 
   // Every unit drives zero but in the cycle of its own read answer, and the slave waits for each
   // answer before it sends the next request, so the answers are ORed into one bus. The ORs chain
-  // from the south end of the strip to the slave at the north.
-  wire [15:0]  route_rdata_from2 = route_rdata3 | route_rdata2;
-  wire [15:0]  route_rdata_from1 = route_rdata_from2 | route_rdata1;
+  // from the south end of the strip to the slave at the north. The links between them are kept,
+  // because synthesis would otherwise fold each bit into one wide OR, to which all four answers run.
+  (* keep *) wire [15:0] route_rdata_from2 = route_rdata3 | route_rdata2;
+  (* keep *) wire [15:0] route_rdata_from1 = route_rdata_from2 | route_rdata1;
   assign table_rdata = route_rdata_from1 | route_rdata0;
 
-  wire         link_ack_from2 = link_ack[3] | link_ack[2];
-  wire         link_ack_from1 = link_ack_from2 | link_ack[1];
+  (* keep *) wire link_ack_from2 = link_ack[3] | link_ack[2];
+  (* keep *) wire link_ack_from1 = link_ack_from2 | link_ack[1];
   assign cfg_ack = link_ack_from1 | link_ack[0];
 
-  wire [31:0]  link_rdata_from2 = link_rdata3 | link_rdata2;
-  wire [31:0]  link_rdata_from1 = link_rdata_from2 | link_rdata1;
+  (* keep *) wire [31:0] link_rdata_from2 = link_rdata3 | link_rdata2;
+  (* keep *) wire [31:0] link_rdata_from1 = link_rdata_from2 | link_rdata1;
   assign cfg_rdata = link_rdata_from1 | link_rdata0;
 
   // BIST CONTROLLER

@@ -159,15 +159,14 @@ module barito_link_cfg (
 
   // The answer is zero outside the cycle of a read acknowledge, because the top ORs the answers of
   // the four partitions into one bus.
+  wire register_read = register_op & ~write_q;
+  wire [31:0] table_value = address_q[9] ? table_read1 : table_read0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= 32'd0;
-    end else if (register_op & ~write_q) begin
-      rdata_q <= register_value;
-    end else if (read_done) begin
-      rdata_q <= address_q[9] ? table_read1 : table_read0;
     end else begin
-      rdata_q <= 32'd0;
+      rdata_q <= ({32{register_read}} & register_value) | ({32{read_done}} & table_value);
     end
   end
 
