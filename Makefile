@@ -246,11 +246,24 @@ track-budget: $(BUILD)/$(TOP)/reports/track_budget.txt
 .PHONY: track-budget
 
 # RELEASE CYCLES
-# The AHB-Lite slave and the time base of rtl/ against those of release 1.2's design of record, proved
-# equal at their ports in every cycle. The script failed on a mutant of the slave.
+# The time base of rtl/ against that of release 1.2's design of record, proved equal at its ports in
+# every cycle. The script failed on a mutant of the time base.
 RELEASE_1.2_RTL := 417647b
-check-release-cycles: check-release-queue
+check-release-cycles: check-release-queue check-release-answers
 	scripts/release_equivalence.sh $(RELEASE_1.2_RTL) $(BUILD)/release_equivalence
+
+# The configuration answer path against release 1.2's, from reset, at a cut that holds the AHB-Lite
+# slave, the partitions' configuration ports and the routing tables' read registers. The mutant that
+# keeps a partition's answer after its acknowledge must fail the proof on an output.
+ANSWER_PROOF_MUTANT := tests/cases/eco_mutants/answer_held_after_ack.sed
+check-release-answers:
+	scripts/release_answer_proof.sh $(RELEASE_1.2_RTL) $(BUILD)/release_answer
+	@if scripts/release_answer_proof.sh $(RELEASE_1.2_RTL) $(BUILD)/release_answer_mutant $(ANSWER_PROOF_MUTANT) \
+	    > $(BUILD)/release_answer_mutant.txt; then \
+	  echo "the answer proof passed on $(ANSWER_PROOF_MUTANT)"; exit 1; fi
+	@grep -q 'NOT PROVED.*failed assertion.*gold_out' $(BUILD)/release_answer_mutant.txt \
+	    || { cat $(BUILD)/release_answer_mutant.txt; echo "the mutant did not fail on an output"; exit 1; }
+	@echo "check-release-answers: $(ANSWER_PROOF_MUTANT) fails, $$(grep -o 'failed assertion.*' $(BUILD)/release_answer_mutant.txt)"
 
 # The queue and link output register against release 1.2's, under the time base's rules. The queue is
 # proved at 4 entries, below the design's 43, because the induction step did not finish within 10
@@ -267,7 +280,7 @@ check-release-queue:
 	    || { cat $(BUILD)/release_queue_mutant.txt; echo "the mutant did not fail on an assertion"; exit 1; }
 	@echo "check-release-queue: $(QUEUE_PROOF_MUTANT) fails, $$(grep -o 'failed assertion.*' $(BUILD)/release_queue_mutant.txt)"
 
-.PHONY: check-release-cycles check-release-queue
+.PHONY: check-release-cycles check-release-queue check-release-answers
 
 # PENDING LISTS
 # Every pending row names one failing item of a configuration of this release with its figure, or one

@@ -37,17 +37,6 @@ SCRIPT
     fi
 }
 
-# AHB SLAVE
-# The earlier slave took bist_starting from the BIST controller, which forms it from the slave's own
-# request, so the gold side forms it the same way.
-git show "$base:rtl/barito_er_ahb.v" \
-    | sed -e 's/^module barito_er_ahb (/module gold (/' \
-          -e '/^  input          bist_starting,$/d' \
-          -e 's/^  \/\/ ADDRESS PHASE$/  wire bist_starting = ~bist_busy \& (bist_start | bist_request);\n\n&/' \
-    > "$out/ahb_gold.v"
-grep -q 'wire bist_starting' "$out/ahb_gold.v" || { echo "ahb: bist_starting not found at $base"; exit 1; }
-sed 's/^module barito_er_ahb (/module gate (/' rtl/barito_er_ahb.v > "$out/ahb_gate.v"
-
 # TIME BASE
 # The partitions' copy of time_next must equal the earlier time_next.
 git show "$base:rtl/barito_er_time_base.v" \
@@ -59,8 +48,5 @@ grep -q 'assign link_time_next' "$out/time_base_gold.v" || { echo "time base: ti
 sed 's/^module barito_er_time_base (/module gate (/' rtl/barito_er_time_base.v > "$out/time_base_gate.v"
 
 failed=0
-prove ahb decode address writing half wdata port_enable preset divider "*count" route_read route_write \
-    route_capture route_return request request_write request_addr request_mask target waiting answered \
-    answer ready_out resp_out rdata_out || failed=1
 prove time_base count tick next error || failed=1
 exit $failed
