@@ -78,7 +78,6 @@ module barito_er (
   // TIME BASE
 
   wire [11:0]  time_next;
-  wire [11:0]  link_time_next;
   wire [11:0]  error_next;
   wire [11:0]  time_preset;
   wire [15:0]  time_divider;
@@ -90,7 +89,6 @@ module barito_er (
     .preset         (time_preset),
     .divider        (time_divider),
     .time_next      (time_next),
-    .link_time_next (link_time_next),
     .error_next     (error_next)
   );
 
@@ -617,7 +615,7 @@ module barito_er (
   barito_link u_link0 (
     .clk          (clk),
     .rst_n        (link_rst_n),
-    .time_next    (link_time_next),
+    .time_next    (time_next),
     .in0_valid    (stream_valid[0]),
     .in0_data     (stream_data[31:0]),
     .in0_late     (stream_late[0]),
@@ -662,7 +660,7 @@ module barito_er (
   barito_link u_link1 (
     .clk          (clk),
     .rst_n        (link_rst_n),
-    .time_next    (link_time_next),
+    .time_next    (time_next),
     .in0_valid    (stream_valid[1]),
     .in0_data     (stream_data[63:32]),
     .in0_late     (stream_late[1]),
@@ -707,7 +705,7 @@ module barito_er (
   barito_link u_link2 (
     .clk          (clk),
     .rst_n        (link_rst_n),
-    .time_next    (link_time_next),
+    .time_next    (time_next),
     .in0_valid    (stream_valid[2]),
     .in0_data     (stream_data[95:64]),
     .in0_late     (stream_late[2]),
@@ -752,7 +750,7 @@ module barito_er (
   barito_link u_link3 (
     .clk          (clk),
     .rst_n        (link_rst_n),
-    .time_next    (link_time_next),
+    .time_next    (time_next),
     .in0_valid    (stream_valid[3]),
     .in0_data     (stream_data[127:96]),
     .in0_late     (stream_late[3]),

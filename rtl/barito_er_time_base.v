@@ -6,14 +6,12 @@ module barito_er_time_base (
   input  [11:0] preset,
   input  [15:0] divider,
   output [11:0] time_next,
-  output [11:0] link_time_next,
   output [11:0] error_next
 );
 
   reg [15:0] count;                 // cycles to the next tick
   reg        tick;                  // now advances at the end of this cycle
   reg [11:0] next;                  // time of the next cycle
-  reg [11:0] link_next;             // copy of next for the partitions alone
   reg [11:0] error;
 
   // PRESCALER
@@ -62,18 +60,15 @@ module barito_er_time_base (
       count <= 16'd0;
       tick <= 1'b1;
       next <= 12'd1;
-      link_next <= 12'd1;
       error <= 12'd0;
     end else begin
       count <= count_next;
       tick <= tick_next;
       next <= after_next;
-      link_next <= after_next;
       error <= error_next;
     end
   end
 
   assign time_next = next;
-  assign link_time_next = link_next;
 
 endmodule

@@ -38,13 +38,8 @@ SCRIPT
 }
 
 # TIME BASE
-# The partitions' copy of time_next must equal the earlier time_next.
-git show "$base:rtl/barito_er_time_base.v" \
-    | sed -e 's/^module barito_er_time_base (/module gold (/' \
-          -e 's/^  output \[11:0\] time_next,$/&\n  output [11:0] link_time_next,/' \
-          -e 's/^  assign time_next = next;$/&\n  assign link_time_next = next;/' \
-    > "$out/time_base_gold.v"
-grep -q 'assign link_time_next' "$out/time_base_gold.v" || { echo "time base: time_next not found at $base"; exit 1; }
+git show "$base:rtl/barito_er_time_base.v" | sed 's/^module barito_er_time_base (/module gold (/' > "$out/time_base_gold.v"
+grep -q '^module gold (' "$out/time_base_gold.v" || { echo "time base: module not found at $base"; exit 1; }
 sed 's/^module barito_er_time_base (/module gate (/' rtl/barito_er_time_base.v > "$out/time_base_gate.v"
 
 failed=0
