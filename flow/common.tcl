@@ -163,6 +163,41 @@ proc register_mean {} {
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
+# DANGLING CELLS
+# Repair can leave a buffer or inverter whose output drives nothing, which has no wire to extract. Such
+# cells go, and the cells that fed only them after them. Spares and held cells stay.
+proc remove_dangling_cells {} {
+    set removed 0
+    while 1 {
+        set found {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+            set outputs [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { set term } else continue }]
+            if {![llength $outputs]} continue
+            set used 0
+            foreach term $outputs {
+                set net [$term getNet]
+                if {$net eq "NULL"} continue
+                if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { set used 1 }
+            }
+            if {!$used} { lappend found $inst }
+        }
+        if {![llength $found]} break
+        foreach inst $found {
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && [$term isOutputSignal]} {
+                    $term disconnect
+                    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "dangling cells removed: $removed"
+}
+
 proc matches_any {name patterns} {
     foreach pattern $patterns {
         if {[string match $pattern $name]} { return 1 }

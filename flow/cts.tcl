@@ -188,6 +188,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+remove_dangling_cells
 detailed_placement
 check_placement
 

@@ -58,6 +58,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+remove_dangling_cells
 detailed_placement
 file delete -force $congestion_report
 global_route -end_incremental {*}$global_route_options -congestion_report_file $congestion_report

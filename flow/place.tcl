@@ -15,6 +15,7 @@ detailed_placement
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+remove_dangling_cells
 detailed_placement
 check_placement
 
