@@ -28,6 +28,7 @@ set sram_strap_offset 6.0
 set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place_density 0.62
+set answer_chain_nets {}
 set asynchronous_inputs {}
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 

@@ -5,6 +5,18 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# ANSWER CHAINS
+# Repair would fold each bit of the configuration answer chains back into one gate that every answer
+# runs to, which undoes the shared buses along the strip, so the chain's links are held.
+if {[llength $answer_chain_nets]} {
+    set answer_links [get_nets -quiet $answer_chain_nets]
+    if {![llength $answer_links]} {
+        error "no answer chain nets found in $level"
+    }
+    set_dont_touch $answer_links
+    puts "answer chain links held: [llength $answer_links]"
+}
+
 # ELECTRICAL REPAIR
 # This also builds the buffer trees of scan_en and test_mode, which the flow's constraints leave free.
 estimate_parasitics -placement
