@@ -65,9 +65,13 @@ after the next tick. A difference of 2048 or more between die
 and wafer is read modulo 4096: a die 2,100 ticks behind is treated as 1,996
 ticks ahead and holds for 1,996 ticks.
 
-The partitions receive ``time_next``, the time of the next cycle, from a
-register at the top (``link_next``, which loads the same value as the time
-base's own ``next`` and drives only the partitions). Registering ``time_next``
+The partitions receive ``time_next``, the time of the next cycle, from the
+time base's register ``next``, as in release 1.2. The first full pass of
+release 2.0 (run r20) gave the partitions a copy of it (``link_next``), which
+took their branches off the ``time_sync`` path but cost twelve nets in every
+row of the west strip. The copy was removed at closure (run r21): at placement
+the path from the time base into the partitions keeps +0.770 ns and
+``time_sync`` into ``next`` +0.839 ns at the slow corner. Registering ``time_next``
 again at the partition's edge would make the partition need the time two
 cycles ahead, which depends on ``time_sync`` one cycle earlier, so every
 correction would take effect one cycle later at the ports. Each partition
@@ -200,9 +204,29 @@ The data phase therefore starts from registers:
   release 1.2.
 - Top register reads are an AND-OR of registered selects.
 
-``make check-release-cycles`` (``scripts/release_equivalence.sh``) proves the
-slave and the time base equal at their ports, in every cycle, to those of
-release 1.2's design of record (commit 417647b).
+Read answers come back on two shared buses. A partition's answer register
+(``cfg_rdata``) loads in every cycle and is zero except in the cycle of its
+read acknowledge, and a routing table's read register is masked by a one-bit
+register that follows ``table_capture``, so that it is zero except in the cycle
+in which the slave takes it. The top ORs the four answers, the four table words
+and the four acknowledges in chains from ``u_link3`` and ``u_input3`` towards
+the slave, whose links are kept nets in synthesis and held from repair in
+placement. The slave takes no request before the last one is answered, so two
+answers never meet, and a write acknowledge does not load ``rdata_out``. The
+buses replace 128 answer bits and 64 table bits at the slave's inputs by 32
+and 16 (section *West strip*).
+
+``make check-release-cycles`` proves the time base equal at its ports, in every
+cycle, to release 1.2's design of record (commit 417647b), and runs ``make
+check-release-answers``, which compares a cut of each release from reset: the
+slave, the four partitions' configuration ports and the four routing tables'
+read registers, wired as that release's own files wire them. The SRAM read
+data and the translation read registers are inputs shared by both sides, and
+AHB-Lite's rule that ``ahb_hready`` equals the slave's ``ahb_hreadyout`` in its
+own data phase is assumed. All 365 output bits of the cut are compared in
+every cycle, by a bounded check to 16 cycles and by induction at depth 4 with
+117 assertions (6 on the outputs, the rest lemmas). The mutant that holds a
+partition's answer after its acknowledge fails on ``ahb_hrdata`` in cycle 13.
 
 Link partition
 --------------
@@ -467,6 +491,33 @@ marked fast, from the clock tree stage of commit 3421259.
 ``bist``, hold at both corners and each clock pin's lead, with the figures of
 the routed layout in the run records.
 
+Partition clock pins
+~~~~~~~~~~~~~~~~~~~~
+
+The port registers of both levels must lie within about 0.1 ns of their joint
+mean clock arrival at the slow corner, since the partition's port budgets count
+from the mean arrival on both sides. The top's tree builder places each
+partition's clock pin by the insertion of the partition's slow timing view and
+by wires estimated at placement, and the extracted tree comes out later than
+that estimate. At run r20 this left the partitions' registers 0.21 ns ahead of
+the top's (0.230 ns from the joint mean), against 0.07 ns at release 1.2, where
+the smaller tree of the R0 floorplan grew less.
+
+The routed top therefore brings each partition's clock pin to its place in the
+change-list stage (``flow/eco.tcl``), ahead of the routed repair. The
+partition's slow view session writes its registers' mean arrival behind the
+clock pin for pin slews of 0 to 0.3 ns, and the top adds buffers in front of
+each partition clock pin until the partition's mean, at the pin's extracted
+arrival and slew, meets the top registers' mean within 0.03 ns. Each round
+routes and extracts the new buffers before the next is judged, and a buffer
+that overshoots by more than half its delay is taken out. Buffers can only
+delay a pin. On run r20's layout one buffer a pin brought the port registers
+from 0.230 to 0.076 ns from their joint mean (run r21). At the closure's layout
+the top's tree came out with less insertion, the partitions' registers stood
+0.07 to 0.08 ns after the top's, and no buffer was added. Flat timing reads the
+port registers 0.094 ns from their joint mean at the slow corner and 0.076 ns
+at the fast one there.
+
 Scan
 ----
 
@@ -574,12 +625,76 @@ r19), because the layout tool closes a region's rows to every other cell and
 half of a unit's nets are payload bits broadcast to the launch registers
 beside all four partitions.
 
+Release 2.0 was closed with three changes that the budget asked for, each
+judged on the budget and then at global route (run r21):
+
+- The configuration answers share one 32-bit and one 16-bit bus, ORed along
+  the strip (section *AHB-Lite slave*), which took 96 answer and table bits off
+  the northern rows.
+- Over the strip the grid keeps only the TopMetal1 straps near its two ends
+  (section *Power grid*), so that via stacks stand on fewer Metal2 and Metal4
+  tracks beside the SRAMs.
+- The partitions take ``time_next`` from the time base's ``next`` again, which
+  removes the twelve nets of its copy from every row (section *Wafer time
+  base*).
+
+The SRAMs were not moved. Only one SRAM fits outside the busy band at each end
+of the strip, and the outer SRAMs already stand there. Two stacked at one end
+would put the inner one at about y = 1,148 to 1,385 um or 289 to 526 um, inside
+the band. At the closure's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - nets crossing
+     - tracks
+     - margin
+     - run r20
+   * - 0 (``u_input0``)
+     - 383
+     - 494
+     - +111
+     - +47 of 473
+   * - 1 (``u_input1``)
+     - 436
+     - 494
+     - +58
+     - +2 of 473
+   * - 2 (``u_input2``)
+     - 432
+     - 494
+     - +62
+     - -23 of 473
+   * - 3 (``u_input3``)
+     - 338
+     - 494
+     - +156
+     - +124 of 473
+
+Every row keeps at least 11% of its tracks in hand. The global route of the
+top still ends with gcell edges over the adjusted capacity beside
+``u_input1`` and ``u_input2`` (1,982 edges, 2,278 tracks, against 2,435 and
+4,779 at run r20), each within its unadjusted tracks. Between the trials of run
+r21 the overflow moved between 1,254 and 2,028 edges while the budget's worst
+margin moved the other way, so it follows the wiring of the cells placed in the
+gap beside each SRAM, which take Metal2 for their pins, and not the nets that
+cross the rows. The detailed router clears it.
+
 Partitions route signals on Metal1 to Metal5 with their grid on Metal5 and
 TopMetal1. The top routes signals up to Metal5 and power on TopMetal1 and
 TopMetal2, and joins each partition's TopMetal1 from TopMetal2.
 
 Power grid
 ~~~~~~~~~~
+
+At the top the Metal1 rails join TopMetal1 straps (2.2 um at a 50.4 um pitch,
+VDD and VSS 25.2 um apart), whose crossings with the TopMetal2 straps are the
+block's supply pins. Over the west strip only the straps over the SRAMs and
+one pair at each end of the gap between the SRAMs and the partitions stand
+(VSS and VDD at x = 233 and 258 um, VDD and VSS at x = 359 and 384 um), so the
+rails beside an SRAM are fed from both ends of a 100 um span and three via
+stacks less stand on the strip's Metal2 and Metal4 tracks.
 
 In a partition the Metal1 rails join the TopMetal1 straps (2.2 um at a
 50.4 um pitch) through via stacks, and these straps are the partition's supply
@@ -718,15 +833,18 @@ reach the plan and no function was cut.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of release 2.0 is frozen at commit 240d099. It is release 1.2's
+The RTL of release 2.0 is frozen at commit 65ce036. It is release 1.2's
 design of record (the frozen RTL of commit 206fb11 with the read-to-clear
 patch, folded into ``rtl/`` at commit 417647b) with the changes for 8.000 ns:
 the partition's current time and the step of ``time_next`` brought in last,
 the inserted synapse half selected one-hot from a register, the queue level
-from precomputed sums, the AHB-Lite decode in the address phase, and the
-partitions' copy of ``time_next`` at the top. Every later RTL change needs a
-reason from a report, a review finding or a failing test, written in its
-commit.
+from precomputed sums and the AHB-Lite decode in the address phase. The first
+freeze (commit 240d099) also gave the partitions a copy of ``time_next``. The
+freeze moved to commit 65ce036 for the west strip's track budget of run r20
+(section *West strip*): the configuration answers share two buses, and the
+partitions take ``time_next`` from the time base's own register again. Every
+later RTL change needs a reason from a report, a review finding or a failing
+test, written in its commit.
 
 Port budgets
 ------------
@@ -759,7 +877,9 @@ of release 1.x, and the partitions' west pins in stream order.
      - input 4.1 ns
      - the top's 3.9 ns plus 0.2 ns in the east band
 
-Flat timing over both levels with extracted parasitics proves these budgets.
+A partition's ``cfg_rdata`` and ``cfg_ack`` pass up to three OR gates of the
+answer chains within their 2.0 ns of wire. Flat timing over both levels with
+extracted parasitics proves these budgets.
 
 Engineering changes
 -------------------
