@@ -442,3 +442,74 @@ it.
        units were tried and made it worse.
      - ``make track-budget``; runs r19 and r20 with the congestion pictures
        before and after. The overflow is not closed
+
+Release 2.0 closure
+-------------------
+
+The plan's section on the closure of release 2.0 was reviewed against the
+requirements and run r20 in one pass, by reading alone, and cases F5 to F9
+came from it. Each row names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F5
+     - Two routing SRAMs stacked at each end of the strip put the inner ones
+       at about y = 1,148 to 1,385 um and 289 to 526 um, inside the busy band,
+       where the budget's margin is no better than that of the middle rows.
+     - high
+     - The answer buses, the strip's grid and the time base's copy came
+       first. The SRAMs were not moved, since the outer ones already stand
+       outside the band at both ends and no other place showed a gain. The
+       budget names each row by the SRAM that it cuts.
+     - ``make track-budget`` on each candidate and the global route after
+       it (run r21); margins +111, +58, +62 and +156 of 494 tracks at the
+       closure's layout. The global-route overflow is not closed
+   * - F6
+     - The second bench does not count under the release bars, where the
+       design's own bench scores 25 of 30 at the partition, so a release that
+       claimed the bars would rest on a bench they exclude.
+     - high
+     - Release 2.0 is signed off by the ordinary run with nothing pending.
+       The release bars run once on the release layout and their verdict is
+       recorded with the own bench's mutant figure as a listed miss. The
+       second bench's cases move into the design's own bench when its lock
+       is lifted.
+     - the release run and one ``signoff run --release`` of each level
+       (run r22)
+   * - F7
+     - Removing ``link_next`` gives back about 0.5 ns on the ``time_sync``
+       path into ``next`` as well as 0.15 ns into the partitions.
+     - high
+     - ``link_next`` was removed last, after placed timing of both paths at
+       the slow corner showed them positive.
+     - placed timing of both paths (run r21): time base into the partitions
+       +0.770 ns against +2.328 ns with the copy, ``time_sync`` into ``next``
+       +0.839 ns against +1.305 ns; the routed top's worst path is
+       ``u_time_base.next`` into ``u_link3/time_next``
+   * - F8
+     - With shared answer buses the slave's inputs shrink and a partition's
+       answer is zero outside its read answer, so the proof of the slave at
+       its own ports against release 1.2's has no ports to match.
+     - medium
+     - A proof at the top's AHB-Lite pins with the slave, the partitions'
+       configuration ports and the routing tables' read registers inside the
+       cut and the SRAMs' read data as shared inputs.
+     - ``make check-release-answers`` (bounded to 16 cycles and induction at
+       depth 4, 117 assertions, seen failing on a held answer), and the locked
+       bench's ``table``, ``counters``, ``reset`` and ``bist_traffic`` runs
+   * - F9
+     - Survivor 8 (the partition's reset synchronizer released one cycle
+       early) is no key case. In that cycle the partition's inputs still carry
+       the top's reset values, and no port shows it.
+     - low
+     - Listed as a survivor that no port can show. The second bench takes
+       only the queue's cases.
+     - the reason in ``tests/cases/extra_bench/survivors.txt`` and the
+       sign-off's mutant report
