@@ -224,13 +224,20 @@ $(BUILD)/flat_timing/summary.txt: $(BUILD)/flat_timing.stamp $(foreach level,$(L
 # placed design, and the global route's overflow.
 CHECK_STAGES_check-targets := $(foreach level,$(LEVELS),$(level):2_floorplan $(level):6_place $(level):8_grt)
 CHECK_STAGES_check-targets-$(PARTITION) := $(PARTITION):2_floorplan $(PARTITION):5_scan
+# A target that the layout misses is listed with its figure and cause, and the check fails on any other
+# miss, on a listed miss that passes and on a stage that stopped without its lines.
+MISSES_check-targets := tests/cases/targets/misses.txt
 check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/6_place.txt $(BUILD)/$(level)/8_grt.odb)
 check-targets-$(PARTITION): $(BUILD)/$(PARTITION)/5_scan.odb
 check-targets check-targets-$(PARTITION):
 	@rm -f $(BUILD)/check_targets.txt $(BUILD)/check_targets.missed
 	@$(foreach pair,$(CHECK_STAGES_$@),$(call check,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(BUILD)/check_targets_$(subst :,_,$(pair)).log);)
 	@cat $(BUILD)/check_targets.txt
-	@if [ -e $(BUILD)/check_targets.missed ]; then echo "floorplan or scan targets missed"; exit 1; fi
+	@for log in $(foreach pair,$(CHECK_STAGES_$@),$(BUILD)/check_targets_$(subst :,_,$(pair)).log); do \
+	  if grep -q '^Error' $$log && ! grep -q 'targets of .* missed at' $$log; then \
+	    echo "the target check stopped in $$log"; exit 1; fi; done
+	@if [ -n "$(MISSES_$@)" ]; then python3 scripts/check_misses.py $(BUILD)/check_targets.txt $(MISSES_$@); \
+	elif [ -e $(BUILD)/check_targets.missed ]; then echo "floorplan or scan targets missed"; exit 1; fi
 
 $(BUILD)/%/proof/passed: $(BUILD)/%/proof.stamp $(BUILD)/%/5_scan.odb $(BUILD)/%/1_synth.v
 	$(call prove,$*,5_scan)
@@ -294,6 +301,11 @@ check-pending:
 	@tail -1 $(BUILD)/check_pending_bad.txt | grep -qx 'pending rows: 5, faults: 5' \
 	    || { cat $(BUILD)/check_pending_bad.txt; echo "the bad pending rows were not all refused"; exit 1; }
 	@echo "check-pending: the bad list fails on each of its 5 rows"
+	@if python3 scripts/check_misses.py tests/cases/targets/results.txt tests/cases/targets/bad_misses.txt \
+	    > $(BUILD)/check_misses_bad.txt; then echo "the bad list of target misses passed"; exit 1; fi
+	@tail -1 $(BUILD)/check_misses_bad.txt | grep -qx 'target lines: 3, listed misses: 2, faults: 4' \
+	    || { cat $(BUILD)/check_misses_bad.txt; echo "the bad target misses were not all refused"; exit 1; }
+	@echo "check-pending: the bad list of target misses fails on each of its 4 faults"
 
 .PHONY: check-pending
 
