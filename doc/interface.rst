@@ -518,8 +518,10 @@ is sent only with a credit in hand, so a receive buffer never overflows.
 
 Configuration requests. ``cfg_req`` is high for one cycle with the other request
 signals valid. The partition answers with ``cfg_ack`` high for one cycle, with
-``cfg_rdata`` valid for a read, a few cycles later. Only one request is
-outstanding at a time. ``cfg_addr[10]`` = 0 selects the translation table
+``cfg_rdata`` valid for a read, a few cycles later. ``cfg_rdata`` is zero in
+every other cycle, and after a write acknowledge, since the top ORs the four
+partitions' answers onto one bus (release 2.0; release 1.2 held the last
+answer). Only one request is outstanding at a time. ``cfg_addr[10]`` = 0 selects the translation table
 (``cfg_addr[9]`` the SRAM, ``cfg_addr[8:0]`` the word, ``cfg_wmask`` the
 halfwords written); ``cfg_addr[10]`` = 1 selects the link registers by
 ``cfg_addr[1:0]`` (0 ``LATE_DROPS``, 1 ``SENT``, 2 ``QUEUE_LEVEL``). A register
