@@ -252,3 +252,13 @@ and holds the figures that later runs are compared with.
      - none and 2,435 edges, cleared
      - 0
      - 280,450, 198,027 (sign-off)
+   * - `r21 <r21_closure.rst>`_
+     - c2fec04
+     - both
+     - closure's layouts: answer buses, strip grid, ``time_next`` without its copy, partition clock pins; second bench
+     - +0.332, +0.166
+     - 0
+     - +0.057, +0.091
+     - none and 1,982 edges, cleared
+     - 0
+     - not recorded
