@@ -24,8 +24,9 @@ if {$view eq "lef"} {
     write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib
 
     # The top brings its partition clock pins to the time at which the registers' mean arrival meets its
-    # own registers' mean. That arrival depends on the slew at the clock pin, so it is given for several.
-    if {$mode eq "func"} {
+    # own registers' mean. That arrival depends on the slew at the clock pin, so the partition gives it
+    # for several.
+    if {$mode eq "func" && [info exists clock_insertion_slews]} {
         set lines {}
         foreach slew $clock_insertion_slews {
             set_input_transition $slew [get_ports clk]
