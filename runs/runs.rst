@@ -262,3 +262,13 @@ and holds the figures that later runs are compared with.
      - none and 1,982 edges, cleared
      - 0
      - not recorded
+   * - `r22 <r22_release.rst>`_
+     - dd9349d
+     - both
+     - release 2.0, ``make signoff`` from a fresh clone: SIGNOFF PASS at both levels, every own check passing, the overflow a listed miss; release bars FAIL at the partition on its own bench's mutant figure
+     - +0.472, +0.290 (sign-off)
+     - 0
+     - +0.106, +0.101
+     - none and 1,982 edges, cleared
+     - 0
+     - 283,545, 193,546 (sign-off)

@@ -18,24 +18,27 @@ global-route congestion).
 
 ## Releases
 
-Release 1.2 (115.2 MHz, `clk` at 8.680 ns) is the released design. Its layout
-is that of commit 34527f4, signed off in run r16 with SIGNOFF PASS at both
-levels and every own check passing. `make release-1.2` builds that commit's
-tree into `build/release_1.2/` and holds each level's DEF and GDS to run r16's
-sums in `runs/r16_layout.sha1`, which they matched (run r18). Its
-configurations `signoff/barito_link_eco.toml` and `signoff/barito_er_eco.toml`
-run there, in its own tree.
+Release 2.0, the 125 MHz grade, is the released design: the same fabric with
+`clk` at 8.000 ns in func and bist (40 ns in shift), and a new layout of both
+levels from the RTL frozen at commit 65ce036 (specification, section *RTL
+freeze*). Its layout is that of commit dd9349d, built from a fresh clone with
+an empty build folder in run r22, where `signoff/barito_link_125.toml` and
+`signoff/barito_er_125.toml` gave SIGNOFF PASS at both levels with nothing
+pending. One target of its plan is missed (the top's global-route overflow,
+below), so release 2.0 is not signed off against its own plan. The hand-off
+views of that layout were built at commit d9353bd and read back with no miss.
 
-This tree is release 2.0, the 125 MHz grade: the same fabric with `clk` at
-8.000 ns in func and bist (40 ns in shift), and a new layout of both levels. Its
-RTL is frozen at commit 240d099 (specification, section *RTL freeze*), and
-`signoff/barito_link_125.toml` and `signoff/barito_er_125.toml` sign it off.
-Release 2.0 is not signed off. Its first full pass (run r20) is recorded below.
+Release 1.2 (115.2 MHz, `clk` at 8.680 ns) is the previous release. Its layout
+is that of commit 34527f4, signed off in run r16. `make release-1.2` builds that
+commit's tree into `build/release_1.2/` and holds each level's DEF and GDS to
+run r16's sums in `runs/r16_layout.sha1`. Its configurations
+`signoff/barito_link_eco.toml` and `signoff/barito_er_eco.toml` run there, in
+its own tree.
 
 ## Targets and results
 
-Release 2.0 figures are those of run r20, `make signoff` on the layout of
-commit 0f5af47 (RTL of commit 240d099): the sign-off command at both levels and
+Release 2.0 figures are those of run r22, `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of commit dd9349d: the sign-off command at both levels and
 the project's own checks on the same routed netlists. Release 1.2 figures are
 those of run r16. Slack is at the slow corner for setup and the fast corner
 for hold, with extracted parasitics, 5% OCV and the specification's
@@ -44,82 +47,81 @@ routed database except filler cells, spare cells and their tie cells.
 
 | target | specification | 2.0 partition | 2.0 top | 2.0 flat, both levels | release 1.2 (r16), flat |
 |---|---|---|---|---|---|
-| clock, func and bist | 8.000 ns (1.2: 8.680 ns) | setup +0.614 ns, hold +0.091 ns | setup +0.363 ns, hold +0.110 ns | setup +0.376 ns, hold +0.058 ns | setup +0.489 ns, hold +0.054 ns |
-| clock, shift | 40 ns | passed | passed | setup +22.47 ns, hold +0.058 ns | setup +22.73 ns, hold +0.054 ns |
+| clock, func and bist | 8.000 ns (1.2: 8.680 ns) | setup +0.472 ns, hold +0.106 ns | setup +0.290 ns, hold +0.101 ns | setup +0.166 ns, hold +0.038 ns | setup +0.489 ns, hold +0.054 ns |
+| clock, shift | 40 ns | passed | passed | setup +23.64 ns, hold +0.038 ns | setup +22.73 ns, hold +0.054 ns |
 | latency, west input to east output | at most 11 cycles | | 10 cycles | | 10 cycles |
 | link throughput, sustained workload | one event every 2 cycles | | 2.000 cycles per event | | 2.000 |
 | late events forwarded | none | | 0 | | 0 |
 | BIST, all 12 macros | under 20,000 cycles | | 10,259, pass (RTL, assembled netlist, and timed at both corners) | | 10,259 |
-| static IR drop per rail | 3%, shared as 1.5% at each level | 0.071% | 0.088% | 0.218%, partition fed at the top's crossings plus the top | 0.171% |
-| utilization at the floorplan | 53% | 53.0% | 53.5% | | 53.0%, 53.5% |
+| static IR drop per rail | 3%, shared as 1.5% at each level | 0.107% | 0.246% | 0.421%, partition fed at the top's crossings plus the top | 0.171% |
+| utilization at the floorplan | 53% | 53.0% | 53.1% | | 53.0%, 53.5% |
 | channels between partitions | at most 30 um | | 20.16 um | | 20.16 um |
-| scan chains within 15% of their mean | 10 chains | 2 x 1,141 flops, 0% | 885 and 884 flops, 0.1% | | 0%, 0% |
-| port-register clock arrival, both levels together | within 300 ps of the mean (the sign-off's bound for one level) | | | furthest 0.230 ns, skew 0.291 ns | furthest 0.069 ns |
-| memory paths: slack, test cells | positive, none | +0.699 ns, none | +0.885 ns, none | | +0.756 ns, +1.040 ns |
-| global-route overflow | none (a target of release 2.0) | none | 2,435 gcell edges, 4,779 tracks | | 2 and 2,297 edges |
+| scan chains within 15% of their mean | 10 chains | 2 x 1,141 flops, 0% | 879 and 878 flops, 0.1% | | 0%, 0% |
+| port-register clock arrival, both levels together | within about 0.1 ns of the joint mean (plan) | | | furthest 0.094 ns slow, 0.076 ns fast | furthest 0.069 ns |
+| memory paths: slack, test cells | positive, none | +0.645 ns, none | +0.903 ns, none | | +0.756 ns, +1.040 ns |
+| track budget of the top's SRAM rows | positive, about 5% in hand (plan) | | +111, +58, +62, +156 of 494 tracks | | |
+| global-route overflow | none (a target of release 2.0) | none | 1,982 gcell edges, 2,278 tracks: missed | | 2 and 2,297 edges |
 | DRC, LVS, router, antennas | clean | clean | clean | | clean |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), open | passed | | passed |
-| cells, functional, as placed | about 16,000 and 12,500, 76,500 in all | 16,589 (13,171 after synthesis) | 11,767 (7,535) | 78,123 | 76,720 |
+| mutants, both benches | 85% of 30, 70% of 20 in control | 96.7%, 95% | 90%, 95% | | passed |
+| mutants, the design's own bench (the release bars) | as above | 83.3%: missed | 90%, 95% | | passed |
+| cells, functional, as placed | about 16,000 and 12,500, 76,500 in all | 16,525 (13,808 after synthesis) | 11,275 (7,942) | 77,375 | 76,720 |
 | spare cells | | 160, with 40 tie cells | 128, with 32 tie cells | 768 | 768 |
-| die | 3:2 | 2076.96 x 391.86 um | 2511.84 x 1674.54 um (4.206 mm2) | | 4.150 mm2 |
-| power, sustained workload at the period | | 14.98 mW | 73.5 mW with the partitions | | 65.7 mW |
+| die | 3:2 | 2075.52 x 391.86 um | 2511.84 x 1674.54 um (4.206 mm2) | | 4.150 mm2 |
+| power, sustained workload at the period | | 14.96 mW | 73.3 mW with the partitions | | 65.7 mW |
 
 The queue depth of 43 comes from release 1.x (run r08), and the locked
-testbench of release 2.0 keeps it. The kit's DRC deck runs with its extra rules
-at both levels. SRAM timing uses the kit's Liberty views of the macros.
+testbench keeps it. The kit's DRC deck runs with its extra rules at both
+levels. SRAM timing uses the kit's Liberty views of the macros.
 
 ## Status of release 2.0
 
-Closed in run r20:
+Closed:
 
-- Both levels were laid out at 8.000 ns from the frozen RTL and signed off in
-  a full pass. Every timing, layout, deck and function check of the sign-off
-  command passed at both levels but the partition's mutant bar. Flat timing
-  over both levels, the port-register clock check, the assembly IR drop, the
-  scan shift through all ten chains, the four-state reset simulation, BIST on
-  the assembled netlist, the memory-path report, every testbench run with the
-  queue-order assertion, the floorplan and scan target check, and the timed
-  gate-level runs of BIST, scan with one capture and the workload at 8.000 ns
-  at both corners passed. `make handoff` then built the hand-off views, and
-  their read-back gave 91 lines with no miss.
-- The trial of release 1.2's layout at 8.000 ns (run r17) listed the failing
-  paths by class. The RTL took the step of `time_next` out of the queue's and
-  the link register's lateness tests, selects the inserted half one-hot from a
-  register, forms the queue level from precomputed sums, decodes the AHB-Lite
-  address phase into registers and gives the partitions their own copy of
-  `time_next`. All twelve locked bench runs pass at 8.000 ns, the AHB-Lite
-  slave and time base are proved equal to release 1.2's at their ports
-  (`make check-release-cycles`), and `make check-eco-mutants` judged 116
-  mutants of the changed lines, with every survivor listed.
-- The SRAM clock pins arrive 0.59 to 0.74 ns ahead of the registers at both
-  levels, by design (specification, section *SRAM clock*).
-- The routing SRAMs of the top stand at R90, which halved the tracks over
-  capacity beside them (run r19), with a track budget for every SRAM row.
-- Review findings F1 to F4 each have a row and a check or run in
-  `doc/design_review.rst`. `make check-pending` holds every pending row to one
-  failing item with its figure.
+- Run r22 built both levels from a fresh clone and gave SIGNOFF PASS at
+  `barito_link_125` (28 passed) and `barito_er_125` (29 passed, with its
+  levels check) with nothing pending, and every own check passed: flat timing
+  in every mode and corner, the port-register clocks, the assembly IR drop,
+  the memory paths with no test cells, the scan shift through all ten chains,
+  the four-state reset simulation, BIST on the assembled netlist, every
+  testbench run with the queue-order assertion, and the timed gate-level runs
+  of BIST, scan with capture and the workload at 8.000 ns at both corners. The
+  target check passed every line but the listed overflow miss below.
+- The partition's mutant bar is met with a second testbench of the top
+  (`tests/extra_bench/`, `[[extra_bench]]` in both 2.0 configurations). Its
+  cases take entries of key 0 and 1 at steps of zero, one and two, turn a full
+  queue late while the link register is empty, hold an event of key 1 through
+  a `time_sync` catch-up, and show every port-visible survivor of `make
+  check-eco-mutants`. `make check-extra-bench` runs it on each mutant case.
+  The sign-off counts an extra bench for mutants and coverage but not under
+  `--release`, where the design's own bench binds. The cases move into the
+  design's own bench once its lock is lifted after release 2.0.
+- The port registers of both levels lie within 0.094 ns of their joint mean
+  (0.230 ns at run r20). The routed top brings each partition's clock pin to
+  the top registers' mean (specification, *Partition clock pins*).
+- The west strip's second design: the configuration answers share two buses,
+  the grid keeps only the strip's end straps, and the partitions take
+  `time_next` from the time base's own register again. The track budget of
+  every SRAM row has at least 11% of its tracks in hand, against -23 tracks
+  at run r20 (run r21, specification, *West strip*). The new answer path is
+  proved equal to release 1.2's at the AHB-Lite pins (`make
+  check-release-answers`), and its changed lines have mutants.
+- Review findings F1 to F9 each have a row and a check or run in
+  `doc/design_review.rst`.
 
-Open, each with its figure in `signoff/pending` or below:
+Open, with the figure and the cause:
 
-- The partition's mutant bar: 25 of 30 caught (83.3%, the bar is 85%). The
-  survivors in the queue's key compares need an entry of key 0 or 1 taken at a
-  tick, which no locked run provokes. Their cases are listed in
-  `tests/cases/eco_mutants/survivors.txt` for the bench after release 2.0,
-  with release 1.2's survivor in entry 25's lateness compare among them.
-- The top's global route ends with 2,435 gcell edges over the adjusted
-  capacity beside the two middle SRAMs (target: none). The detailed router
-  clears them. The middle rows carry about 470 to 500 crossing nets against
-  473 tracks, and the partitions' own copy of `time_next` added 12 of them
-  (runs r19 and r20).
-- The port-register clocks of both levels together are 0.230 ns from their
-  joint mean (bound 0.300 ns), against 0.069 ns at release 1.2, since the top's
-  registers are clocked 0.21 ns later than the partitions'.
-- The first pass ran with the partition's pending row added after its start,
-  so both verdicts read FAIL, the top's on its levels check. Run again on the
-  same layout with the row in place, the sign-off gives SIGNOFF OPEN at
-  `barito_link_125` (28 passed, open: mutants) and at `barito_er_125` (30
-  passed, open: levels, which follows the partition's OPEN), with the record
-  check passing at both levels.
+- The top's global route ends with 1,982 gcell edges over the adjusted
+  capacity (2,278 tracks) beside `u_input1` and `u_input2`, where the target
+  is none (2,435 edges and 4,779 tracks at run r20). Every edge lies within its
+  unadjusted tracks, and the detailed router clears them. Across the layouts
+  of run r21 the overflow moved between 1,254 and 2,028 edges while the
+  budget's margins moved the other way, so it follows the wiring of the cells
+  in the gap beside each SRAM and not the nets that cross the rows. The miss
+  is listed in `tests/cases/targets/misses.txt`, which the target check reads.
+- The release bars (`signoff run --release`, run r22) fail at the partition on
+  the design's own bench's mutant figure alone, 25 of 30 (83.3%, bar 85%), as
+  review F6 expects. The top's release run passed (26 of 30 by its own bench),
+  its levels check reading the partition's ordinary run.
 
 Not checked, with the reason:
 
@@ -130,8 +132,8 @@ Not checked, with the reason:
 - The inside of the kit's SRAMs, which DRC and LVS take as black boxes.
 - Power leaves glitch power out, since its activity comes from a run without
   cell delays.
-- The release bars (`signoff run --release`), which need SIGNOFF PASS with
-  nothing pending.
+- The top's mutant survivors 1, 12 and 98 of the second bench are listed by
+  reasoning alone, without a proof.
 
 ## Documents
 
@@ -148,13 +150,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks the pending lists, runs the sign-off command's function checks
-(lock, design, bench, mutants, coverage) at both levels with the
-configurations of release 2.0, the partition's flow through scan stitching at
-8.000 ns with its rule checks and the equivalence proof, the floorplan and scan
-target check on both placed levels, and the early sign-off run at both levels
-(the top's against the views of the routed partition). Its last line counts
-the steps that passed and failed.
+It checks the pending lists and the list of target misses, runs the sign-off
+command's function checks (lock, design, bench, mutants, coverage) at both
+levels with the configurations of release 2.0 and both testbenches, the
+partition's flow through scan stitching at 8.000 ns with its rule checks and
+the equivalence proof, the floorplan, scan and global-route target check on
+both levels, and the early sign-off run at both levels (the top's against the
+views of the routed partition). Its last line counts the steps that passed and
+failed.
 
     make layout        # both levels to GDS, and the partition's views
     make signoff       # the above, the sign-off command at both levels, flat timing, the own checks and the timed runs
@@ -163,7 +166,8 @@ the steps that passed and failed.
     make ir-assembly   # a partition's IR drop fed at the top's crossings, after both sign-off runs
     make check-timed   # timed gate-level runs of BIST, scan and a workload at both corners
     make track-budget  # north-south nets against tracks at each routing SRAM row of the top
-    make check-release-cycles  # the AHB-Lite slave and time base against release 1.2's, cycle by cycle
+    make check-release-cycles  # the time base and the configuration answer path against release 1.2's, cycle by cycle
+    make check-extra-bench     # the second testbench on the RTL and on its mutant cases in the simulator
     make check-pending # every pending row names one failing item with its figure
     make release-1.2   # release 1.2 from its commit, DEF and GDS held to run r16's
     make sources       # the RTL, model and testbench in build/sources, with the bench patch of eco/
