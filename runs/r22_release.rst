@@ -92,6 +92,15 @@ read-back gave 91 lines with no miss, among them::
     barito_er timer SPEF slow: 10695 nets, 0 drivers unannotated, 0 partially, 128 open outputs
     barito_er timer SDC func: clocks clk, 0 names unmatched, 0 warnings, period 8.000 ns
 
+Release 1.2
+-----------
+
+``make release-1.2`` ran at commit 6ea00c5, after the last change to the
+Makefile, with its folder removed first. It built commit 34527f4's tree in two
+minutes, and each level's DEF and GDS matched run r16's sums::
+
+    release 1.2 rebuilt from commit 34527f4: DEF and GDS of both levels equal to run r16's
+
 Not checked
 -----------
 
