@@ -162,7 +162,12 @@ cycles and induction at depth 4, 117 assertions over 365 output bits, the
 mutant that holds an answer after its acknowledge failing on ``ahb_hrdata`` in
 cycle 13) and the time base (65 of 65 cells). All twelve locked bench runs
 passed at 8.000 ns with the queue-order assertion on the RTL of commit
-65ce036.
+65ce036. ``make check-eco-mutants`` judged 127 mutants of the lines that
+release 2.0 changes on that RTL against the locked bench: 105 killed and 22
+survivors, each listed (15 that a port shows, all killed by the second bench,
+and 7 that no port shows). Two more cases of the partitions' ``time_next``
+connections were added after run r22 (commit ab5c731), and the counters run
+killed both.
 
 Not done
 --------
