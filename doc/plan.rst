@@ -749,16 +749,16 @@ as it is high, which leaves one unknown, the die height, solved by
      - release 2.0
      - release 1.2
    * - partition cells and SRAMs (A_p)
-     - 408,825 um2 (13,171 cells and two SRAMs of 79,720 um2)
+     - 408,590 um2 (13,808 cells and two SRAMs of 79,720 um2)
      - 400,572 um2 (13,342 cells)
    * - top cells and SRAMs (A_t)
-     - 345,241 um2 (7,535 cells and four SRAMs of 45,309 um2)
+     - 344,198 um2 (7,942 cells and four SRAMs of 45,309 um2)
      - 345,119 um2 (8,181 cells)
    * - partition core
-     - 2061.60 x 374.22 um, 53.0%
+     - 2060.16 x 374.22 um, 53.0%
      - 2040.48 x 370.44 um, 53.0%
    * - partition, with its core margins
-     - 2076.96 x 391.86 um, 0.814 mm2
+     - 2075.52 x 391.86 um, 0.813 mm2
      - 2055.84 x 389.34 um, 0.800 mm2
    * - die
      - 2511.84 x 1674.54 um, 4.206 mm2
@@ -773,19 +773,20 @@ as it is high, which leaves one unknown, the die height, solved by
      - 20 um
      - 20 um
    * - west strip
-     - 374.40 um
+     - 375.84 um
      - 378.72 um
    * - top core beside the partitions and channels
-     - 642,809 um2, 53.7%
+     - 645,155 um2, 53.4%
      - 645,324 um2, 53.5%
 
 The figures of release 2.0 come from the synthesized netlists of the RTL
-frozen at commit 240d099 (``build/outline.txt``), those of release 1.2 from
-its frozen RTL (commit 206fb11). Both levels are measured again on the
+frozen at commit 65ce036 (``build/outline.txt``, run r22), those of release 1.2
+from its frozen RTL (commit 206fb11). Both levels are measured again on the
 floorplan with the scan netlist by ``make check-targets``. The outline of
-release 2.0 at RTL freeze is a die of 2511.84 x 1674.54 um (4,206,177 um2)
-and a partition of 2076.96 x 391.86 um (813,877 um2). The partitions grew more
-than the top, so the west strip narrowed by 4.3 um.
+release 2.0 is a die of 2511.84 x 1674.54 um (4,206,177 um2) and a partition of
+2075.52 x 391.86 um (813,313 um2), within the specification's 4,206,200 and
+813,900 um2, which hold the first freeze's outline. The partitions grew more
+than the top, so the west strip narrowed by 2.9 um from release 1.2.
 
 Functional cells are counted as placed: every instance of the routed database
 except filler cells, spare cells and their tie cells, summed over the four
@@ -793,7 +794,7 @@ partitions and the top. The specification plans about 76,500 cells as placed,
 about 16,000 in each partition and 12,500 at the top, and lets the queue depth
 move between 40 and 64. Release 1.x took ``QUEUE_DEPTH`` 43 from the placed
 counts at depths 40, 42, 43 and 48 (run r08), and the locked testbench of
-release 2.0 keeps it. The first full pass of release 2.0 (run r20) holds:
+release 2.0 keeps it. The release layout of release 2.0 (run r22) holds:
 
 .. list-table::
    :header-rows: 1
@@ -804,28 +805,29 @@ release 2.0 keeps it. The first full pass of release 2.0 (run r20) holds:
      - spares
      - spare tie cells
    * - partition
-     - 13,171
-     - 16,589
+     - 13,808
+     - 16,525
      - 160
      - 40
    * - top
-     - 7,535
-     - 11,767
+     - 7,942
+     - 11,275
      - 128
      - 32
    * - four partitions and the top
-     - 60,219
-     - 78,123
+     - 63,174
+     - 77,375
      - 768
      - 192
 
-That is 2.1% above the plan's 76,500, and 1,403 cells above release 1.2's
-76,720. A partition holds 356 cells more than in release 1.2. Its changes
+That is 1.1% above the plan's 76,500, and 655 cells above release 1.2's
+76,720. A partition holds 292 cells more than in release 1.2. Its changes
 that add cells are the two deadline compares of every queue entry against the
 current time and the next, the partition's copy of the current time, the
 buffers that hang the two SRAMs' clock pins on the tree, and the repair for a
-shorter period. The top holds 21 cells fewer, and its AHB-Lite decode in the
-address phase took its synthesis from 7,639 to 7,535 cells. Between synthesis and placement a level gains the clock tree, the
+shorter period. The top holds 513 cells fewer. Its AHB-Lite decode in the address phase took
+its synthesis from 7,639 to 7,535 cells at the first freeze, and the answer
+buses' masks and kept chain links then brought it to 7,942. Between synthesis and placement a level gains the clock tree, the
 hold and timing repair buffers and the tie cells of its flip-flops, and the
 top also its antenna diodes beside the partitions' pins. Nothing was added to
 reach the plan and no function was cut.
