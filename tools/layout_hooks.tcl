@@ -14,7 +14,8 @@ set ::global_route_options {-keep_to_tracks}
 
 # Repair on extracted wires, with routing and extraction again after each round.
 proc ::hook_routed_repair {} {
-    global route_report route_iterations routed_setup_margin routed_hold_margin
-    repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    global route_report route_iterations routed_setup_margin routed_hold_margin routed_cap_margin
+    set design_args [expr {$routed_cap_margin > 0 ? [list -design_args [list -cap_margin $routed_cap_margin]] : {}}]
+    repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin {*}$design_args \
         -route_args [list -output_drc $route_report -droute_end_iter $route_iterations]
 }
