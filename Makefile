@@ -77,6 +77,8 @@ $(BUILD)/%/cts.stamp: FORCE
 	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/cts.tcl constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING CLOCK_TREE)
 $(BUILD)/%/global_route.stamp: FORCE
 	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/global_route.tcl constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING CLOCK_TREE ROUTING)
+$(BUILD)/%/guide_route.stamp: FORCE
+	$(call stamp,flow/common.tcl flow/guide_route.tcl,PLACEMENT_AND_ROUTING ROUTING)
 $(BUILD)/%/detail_route.stamp: FORCE
 	$(call stamp,flow/common.tcl $(LAYOUT_HOOKS) flow/detail_route.tcl constraints/$*.sdc constraints/$*_flow.sdc,PLACEMENT_AND_ROUTING ROUTING)
 $(BUILD)/%/repair.stamp: FORCE
@@ -148,7 +150,13 @@ $(BUILD)/%/7_cts.odb: $(BUILD)/%/cts.stamp $(BUILD)/%/6_place.odb
 $(BUILD)/%/8_grt.odb: $(BUILD)/%/global_route.stamp $(BUILD)/%/7_cts.odb
 	$(call layout,$*,flow/global_route.tcl,$(@D)/8_grt.log)
 	@grep -h 'GRT-9010\|GRT-0012' $(@D)/8_grt.log | tail -2
-$(BUILD)/%/9_route.odb: $(BUILD)/%/detail_route.stamp $(BUILD)/%/8_grt.odb
+# The guides for detailed routing: OpenROAD's global route where the level's settings ask for it, else
+# the layout tool's own.
+$(BUILD)/%/reports/8_route.txt: $(BUILD)/%/guide_route.stamp $(BUILD)/%/8_grt.odb
+	LEVEL=$* BUILD=$(BUILD)/$* BUILD_ROOT=$(BUILD) openroad -exit -no_splash -threads $(THREADS) flow/guide_route.tcl \
+	    > $(BUILD)/$*/8_guides.log 2>&1 || { tail -20 $(BUILD)/$*/8_guides.log; exit 1; }
+	@cat $@; grep -h '^global route for guides' $(BUILD)/$*/8_guides.log || true
+$(BUILD)/%/9_route.odb: $(BUILD)/%/detail_route.stamp $(BUILD)/%/8_grt.odb $(BUILD)/%/reports/8_route.txt
 	$(call layout,$*,flow/detail_route.tcl,$(@D)/9_route.log)
 $(BUILD)/%/10_eco_start.odb: $(BUILD)/%/repair.stamp $(BUILD)/%/9_route.odb $$(REPAIR_NEEDS_$$*)
 	$(call layout,$*,flow/eco.tcl,$(@D)/10_eco_start.log,ECO_STEP=repair)
@@ -206,9 +214,10 @@ doc/layout_%.png: $(BUILD)/%/picture.stamp $(BUILD)/%/final.odb $$(BLOCK_LEFS_$$
 	    || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
 	@ls -l $@
 
-# Each level's global-route overflow over its outline, from the router's congestion report.
+# Each level's global-route overflow over its outline, from the congestion report of the route that
+# gave its guides.
 doc/congestion_%.png: scripts/congestion_picture.py $(BUILD)/%/final.odb $$(BLOCK_LEFS_$$*)
-	python3 scripts/congestion_picture.py $(BUILD)/$*/final.def $(BUILD)/$*/reports/8_congestion.rpt $@ \
+	python3 scripts/congestion_picture.py $(BUILD)/$*/final.def $(BUILD)/$*/reports/8_route_congestion.rpt $@ \
 	    $(CELL_LEFS) $(BLOCK_LEFS_$*)
 
 # FLAT TIMING
@@ -227,7 +236,7 @@ CHECK_STAGES_check-targets-$(PARTITION) := $(PARTITION):2_floorplan $(PARTITION)
 # A target that the layout misses is listed with its figure and cause, and the check fails on any other
 # miss, on a listed miss that passes and on a stage that stopped without its lines.
 MISSES_check-targets := tests/cases/targets/misses.txt
-check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/6_place.txt $(BUILD)/$(level)/8_grt.odb)
+check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/6_place.txt $(BUILD)/$(level)/reports/8_route.txt)
 check-targets-$(PARTITION): $(BUILD)/$(PARTITION)/5_scan.odb
 check-targets check-targets-$(PARTITION):
 	@rm -f $(BUILD)/check_targets.txt $(BUILD)/check_targets.missed

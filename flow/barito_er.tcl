@@ -82,10 +82,19 @@ set partition_clock_rounds 4
 set partition_clock_step_guess 0.15
 
 # ROUTING
+# The layout tool's global router ends its rounds once every gcell edge is within its unadjusted
+# tracks, which left the top's strip over the adjusted capacity (run r23). OpenROAD's global router
+# routes the same placement within it, so it gives the top's guides for detailed routing.
+set global_router open
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10                           ;# percent below the rule's ratio
 set route_iterations 64
-set routed_setup_margin 0.05
+# Repair on routed wires sees the extraction's nominal capacitance, which sign-off spreads by 1.12 at the
+# slow corner. With the guides of OpenROAD's route, u_time_base.next[3] into u_link3 read +0.11 ns in the
+# repair's view and -0.11 ns under the spread, and u_link0/bist_fail[1] drove 0.31 pF against its 0.30
+# (run r23), so the top's repair keeps these margins.
+set routed_setup_margin 0.3
+set routed_cap_margin 15                        ;# percent of each capacitance limit
 set routed_hold_margin 0.07
 
 # FINISH

@@ -76,10 +76,13 @@ set macro_clock_stages 6                        ;# buffers at most between tree 
 set clock_insertion_slews {0.0 0.05 0.10 0.15 0.20 0.30}   ;# clock pin slews at which the views give the insertion
 
 # ROUTING
+# The guides for detailed routing come from the layout tool's own global route.
+set global_router own
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10                           ;# percent below the rule's ratio
 set route_iterations 64
 set routed_setup_margin 0.05
+set routed_cap_margin 0                         ;# percent of each capacitance limit
 set routed_hold_margin 0.07
 
 # FINISH

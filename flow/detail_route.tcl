@@ -2,6 +2,13 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_design 8_grt
 file mkdir $build/reports
+# Where OpenROAD's global router routed the level, its guides replace the layout tool's.
+if {$global_router eq "open"} {
+    if {![file readable $build/8_grt_open.guide]} {
+        error "no guides $build/8_grt_open.guide"
+    }
+    read_guides $build/8_grt_open.guide
+}
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/9_route_drc.rpt -droute_end_iter $route_iterations

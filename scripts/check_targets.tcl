@@ -41,10 +41,22 @@ proc overlaps {a b} {
 }
 
 # GLOBAL ROUTE
-# The router's congestion report lists each gcell edge over its adjusted capacity at the end of the
-# global route stage, and an empty report stands for none.
+# The congestion report of the route that gave the level's guides (reports/8_route.txt names the
+# router) lists each gcell edge over its adjusted capacity, and an empty report stands for none. Where
+# the layout tool's own route gave them, its last count in the stage's log must agree; where
+# OpenROAD's did, the total of its final table must.
 if {$stage eq "8_grt"} {
-    set name $build/reports/8_congestion.rpt
+    set name $build/reports/8_route.txt
+    if {![file readable $name]} {
+        error "no router summary $name"
+    }
+    set file [open $name]
+    set summary [read $file]
+    close $file
+    if {![regexp {^router (own|open)\s*$} $summary -> router]} {
+        error "$name: unread line '[string trim $summary]'"
+    }
+    set name $build/reports/8_route_congestion.rpt
     if {![file readable $name]} {
         error "no congestion report $name"
     }
@@ -56,15 +68,28 @@ if {$stage eq "8_grt"} {
     if {$edges != $entries} {
         error "$name: $edges violations but $entries boxes"
     }
-    # The router's own count at the end of the stage, which the report should agree with on none.
-    set file [open $build/8_grt.log]
-    set counts [regexp -all -inline -line {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} [read $file]]
-    close $file
-    set counted [expr {[llength $counts] ? "[lindex $counts end-1] edges over by [lindex $counts end] tracks" : "no edge over"}]
-    if {($edges == 0) != ($counted eq "no edge over")} {
+    if {$router eq "own"} {
+        set file [open $build/8_grt.log]
+        set counts [regexp -all -inline -line {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} [read $file]]
+        close $file
+        set counted [expr {[llength $counts] ? "[lindex $counts end-1] edges over by [lindex $counts end] tracks" : "no edge over"}]
+        set over [llength $counts]
+        set who "the layout tool's global route"
+    } else {
+        set file [open $build/8_guides.log]
+        set log [read $file]
+        close $file
+        if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $log -> tracks]} {
+            error "$build/8_guides.log: no total overflow in the global router's final table"
+        }
+        set counted [expr {$tracks ? "overflow $tracks tracks" : "no overflow"}]
+        set over [expr {$tracks > 0}]
+        set who "OpenROAD's global route"
+    }
+    if {($edges == 0) == $over} {
         error "the congestion report ($edges edges) and the router's log ($counted) disagree"
     }
-    result [expr {$edges == 0}] "global route: $edges gcell edges in the congestion report, the router's last count $counted (target none)"
+    result [expr {$edges == 0}] "global route: $who gave the guides, $edges gcell edges in its congestion report, its last count $counted (target none)"
     finish
 }
 

@@ -30,7 +30,7 @@ def read_def(path, lef_sizes):
 
 def read_congestion(path):
     text = open(path).read()
-    found = re.findall(r"violation type: (\w+) congestion.*?comment: capacity:(\d+) usage:(\d+) congestion:(\d+)"
+    found = re.findall(r"violation type: (\w+) congestion.*?comment: capacity:(\d+) usage:(\d+) (?:congestion|overflow):(\d+)"
                        r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text, re.S)
     if "violation type" in text and not found:
         raise SystemExit(f"{path}: no congestion entry could be read")
