@@ -272,3 +272,13 @@ and holds the figures that later runs are compared with.
      - none and 1,982 edges, cleared
      - 0
      - 283,545, 193,546 (sign-off)
+   * - `r23 <r23_global_route.rst>`_
+     - 41260ed
+     - both
+     - the top's guides from OpenROAD's global route, ``make signoff`` from a fresh clone: SIGNOFF PASS at both levels, every own check passing, no target miss; release bars and hand-off not run on it
+     - +0.472, +0.251 (sign-off)
+     - 0
+     - +0.106, +0.119
+     - none and none
+     - 0
+     - 283,545, 193,872 (sign-off)

@@ -26,19 +26,19 @@ barito_er_125,bench_link_cycles_per_event,2
 barito_er_125,bench_random_cycles_per_event,2
 barito_er_125,bench_window_from_ns,5636
 barito_er_125,bench_window_to_ns,37636
-barito_er_125,cell_area_um2,193546
+barito_er_125,cell_area_um2,193872
 barito_er_125,core_area_um2,4.02655e+06
 barito_er_125,die_area_um2,4.20618e+06
 barito_er_125,excepted_endpoints,16
 barito_er_125,exceptions,6
-barito_er_125,hold_slack_ns,0.101209
+barito_er_125,hold_slack_ns,0.119399
 barito_er_125,max_delays_ns,4
 barito_er_125,period_ns,8
-barito_er_125,power_mw,73.2787
-barito_er_125,setup_slack_ns,0.290281
+barito_er_125,power_mw,73.3324
+barito_er_125,setup_slack_ns,0.250867
 barito_er_125,synth_cells,7942
 barito_er_125,timed_endpoints,19485
-barito_er_125,wire_length_um,983232
+barito_er_125,wire_length_um,1.03877e+06
 barito_er_eco,bench_bist_cycles,10259
 barito_er_eco,bench_late_forwarded,0
 barito_er_eco,bench_latency_cycles,10

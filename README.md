@@ -75,6 +75,19 @@ levels. SRAM timing uses the kit's Liberty views of the macros.
 
 ## Status of release 2.0
 
+Run r23 (`runs/r23_global_route.rst`): at commit 41260ed the top's guides for
+detailed routing come from OpenROAD's global router, which routes the top with
+no overflow where the layout tool's router ended with 1,982 gcell edges over
+the adjusted capacity. `make signoff SIGNOFF_FLAGS=--record` from a fresh
+clone of that commit gave SIGNOFF PASS at both levels and every own check
+passing with no listed target miss (top setup +0.251 ns, hold +0.119 ns; port
+clocks furthest 0.083 ns slow, 0.076 ns fast). CI passed in 11.5 minutes from
+a fresh clone of commit 41260ed. The release bars, the hand-off views, the
+pictures and `make release-1.2` were not run on that layout, so the released
+layout stays that of run r22 below until they are; the table and the items
+below are run r22's, and its overflow item is closed at run r23's layout.
+
+
 Closed:
 
 - Run r22 built both levels from a fresh clone and gave SIGNOFF PASS at
