@@ -282,3 +282,13 @@ and holds the figures that later runs are compared with.
      - none and none
      - 0
      - 283,545, 193,872 (sign-off)
+   * - `r24 <r24_release.rst>`_
+     - 1885a9f
+     - both
+     - release 2.0, ``make signoff`` from a fresh clone on an empty machine: SIGNOFF PASS at both levels, every own check passing, no target miss, ``runs/signoff.csv`` equal to run r23's; release bars FAIL at the partition on its own bench's mutant figure alone, PASS at the top; hand-off read back with no miss
+     - +0.472, +0.251 (sign-off)
+     - 0
+     - +0.106, +0.119
+     - none and none
+     - 0
+     - 283,545, 193,872 (sign-off)
