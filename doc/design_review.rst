@@ -178,7 +178,9 @@ each row names the run or check that covers it. The runs are described in
      - The partition's west pins stand in stream order, input 0 to the north.
        The overflow left sits beside the two middle routing SRAMs, where the
        streams that cross the middle of the column pass.
-     - runs r08 and r09, and ``doc/congestion_barito_er.png`` (``make pictures``)
+     - runs r08 and r09, and ``doc/congestion_barito_er.png`` (``make pictures``);
+       at release 2.0 the top's guides come from OpenROAD's global route,
+       with no overflow (runs r23 and r24)
    * - C4
      - Modes ``func`` and ``bist`` read the same constraints and time the same
        paths.
@@ -441,7 +443,8 @@ it.
        leaves 187 um beside each instead of 142 um. Fences for the input
        units were tried and made it worse.
      - ``make track-budget``; runs r19 and r20 with the congestion pictures
-       before and after. The overflow is not closed
+       before and after. The overflow closed at run r23, when the top's
+       guides came from OpenROAD's global route (run r24: no overflow)
 
 Release 2.0 closure
 -------------------
@@ -470,7 +473,8 @@ came from it. Each row names the run or check that covers it.
        budget names each row by the SRAM that it cuts.
      - ``make track-budget`` on each candidate and the global route after
        it (run r21); margins +111, +58, +62 and +156 of 494 tracks at the
-       closure's layout. The global-route overflow is not closed
+       closure's layout and at the release layout (run r24). The global-route
+       overflow closed at run r23 (``runs/r24_congestion_barito_er.png``)
    * - F6
      - The second bench does not count under the release bars, where the
        design's own bench scores 25 of 30 at the partition, so a release that
@@ -482,7 +486,8 @@ came from it. Each row names the run or check that covers it.
        second bench's cases move into the design's own bench when its lock
        is lifted.
      - the release run and one ``signoff run --release`` of each level
-       (run r22)
+       (runs r22 and r24; at run r24 the partition's bars fail on 25 of 30
+       by its own bench alone, the top's pass)
    * - F7
      - Removing ``link_next`` gives back about 0.5 ns on the ``time_sync``
        path into ``next`` as well as 0.15 ns into the partitions.

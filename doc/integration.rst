@@ -163,9 +163,9 @@ the die's grid feeds every TopMetal2 strap. TopMetal2 is the kit's top metal,
 so the straps are joined on TopMetal2 itself. Any drop along them or in the
 die's grid comes on top of the block's 3% and is the die's to budget. In the
 assembly, a partition's own drop and the top's drop at its pins together come
-to 0.421% of the supply on ``VDD`` and 0.379% on ``VSS`` at 8.000 ns (run r22),
+to 0.433% of the supply on ``VDD`` and 0.391% on ``VSS`` at 8.000 ns (run r24),
 against 0.171% and 0.148% at release 1.1 (run r14). The top's share rose from
-0.108% (run r20) to 0.303% at the slow supply, since release 2.0 keeps only the
+0.108% (run r20) to 0.315% at the slow supply (run r24), since release 2.0 keeps only the
 end straps of TopMetal1 over the west strip to free its routing tracks.
 
 Clock
@@ -185,18 +185,18 @@ insertion delay, than the die's registers that exchange data with the block.
      - earliest register (ns)
      - latest register (ns)
    * - slow
-     - 0.782
-     - 1.554
+     - 0.786
+     - 1.562
    * - typ
-     - 0.484
-     - 0.993
+     - 0.483
+     - 0.995
    * - fast
-     - 0.321
-     - 0.679
+     - 0.317
+     - 0.677
 
 These are the rising-edge figures of the ``barito_er`` timing views at zero
 input transition, from the read-back of the release 2.0 views built on the
-layout of run r22 (release 1.1: 1.638 to 1.878 ns at the slow corner, run r14). The earliest
+layout of run r24 (release 1.1: 1.638 to 1.878 ns at the slow corner, run r14). The earliest
 arrivals are the SRAM clock pins, which release 2.0 clocks about 0.6 ns ahead
 of the registers by design (specification, section *SRAM clock*). The
 registers themselves lie within the last 0.3 ns of each range.

@@ -672,14 +672,29 @@ the band. At the closure's layout:
      - +156
      - +124 of 473
 
-Every row keeps at least 11% of its tracks in hand. The global route of the
-top still ends with gcell edges over the adjusted capacity beside
-``u_input1`` and ``u_input2`` (1,982 edges, 2,278 tracks, against 2,435 and
-4,779 at run r20), each within its unadjusted tracks. Between the trials of run
-r21 the overflow moved between 1,254 and 2,028 edges while the budget's worst
-margin moved the other way, so it follows the wiring of the cells placed in the
-gap beside each SRAM, which take Metal2 for their pins, and not the nets that
-cross the rows. The detailed router clears it.
+Every row keeps at least 11% of its tracks in hand. With the layout tool's
+own global router the top's route still ended with gcell edges over the
+adjusted capacity beside ``u_input1`` and ``u_input2`` (1,982 edges, 2,278
+tracks, against 2,435 and 4,779 at run r20), each within its unadjusted tracks.
+Between the trials of run r21 that overflow moved between 1,254 and 2,028 edges
+while the budget's worst margin moved the other way. Run r23 found the cause
+in the router: it ends its rounds once every edge is within its unadjusted
+tracks, whatever number of rounds it is given, and its count moves by tens of
+percent on changes that do not change capacity. OpenROAD's global router,
+given the same repaired placement, layers and adjustments, routes the top with
+no overflow on any layer, and the detailed router clears its guides with no
+marker. The top's guides therefore come from that route (``global_router
+open`` in the top's settings, ``flow/guide_route.tcl``), and the target check
+reads its congestion report and its final table's count. The partition keeps
+the layout tool's own route, which has no overflow.
+
+The guides' wires are longer than those that the routed repair estimates, and
+sign-off spreads the extracted capacitance by 12% at the slow corner. The
+top's routed repair therefore keeps 0.3 ns of setup and 15% of each
+capacitance limit in hand (``routed_setup_margin`` and ``routed_cap_margin``);
+without them the time base's path into ``u_link3`` read -0.11 ns at sign-off
+and one BIST output net 0.31 pF (run r23). The partition keeps 0.05 ns and no
+capacitance margin.
 
 Partitions route signals on Metal1 to Metal5 with their grid on Metal5 and
 TopMetal1. The top routes signals up to Metal5 and power on TopMetal1 and
@@ -794,7 +809,7 @@ partitions and the top. The specification plans about 76,500 cells as placed,
 about 16,000 in each partition and 12,500 at the top, and lets the queue depth
 move between 40 and 64. Release 1.x took ``QUEUE_DEPTH`` 43 from the placed
 counts at depths 40, 42, 43 and 48 (run r08), and the locked testbench of
-release 2.0 keeps it. The release layout of release 2.0 (run r22) holds:
+release 2.0 keeps it. The release layout of release 2.0 (run r24) holds:
 
 .. list-table::
    :header-rows: 1
@@ -811,21 +826,21 @@ release 2.0 keeps it. The release layout of release 2.0 (run r22) holds:
      - 40
    * - top
      - 7,942
-     - 11,275
+     - 11,319
      - 128
      - 32
    * - four partitions and the top
      - 63,174
-     - 77,375
+     - 77,419
      - 768
      - 192
 
-That is 1.1% above the plan's 76,500, and 655 cells above release 1.2's
+That is 1.2% above the plan's 76,500, and 699 cells above release 1.2's
 76,720. A partition holds 292 cells more than in release 1.2. Its changes
 that add cells are the two deadline compares of every queue entry against the
 current time and the next, the partition's copy of the current time, the
 buffers that hang the two SRAMs' clock pins on the tree, and the repair for a
-shorter period. The top holds 513 cells fewer. Its AHB-Lite decode in the address phase took
+shorter period. The top holds 469 cells fewer. Its AHB-Lite decode in the address phase took
 its synthesis from 7,639 to 7,535 cells at the first freeze, and the answer
 buses' masks and kept chain links then brought it to 7,942. Between synthesis and placement a level gains the clock tree, the
 hold and timing repair buffers and the tie cells of its flip-flops, and the

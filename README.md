@@ -21,24 +21,26 @@ global-route congestion).
 Release 2.0, the 125 MHz grade, is the released design: the same fabric with
 `clk` at 8.000 ns in func and bist (40 ns in shift), and a new layout of both
 levels from the RTL frozen at commit 65ce036 (specification, section *RTL
-freeze*). Its layout is that of commit dd9349d, built from a fresh clone with
-an empty build folder in run r22, where `signoff/barito_link_125.toml` and
-`signoff/barito_er_125.toml` gave SIGNOFF PASS at both levels with nothing
-pending. One target of its plan is missed (the top's global-route overflow,
-below), so release 2.0 is not signed off against its own plan. The hand-off
-views of that layout were built at commit d9353bd and read back with no miss.
+freeze*). It is signed off at commit 1885a9f in run r24
+(`runs/r24_release.rst`): `make signoff SIGNOFF_FLAGS=--record` from a fresh
+clone with an empty build folder gave SIGNOFF PASS with
+`signoff/barito_link_125.toml` and `signoff/barito_er_125.toml`, with nothing
+pending, every own check passing and no target of the plan missed. The flow
+of commit 1885a9f is that of commit 41260ed (run r23, which gave the same
+figures); the hand-off views of run r24's layout were built and read back with
+no miss.
 
 Release 1.2 (115.2 MHz, `clk` at 8.680 ns) is the previous release. Its layout
 is that of commit 34527f4, signed off in run r16. `make release-1.2` builds that
 commit's tree into `build/release_1.2/` and holds each level's DEF and GDS to
-run r16's sums in `runs/r16_layout.sha1`. Its configurations
+run r16's sums in `runs/r16_layout.sha1` (run r24: equal). Its configurations
 `signoff/barito_link_eco.toml` and `signoff/barito_er_eco.toml` run there, in
 its own tree.
 
 ## Targets and results
 
-Release 2.0 figures are those of run r22, `make signoff SIGNOFF_FLAGS=--record`
-from a fresh clone of commit dd9349d: the sign-off command at both levels and
+Release 2.0 figures are those of run r24, `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of commit 1885a9f: the sign-off command at both levels and
 the project's own checks on the same routed netlists. Release 1.2 figures are
 those of run r16. Slack is at the slow corner for setup and the fast corner
 for hold, with extracted parasitics, 5% OCV and the specification's
@@ -47,24 +49,24 @@ routed database except filler cells, spare cells and their tie cells.
 
 | target | specification | 2.0 partition | 2.0 top | 2.0 flat, both levels | release 1.2 (r16), flat |
 |---|---|---|---|---|---|
-| clock, func and bist | 8.000 ns (1.2: 8.680 ns) | setup +0.472 ns, hold +0.106 ns | setup +0.290 ns, hold +0.101 ns | setup +0.166 ns, hold +0.038 ns | setup +0.489 ns, hold +0.054 ns |
-| clock, shift | 40 ns | passed | passed | setup +23.64 ns, hold +0.038 ns | setup +22.73 ns, hold +0.054 ns |
+| clock, func and bist | 8.000 ns (1.2: 8.680 ns) | setup +0.472 ns, hold +0.106 ns | setup +0.251 ns, hold +0.119 ns | setup +0.192 ns, hold +0.051 ns | setup +0.489 ns, hold +0.054 ns |
+| clock, shift | 40 ns | passed | passed | setup +23.45 ns, hold +0.051 ns | setup +22.73 ns, hold +0.054 ns |
 | latency, west input to east output | at most 11 cycles | | 10 cycles | | 10 cycles |
 | link throughput, sustained workload | one event every 2 cycles | | 2.000 cycles per event | | 2.000 |
 | late events forwarded | none | | 0 | | 0 |
 | BIST, all 12 macros | under 20,000 cycles | | 10,259, pass (RTL, assembled netlist, and timed at both corners) | | 10,259 |
-| static IR drop per rail | 3%, shared as 1.5% at each level | 0.107% | 0.246% | 0.421%, partition fed at the top's crossings plus the top | 0.171% |
+| static IR drop per rail | 3%, shared as 1.5% at each level | 0.107% | 0.255% | 0.433% (VDD), partition fed at the top's crossings plus the top | 0.171% |
 | utilization at the floorplan | 53% | 53.0% | 53.1% | | 53.0%, 53.5% |
 | channels between partitions | at most 30 um | | 20.16 um | | 20.16 um |
 | scan chains within 15% of their mean | 10 chains | 2 x 1,141 flops, 0% | 879 and 878 flops, 0.1% | | 0%, 0% |
-| port-register clock arrival, both levels together | within about 0.1 ns of the joint mean (plan) | | | furthest 0.094 ns slow, 0.076 ns fast | furthest 0.069 ns |
-| memory paths: slack, test cells | positive, none | +0.645 ns, none | +0.903 ns, none | | +0.756 ns, +1.040 ns |
+| port-register clock arrival, both levels together | within about 0.1 ns of the joint mean (plan) | | | furthest 0.083 ns slow, 0.076 ns fast | furthest 0.069 ns |
+| memory paths: slack, test cells | positive, none | +0.645 ns, none | +0.847 ns, none | | +0.756 ns, +1.040 ns |
 | track budget of the top's SRAM rows | positive, about 5% in hand (plan) | | +111, +58, +62, +156 of 494 tracks | | |
-| global-route overflow | none (a target of release 2.0) | none | 1,982 gcell edges, 2,278 tracks: missed | | 2 and 2,297 edges |
+| global-route overflow | none (a target of release 2.0) | none | none | | 2 and 2,297 edges |
 | DRC, LVS, router, antennas | clean | clean | clean | | clean |
 | mutants, both benches | 85% of 30, 70% of 20 in control | 96.7%, 95% | 90%, 95% | | passed |
 | mutants, the design's own bench (the release bars) | as above | 83.3%: missed | 90%, 95% | | passed |
-| cells, functional, as placed | about 16,000 and 12,500, 76,500 in all | 16,525 (13,808 after synthesis) | 11,275 (7,942) | 77,375 | 76,720 |
+| cells, functional, as placed | about 16,000 and 12,500, 76,500 in all | 16,525 (13,808 after synthesis) | 11,319 (7,942) | 77,419 | 76,720 |
 | spare cells | | 160, with 40 tie cells | 128, with 32 tie cells | 768 | 768 |
 | die | 3:2 | 2075.52 x 391.86 um | 2511.84 x 1674.54 um (4.206 mm2) | | 4.150 mm2 |
 | power, sustained workload at the period | | 14.96 mW | 73.3 mW with the partitions | | 65.7 mW |
@@ -75,30 +77,23 @@ levels. SRAM timing uses the kit's Liberty views of the macros.
 
 ## Status of release 2.0
 
-Run r23 (`runs/r23_global_route.rst`): at commit 41260ed the top's guides for
-detailed routing come from OpenROAD's global router, which routes the top with
-no overflow where the layout tool's router ended with 1,982 gcell edges over
-the adjusted capacity. `make signoff SIGNOFF_FLAGS=--record` from a fresh
-clone of that commit gave SIGNOFF PASS at both levels and every own check
-passing with no listed target miss (top setup +0.251 ns, hold +0.119 ns; port
-clocks furthest 0.083 ns slow, 0.076 ns fast). CI passed in 11.5 minutes from
-a fresh clone of commit 41260ed. The release bars, the hand-off views, the
-pictures and `make release-1.2` were not run on that layout, so the released
-layout stays that of run r22 below until they are; the table and the items
-below are run r22's, and its overflow item is closed at run r23's layout.
-
-
 Closed:
 
-- Run r22 built both levels from a fresh clone and gave SIGNOFF PASS at
+- Run r24 built both levels from a fresh clone and gave SIGNOFF PASS at
   `barito_link_125` (28 passed) and `barito_er_125` (29 passed, with its
   levels check) with nothing pending, and every own check passed: flat timing
   in every mode and corner, the port-register clocks, the assembly IR drop,
   the memory paths with no test cells, the scan shift through all ten chains,
   the four-state reset simulation, BIST on the assembled netlist, every
-  testbench run with the queue-order assertion, and the timed gate-level runs
-  of BIST, scan with capture and the workload at 8.000 ns at both corners. The
-  target check passed every line but the listed overflow miss below.
+  testbench run with the queue-order assertion, the target check with no
+  listed miss, and the timed gate-level runs of BIST, scan with capture and
+  the workload at 8.000 ns at both corners.
+- The top's global route has no overflow. The layout tool's global router
+  ends its rounds once every gcell edge is within its unadjusted tracks and
+  left 1,982 edges over the adjusted capacity (run r22); OpenROAD's global
+  router routes the same repaired placement with none, and its guides go to
+  the detailed router (run r23, specification, *West strip*). The target
+  check reads that route's report and final count.
 - The partition's mutant bar is met with a second testbench of the top
   (`tests/extra_bench/`, `[[extra_bench]]` in both 2.0 configurations). Its
   cases take entries of key 0 and 1 at steps of zero, one and two, turn a full
@@ -108,9 +103,10 @@ Closed:
   The sign-off counts an extra bench for mutants and coverage but not under
   `--release`, where the design's own bench binds. The cases move into the
   design's own bench once its lock is lifted after release 2.0.
-- The port registers of both levels lie within 0.094 ns of their joint mean
-  (0.230 ns at run r20). The routed top brings each partition's clock pin to
-  the top registers' mean (specification, *Partition clock pins*).
+- The port registers of both levels lie within 0.083 ns of their joint mean
+  at the slow corner (0.230 ns at run r20). The routed top brings each
+  partition's clock pin to the top registers' mean (specification, *Partition
+  clock pins*).
 - The west strip's second design: the configuration answers share two buses,
   the grid keeps only the strip's end straps, and the partitions take
   `time_next` from the time base's own register again. The track budget of
@@ -118,23 +114,20 @@ Closed:
   at run r20 (run r21, specification, *West strip*). The new answer path is
   proved equal to release 1.2's at the AHB-Lite pins (`make
   check-release-answers`), and its changed lines have mutants.
+- The hand-off views of run r24's layout (GDS, LEF, Liberty at three corners
+  in func and shift, netlists, SPEF at three corners, SDC by mode, pin orders)
+  were written by `make handoff` and read back with no miss.
 - Review findings F1 to F9 each have a row and a check or run in
   `doc/design_review.rst`.
 
 Open, with the figure and the cause:
 
-- The top's global route ends with 1,982 gcell edges over the adjusted
-  capacity (2,278 tracks) beside `u_input1` and `u_input2`, where the target
-  is none (2,435 edges and 4,779 tracks at run r20). Every edge lies within its
-  unadjusted tracks, and the detailed router clears them. Across the layouts
-  of run r21 the overflow moved between 1,254 and 2,028 edges while the
-  budget's margins moved the other way, so it follows the wiring of the cells
-  in the gap beside each SRAM and not the nets that cross the rows. The miss
-  is listed in `tests/cases/targets/misses.txt`, which the target check reads.
-- The release bars (`signoff run --release`, run r22) fail at the partition on
+- The release bars (`signoff run --release`, run r24) fail at the partition on
   the design's own bench's mutant figure alone, 25 of 30 (83.3%, bar 85%), as
-  review F6 expects. The top's release run passed (26 of 30 by its own bench),
-  its levels check reading the partition's ordinary run.
+  review F6 expects: under `--release` the second bench does not count. The
+  top's release run passed (27 of 30 by its own bench), its levels check
+  reading the partition's ordinary run. This stays open until the second
+  bench's cases move into the design's own bench.
 
 Not checked, with the reason:
 
@@ -145,6 +138,8 @@ Not checked, with the reason:
 - The inside of the kit's SRAMs, which DRC and LVS take as black boxes.
 - Power leaves glitch power out, since its activity comes from a run without
   cell delays.
+- The kit's extra DRC rules under `--release`, which the sign-off leaves out
+  above 10,000 cells; they ran in the ordinary runs at both levels.
 - The top's mutant survivors 1, 12 and 98 of the second bench are listed by
   reasoning alone, without a proof.
 
