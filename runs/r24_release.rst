@@ -202,6 +202,15 @@ log copied):
 - the router summary ``router fast``: ``unread line 'router fast'``, exit 1;
 - the copy unchanged: ``check pass``, exit 0.
 
+CI
+--
+
+``.ci/run`` under ``env -i`` with an empty HOME, from a fresh clone of commit
+9e25ec1 (this record's commit, whose build is that of commit 1885a9f) with an
+empty build folder, passed all seven steps in 417 seconds::
+
+    ci: 7 passed, 0 failed
+
 Not checked
 -----------
 

@@ -28,7 +28,9 @@ clone with an empty build folder gave SIGNOFF PASS with
 pending, every own check passing and no target of the plan missed. The flow
 of commit 1885a9f is that of commit 41260ed (run r23, which gave the same
 figures); the hand-off views of run r24's layout were built and read back with
-no miss.
+no miss. The release bars (`signoff run --release`) pass at the top and fail
+at the partition on the design's own bench's mutant figure alone, which is
+open below.
 
 Release 1.2 (115.2 MHz, `clk` at 8.680 ns) is the previous release. Its layout
 is that of commit 34527f4, signed off in run r16. `make release-1.2` builds that
@@ -184,8 +186,9 @@ failed.
 
 `make signoff` compares the sign-off figures with `runs/signoff.csv`. After a
 change that moves them, `make signoff SIGNOFF_FLAGS=--record` writes them
-again, and the file is committed with the run's record. CI took 12 minutes
-from a fresh clone at commit 5b39193, beside a sign-off run.
+again, and the file is committed with the run's record. CI took 7 minutes
+(417 s, with an empty HOME) from a fresh clone at commit 9e25ec1, on the
+machine of run r24, with both testbenches of release 2.0.
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes.
