@@ -3,15 +3,15 @@ SIM_THREADS ?= 4
 SIM_PERIOD_NS ?= 8.0
 SIM_SEED ?= 1
 
-# The release's sources, which make copies with the patches of eco/ applied. SIM_ROOT=. runs the
-# frozen sources.
+# The release's sources, which make copies with the patches of eco/ applied (release 2.x has none, so
+# the copy equals the tree). SIM_ROOT=. runs the tree itself.
 SIM_ROOT ?= $(SOURCES)
 BENCH_TOP = barito_er_tb
 BENCH_INCLUDE = $(SIM_ROOT)/tb
 BENCH_SOURCES = $(SIM_ROOT)/model/barito_model.sv $(SIM_ROOT)/tb/ahb_bench_slave.sv $(SIM_ROOT)/tb/barito_er_tb.sv
 # Assertions on the queue's own state, bound into the RTL. The sign-off bench may not look inside the
-# design, so they are not among its files and run only here, with the patches of release 1.2.
-BENCH_CHECKS = $(if $(and $(filter $(SOURCES),$(SIM_ROOT)),$(ECO_PATCHES)),$(SIM_ROOT)/tb/barito_queue_check.sv)
+# design, so they are not among its files and run only here.
+BENCH_CHECKS = $(SIM_ROOT)/tb/barito_queue_check.sv
 BENCH_MODELS = $(SIM_ROOT)/tb/models/barito_sram_model.v \
                $(SIM_ROOT)/tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
                $(SIM_ROOT)/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v
@@ -19,8 +19,7 @@ KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcel
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 RTL_SOURCES ?= $(addprefix $(SIM_ROOT)/,$(RTL))
 
-BENCH_RUNS = workload latency bist bist_fault bist_traffic random reset expiry starve timesync table \
-             $(if $(filter $(SOURCES),$(SIM_ROOT)),$(if $(ECO_PATCHES),counters))
+BENCH_RUNS = workload latency bist bist_fault bist_traffic random reset expiry starve timesync table counters
 RUN_ARGS_bist_fault = +sram_short=5ac3 +sram_stuck1=3c5a
 RUN_ARGS_random = +seed=$(SIM_SEED)
 
