@@ -3,6 +3,7 @@ package barito_model;
   // EVENT FIELDS AND LATENESS
 
   localparam int LATENCY_CYCLES = 10;
+  localparam int INSERT_CYCLE = 8;   // sorted insert, counted from the input transfer
   localparam int AHB_MAX_CYCLES = 16;
   localparam int BIST_OPS_PER_PASS = 5 * 512;
 
@@ -303,6 +304,147 @@ package barito_model;
     endfunction
   endclass
 
+  // READ-TO-CLEAR COUNTERS
+
+  localparam longint UNBOUNDED = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // Cycles from the end of an access's data phase back to the last cycle whose events it returns
+  // (read) or discards (write).
+  localparam int LINK_READ_LAG = 5;
+  localparam int LINK_WRITE_LAG = 4;
+  localparam int TOP_READ_LAG = 1;
+  localparam int TOP_WRITE_LAG = 1;
+
+  // One counter as the bench sees it. Every event is counted in one cycle of its window
+  // (first to last, last UNBOUNDED while the bench cannot bound it). An access moves the boundary,
+  // the last cycle whose events it returned or discarded, and the count of events up to the
+  // boundary is known as a range, because a write returns nothing.
+  class event_counter;
+    string name;
+    int read_lag;
+    int write_lag;
+    longint first[$];
+    longint last[$];
+    int settled;             // events counted by the boundary, taken off the lists
+    longint boundary;
+    longint low;
+    longint high;
+    longint returned;        // sum of all reads since reset
+    int reads;
+    int writes;
+
+    function new(string counter_name, int read_back, int write_back);
+      name = counter_name;
+      read_lag = read_back;
+      write_lag = write_back;
+      clear(0);
+    endfunction
+
+    function void clear(longint at);
+      first.delete();
+      last.delete();
+      settled = 0;
+      boundary = at - 1;
+      low = 0;
+      high = 0;
+      returned = 0;
+      reads = 0;
+      writes = 0;
+    endfunction
+
+    function void add(longint from, longint to = UNBOUNDED);
+      first.push_back(from);
+      last.push_back(to);
+    endfunction
+
+    // Every event known so far has been counted by cycle at.
+    function void settle(longint at);
+      foreach (last[i])
+        if (last[i] > at)
+          last[i] = first[i] > at ? first[i] : at;
+    endfunction
+
+    function longint counted_low(longint at);
+      longint count;
+      count = settled;
+      foreach (last[i])
+        if (last[i] <= at)
+          count++;
+      return count;
+    endfunction
+
+    function longint counted_high(longint at);
+      longint count;
+      count = settled;
+      foreach (first[i])
+        if (first[i] <= at)
+          count++;
+      return count;
+    endfunction
+
+    // Events counted by cycle at that no access has returned or discarded, at the least.
+    function longint owed(longint at);
+      return counted_low(at) - high;
+    endfunction
+
+    function void prune();
+      for (int i = last.size() - 1; i >= 0; i--)
+        if (last[i] <= boundary) begin
+          settled++;
+          first.delete(i);
+          last.delete(i);
+        end
+    endfunction
+
+    // Empty string when a read whose data phase ended in cycle end_cycle may return value.
+    function string read(logic [31:0] value, longint end_cycle);
+      longint edge_cycle;
+      longint new_low;
+      longint new_high;
+      longint least;
+      longint most;
+      string  problem;
+      edge_cycle = end_cycle - read_lag;
+      new_low = counted_low(edge_cycle);
+      new_high = counted_high(edge_cycle);
+      least = new_low - high < 0 ? 0 : new_low - high;
+      most = new_high - low;
+      problem = "";
+      if (longint'(value) < least || longint'(value) > most)
+        problem = least == most ? $sformatf("%s reads %0d, expected %0d", name, value, least)
+                                : $sformatf("%s reads %0d, expected %0d to %0d", name, value, least, most);
+      // After a wrong read the count is taken as the bench's own, so that each later read is judged
+      // on its own events.
+      if (problem == "") begin
+        if (low + longint'(value) > new_low)
+          new_low = low + longint'(value);
+        if (high + longint'(value) < new_high)
+          new_high = high + longint'(value);
+      end
+      boundary = edge_cycle;
+      low = new_low;
+      high = new_high;
+      returned += longint'(value);
+      reads++;
+      prune();
+      return problem;
+    endfunction
+
+    function void write(longint end_cycle);
+      longint edge_cycle;
+      longint new_low;
+      longint new_high;
+      edge_cycle = end_cycle - write_lag;
+      new_low = counted_low(edge_cycle);
+      new_high = counted_high(edge_cycle);
+      boundary = edge_cycle;
+      low = new_low > low ? new_low : low;
+      high = new_high > low ? new_high : low;
+      writes++;
+      prune();
+    endfunction
+  endclass
+
   // LINK SCOREBOARD
 
   typedef struct {
@@ -332,6 +474,7 @@ package barito_model;
     int compared;
     int compared_equal;
     logic [31:0] last_late_word;
+    pending_t newly_late[$];   // the events that age() found late, for the drop counter
 
     function new(int link_index);
       link = link_index;
@@ -346,6 +489,7 @@ package barito_model;
       sent = 0;
       withdrawn = 0;
       late_sent = 0;
+      newly_late.delete();
       compared = 0;
       compared_equal = 0;
     endfunction
@@ -366,15 +510,16 @@ package barito_model;
     // Lateness of every waiting event in the cycle that ends now. An event
     // accepted in this cycle is judged from the next cycle on.
     function int age(logic [11:0] now, longint cycle);
-      int newly_late;
-      newly_late = 0;
+      int count;
+      count = 0;
       foreach (pending[i])
         if (!pending[i].late && pending[i].accepted < cycle && is_late(pending[i].deadline, now)) begin
           pending[i].late = 1;
-          newly_late++;
+          count++;
           last_late_word = pending[i].word;
+          newly_late.push_back(pending[i]);
         end
-      return newly_late;
+      return count;
     endfunction
 
     function int find_shown();

@@ -169,9 +169,6 @@ module barito_er_tb;
 
   longint     port_seq [4];
   int         unrouted [4];
-  int         unrouted_base [4];
-  int         late_base [4];
-  int         sent_base [4];
   int         accepted_count [4];
   longint     last_accept [4];
 
@@ -196,6 +193,19 @@ module barito_er_tb;
   int         ready_mode [4];
   bit         manual_ready [4];   // applied one edge later in READY_MANUAL
   int         ready_percent = 100;
+
+  // COUNTERS
+
+  event_counter late_counter [4];
+  event_counter sent_counter [4];
+  event_counter unrouted_counter [4];
+  bit           unrouted_exact [4];   // the port is known not to stall
+  bit           insert_exact [4];     // the link inserts without contention
+  longint       accept_log [4][$];
+  longint       time_unknown_last = -1;
+  longint       done_cycle = -1;      // the last cycle that the bench has judged
+  longint       transfer_log [4][$];
+  longint       withdraw_log [4][$];
 
   // INPUT DRIVERS
 
@@ -350,11 +360,11 @@ module barito_er_tb;
       boards[k].clear();
     for (int port = 0; port < 4; port++) begin
       unrouted[port] = 0;
-      unrouted_base[port] = 0;
-      late_base[port] = 0;
-      sent_base[port] = 0;
       held[port] = 0;
       after_transfer[port] = 0;
+      late_counter[port].clear(cycle);
+      sent_counter[port].clear(cycle);
+      unrouted_counter[port].clear(cycle);
     end
   endtask
 
@@ -366,13 +376,16 @@ module barito_er_tb;
       $display("trace %0d in%0d takes %08h now %0d", at, port, data, now_at(at));
     label = label_of(data);
     accepted_count[port]++;
+    accept_log[port].push_back(at);
     last_accept[port] = at;
     if (!shadow.route(port, label, mask)) begin
       fail($sformatf("bench sent label %0d on port %0d without a known route", label, port));
       return;
     end
-    if (mask == 4'd0)
+    if (mask == 4'd0) begin
       unrouted[port]++;
+      unrouted_counter[port].add(at + 3, unrouted_exact[port] ? at + 3 : UNBOUNDED);
+    end
     for (int link = 0; link < 4; link++) begin
       if (mask[link]) begin
         if (!shadow.translate(link, label, synapse))
@@ -381,6 +394,41 @@ module barito_er_tb;
       end
     end
     port_seq[port]++;
+  endfunction
+
+  // COUNTED EVENTS
+
+  // A late event is dropped at its insertion, in cycle INSERT_CYCLE after its input transfer at the
+  // earliest, or later at the head of the queue. A held link event is counted at its withdrawal
+  // instead. An event that the output register takes in the cycle before it turns late is withdrawn
+  // without being shown, so the window opens one cycle before the bench sees the event late.
+  function automatic void count_late_events(int link, longint at);
+    pending_t item;
+    longint   from;
+    while (boards[link].newly_late.size() > 0) begin
+      item = boards[link].newly_late.pop_front();
+      if (item.shown)
+        continue;
+      from = item.accepted + INSERT_CYCLE;
+      if (at > time_unknown_last + 1 && at - 1 > from)
+        from = at - 1;
+      if (insert_exact[link] && at == item.accepted + 1)
+        late_counter[link].add(from, from);
+      else
+        late_counter[link].add(from);
+    end
+  endfunction
+
+  function automatic event_counter counter_at(logic [15:0] addr);
+    target_t target;
+    target = decode(addr);
+    if (target.region == REGION_LINK_REG && target.offset == LINK_LATE_DROPS)
+      return late_counter[target.index];
+    if (target.region == REGION_LINK_REG && target.offset == LINK_SENT)
+      return sent_counter[target.index];
+    if (target.region == REGION_TOP_REG && target.offset >= TOP_UNROUTED && target.offset < TOP_UNROUTED + 16)
+      return unrouted_counter[(target.offset - TOP_UNROUTED) / 4];
+    return null;
   endfunction
 
   // LINK MONITOR
@@ -420,6 +468,8 @@ module barito_er_tb;
       end else if (index >= 0) begin
         if (!boards[link].pending[index].late)
           fail($sformatf("link%0d withdrew %08h while it was on time", link, boards[link].pending[index].word));
+        late_counter[link].add(at - 1, at);
+        withdraw_log[link].push_back(at);
         boards[link].withdrawn++;
         boards[link].remove(index);
       end
@@ -462,6 +512,10 @@ module barito_er_tb;
           boards[link].remove(index);
         end
       end
+    end
+    if (transfer) begin
+      sent_counter[link].add(at, at);
+      transfer_log[link].push_back(at);
     end
     if (transfer && at >= window_from && at <= window_to) begin
       if (window_count[link] > 0 && int'(at - window_last[link]) > window_max_gap[link])
@@ -725,9 +779,11 @@ module barito_er_tb;
   endfunction
 
   function automatic void check_read(ahb_item_t item);
-    target_t     target;
-    logic [31:0] expected;
-    logic [31:0] lanes;
+    target_t      target;
+    logic [31:0]  expected;
+    logic [31:0]  lanes;
+    event_counter counter;
+    string        problem;
     target = decode(item.addr);
     if (target.region == REGION_ROUTING || target.region == REGION_TRANSLATION) begin
       if (shadow.read_expect(item.addr, item.size, expected, lanes) && (item.rdata & lanes) !== (expected & lanes))
@@ -736,6 +792,13 @@ module barito_er_tb;
     end
     if ($isunknown(item.rdata))
       fail($sformatf("register read at %04h gives %08h", item.addr, item.rdata));
+    counter = counter_at(item.addr);
+    if (counter != null) begin
+      problem = counter.read(item.rdata, item.end_cycle);
+      if (problem != "")
+        fail($sformatf("%s (data phase ended in cycle %0d)", problem, item.end_cycle));
+      return;
+    end
     if (target.region != REGION_TOP_REG)
       return;
     case (target.offset)
@@ -761,21 +824,15 @@ module barito_er_tb;
   endfunction
 
   function automatic void apply_write(ahb_item_t item);
-    target_t target;
-    int      index;
+    target_t      target;
+    event_counter counter;
     target = decode(item.addr);
+    counter = counter_at(item.addr);
+    if (counter != null)
+      counter.write(item.end_cycle);
     case (target.region)
       REGION_ROUTING, REGION_TRANSLATION:
         shadow.write(item.addr, item.size, item.wdata);
-      REGION_LINK_REG: begin
-        index = target.index;
-        if (boards[index].on_time_count() > 0)
-          fail($sformatf("bench cleared a counter of link %0d with events in flight", index));
-        if (target.offset == LINK_LATE_DROPS)
-          late_base[index] = boards[index].expected - boards[index].sent;
-        if (target.offset == LINK_SENT)
-          sent_base[index] = boards[index].sent;
-      end
       REGION_TOP_REG: begin
         if (target.offset == TOP_PORT_ENABLE) begin
           port_enable_shadow = item.wdata[3:0];
@@ -789,8 +846,6 @@ module barito_er_tb;
         end
         if (target.offset == TOP_BIST_CTRL && item.wdata[0] && !bist_busy)
           note_bist_request(item.end_cycle);
-        if (target.offset >= TOP_UNROUTED && target.offset < TOP_UNROUTED + 16)
-          unrouted_base[(target.offset - TOP_UNROUTED) / 4] = unrouted[(target.offset - TOP_UNROUTED) / 4];
       end
       default: ;
     endcase
@@ -907,6 +962,10 @@ module barito_er_tb;
       foreach (boards[k])
         if (boards[k].age(now_at(at), at) > 0 && trace)
           $display("trace %0d link%0d late %08h", at, k, boards[k].last_late_word);
+    if (!time_known)
+      time_unknown_last = at;
+    foreach (boards[k])
+      count_late_events(k, at);
     watch_pins(at);
     for (int link = 0; link < 4; link++)
       watch_link(link, at);
@@ -915,6 +974,7 @@ module barito_er_tb;
     drive_inputs();
     drive_links();
     step_time(at);
+    done_cycle = at;
     if (at > watchdog_limit) begin
       fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_limit));
       $display("BENCH FAIL");
@@ -1063,6 +1123,11 @@ module barito_er_tb;
   // Waits until every accepted event has left or gone late, then until the
   // queues are empty, and compares the counters with the bench's.
   task automatic drain_and_check(int limit = 3000);
+    drain(limit);
+    check_counters();
+  endtask
+
+  task automatic drain(int limit = 3000);
     longint      give_up;
     logic [31:0] level;
     bit          empty;
@@ -1090,19 +1155,31 @@ module barito_er_tb;
     end
     if (!empty)
       fail("a queue does not drain");
-    check_counters();
   endtask
 
+  // Once the fabric has drained every event has been counted, so each read must return exactly the
+  // events since the last access to its counter. The read data is judged by check_read.
   task automatic check_counters();
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      late_counter[k].settle(done_cycle);
+      sent_counter[k].settle(done_cycle);
+      unrouted_counter[k].settle(done_cycle);
+    end
     for (int link = 0; link < 4; link++) begin
-      expect_word(link_reg_address(link, LINK_LATE_DROPS),
-                  32'(boards[link].expected - boards[link].sent - late_base[link]), $sformatf("LATE_DROPS[%0d]", link));
-      expect_word(link_reg_address(link, LINK_SENT), 32'(boards[link].sent - sent_base[link]),
-                  $sformatf("SENT[%0d]", link));
+      read_counter(link_reg_address(link, LINK_LATE_DROPS), value);
+      read_counter(link_reg_address(link, LINK_SENT), value);
     end
     for (int port = 0; port < 4; port++)
-      expect_word(top_reg_address(TOP_UNROUTED + 4 * port), 32'(unrouted[port] - unrouted_base[port]),
-                  $sformatf("UNROUTED[%0d]", port));
+      read_counter(top_reg_address(TOP_UNROUTED + 4 * port), value);
+  endtask
+
+  task automatic read_counter(logic [15:0] addr, output logic [31:0] value);
+    ahb_item_t item;
+    ahb_wait(ahb_post(0, addr), item);
+    value = item.rdata;
+    if (item.error)
+      fail($sformatf("counter read at %04h got ERROR", addr));
   endtask
 
   // Reads QUEUE_LEVEL of a stalled link until its queue is full. The level
@@ -1240,6 +1317,13 @@ module barito_er_tb;
     shadow = new();
     foreach (boards[k])
       boards[k] = new(k);
+    for (int k = 0; k < 4; k++) begin
+      late_counter[k] = new($sformatf("LATE_DROPS[%0d]", k), LINK_READ_LAG, LINK_WRITE_LAG);
+      sent_counter[k] = new($sformatf("SENT[%0d]", k), LINK_READ_LAG, LINK_WRITE_LAG);
+      unrouted_counter[k] = new($sformatf("UNROUTED[%0d]", k), TOP_READ_LAG, TOP_WRITE_LAG);
+      unrouted_exact[k] = 0;
+      insert_exact[k] = 0;
+    end
     for (int port = 0; port < 4; port++) begin
       in_data[port] = 32'd0;
       port_seq[port] = 0;
@@ -1283,6 +1367,7 @@ module barito_er_tb;
       "starve": run_starve();
       "timesync": run_timesync();
       "table": run_table();
+      "counters": run_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

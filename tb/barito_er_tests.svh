@@ -1025,8 +1025,36 @@
     wait_cycles(100);
   endtask
 
+  function automatic logic [15:0] counter_address(int number);
+    if (number < 4)
+      return link_reg_address(number, LINK_LATE_DROPS);
+    if (number < 8)
+      return link_reg_address(number - 4, LINK_SENT);
+    return top_reg_address(TOP_UNROUTED + 4 * (number - 8));
+  endfunction
+
+  function automatic event_counter counter_object(int number);
+    return counter_at(counter_address(number));
+  endfunction
+
+  // One late and one on-time event for every link and an unrouted event on
+  // every port, drained, so that every counter owes at least one event.
+  task automatic count_one_of_each();
+    for (int link = 0; link < 4; link++) begin
+      send(link, event_at(link, index_for(link, 4'b0001 << link), -400, 1));
+      send(link, event_at(link, index_for(link, 4'b0001 << link), 300, 1));
+      send(link, event_at(link, 15, 300, 2));
+    end
+    drain();
+    for (int number = 0; number < 12; number++) begin
+      counter_object(number).settle(done_cycle);
+      if (counter_object(number).owed(done_cycle) < 1)
+        fail($sformatf("%s owes no event before the clearing write", counter_object(number).name));
+    end
+  endtask
+
   task automatic run_table();
-    watchdog_limit = 8000;
+    watchdog_limit = 12000;
     start_up();
     check_reset_values();
     check_preset_register();
@@ -1043,24 +1071,365 @@
     check_stream_stalls();
     drain_and_check();
 
-    // each clearing write clears its own counter only
-    for (int link = 0; link < 4; link++) begin
-      send(link, event_at(link, index_for(link, 4'b0001 << link), -400, 1));
-      send(link, event_at(link, index_for(link, 4'b0001 << link), 300, 1));
+    // Each clearing write clears its own counter only. Every counter holds
+    // events before each write, since a read clears as well.
+    for (int target = 0; target < 12; target++) begin
+      count_one_of_each();
+      write_word(counter_address(target), 32'hFFFF_FFFF - 32'(target));
+      check_counters();
     end
-    drain_and_check();
+  endtask
+
+  // READ-TO-CLEAR COUNTERS
+
+  localparam int KIND_SENT = 0;
+  localparam int KIND_DROPS = 1;
+  localparam int KIND_UNROUTED = 2;
+
+  typedef struct {
+    longint      at;
+    int          what;   // 0 post the accesses, 1 ready high, 2 ready low, 3 send
+    logic [31:0] data;
+  } step_t;
+
+  task automatic after_cycle(longint at);
+    while (done_cycle < at)
+      @(cycle_done);
+  endtask
+
+  // Posts accesses that must follow each other as consecutive transfers.
+  task automatic access_run(bit writes[$], logic [15:0] addrs[$], output ahb_item_t items[$]);
+    int        ids[$];
+    ahb_item_t item;
+    foreach (addrs[i])
+      ids.push_back(ahb_post(writes[i], addrs[i], random32()));
+    items.delete();
+    foreach (ids[i]) begin
+      ahb_wait(ids[i], item);
+      if (item.error)
+        fail($sformatf("%s at %04h got ERROR", item.write ? "write" : "read", item.addr));
+      if (i > 0 && item.addr_cycle != items[i - 1].end_cycle)
+        fail($sformatf("access at %04h taken in cycle %0d, not in cycle %0d in which the one before ended",
+                       item.addr, item.addr_cycle, items[i - 1].end_cycle));
+      items.push_back(item);
+    end
+  endtask
+
+  function automatic int access_cycles(logic [15:0] addr);
+    return decode(addr).region == REGION_LINK_REG ? 6 : 2;
+  endfunction
+
+  // Reads and, with write_percent, clearing writes of random counters while
+  // traffic runs: runs of back-to-back reads of one counter, a read and a
+  // write of one counter in consecutive transfers, and reads of several
+  // counters or of QUEUE_LEVEL in between.
+  task automatic access_counters(int cycles, int write_percent);
+    longint      stop_at;
+    bit          writes[$];
+    logic [15:0] addrs[$];
+    ahb_item_t   items[$];
+    int          number;
+    stop_at = done_cycle + cycles;
+    while (done_cycle < stop_at) begin
+      writes.delete();
+      addrs.delete();
+      number = random_range(0, 11);
+      case (random_range(0, 3))
+        0: begin
+          for (int i = random_range(2, 4); i > 0; i--) begin
+            writes.push_back(chance(write_percent));
+            addrs.push_back(counter_address(number));
+          end
+        end
+        1: begin
+          for (int i = 0; i < 3; i++) begin
+            writes.push_back(chance(write_percent));
+            addrs.push_back(counter_address(random_range(0, 11)));
+          end
+        end
+        2: begin
+          writes.push_back(0);
+          addrs.push_back(link_reg_address(number % 4, LINK_QUEUE_LEVEL));
+          writes.push_back(chance(write_percent));
+          addrs.push_back(link_reg_address(number % 4, number < 6 ? LINK_SENT : LINK_LATE_DROPS));
+        end
+        default: begin
+          writes.push_back(chance(write_percent));
+          addrs.push_back(counter_address(number));
+        end
+      endcase
+      access_run(writes, addrs, items);
+      wait_cycles(random_range(0, 8));
+    end
+  endtask
+
+  // With no write since reset, the reads of each counter add up to the
+  // bench's own count of its events.
+  task automatic check_read_sums();
+    for (int k = 0; k < 4; k++) begin
+      if (sent_counter[k].writes + late_counter[k].writes + unrouted_counter[k].writes != 0)
+        fail("a counter was written before its reads were summed");
+      if (sent_counter[k].returned != boards[k].sent)
+        fail($sformatf("reads of SENT[%0d] add up to %0d, the link sent %0d", k, sent_counter[k].returned, boards[k].sent));
+      if (late_counter[k].returned != boards[k].expected - boards[k].sent)
+        fail($sformatf("reads of LATE_DROPS[%0d] add up to %0d, the link dropped %0d", k, late_counter[k].returned,
+                       boards[k].expected - boards[k].sent));
+      if (unrouted_counter[k].returned != unrouted[k])
+        fail($sformatf("reads of UNROUTED[%0d] add up to %0d, the port dropped %0d", k, unrouted_counter[k].returned,
+                       unrouted[k]));
+      if (boards[k].sent == 0 || boards[k].expected == boards[k].sent || unrouted[k] == 0)
+        fail($sformatf("link or port %0d counted no event of some kind", k));
+      $display("counters: link%0d %0d sent and %0d dropped in %0d and %0d reads, port %0d %0d unrouted in %0d reads",
+               k, boards[k].sent, boards[k].expected - boards[k].sent, sent_counter[k].reads, late_counter[k].reads,
+               k, unrouted[k], unrouted_counter[k].reads);
+    end
+  endtask
+
+  // Link 0 holds an event while twenty entries of an earlier deadline turn
+  // late in its queue, and late events arrive at its insertion every cycle.
+  // The held event turns late while the late entries leave the head one a
+  // cycle, so the link counts an insertion drop, a head drop and the
+  // withdrawal in one cycle. LATE_DROPS[0] is read back to back throughout.
+  task automatic three_drops_in_a_cycle();
+    logic [11:0] held_deadline;
+    logic [11:0] queued_deadline;
+    longint      late_cycle;
+    longint      withdraw_cycle;
+    bit          writes[$];
+    logic [15:0] addrs[$];
+    ahb_item_t   items[$];
+    int          withdrawn_before;
+    set_ready(READY_LOW, 4'b0001);
+    wait_cycles(4);
+    held_deadline = now_next() + 12'd220;
+    send(0, make_event(held_deadline, label_at(index_for(0, 4'b0001)), 2'd1, 2'd0));
+    wait_cycles(30);
+    if (link_valid[0] !== 1'b1)
+      fail("link0 does not hold its event");
+    queued_deadline = held_deadline - 12'd10;
+    for (int i = 0; i < 20; i++)
+      send(i % 4, make_event(queued_deadline, label_at(index_for(i % 4, 4'b0001)), 2'd1, 2'(i % 4), 5'(i)));
+    late_cycle = late_from(queued_deadline);
+    withdraw_cycle = late_from(held_deadline);
+    withdrawn_before = boards[0].withdrawn;
+    after_cycle(late_cycle - 30);
+    for (int port = 0; port < 4; port++) begin
+      generator[port] = traffic(0, 16);
+      generator[port].label_index = index_for(port, 4'b0001);
+      generator[port].late_percent = 100;
+    end
+    for (int i = 0; i < 4; i++) begin
+      writes.push_back(0);
+      addrs.push_back(link_reg_address(0, LINK_LATE_DROPS));
+    end
+    while (done_cycle < late_cycle + 40)
+      access_run(writes, addrs, items);
+    stop_traffic();
+    if (boards[0].withdrawn != withdrawn_before + 1 || withdraw_log[0].size() == 0 || withdraw_log[0][$] != withdraw_cycle)
+      fail($sformatf("link0 did not withdraw its held event in cycle %0d", withdraw_cycle));
+    set_ready(READY_HIGH);
+  endtask
+
+  // Counted events at given cycles around a run of consecutive accesses
+  // (R read, W write) to one counter. Offsets count from the end of the
+  // first access. first_read is what the read of the run returns and
+  // next_read what a later read returns. Transfers are timed by link_ready,
+  // insertion drops and unrouted events by their input transfer on an
+  // otherwise idle fabric.
+  task automatic boundary_case(int kind, int index, string pattern, int offsets[$], int first_read, int next_read);
+    logic [15:0] addr;
+    int          duration;
+    int          port;
+    int          link;
+    longint      post_at;
+    longint      first_end;
+    longint      targets[$];
+    step_t       steps[$];
+    step_t       step;
+    int          position;
+    int          ids[$];
+    ahb_item_t   finished;
+    ahb_item_t   items[$];
+    int          log_from;
+    longint      seen[$];
+    logic [31:0] value;
+    string       name;
+
+    link = index;
+    port = kind == KIND_UNROUTED ? index : (index + 1) % 4;
+    addr = kind == KIND_SENT ? link_reg_address(link, LINK_SENT) :
+           kind == KIND_DROPS ? link_reg_address(link, LINK_LATE_DROPS) : top_reg_address(TOP_UNROUTED + 4 * port);
+    name = $sformatf("%s %s at", counter_at(addr).name, pattern);
+    foreach (offsets[i])
+      name = $sformatf("%s %0d", name, offsets[i]);
+    duration = access_cycles(addr);
+
+    // events held at the link, and the counter cleared
+    set_ready(READY_MANUAL);
+    foreach (manual_ready[k])
+      manual_ready[k] = 0;
+    if (kind == KIND_SENT)
+      foreach (offsets[i])
+        send(port, event_at(port, index_for(port, 4'b0001 << link), 900 + i, 1));
+    wait_cycles(40);
+    if (kind == KIND_SENT && link_valid[link] !== 1'b1)
+      fail($sformatf("%s: link%0d holds no event", name, link));
+    read_counter(addr, value);
+    wait_cycles(12);
+    unrouted_exact[port] = kind == KIND_UNROUTED;
+    insert_exact[link] = kind == KIND_DROPS;
+
+    // the plan: an idle bus takes an access posted after cycle P in cycle P + 2
+    post_at = done_cycle + 14;
+    first_end = post_at + 2 + duration;
+    steps.delete();
+    step.at = post_at;
+    step.what = 0;
+    steps.push_back(step);
+    foreach (offsets[i]) begin
+      targets.push_back(first_end + offsets[i]);
+      case (kind)
+        KIND_SENT: begin
+          step.at = targets[i] - 2;
+          step.what = 1;
+          steps.push_back(step);
+          step.at = targets[i] - 1;
+          step.what = 2;
+          steps.push_back(step);
+        end
+        KIND_DROPS: begin
+          step.at = targets[i] - INSERT_CYCLE - 2;
+          step.what = 3;
+          steps.push_back(step);
+        end
+        default: begin
+          step.at = targets[i] - 3 - 2;
+          step.what = 3;
+          steps.push_back(step);
+        end
+      endcase
+    end
+    steps.sort() with (item.at);
+    log_from = kind == KIND_SENT ? transfer_log[link].size() : accept_log[port].size();
+
+    foreach (steps[i]) begin
+      if (steps[i].at < done_cycle || (i == 0 && steps[i].at == done_cycle))
+        fail($sformatf("%s: step planned for cycle %0d is already past", name, steps[i].at));
+      after_cycle(steps[i].at);
+      case (steps[i].what)
+        0: foreach (pattern[j])
+             ids.push_back(ahb_post(pattern.substr(j, j) == "W", addr, random32()));
+        1: manual_ready[link] = 1;
+        2: manual_ready[link] = 0;
+        default: send(port, kind == KIND_DROPS ? event_at(port, index_for(port, 4'b0001 << link), -400, 1)
+                                               : event_at(port, 15, 300, 1));
+      endcase
+    end
+    foreach (ids[i]) begin
+      ahb_wait(ids[i], finished);
+      items.push_back(finished);
+    end
+    wait_cycles(12);
+
+    // the plan was kept
+    if (items[0].addr_cycle != post_at + 2 || items[0].end_cycle != first_end)
+      fail($sformatf("%s: first access in cycles %0d to %0d, planned %0d to %0d", name, items[0].addr_cycle,
+                     items[0].end_cycle, post_at + 2, first_end));
+    foreach (items[i])
+      if (i > 0 && (items[i].addr_cycle != items[i - 1].end_cycle || items[i].end_cycle != items[i].addr_cycle + duration))
+        fail($sformatf("%s: access %0d in cycles %0d to %0d", name, i, items[i].addr_cycle, items[i].end_cycle));
+    seen.delete();
+    if (kind == KIND_SENT)
+      for (int i = log_from; i < transfer_log[link].size(); i++)
+        seen.push_back(transfer_log[link][i]);
+    else
+      for (int i = log_from; i < accept_log[port].size(); i++)
+        seen.push_back(accept_log[port][i] + (kind == KIND_DROPS ? INSERT_CYCLE : 3));
+    if (seen.size() != targets.size())
+      fail($sformatf("%s: %0d events counted, planned %0d", name, seen.size(), targets.size()));
+    else
+      foreach (seen[i])
+        if (seen[i] != targets[i])
+          fail($sformatf("%s: event %0d counted in cycle %0d, planned %0d", name, i, seen[i], targets[i]));
+
+    // outcomes
+    foreach (items[i])
+      if (!items[i].write && items[i].rdata != 32'(first_read))
+        fail($sformatf("%s: the read of the run returns %0d, expected %0d", name, items[i].rdata, first_read));
+    read_counter(addr, value);
+    if (value != 32'(next_read))
+      fail($sformatf("%s: the next read returns %0d, expected %0d", name, value, next_read));
+    unrouted_exact[port] = 0;
+    insert_exact[link] = 0;
+  endtask
+
+  // The boundaries of the counters' table, each side of each, for a read, a
+  // write, a read then a write and a write then a read.
+  task automatic check_boundaries();
+    for (int kind = KIND_SENT; kind <= KIND_DROPS; kind++) begin
+      boundary_case(kind, 0, "R", '{-5}, 1, 0);
+      boundary_case(kind, 1, "R", '{-4}, 0, 1);
+      boundary_case(kind, 2, "W", '{-4}, 0, 0);
+      boundary_case(kind, 3, "W", '{-3}, 0, 1);
+      boundary_case(kind, 0, "RW", '{-5, 2}, 1, 0);
+      boundary_case(kind, 1, "RW", '{-4, 3}, 0, 1);
+      boundary_case(kind, 2, "WR", '{-4, 1}, 1, 0);
+      boundary_case(kind, 3, "WR", '{-3, 2}, 1, 1);
+    end
+    boundary_case(KIND_UNROUTED, 0, "R", '{-1}, 1, 0);
+    boundary_case(KIND_UNROUTED, 1, "R", '{0}, 0, 1);
+    boundary_case(KIND_UNROUTED, 2, "W", '{-1}, 0, 0);
+    boundary_case(KIND_UNROUTED, 3, "W", '{0}, 0, 1);
+    boundary_case(KIND_UNROUTED, 0, "RW", '{-1, 0, 1}, 1, 0);
+    boundary_case(KIND_UNROUTED, 1, "RW", '{2}, 0, 1);
+    boundary_case(KIND_UNROUTED, 2, "WR", '{-1, 0, 1}, 2, 0);
+    boundary_case(KIND_UNROUTED, 3, "WR", '{2}, 0, 1);
+    set_ready(READY_HIGH);
+  endtask
+
+  task automatic run_counters();
+    real worst;
+    watchdog_limit = 14000;
+    start_up();
+    load_tables();
+    enable_ports(4'hF);
+    set_ready(READY_HIGH);
+
+    // reads in traffic that keeps every link at one event every two cycles
+    for (int port = 0; port < 4; port++) begin
+      generator[port] = traffic(0, 16);
+      generator[port].all_links_percent = 50;
+      generator[port].short_percent = 12;
+      generator[port].late_percent = 5;
+    end
+    wait_cycles(300);
+    window_from = cycle + 1;
+    access_counters(2000, 0);
+    window_to = cycle;
     for (int link = 0; link < 4; link++)
-      if (boards[link].sent == sent_base[link] || boards[link].expected - boards[link].sent == late_base[link])
-        fail($sformatf("link%0d has a counter at zero before the clearing writes", link));
-    for (int link = 0; link < 4; link++) begin
-      write_word(link_reg_address(link, LINK_LATE_DROPS), 32'hFFFF_FFFF);
-      check_counters();
+      if (window_max_gap[link] != 2)
+        fail($sformatf("link%0d had a gap of %0d cycles between transfers while its counters were read", link,
+                       window_max_gap[link]));
+    stop_traffic();
+    drain();
+    three_drops_in_a_cycle();
+    drain_and_check();
+    check_read_sums();
+
+    // the boundary cycles on a quiet fabric
+    check_boundaries();
+    drain_and_check();
+
+    // clearing writes and reads in traffic
+    for (int port = 0; port < 4; port++) begin
+      generator[port] = traffic(0, 16);
+      generator[port].all_links_percent = 30;
+      generator[port].short_percent = 10;
+      generator[port].late_percent = 5;
     end
-    for (int link = 0; link < 4; link++) begin
-      write_word(link_reg_address(link, LINK_SENT), 32'd5);
-      check_counters();
-    end
-    for (int port = 0; port < 4; port++)
-      write_word(top_reg_address(TOP_UNROUTED + 4 * port), 32'd1);
-    check_counters();
+    set_ready(READY_RANDOM);
+    ready_percent = 80;
+    access_counters(1500, 40);
+    stop_traffic();
+    drain_and_check();
   endtask
