@@ -18,6 +18,7 @@ synthesize = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) "$(4)" $
 # LAYOUT
 # $(call layout,LEVEL,SCRIPT,LOG,VARIABLES)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+PICTURE_HOOKS := tools/picture_hooks.tcl
 layout = LEVEL=$(1) BUILD=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(4) \
          $(PNR) -exit -no_splash -threads $(THREADS) $(2) > $(3) 2>&1 \
          || { grep -v '^read ' $(3) | tail -20; exit 1; }
