@@ -215,10 +215,25 @@ doc/layout_%.png: $(BUILD)/%/picture.stamp $(BUILD)/%/final.odb $$(BLOCK_LEFS_$$
 	    || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
 	@ls -l $@
 
-# Each level's global-route overflow over its outline, from the congestion report of the route that
-# gave its guides.
-doc/congestion_%.png: scripts/congestion_picture.py $(BUILD)/%/final.odb $$(BLOCK_LEFS_$$*)
-	python3 scripts/congestion_picture.py $(BUILD)/$*/final.def $(BUILD)/$*/reports/8_route_congestion.rpt $@ \
+# Each level's global-route use against the adjusted capacity, from the route whose guides the detailed
+# router took. OpenROAD's route is made again from the stage's DEF, and must give the same guides. The
+# layout tool's own route is read from the stage's database.
+$(BUILD)/%/route_use/router: scripts/route_use.tcl $(BUILD)/%/8_grt.odb $(BUILD)/%/reports/8_route.txt
+	rm -rf $(@D) && mkdir -p $(@D)
+	@if grep -qx 'router open' $(BUILD)/$*/reports/8_route.txt; then \
+	  LEVEL=$* BUILD=$(BUILD)/$* BUILD_ROOT=$(BUILD) ROUTE=open ROUTE_USE=$(@D) \
+	    openroad -exit -no_splash -threads $(THREADS) scripts/route_use.tcl > $(@D)/route_use.log 2>&1 \
+	    || { tail -20 $(@D)/route_use.log; exit 1; }; \
+	  cmp -s $(@D)/open.guide $(BUILD)/$*/8_grt_open.guide \
+	    || { echo "$*: the route made again gives other guides than the detailed router took"; exit 1; }; \
+	  echo open > $@.new; \
+	elif grep -qx 'router own' $(BUILD)/$*/reports/8_route.txt; then \
+	  $(call layout,$*,scripts/route_use.tcl,$(@D)/route_use.log,ROUTE=stored ROUTE_USE=$(@D) PICTURE_HOOKS=$(PICTURE_HOOKS)); \
+	  echo own > $@.new; \
+	else echo "$*: no router named in reports/8_route.txt"; exit 1; fi
+	@mv $@.new $@ && grep -h '^route use' $(@D)/route_use.log
+doc/congestion_%.png: scripts/congestion_picture.py $(BUILD)/%/route_use/router $(BUILD)/%/final.odb $$(BLOCK_LEFS_$$*)
+	python3 scripts/congestion_picture.py $(BUILD)/$*/final.def $(BUILD)/$*/route_use $$(cat $(BUILD)/$*/route_use/router) $@ \
 	    $(CELL_LEFS) $(BLOCK_LEFS_$*)
 
 # FLAT TIMING
