@@ -7,10 +7,8 @@ MUTANT_CASES := $(sort $(wildcard tests/cases/eco_mutants/*.sed))
 MUTANT_NAMES := $(basename $(notdir $(MUTANT_CASES)))
 MUTANT_SURVIVORS := tests/cases/eco_mutants/survivors.txt
 MUTANT_DIR := $(BUILD)/eco_mutants
-# The counter and table runs reach the changed counters, the BIST and time runs the refusal, the BIST
-# request and the time base, and the expiry, latency, workload and starve runs the lateness tests of
-# release 2.0.
-MUTANT_RUNS := counters table random reset bist bist_traffic timesync expiry latency workload starve
+# Every run of the bench, in an order that reaches the changed counters and tables first.
+MUTANT_RUNS := counters table random reset bist bist_fault bist_traffic timesync expiry latency workload starve
 MUTANT_TIMEOUT := 300
 
 # Poppy compiles and runs a mutant's bench in a few seconds a run, where a Verilator build took two
@@ -56,22 +54,48 @@ $(MUTANT_DIR)/%/verdict: tests/cases/eco_mutants/%.sed $(SOURCES)/stamp
 	@$(call mutant_runs,$(@D))
 	@mv $(@D)/verdict.new $@
 
-# The unmutated copy must pass every run, or no kill means anything.
-check-eco-mutants: $(MUTANT_DIR)/unmutated/verdict $(foreach name,$(MUTANT_NAMES),$(MUTANT_DIR)/$(name)/verdict)
-	@[ "$$(cat $(MUTANT_DIR)/unmutated/verdict)" = SURVIVED ] \
-	  || { echo "the unmutated RTL fails: $$(cat $(MUTANT_DIR)/unmutated/verdict)"; exit 1; }
-	@[ -n "$(MUTANT_NAMES)" ] || { echo "no mutant in tests/cases/eco_mutants"; exit 1; }
-	@failed=0; \
-	for name in $(MUTANT_NAMES); do \
-	  verdict=$$(cat $(MUTANT_DIR)/$$name/verdict); \
-	  listed=$$(grep -s "^$$name " $(MUTANT_SURVIVORS) | cut -d ' ' -f 2-); \
-	  if [ "$${verdict#NO VERDICT}" != "$$verdict" ]; then failed=1; \
-	  elif [ "$$verdict" = SURVIVED ] && [ -z "$$listed" ]; then failed=1; verdict="SURVIVED, not listed"; \
-	  elif [ "$$verdict" = SURVIVED ]; then verdict="SURVIVED, listed: $$listed"; \
-	  elif [ -n "$$listed" ]; then failed=1; verdict="$$verdict, but listed as a survivor"; fi; \
-	  printf '%-32s %s\n' $$name "$$verdict"; \
-	done; \
-	echo "eco mutants: $(words $(MUTANT_NAMES)) of $(words $(MUTANT_NAMES)) judged, runs $(MUTANT_RUNS)"; \
-	[ $$failed -eq 0 ]
+# BENCH MUTANTS
+# Mutants written for the survivors of the sign-off's draws, in tests/cases/bench_mutants/, judged the
+# same way against their own survivor list.
+BENCH_MUTANT_NAMES := $(basename $(notdir $(wildcard tests/cases/bench_mutants/*.sed)))
+BENCH_MUTANT_SURVIVORS := tests/cases/bench_mutants/survivors.txt
+BENCH_MUTANT_DIR := $(BUILD)/bench_mutants
 
-.PHONY: check-eco-mutants
+$(BENCH_MUTANT_DIR)/%/verdict: tests/cases/bench_mutants/%.sed $(SOURCES)/stamp
+	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp $(SOURCES)/rtl/*.v $(@D)/rtl/
+	@file=$$(sed -n '1s/^# //p' $<); [ -f $(SOURCES)/$$file ] || { echo "$*: no file $$file"; exit 1; }; \
+	  sed -f $< $(SOURCES)/$$file > $(@D)/mutated.v && mv $(@D)/mutated.v $(@D)/rtl/$$(basename $$file); \
+	  changed=$$(diff $(SOURCES)/$$file $(@D)/rtl/$$(basename $$file) | grep -c '^>'); \
+	  [ $$changed -eq 1 ] || { echo "$*: changes $$changed lines of $$file, not one"; exit 1; }
+	$(call mutant_bench,$(@D))
+	@$(call mutant_runs,$(@D))
+	@mv $(@D)/verdict.new $@
+
+# $(call mutant_judge,NAMES,DIR,SURVIVORS,TITLE) prints each verdict and fails on a survivor that is not
+# listed, on a listed one that was killed, and on a run without a verdict. The unmutated copy must pass
+# every run, or no kill means anything.
+define mutant_judge
+@[ "$$(cat $(MUTANT_DIR)/unmutated/verdict)" = SURVIVED ] \
+  || { echo "the unmutated RTL fails: $$(cat $(MUTANT_DIR)/unmutated/verdict)"; exit 1; }
+@[ -n "$(1)" ] || { echo "$(4): no mutant case"; exit 1; }
+@failed=0; \
+for name in $(1); do \
+  verdict=$$(cat $(2)/$$name/verdict); \
+  listed=$$(grep -s "^$$name " $(3) | cut -d ' ' -f 2-); \
+  if [ "$${verdict#NO VERDICT}" != "$$verdict" ]; then failed=1; \
+  elif [ "$$verdict" = SURVIVED ] && [ -z "$$listed" ]; then failed=1; verdict="SURVIVED, not listed"; \
+  elif [ "$$verdict" = SURVIVED ]; then verdict="SURVIVED, listed: $$listed"; \
+  elif [ -n "$$listed" ]; then failed=1; verdict="$$verdict, but listed as a survivor"; fi; \
+  printf '%-34s %s\n' $$name "$$verdict"; \
+done; \
+echo "$(4): $(words $(1)) of $(words $(1)) judged, runs $(MUTANT_RUNS)"; \
+[ $$failed -eq 0 ]
+endef
+
+check-eco-mutants: $(MUTANT_DIR)/unmutated/verdict $(foreach name,$(MUTANT_NAMES),$(MUTANT_DIR)/$(name)/verdict)
+	$(call mutant_judge,$(MUTANT_NAMES),$(MUTANT_DIR),$(MUTANT_SURVIVORS),eco mutants)
+
+check-bench-mutants: $(MUTANT_DIR)/unmutated/verdict $(foreach name,$(BENCH_MUTANT_NAMES),$(BENCH_MUTANT_DIR)/$(name)/verdict)
+	$(call mutant_judge,$(BENCH_MUTANT_NAMES),$(BENCH_MUTANT_DIR),$(BENCH_MUTANT_SURVIVORS),bench mutants)
+
+.PHONY: check-eco-mutants check-bench-mutants
