@@ -43,7 +43,6 @@ sources: $(SOURCES)/stamp
 all: place check-targets
 
 -include tools/sim.mk
--include tools/extra_bench.mk
 
 # STAMPS
 # A stage runs again when the content of its scripts, constraints or settings changes, not their dates:

@@ -15,6 +15,7 @@ module barito_er_tb;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_MANUAL = 3;
+  localparam int READY_DIRECT = 4;   // link_ready set by a case of barito_er_cases.svh
 
   // CLOCK AND CYCLE COUNT
 
@@ -689,6 +690,7 @@ module barito_er_tb;
         READY_LOW: link_ready[link] <= 1'b0;
         READY_HIGH: link_ready[link] <= 1'b1;
         READY_RANDOM: link_ready[link] <= chance(ready_percent);
+        READY_DIRECT: ;
         default: link_ready[link] <= manual_ready[link];
       endcase
     end
@@ -971,6 +973,7 @@ module barito_er_tb;
       watch_link(link, at);
     watch_inputs(at);
     watch_ahb(at);
+    watch_cases(at);
     drive_inputs();
     drive_links();
     step_time(at);
@@ -1309,6 +1312,7 @@ module barito_er_tb;
   endfunction
 
   `include "barito_er_tests.svh"
+  `include "barito_er_cases.svh"
 
   // RUN SELECTION
 
@@ -1357,16 +1361,30 @@ module barito_er_tb;
       random_state = 32'h1234_5678;
     case (test_name)
       "workload": run_workload();
-      "latency": run_latency();
-      "bist": run_bist();
+      "latency": begin
+        run_latency();
+        run_queue_case("take_keys");
+        run_queue_case("held");
+      end
+      "bist": begin
+        run_bist();
+        case_bist_refusal();
+      end
       "bist_fault": run_bist_fault();
       "bist_traffic": run_bist_traffic();
       "random": run_random();
       "reset": run_reset();
-      "expiry": run_expiry();
+      "expiry": begin
+        run_expiry();
+        run_queue_case("deep");
+        run_queue_case("entry_25");
+      end
       "starve": run_starve();
       "timesync": run_timesync();
-      "table": run_table();
+      "table": begin
+        run_table();
+        case_registers();
+      end
       "counters": run_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

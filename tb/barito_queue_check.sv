@@ -10,9 +10,17 @@ module barito_queue_check #(
 
   wire [QUEUE_DEPTH-1:0] late_entries = valid & late;
 
+  // The queue's state means nothing until its reset has been low once, since a simulation may start
+  // from random values with the synchronized reset already high.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // A run from entry 0 is a mask of low ones, which adding one clears.
   always @(posedge clk)
-    if (rst_n && (late_entries & (late_entries + 1'b1)) != 0)
+    if (reset_seen && rst_n && (late_entries & (late_entries + 1'b1)) != 0)
       $error("late entries %b leave an on-time or empty entry ahead of a late one", late_entries);
 
 endmodule
@@ -26,8 +34,14 @@ module barito_drop_watch (
   input withdraw
 );
 
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always @(posedge clk)
-    if (rst_n && insert_dropped && head_dropped && withdraw)
+    if (reset_seen && rst_n && insert_dropped && head_dropped && withdraw)
       $display("drop watch: %m counts three late drops in one cycle");
 
 endmodule
