@@ -26,8 +26,9 @@ endef
 define mutant_runs
 verdict=SURVIVED; \
 for run in $(MUTANT_RUNS); do \
+  case $$run in bist_fault) args="$(RUN_ARGS_bist_fault)";; *) args="";; esac; \
   timeout $(MUTANT_TIMEOUT) poppy sim -f $(1)/poppy.f --top $(BENCH_TOP) --seed $(SIM_SEED) \
-    +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(1)/logs/$$run.log 2>&1; \
+    +test=$$run $$args +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(1)/logs/$$run.log 2>&1; \
   if ! grep -v '^- ' $(1)/logs/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
     error=$$(grep -m 1 -E 'ERROR|Error|FAIL' $(1)/logs/$$run.log | cut -c 1-110); \
     if [ -n "$$error" ]; then verdict="killed by $$run: $$error"; \
