@@ -292,3 +292,13 @@ and holds the figures that later runs are compared with.
      - none and none
      - 0
      - 283,545, 193,872 (sign-off)
+   * - `r25 <r25_one_bench.rst>`_
+     - 47f53c3, edf5d6b
+     - both
+     - one testbench: function checks of the sign-off at both levels (29 of 30 and 27 of 30 mutants, coverage 100%), the bench mutant checks, and the congestion pictures by band with run r20's layout rebuilt; layout equal to run r24's
+     - +0.472, +0.251 (layout of r24)
+     - 0
+     - +0.106, +0.119
+     - none and none
+     - 0
+     - 283,545, 193,872 (r24)
