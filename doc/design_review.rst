@@ -480,14 +480,14 @@ came from it. Each row names the run or check that covers it.
        design's own bench scores 25 of 30 at the partition, so a release that
        claimed the bars would rest on a bench they exclude.
      - high
-     - Release 2.0 is signed off by the ordinary run with nothing pending.
-       The release bars run once on the release layout and their verdict is
-       recorded with the own bench's mutant figure as a listed miss. The
-       second bench's cases move into the design's own bench when its lock
-       is lifted.
-     - the release run and one ``signoff run --release`` of each level
-       (runs r22 and r24; at run r24 the partition's bars fail on 25 of 30
-       by its own bench alone, the top's pass)
+     - Release 2.0 was signed off by the ordinary run with nothing pending,
+       and its release bars failed at the partition on the own bench's
+       mutant figure (run r24). Release 2.1 moves the second bench's cases
+       into the design's own bench and drops ``[[extra_bench]]``, so both
+       runs count one bench.
+     - the one bench (run r25) and ``signoff run --release`` of each level on
+       the release layout (run r26): SIGNOFF PASS at both, with 29 of 30 and
+       19 of 20 at the partition and 27 of 30 and 19 of 20 at the top
    * - F7
      - Removing ``link_next`` gives back about 0.5 ns on the ``time_sync``
        path into ``next`` as well as 0.15 ns into the partitions.
@@ -507,14 +507,19 @@ came from it. Each row names the run or check that covers it.
        configuration ports and the routing tables' read registers inside the
        cut and the SRAMs' read data as shared inputs.
      - ``make check-release-answers`` (bounded to 16 cycles and induction at
-       depth 4, 117 assertions, seen failing on a held answer), and the locked
-       bench's ``table``, ``counters``, ``reset`` and ``bist_traffic`` runs
+       depth 4, 117 assertions, seen failing on a held answer), and the bench's
+       ``table``, ``counters``, ``reset`` and ``bist_traffic`` runs
    * - F9
      - Survivor 8 (the partition's reset synchronizer released one cycle
        early) is no key case. In that cycle the partition's inputs still carry
        the top's reset values, and no port shows it.
      - low
-     - Listed as a survivor that no port can show. The second bench takes
-       only the queue's cases.
-     - the reason in ``tests/cases/extra_bench/survivors.txt`` and the
-       sign-off's mutant report
+     - Listed as a survivor that no port can show, by reading the RTL, as are
+       the other survivors of both draws: the partition's control 110 (the
+       BIST collar's read without its enables, which the top's controller
+       never drives) and the top's 1, 12, 14 and control 98. The queue cases
+       went into the design's own bench.
+     - the reasons in ``tests/cases/bench_mutants/survivors.txt``, ``make
+       check-bench-mutants`` (a sed mutant of each but the synchronizers' held to
+       its verdict), and
+       the sign-off's mutant report (run r26)

@@ -90,7 +90,9 @@ the kit's table does not name. The target lists it as ``unnamed_235_4``,
 and any other unnamed layer stops it.
 
 The target belongs to release 1.2 and runs in the tree of its commit
-(``make release-1.2`` builds it). Release 2.0 is a new layout of every layer.
+(``make release-1.2`` builds it). Release 2.0 is a new layout of every layer,
+and release 2.1 keeps it bit for bit (run r26), so its views and GDS are those
+of release 2.0.
 Release 1.2 against release 1.1 (run r16) alters these mask layers at both
 levels, and no other:
 

@@ -58,7 +58,8 @@ within 15% of their mean length.
 
 Loading a pattern therefore takes 1,141 shift cycles (45.6 us at 25 MHz), and
 the patterns of the two top chains are padded by 262 and 263 cycles. These
-lengths are those of the release 2.0 netlists (runs r22 and r24). Release 1.2 had 871
+lengths are those of the release 2.0 netlists, which release 2.1 keeps (runs r22,
+r24 and r26). Release 1.2 had 871
 and 1,134. They are the scan stitch's
 report of each level (``scan chain`` lines of its log) and were traced again
 on both routed netlists by the chain tracer of the scan shift check, which
@@ -75,7 +76,7 @@ power-up that value is undefined, and the SRAM models give X. The registers
 loaded from the read data are clocked through clock gates that ``test_mode``
 opens, so they load this unknown value at every capture edge. The read data
 feed no other logic (*Barito-ER specification*, section *Memories*), and no
-other captured bit of runs r14, r20, r22 and r24 was unknown.
+other captured bit of runs r14, r20, r22, r24 and r26 was unknown.
 
 .. list-table::
    :header-rows: 1
@@ -123,8 +124,8 @@ other captured bit of runs r14, r20, r22 and r24 was unknown.
 
 Every bit of these 24 registers (n and k from 0 to 3) is unknown after the
 capture, and they account for all 640 unknown bits of run r14 (commit
-60cd098) and of runs r20, r22 and r24 (release 2.0, commits 0f5af47, dd9349d
-and 1885a9f). We placed each unknown bit of the untimed capture on its flip-flop
+60cd098) and of runs r20, r22, r24 and r26 (releases 2.0 and 2.1, commits
+0f5af47, dd9349d, 1885a9f and edf5d6b). We placed each unknown bit of the untimed capture on its flip-flop
 by the chain order that the chain tracer reads from the routed netlists, and
 counted the flip-flops by register (``scripts/capture_unknowns.tcl``, run by
 ``make timed-capture-registers``). The capture, repeated on the routed
@@ -155,8 +156,8 @@ reach a SRAM, and then runs March C- twice on every SRAM in parallel, first on
 the alternating background (``0x5555``) and then on the solid one. The run
 takes 10,259 cycles from the request to ``bist_done``, 82.1 us at 125 MHz
 (89.0 us at release 1.2's 115.2 MHz). That is the testbench's count on the RTL
-and the run from the ``bist_start`` pin on the assembled netlists of release
-2.0, without and with delays (runs r22 and r24).
+and the run from the ``bist_start`` pin on the assembled netlists of releases
+2.0 and 2.1, without and with delays (runs r22, r24 and r26).
 ``bist_done`` then rises and stays high until the next start or reset, and
 ``bist_fail`` is high if any SRAM failed. Over AHB, ``BIST_STATUS``
 (``0xC018``) gives busy, done, fail and one fail bit per SRAM (bits 19:16 the
@@ -169,10 +170,11 @@ write ``PORT_ENABLE``.
 Timed simulation
 ----------------
 
-Both test features were run on the assembled routed netlists of release 2.0
+Both test features were run on the assembled routed netlists of releases 2.0
+and 2.1
 with SDF delays written from the routed layout and the sign-off's extracted
 parasitics, at the slow corner with the late delays and at the fast corner
-with the early ones (``make check-timed``, runs r22 and r24, as run r14 did for release
+with the early ones (``make check-timed``, runs r22, r24 and r26, as run r14 did for release
 1.1). Every timing check of the
 cell models and of the SRAM models, which repeat the Liberty's checks, was on.
 The bench drives the pins 3.9 ns (10 ns in shift) after the mean clock arrival

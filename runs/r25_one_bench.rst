@@ -169,7 +169,9 @@ Weaknesses found
   ``make sim``) fired at the first edge when Verilator started from random
   values (seeds 29 and 41), before any reset, because the synchronized reset
   it samples was already high. It now waits until that reset has been low
-  once. The bench without it passed all twelve runs from those seeds.
+  once, and the latency run of ``make sim`` then passed from seeds 29 and 41. The
+  sign-off's bench, which does not bind it, passed all twelve runs from those
+  seeds.
 - The queue cases send every event from port 0, so the main scoreboard makes
   no order comparison across ports for them.
 

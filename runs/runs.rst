@@ -302,3 +302,13 @@ and holds the figures that later runs are compared with.
      - none and none
      - 0
      - 283,545, 193,872 (r24)
+   * - `r26 <r26_release.rst>`_
+     - edf5d6b
+     - both
+     - release 2.1, ``make signoff`` from a fresh clone: SIGNOFF PASS at both levels, every own check passing, no target miss, GDS and ``runs/signoff.csv`` equal to run r24's; release bars SIGNOFF PASS at both levels with the one bench; hand-off read back with no miss
+     - +0.472, +0.251 (sign-off)
+     - 0
+     - +0.106, +0.119
+     - none and none
+     - 0
+     - 283,545, 193,872 (sign-off)

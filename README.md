@@ -13,43 +13,48 @@ memory BIST controller for all twelve SRAMs.
 ![Barito-ER layout](doc/layout_barito_er.png)
 
 The pictures in `doc/` are drawn from the routed databases by `make pictures`
-(`flow/picture.tcl`, and `scripts/congestion_picture.py` for each level's
-global-route congestion).
+(`flow/picture.tcl`, and `scripts/route_use.tcl` with
+`scripts/congestion_picture.py` for each level's global-route use against the
+adjusted capacity).
+
+![Barito-ER global-route use](doc/congestion_barito_er.png)
 
 ## Releases
 
-Release 2.0, the 125 MHz grade, is the released design: the same fabric with
-`clk` at 8.000 ns in func and bist (40 ns in shift), and a new layout of both
-levels from the RTL frozen at commit 65ce036 (specification, section *RTL
-freeze*). It is signed off at commit 1885a9f in run r24
-(`runs/r24_release.rst`): `make signoff SIGNOFF_FLAGS=--record` from a fresh
-clone with an empty build folder gave SIGNOFF PASS with
-`signoff/barito_link_125.toml` and `signoff/barito_er_125.toml`, with nothing
-pending, every own check passing and no target of the plan missed. The flow
-of commit 1885a9f is that of commit 41260ed (run r23, which gave the same
-figures); the hand-off views of run r24's layout were built and read back with
-no miss. The release bars (`signoff run --release`) pass at the top and fail
-at the partition on the design's own bench's mutant figure alone, which is
-open below.
+Release 2.1, the 125 MHz grade, is the released design. It is release 2.0's
+design and layout (`clk` at 8.000 ns in func and bist, 40 ns in shift, RTL
+frozen at commit 65ce036, specification, section *RTL freeze*) with one
+testbench: the cases of release 2.0's second bench now stand in the design's
+own bench, so the ordinary sign-off and the release bars count the same bench.
+It is signed off at commit edf5d6b in run r26 (`runs/r26_release.rst`):
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build
+folder gave SIGNOFF PASS with `signoff/barito_link_125.toml` and
+`signoff/barito_er_125.toml`, with nothing pending and every own check
+passing, and `signoff run --release` gave SIGNOFF PASS at both levels. The
+layout is bit for bit that of release 2.0 (`barito_er.gds` b229435a…,
+`barito_link.gds` c01a299a…), and the sign-off figures equal run r24's.
 
-Release 1.2 (115.2 MHz, `clk` at 8.680 ns) is the previous release. Its layout
-is that of commit 34527f4, signed off in run r16. `make release-1.2` builds that
+Release 2.0 is the previous release, signed off at commit 1885a9f in run r24
+(`runs/r24_release.rst`) with a second bench that the release bars left out.
+Release 1.2 (115.2 MHz, `clk` at 8.680 ns) came before it. Its layout is that
+of commit 34527f4, signed off in run r16. `make release-1.2` builds that
 commit's tree into `build/release_1.2/` and holds each level's DEF and GDS to
-run r16's sums in `runs/r16_layout.sha1` (run r24: equal). Its configurations
+run r16's sums in `runs/r16_layout.sha1` (run r26: equal). Its configurations
 `signoff/barito_link_eco.toml` and `signoff/barito_er_eco.toml` run there, in
 its own tree.
 
 ## Targets and results
 
-Release 2.0 figures are those of run r24, `make signoff SIGNOFF_FLAGS=--record`
-from a fresh clone of commit 1885a9f: the sign-off command at both levels and
-the project's own checks on the same routed netlists. Release 1.2 figures are
+Release 2.1 figures are those of run r26, `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of commit edf5d6b: the sign-off command at both levels and
+the project's own checks on the same routed netlists. They equal run r24's
+figures of release 2.0, whose layout release 2.1 keeps. Release 1.2 figures are
 those of run r16. Slack is at the slow corner for setup and the fast corner
 for hold, with extracted parasitics, 5% OCV and the specification's
 uncertainty. Functional cells are counted as placed: every instance of the
 routed database except filler cells, spare cells and their tie cells.
 
-| target | specification | 2.0 partition | 2.0 top | 2.0 flat, both levels | release 1.2 (r16), flat |
+| target | specification | 2.1 partition | 2.1 top | 2.1 flat, both levels | release 1.2 (r16), flat |
 |---|---|---|---|---|---|
 | clock, func and bist | 8.000 ns (1.2: 8.680 ns) | setup +0.472 ns, hold +0.106 ns | setup +0.251 ns, hold +0.119 ns | setup +0.192 ns, hold +0.051 ns | setup +0.489 ns, hold +0.054 ns |
 | clock, shift | 40 ns | passed | passed | setup +23.45 ns, hold +0.051 ns | setup +22.73 ns, hold +0.054 ns |
@@ -66,70 +71,65 @@ routed database except filler cells, spare cells and their tie cells.
 | track budget of the top's SRAM rows | positive, about 5% in hand (plan) | | +111, +58, +62, +156 of 494 tracks | | |
 | global-route overflow | none (a target of release 2.0) | none | none | | 2 and 2,297 edges |
 | DRC, LVS, router, antennas | clean | clean | clean | | clean |
-| mutants, both benches | 85% of 30, 70% of 20 in control | 96.7%, 95% | 90%, 95% | | passed |
-| mutants, the design's own bench (the release bars) | as above | 83.3%: missed | 90%, 95% | | passed |
+| mutants, one bench, ordinary run and release bars | 85% of 30, 70% of 20 in control | 96.7%, 95% (29 of 30, 19 of 20) | 90%, 95% (27 of 30, 19 of 20) | | passed |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | | passed |
 | cells, functional, as placed | about 16,000 and 12,500, 76,500 in all | 16,525 (13,808 after synthesis) | 11,319 (7,942) | 77,419 | 76,720 |
 | spare cells | | 160, with 40 tie cells | 128, with 32 tie cells | 768 | 768 |
 | die | 3:2 | 2075.52 x 391.86 um | 2511.84 x 1674.54 um (4.206 mm2) | | 4.150 mm2 |
 | power, sustained workload at the period | | 14.96 mW | 73.3 mW with the partitions | | 65.7 mW |
 
-The queue depth of 43 comes from release 1.x (run r08), and the locked
-testbench keeps it. The kit's DRC deck runs with its extra rules at both
+The queue depth of 43 comes from release 1.x (run r08), and the testbench
+keeps it. The kit's DRC deck runs with its extra rules at both
 levels. SRAM timing uses the kit's Liberty views of the macros.
 
-## Status of release 2.0
+## Status of release 2.1
 
 Closed:
 
-- Run r24 built both levels from a fresh clone and gave SIGNOFF PASS at
-  `barito_link_125` (28 passed) and `barito_er_125` (29 passed, with its
-  levels check) with nothing pending, and every own check passed: flat timing
-  in every mode and corner, the port-register clocks, the assembly IR drop,
-  the memory paths with no test cells, the scan shift through all ten chains,
-  the four-state reset simulation, BIST on the assembled netlist, every
-  testbench run with the queue-order assertion, the target check with no
-  listed miss, and the timed gate-level runs of BIST, scan with capture and
-  the workload at 8.000 ns at both corners.
-- The top's global route has no overflow. The layout tool's global router
-  ends its rounds once every gcell edge is within its unadjusted tracks and
-  left 1,982 edges over the adjusted capacity (run r22); OpenROAD's global
-  router routes the same repaired placement with none, and its guides go to
-  the detailed router (run r23, specification, *West strip*). The target
-  check reads that route's report and final count.
-- The partition's mutant bar is met with a second testbench of the top
-  (`tests/extra_bench/`, `[[extra_bench]]` in both 2.0 configurations). Its
-  cases take entries of key 0 and 1 at steps of zero, one and two, turn a full
-  queue late while the link register is empty, hold an event of key 1 through
-  a `time_sync` catch-up, and show every port-visible survivor of `make
-  check-eco-mutants`. `make check-extra-bench` runs it on each mutant case.
-  The sign-off counts an extra bench for mutants and coverage but not under
-  `--release`, where the design's own bench binds. The cases move into the
-  design's own bench once its lock is lifted after release 2.0.
+- Run r26 built both levels from a fresh clone of commit edf5d6b and gave
+  SIGNOFF PASS at `barito_link_125` (28 passed) and `barito_er_125` (29
+  passed, with its levels check) with nothing pending, and every own check
+  passed: flat timing in every mode and corner, the port-register clocks, the
+  assembly IR drop, the memory paths with no test cells, the scan shift
+  through all ten chains, the four-state reset simulation, BIST on the
+  assembled netlist, every testbench run with the queue-order assertion, the
+  target check with no listed miss, and the timed gate-level runs of BIST,
+  scan with capture and the workload at 8.000 ns at both corners.
+- The release bars (`signoff run --release`, run r26) pass at both levels on
+  the release layout. The one bench catches 29 of 30 mutants and 19 of 20 in
+  control logic at the partition, and 27 of 30 and 19 of 20 at the top, as
+  run r24 did with both benches.
+- One testbench. The second bench's cases (keys 0 and 1 taken at steps of
+  zero, one and two, a held event of key 1 through a `time_sync` catch-up,
+  full queues turning late, entry 25's odd deadline, table writes refused in
+  the BIST drain, and the port-enable registers) run in the design's own
+  bench after the latency, bist, expiry and table runs' own tests (run r25).
+  The bench still has twelve runs, which take 1.5 s together in the
+  sign-off's simulator.
+- Every survivor of both levels' draws is shown by no port, and
+  `tests/cases/bench_mutants/survivors.txt` gives the reason for each, which
+  rests on reading the RTL. `make check-bench-mutants` holds a sed mutant of
+  each to its verdict, and `make check-eco-mutants` judges the 129 mutants
+  of the lines that release 2.0 changed against the one bench.
+- The layout is release 2.0's: the fresh clone gave run r24's GDS sums at
+  both levels and the same sign-off figures.
+- The congestion pictures draw each level's global-route use against the
+  adjusted capacity in bands, from the route whose guides the detailed
+  router took. The top's west strip runs at 85 to 100% on Metal2 to Metal4
+  with no gcell over, where run r20's layout had 2,435 edges over
+  (`runs/r25_congestion_r20_barito_er.png`).
+- The top's global route has no overflow. OpenROAD's global router routes the
+  repaired placement, and its guides go to the detailed router (run r23,
+  specification, *West strip*).
 - The port registers of both levels lie within 0.083 ns of their joint mean
-  at the slow corner (0.230 ns at run r20). The routed top brings each
-  partition's clock pin to the top registers' mean (specification, *Partition
-  clock pins*).
-- The west strip's second design: the configuration answers share two buses,
-  the grid keeps only the strip's end straps, and the partitions take
-  `time_next` from the time base's own register again. The track budget of
-  every SRAM row has at least 11% of its tracks in hand, against -23 tracks
-  at run r20 (run r21, specification, *West strip*). The new answer path is
-  proved equal to release 1.2's at the AHB-Lite pins (`make
-  check-release-answers`), and its changed lines have mutants.
-- The hand-off views of run r24's layout (GDS, LEF, Liberty at three corners
-  in func and shift, netlists, SPEF at three corners, SDC by mode, pin orders)
-  were written by `make handoff` and read back with no miss.
+  at the slow corner (specification, *Partition clock pins*), and every SRAM
+  row of the top keeps at least 11% of its tracks in hand (run r21).
+- The hand-off views of the release layout were written by `make handoff` and
+  read back with no miss (run r26).
 - Review findings F1 to F9 each have a row and a check or run in
   `doc/design_review.rst`.
 
-Open, with the figure and the cause:
-
-- The release bars (`signoff run --release`, run r24) fail at the partition on
-  the design's own bench's mutant figure alone, 25 of 30 (83.3%, bar 85%), as
-  review F6 expects: under `--release` the second bench does not count. The
-  top's release run passed (27 of 30 by its own bench), its levels check
-  reading the partition's ordinary run. This stays open until the second
-  bench's cases move into the design's own bench.
+Open: nothing.
 
 Not checked, with the reason:
 
@@ -142,8 +142,8 @@ Not checked, with the reason:
   cell delays.
 - The kit's extra DRC rules under `--release`, which the sign-off leaves out
   above 10,000 cells; they ran in the ordinary runs at both levels.
-- The top's mutant survivors 1, 12 and 98 of the second bench are listed by
-  reasoning alone, without a proof.
+- The mutant survivors (partition 8 and control 110, top 1, 12, 14 and
+  control 98) are listed by reading the RTL, without a proof of our own.
 
 ## Documents
 
@@ -162,7 +162,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the pending lists and the list of target misses, runs the sign-off
 command's function checks (lock, design, bench, mutants, coverage) at both
-levels with the configurations of release 2.0 and both testbenches, the
+levels with the configurations of release 2.x and the one testbench, the
 partition's flow through scan stitching at 8.000 ns with its rule checks and
 the equivalence proof, the floorplan, scan and global-route target check on
 both levels, and the early sign-off run at both levels (the top's against the
@@ -177,11 +177,12 @@ failed.
     make check-timed   # timed gate-level runs of BIST, scan and a workload at both corners
     make track-budget  # north-south nets against tracks at each routing SRAM row of the top
     make check-release-cycles  # the time base and the configuration answer path against release 1.2's, cycle by cycle
-    make check-extra-bench     # the second testbench on the RTL and on its mutant cases in the simulator
+    make check-bench-mutants   # mutants written for the sign-off's survivors, against the testbench
     make check-pending # every pending row names one failing item with its figure
     make release-1.2   # release 1.2 from its commit, DEF and GDS held to run r16's
-    make sources       # the RTL, model and testbench in build/sources, with the bench patch of eco/
-    make check-eco-mutants  # mutants of the RTL lines that release 2.0 changes, against the testbench
+    make sources       # a copy of the RTL, model and testbench in build/sources, which synthesis and the simulator read
+    make check-eco-mutants     # mutants of the RTL lines that release 2.0 changes, against the testbench
+    make pictures      # layout and congestion pictures of both levels in doc/
     make sim           # every testbench run in the RTL simulator
 
 `make signoff` compares the sign-off figures with `runs/signoff.csv`. After a
