@@ -104,6 +104,14 @@ read-back gave 91 lines with no miss, the same as run r24's. GDS sums
 ``make release-1.2`` after this release's last Makefile change rebuilt commit
 34527f4 and printed ``DEF and GDS of both levels equal to run r16's`` (82 s).
 
+CI
+--
+
+``.ci/run`` under ``env -i PATH="$PATH" HOME=`` from a fresh clone of commit
+2c36c30 (this release's documents on edf5d6b) passed its seven steps in 464 s::
+
+    ci: 7 passed, 0 failed
+
 Not checked
 -----------
 

@@ -106,10 +106,10 @@ Closed:
   bench after the latency, bist, expiry and table runs' own tests (run r25).
   The bench still has twelve runs, which take 1.5 s together in the
   sign-off's simulator.
-- Every survivor of both levels' draws is shown by no port, and
+- No port shows any survivor of either level's draw, and
   `tests/cases/bench_mutants/survivors.txt` gives the reason for each, which
   rests on reading the RTL. `make check-bench-mutants` holds a sed mutant of
-  each to its verdict, and `make check-eco-mutants` judges the 129 mutants
+  each, the synchronizers' first stages aside, to its verdict, and `make check-eco-mutants` judges the 129 mutants
   of the lines that release 2.0 changed against the one bench.
 - The layout is release 2.0's: the fresh clone gave run r24's GDS sums at
   both levels and the same sign-off figures.
@@ -144,6 +144,11 @@ Not checked, with the reason:
   above 10,000 cells; they ran in the ordinary runs at both levels.
 - The mutant survivors (partition 8 and control 110, top 1, 12, 14 and
   control 98) are listed by reading the RTL, without a proof of our own.
+- The moved queue cases send every event from port 0, so the scoreboard makes
+  no order comparison across ports in them (run r25).
+- The partition's congestion picture draws 105 gcell layers with no use,
+  where the stored route counts a track or two below the reserve that the
+  route made again gives (run r25).
 
 ## Documents
 
@@ -187,9 +192,9 @@ failed.
 
 `make signoff` compares the sign-off figures with `runs/signoff.csv`. After a
 change that moves them, `make signoff SIGNOFF_FLAGS=--record` writes them
-again, and the file is committed with the run's record. CI took 7 minutes
-(417 s, with an empty HOME) from a fresh clone at commit 9e25ec1, on the
-machine of run r24, with both testbenches of release 2.0.
+again, and the file is committed with the run's record. CI took 8 minutes
+(464 s, with an empty HOME) from a fresh clone at commit 2c36c30, on the
+machine of run r26, with the one testbench of release 2.1.
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes.
