@@ -99,4 +99,24 @@ check-eco-mutants: $(MUTANT_DIR)/unmutated/verdict $(foreach name,$(MUTANT_NAMES
 check-bench-mutants: $(MUTANT_DIR)/unmutated/verdict $(foreach name,$(BENCH_MUTANT_NAMES),$(BENCH_MUTANT_DIR)/$(name)/verdict)
 	$(call mutant_judge,$(BENCH_MUTANT_NAMES),$(BENCH_MUTANT_DIR),$(BENCH_MUTANT_SURVIVORS),bench mutants)
 
-.PHONY: check-eco-mutants check-bench-mutants
+# GATE MUTANTS
+# Mutants of the clock gates' enables and of the flops under them, in tests/cases/gate_mutants/, judged
+# against the testbench the same way, each unit's cases as the unit lands.
+GATE_MUTANT_NAMES := $(basename $(notdir $(wildcard tests/cases/gate_mutants/*.sed)))
+GATE_MUTANT_SURVIVORS := tests/cases/gate_mutants/survivors.txt
+GATE_MUTANT_DIR := $(BUILD)/gate_mutants
+
+$(GATE_MUTANT_DIR)/%/verdict: tests/cases/gate_mutants/%.sed $(SOURCES)/stamp
+	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp $(SOURCES)/rtl/*.v $(@D)/rtl/
+	@file=$$(sed -n '1s/^# //p' $<); [ -f $(SOURCES)/$$file ] || { echo "$*: no file $$file"; exit 1; }; \
+	  sed -f $< $(SOURCES)/$$file > $(@D)/mutated.v && mv $(@D)/mutated.v $(@D)/rtl/$$(basename $$file); \
+	  changed=$$(diff $(SOURCES)/$$file $(@D)/rtl/$$(basename $$file) | grep -c '^>'); \
+	  [ $$changed -eq 1 ] || { echo "$*: changes $$changed lines of $$file, not one"; exit 1; }
+	$(call mutant_bench,$(@D))
+	@$(call mutant_runs,$(@D))
+	@mv $(@D)/verdict.new $@
+
+check-gate-mutants: $(MUTANT_DIR)/unmutated/verdict $(foreach name,$(GATE_MUTANT_NAMES),$(GATE_MUTANT_DIR)/$(name)/verdict)
+	$(call mutant_judge,$(GATE_MUTANT_NAMES),$(GATE_MUTANT_DIR),$(GATE_MUTANT_SURVIVORS),gate mutants)
+
+.PHONY: check-eco-mutants check-bench-mutants check-gate-mutants
