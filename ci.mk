@@ -4,9 +4,9 @@ SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
-# Each level's sign-off configuration of release 2.0, the 125 MHz grade.
-CONFIG_$(PARTITION) := signoff/$(PARTITION)_125.toml
-CONFIG_$(TOP) := signoff/$(TOP)_125.toml
+# Each level's sign-off configuration of release 2.2, the 125 MHz grade with its power goal.
+CONFIG_$(PARTITION) := signoff/$(PARTITION)_lp.toml
+CONFIG_$(TOP) := signoff/$(TOP)_lp.toml
 SIGNOFF_RUN_$(PARTITION) := $(BUILD)/signoff/$(basename $(notdir $(CONFIG_$(PARTITION))))
 SIGNOFF_RUN_$(TOP) := $(BUILD)/signoff/$(basename $(notdir $(CONFIG_$(TOP))))
 

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-CONFIGURATIONS = ("barito_link_125", "barito_er_125")
+CONFIGURATIONS = ("barito_link_lp", "barito_er_lp")
 CHECK_NAMES = ("lock", "design", "bench", "coverage", "mutants", "gatesim", "size", "equiv", "rtl",
                "structure", "crossings", "frozen", "placement", "macros", "grid", "routing", "antenna",
                "power", "ir", "drc", "lvs", "corners", "parasitics", "slack", "clocks", "electrical", "sdc",
