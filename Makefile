@@ -361,6 +361,26 @@ ci-flow: check-targets-$(PARTITION) prove-$(PARTITION)
 include ci.mk
 -include tools/checks.mk
 -include tools/timed.mk
+-include tools/power.mk
+
+# POWER ESTIMATE
+# A level's power at a layout stage with the workload's activity of that stage's netlist, at the
+# typical corner, read by OpenROAD from the stage's DEF. Before the tree the clocks are ideal, so the
+# placed estimate leaves out the tree and serves to compare the placements of two designs.
+define power_estimate_rule
+$$(BUILD)/%/reports/power_$(1).txt: scripts/power_estimate.tcl $$(BUILD)/%/activity/$(1).saif $$(BLOCK_LEFS_$$$$*)
+	@mkdir -p $$(@D)
+	LEVEL=$$* BUILD=$$(BUILD)/$$* BUILD_ROOT=$$(BUILD) STAGE=$(1) ACTIVITY=$$(BUILD)/$$*/activity/$(1).saif \
+	    ACTIVITY_SCOPE=$$(subst .,/,$$(ACTIVITY_SCOPE_$$*)) openroad -exit -no_splash -threads $$(THREADS) \
+	    scripts/power_estimate.tcl > $$(BUILD)/$$*/power_$(1).log 2>&1 || { tail -20 $$(BUILD)/$$*/power_$(1).log; exit 1; }
+	@sed -n '/^Group/,/^power estimate: $$* /p' $$(BUILD)/$$*/power_$(1).log > $$@
+	@grep '^power estimate' $$(BUILD)/$$*/power_$(1).log
+endef
+$(foreach stage,$(ACTIVITY_STAGES),$(eval $(call power_estimate_rule,$(stage))))
+$(foreach level,$(LEVELS),$(foreach stage,$(ACTIVITY_STAGES),$(eval power-$(level)-$(stage): $(BUILD)/$(level)/reports/power_$(stage).txt)))
+
+.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(ACTIVITY_STAGES),power-$(level)-$(stage)))
+
 
 # RELEASE 1.2
 # Release 1.2 is built from its own commit, whose sources, flow and settings a checkout of the repository
