@@ -382,20 +382,28 @@ $(foreach level,$(LEVELS),$(foreach stage,$(ACTIVITY_STAGES),$(eval power-$(leve
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(ACTIVITY_STAGES),power-$(level)-$(stage)))
 
 
-# RELEASE 1.2
-# Release 1.2 is built from its own commit, whose sources, flow and settings a checkout of the repository
-# holds in its history: make takes the commit's tree into the build folder and runs its layout there at
-# its own thread count, then compares each level's DEF and GDS with those of run r16.
+# EARLIER RELEASES
+# An earlier release is built from its own commit, whose sources, flow and settings a checkout of the
+# repository holds in its history: make takes the commit's tree into the build folder and runs its layout
+# there at its own thread count, then compares each level's DEF and GDS with those of the run that
+# released it.
 RELEASE_1.2_COMMIT := 34527f4
-RELEASE_1.2 := $(BUILD)/release_1.2
-$(RELEASE_1.2)/tree/Makefile:
-	rm -rf $(@D) && mkdir -p $(@D)
-	git cat-file -e $(RELEASE_1.2_COMMIT)^{commit} || { echo "commit $(RELEASE_1.2_COMMIT) of release 1.2 is not in this checkout"; exit 1; }
-	git archive $(RELEASE_1.2_COMMIT) | tar -x -C $(@D)
-release-1.2: $(RELEASE_1.2)/tree/Makefile
-	$(MAKE) -C $(RELEASE_1.2)/tree layout BUILD=$(abspath $(RELEASE_1.2))/build > $(RELEASE_1.2)/layout.log 2>&1 \
-	    || { tail -20 $(RELEASE_1.2)/layout.log; exit 1; }
-	cd $(RELEASE_1.2)/build && sha1sum --check --strict $(abspath runs/r16_layout.sha1)
-	@echo "release 1.2 rebuilt from commit $(RELEASE_1.2_COMMIT): DEF and GDS of both levels equal to run r16's"
+RELEASE_1.2_SUMS := runs/r16_layout.sha1
+RELEASE_2.1_COMMIT := 293bbd7
+RELEASE_2.1_SUMS := runs/r26_layout.sha1
+RELEASES := 1.2 2.1
 
-.PHONY: release-1.2
+define release_rule
+$$(BUILD)/release_$(1)/tree/Makefile:
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	git cat-file -e $$(RELEASE_$(1)_COMMIT)^{commit} || { echo "commit $$(RELEASE_$(1)_COMMIT) of release $(1) is not in this checkout"; exit 1; }
+	git archive $$(RELEASE_$(1)_COMMIT) | tar -x -C $$(@D)
+release-$(1): $$(BUILD)/release_$(1)/tree/Makefile
+	$$(MAKE) -C $$(BUILD)/release_$(1)/tree layout BUILD=$$(abspath $$(BUILD)/release_$(1))/build > $$(BUILD)/release_$(1)/layout.log 2>&1 \
+	    || { tail -20 $$(BUILD)/release_$(1)/layout.log; exit 1; }
+	cd $$(BUILD)/release_$(1)/build && sha1sum --check --strict $$(abspath $$(RELEASE_$(1)_SUMS))
+	@echo "release $(1) rebuilt from commit $$(RELEASE_$(1)_COMMIT): DEF and GDS of both levels equal to $$(RELEASE_$(1)_SUMS)"
+endef
+$(foreach release,$(RELEASES),$(eval $(call release_rule,$(release))))
+
+.PHONY: $(addprefix release-,$(RELEASES))
