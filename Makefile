@@ -243,6 +243,42 @@ $(BUILD)/flat_timing/summary.txt: $(BUILD)/flat_timing.stamp $(foreach level,$(L
 	@cat $(foreach mode,$(MODES),$(@D)/$(mode).txt) > $@
 	@cat $@
 
+# POWER BY UNIT
+# The sign-off's instance power of each level summed by kind of cell and by unit. The Liberty files are
+# read for pin directions and cell functions alone, so the slow corner's serve. The top takes each
+# partition instance at the power of the partition's own run.
+POWER_CONFIG_link ?= barito_link_lp
+POWER_CONFIG_er ?= barito_er_lp
+POWER_TABLE := python3 scripts/power_by_unit.py
+power-table:
+	@mkdir -p $(BUILD)
+	$(POWER_TABLE) $(BUILD)/signoff/$(POWER_CONFIG_link) $(BUILD)/$(PARTITION)/final.v \
+	    --def $(BUILD)/$(PARTITION)/final.def --liberty $(SLOW_LIBS) > $(BUILD)/power_table.txt.new
+	$(POWER_TABLE) $(BUILD)/signoff/$(POWER_CONFIG_er) $(BUILD)/$(TOP)/final.v \
+	    --def $(BUILD)/$(TOP)/final.def --liberty $(SLOW_LIBS) \
+	    --partition $(PARTITION)=$(BUILD)/signoff/$(POWER_CONFIG_link) >> $(BUILD)/power_table.txt.new
+	@mv $(BUILD)/power_table.txt.new $(BUILD)/power_table.txt
+	@grep -h '^Sum ' $(BUILD)/power_table.txt
+
+# The good case must pass, and every other case must fail with the message in its expect file.
+POWER_CASES := tests/cases/power
+POWER_BAD_CASES := $(notdir $(patsubst %/expect,%,$(wildcard $(POWER_CASES)/*/expect)))
+power_case = $(POWER_TABLE) $(POWER_CASES)/$(1) $(POWER_CASES)/final.v --def $(POWER_CASES)/final.def \
+             --liberty $(POWER_CASES)/cells.lib --partition case_link=$(POWER_CASES)/partition
+check-power-table:
+	@mkdir -p $(BUILD)
+	@$(call power_case,good) > $(BUILD)/check_power_table.txt 2>&1 \
+	    || { cat $(BUILD)/check_power_table.txt; echo "the good power case failed"; exit 1; }
+	@for case in $(POWER_BAD_CASES); do \
+	  if $(call power_case,$$case) > $(BUILD)/check_power_table.txt 2>&1; then \
+	    echo "the power table passed on $(POWER_CASES)/$$case"; exit 1; fi; \
+	  grep -qF -f $(POWER_CASES)/$$case/expect $(BUILD)/check_power_table.txt \
+	    || { cat $(BUILD)/check_power_table.txt; echo "$$case failed on another fault"; exit 1; }; \
+	done
+	@echo "check-power-table: the good case passes and the $(words $(POWER_BAD_CASES)) bad cases fail on their own faults"
+
+.PHONY: power-table check-power-table
+
 # CHECKS
 # The floorplan and scan targets: utilization on each floorplan with the scan netlist, the rest on the
 # placed design, and the global route's overflow.
