@@ -463,7 +463,7 @@ def table(header, rows):
 
 
 def milliwatts(watts):
-    return f"{watts * 1000:.3f}"
+    return f"{abs(watts) * 1000:.3f}" if abs(watts) < 5e-7 else f"{watts * 1000:.3f}"
 
 
 def share(part, whole):
