@@ -312,3 +312,13 @@ and holds the figures that later runs are compared with.
      - none and none
      - 0
      - 283,545, 193,872 (sign-off)
+   * - `r27 <r27_power_baseline.rst>`_
+     - c34a71a on run r26's outputs (edf5d6b)
+     - both
+     - release 2.1's sign-off power by kind and by unit: partition 14.957 mW, top alone 13.505 mW, assembly 73.332 mW, each sum equal to the sign-off's ``power_mw``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
