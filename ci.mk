@@ -16,7 +16,7 @@ $(foreach level,$(LEVELS),ci-function-$(level)): ci-function-%: $(SOURCES)/stamp
 	$(SIGNOFF) run $(CONFIG_$*) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_$*
 ci-flow-step: ci-flow
 ci-targets: check-targets
-ci-pending: check-pending
+ci-pending: check-pending check-power-table
 ci-early-$(PARTITION): $(BUILD)/$(PARTITION)/5_scan.def
 	$(SIGNOFF) run $(CONFIG_$(PARTITION)) --early $<
 ci-early-$(TOP): $(BUILD)/$(TOP)/1_synth.v $(PARTITION_VIEWS)
