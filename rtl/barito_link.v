@@ -70,6 +70,7 @@ module barito_link #(
   barito_link_rx_buffer u_rx0 (
     .clk            (clk),
     .rst_n          (reset_n),
+    .test_mode      (test_mode),
     .time_next      (time_next),
     .write          (in0_valid),
     .write_event    (in0_data),
@@ -84,6 +85,7 @@ module barito_link #(
   barito_link_rx_buffer u_rx1 (
     .clk            (clk),
     .rst_n          (reset_n),
+    .test_mode      (test_mode),
     .time_next      (time_next),
     .write          (in1_valid),
     .write_event    (in1_data),
@@ -98,6 +100,7 @@ module barito_link #(
   barito_link_rx_buffer u_rx2 (
     .clk            (clk),
     .rst_n          (reset_n),
+    .test_mode      (test_mode),
     .time_next      (time_next),
     .write          (in2_valid),
     .write_event    (in2_data),
@@ -112,6 +115,7 @@ module barito_link #(
   barito_link_rx_buffer u_rx3 (
     .clk            (clk),
     .rst_n          (reset_n),
+    .test_mode      (test_mode),
     .time_next      (time_next),
     .write          (in3_valid),
     .write_event    (in3_data),
