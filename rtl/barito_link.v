@@ -432,6 +432,7 @@ module barito_link #(
   barito_link_cfg u_cfg (
     .clk               (clk),
     .rst_n             (reset_n),
+    .test_mode         (test_mode),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),

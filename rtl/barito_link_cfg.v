@@ -2,6 +2,7 @@
 module barito_link_cfg (
   input         clk,
   input         rst_n,
+  input         test_mode,
   input         cfg_req,
   input         cfg_write,
   input  [10:0] cfg_addr,
@@ -44,13 +45,22 @@ module barito_link_cfg (
   end
 
   // Held after the request cycle, since a table access uses them two and three cycles later.
-  always @(posedge clk or negedge rst_n) begin
+  wire request_clk;
+
+  barito_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (cfg_req),
+    .test_enable (test_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= 1'b0;
       address_q <= 11'd0;
       wdata_q <= 32'd0;
       wmask_q <= 2'd0;
-    end else if (cfg_req) begin
+    end else begin
       write_q <= cfg_write;
       address_q <= cfg_addr;
       wdata_q <= cfg_wdata;
@@ -108,12 +118,32 @@ module barito_link_cfg (
   wire clear_late_drops = register_op & (address_q[1:0] == 2'd0);
   wire clear_sent = register_op & (address_q[1:0] == 2'd1);
 
+  wire late_drops_enable = clear_late_drops | (|late_increment);
+  wire sent_enable = clear_sent | sent_increment;
+  wire late_drops_clk;
+  wire sent_clk;
   reg [31:0] late_drops;
   reg [31:0] sent;
 
+  barito_clock_gate u_late_drops_gate (
+    .clk         (clk),
+    .enable      (late_drops_enable),
+    .test_enable (test_mode),
+    .gated_clk   (late_drops_clk)
+  );
+
+  barito_clock_gate u_sent_gate (
+    .clk         (clk),
+    .enable      (sent_enable),
+    .test_enable (test_mode),
+    .gated_clk   (sent_clk)
+  );
+
   // A read keeps the increment of its own cycle, which the value read does not hold, so no event
-  // is lost or counted twice. A clearing write wins over that increment.
-  always @(posedge clk or negedge rst_n) begin
+  // is lost or counted twice. A clearing write wins over that increment. Both counters add their
+  // increment rather than a constant, so that they keep their value while test_mode holds the gates
+  // open.
+  always @(posedge late_drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       late_drops <= 32'd0;
     end else if (clear_late_drops) begin
@@ -123,13 +153,13 @@ module barito_link_cfg (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge sent_clk or negedge rst_n) begin
     if (!rst_n) begin
       sent <= 32'd0;
     end else if (clear_sent) begin
       sent <= write_q ? 32'd0 : {31'd0, sent_increment};
-    end else if (sent_increment) begin
-      sent <= sent + 32'd1;
+    end else begin
+      sent <= sent + {31'd0, sent_increment};
     end
   end
 
@@ -158,11 +188,21 @@ module barito_link_cfg (
   end
 
   // The answer is zero outside the cycle of a read acknowledge, because the top ORs the answers of
-  // the four partitions into one bus.
+  // the four partitions into one bus. It loads for each answer and again in the cycle of every
+  // acknowledge, which returns it to zero.
   wire register_read = register_op & ~write_q;
   wire [31:0] table_value = address_q[9] ? table_read1 : table_read0;
+  wire answer_enable = register_read | read_done | ack_q;
+  wire answer_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  barito_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_enable),
+    .test_enable (test_mode),
+    .gated_clk   (answer_clk)
+  );
+
+  always @(posedge answer_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= 32'd0;
     end else begin
