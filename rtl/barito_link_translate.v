@@ -58,6 +58,7 @@ module barito_link_translate (
   // READ STAGE
 
   wire [11:0] grant_until_next = grant_event[26:15] - time_next;
+  wire read_clk;
 
   reg        read_valid_q;
   reg [11:0] read_deadline;
@@ -70,6 +71,20 @@ module barito_link_translate (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= grant_valid;
+    end
+  end
+
+  barito_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (grant_valid),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_deadline <= 12'd0;
       read_half <= 1'b0;
       read_sram <= 1'b0;
@@ -77,7 +92,6 @@ module barito_link_translate (
       read_spare <= 2'd0;
       read_late <= 1'b0;
     end else begin
-      read_valid_q <= grant_valid;
       read_deadline <= grant_event[26:15];
       read_half <= grant_event[4];
       read_sram <= grant_event[14];
@@ -175,6 +189,7 @@ module barito_link_translate (
   // INSERT STAGE
 
   wire [11:0] read_until_next = read_deadline - time_next;
+  wire insert_clk;
 
   reg        insert_valid_q;
   reg [11:0] insert_deadline;
@@ -186,13 +201,26 @@ module barito_link_translate (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       insert_valid_q <= 1'b0;
+    end else begin
+      insert_valid_q <= read_valid_q;
+    end
+  end
+
+  barito_clock_gate u_insert_gate (
+    .clk         (clk),
+    .enable      (read_valid_q),
+    .test_enable (test_mode),
+    .gated_clk   (insert_clk)
+  );
+
+  always @(posedge insert_clk or negedge rst_n) begin
+    if (!rst_n) begin
       insert_deadline <= 12'd0;
       insert_select <= 4'b0001;
       insert_class <= 2'd0;
       insert_spare <= 2'd0;
       insert_late_q <= 1'b0;
     end else begin
-      insert_valid_q <= read_valid_q;
       insert_deadline <= read_deadline;
       insert_select <= {read_sram & read_half, read_sram & ~read_half, ~read_sram & read_half, ~read_sram & ~read_half};
       insert_class <= read_class;
