@@ -1,0 +1,2 @@
+# rtl/barito_link_translate.v
+s/\.enable      (read_valid_q),/.enable      (~read_valid_q),/
