@@ -373,6 +373,7 @@ module barito_er (
   barito_er_launch u_launch0_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[0]),
     .load_event   (launch_event[26:0]),
@@ -388,6 +389,7 @@ module barito_er (
   barito_er_launch u_launch0_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[1]),
     .load_event   (launch_event[26:0]),
@@ -403,6 +405,7 @@ module barito_er (
   barito_er_launch u_launch0_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[2]),
     .load_event   (launch_event[26:0]),
@@ -418,6 +421,7 @@ module barito_er (
   barito_er_launch u_launch0_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[3]),
     .load_event   (launch_event[26:0]),
@@ -433,6 +437,7 @@ module barito_er (
   barito_er_launch u_launch1_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[4]),
     .load_event   (launch_event[53:27]),
@@ -448,6 +453,7 @@ module barito_er (
   barito_er_launch u_launch1_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[5]),
     .load_event   (launch_event[53:27]),
@@ -463,6 +469,7 @@ module barito_er (
   barito_er_launch u_launch1_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[6]),
     .load_event   (launch_event[53:27]),
@@ -478,6 +485,7 @@ module barito_er (
   barito_er_launch u_launch1_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[7]),
     .load_event   (launch_event[53:27]),
@@ -493,6 +501,7 @@ module barito_er (
   barito_er_launch u_launch2_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[8]),
     .load_event   (launch_event[80:54]),
@@ -508,6 +517,7 @@ module barito_er (
   barito_er_launch u_launch2_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[9]),
     .load_event   (launch_event[80:54]),
@@ -523,6 +533,7 @@ module barito_er (
   barito_er_launch u_launch2_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[10]),
     .load_event   (launch_event[80:54]),
@@ -538,6 +549,7 @@ module barito_er (
   barito_er_launch u_launch2_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[11]),
     .load_event   (launch_event[80:54]),
@@ -553,6 +565,7 @@ module barito_er (
   barito_er_launch u_launch3_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[12]),
     .load_event   (launch_event[107:81]),
@@ -568,6 +581,7 @@ module barito_er (
   barito_er_launch u_launch3_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[13]),
     .load_event   (launch_event[107:81]),
@@ -583,6 +597,7 @@ module barito_er (
   barito_er_launch u_launch3_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[14]),
     .load_event   (launch_event[107:81]),
@@ -598,6 +613,7 @@ module barito_er (
   barito_er_launch u_launch3_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[15]),
     .load_event   (launch_event[107:81]),

@@ -2,6 +2,7 @@
 module barito_er_launch (
   input         clk,
   input         rst_n,
+  input         test_mode,
   input  [11:0] time_next,
   input         load,
   input  [26:0] load_event,         // deadline, label, class, spare
@@ -41,10 +42,19 @@ module barito_er_launch (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire payload_clk;
+
+  barito_clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (payload_clk)
+  );
+
+  always @(posedge payload_clk or negedge rst_n) begin
     if (!rst_n) begin
       payload <= 27'd0;
-    end else if (load) begin
+    end else begin
       payload <= load_event;
     end
   end
