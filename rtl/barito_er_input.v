@@ -71,25 +71,32 @@ module barito_er_input (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_event <= 27'd0;
       port_late <= 1'b0;
-    end else if (transfer) begin
-      port_event <= in_event;
-      port_late <= in_late_next;
+      older_late <= 1'b0;
     end else begin
-      port_late <= port_late_next;
+      port_late <= transfer ? in_late_next : port_late_next;
+      older_late <= port_spills ? port_late_next : older_late_next;
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // Both event registers load on every transfer. The older copy counts only when older_valid rises,
+  // and a transfer never meets a full older register, since ready is low while both are full.
+  wire port_clk;
+
+  barito_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (test_mode),
+    .gated_clk   (port_clk)
+  );
+
+  always @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
+      port_event <= 27'd0;
       older_event <= 27'd0;
-      older_late <= 1'b0;
-    end else if (port_spills) begin
-      older_event <= port_event;
-      older_late <= port_late_next;
     end else begin
-      older_late <= older_late_next;
+      port_event <= in_event;
+      older_event <= port_event;
     end
   end
 
@@ -150,39 +157,68 @@ module barito_er_input (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_event <= 27'd0;
       read_late <= 1'b0;
-    end else if (issue) begin
-      read_event <= oldest_event;
-      read_late <= oldest_late_next;
+      capture_late <= 1'b0;
+      hold_late <= 1'b0;
     end else begin
-      read_late <= read_late_next;
+      read_late <= issue ? oldest_late_next : read_late_next;
+      capture_late <= read_valid ? read_late_next : capture_late_next;
+      hold_late <= capture_moves ? capture_late_next : hold_late_next;
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // EVENT REGISTERS
+
+  wire read_event_clk;
+  wire capture_event_clk;
+  wire hold_clk;
+
+  barito_clock_gate u_read_event_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_mode),
+    .gated_clk   (read_event_clk)
+  );
+
+  always @(posedge read_event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_event <= 27'd0;
+    end else begin
+      read_event <= oldest_event;
+    end
+  end
+
+  barito_clock_gate u_capture_event_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (test_mode),
+    .gated_clk   (capture_event_clk)
+  );
+
+  always @(posedge capture_event_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_event <= 27'd0;
-      capture_late <= 1'b0;
-    end else if (read_valid) begin
-      capture_event <= read_event;
-      capture_late <= read_late_next;
     end else begin
-      capture_late <= capture_late_next;
+      capture_event <= read_event;
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // Hold loads whenever a read meets a full capture register. If the capture register launches in
+  // that cycle, hold_valid stays low and the copy is never read.
+  barito_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (read_valid & capture_valid),
+    .test_enable (test_mode),
+    .gated_clk   (hold_clk)
+  );
+
+  always @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_event <= 27'd0;
       hold_mask <= 4'd0;
-      hold_late <= 1'b0;
-    end else if (capture_moves) begin
+    end else begin
       hold_event <= capture_event;
       hold_mask <= capture_mask;
-      hold_late <= capture_late_next;
-    end else begin
-      hold_late <= hold_late_next;
     end
   end
 
