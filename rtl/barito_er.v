@@ -127,6 +127,7 @@ module barito_er (
   barito_er_ahb u_ahb (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),

@@ -2,6 +2,7 @@
 module barito_er_ahb (
   input          clk,
   input          rst_n,
+  input          test_mode,
   input          ahb_hsel,
   input  [15:0]  ahb_haddr,
   input  [1:0]   ahb_htrans,
@@ -58,12 +59,21 @@ module barito_er_ahb (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire address_clk;
+
+  barito_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_phase),
+    .test_enable (test_mode),
+    .gated_clk   (address_clk)
+  );
+
+  always @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       address <= 15'd0;
       writing <= 1'b0;
       half <= 1'b0;
-    end else if (address_phase) begin
+    end else begin
       address <= ahb_haddr[15:1];
       writing <= ahb_hwrite;
       half <= ahb_hsize == 3'b001;
@@ -159,17 +169,27 @@ module barito_er_ahb (
   // WRITE DATA
 
   reg [31:0] wdata;
+  wire       wdata_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  barito_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (decode),
+    .test_enable (test_mode),
+    .gated_clk   (wdata_clk)
+  );
+
+  always @(posedge wdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       wdata <= 32'd0;
-    end else if (decode) begin
+    end else begin
       wdata <= ahb_hwdata;
     end
   end
 
   // TOP REGISTERS
 
+  // The top registers and the unrouted counters keep their holds on the free clock. test_mode opens
+  // every clock gate, and their values must survive functional cycles with test_mode high.
   reg [3:0]  port_enable;
   reg [11:0] preset;
   reg [15:0] divider;
@@ -310,12 +330,21 @@ module barito_er_ahb (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire request_clk;
+
+  barito_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (cfg_access),
+    .test_enable (test_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_write <= 1'b0;
       request_addr <= 11'd0;
       request_mask <= 2'd0;
-    end else if (cfg_access) begin
+    end else begin
       request_write <= writing;
       request_addr <= xlat_selected ? {1'b0, address[11:2]} : {1'b1, 8'd0, address[3:2]};
       request_mask <= half ? {address[1], ~address[1]} : 2'b11;
@@ -366,14 +395,23 @@ module barito_er_ahb (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire rdata_clk;
+
+  barito_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (top_read | route_return | (answered & ~request_write)),
+    .test_enable (test_mode),
+    .gated_clk   (rdata_clk)
+  );
+
+  always @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_out <= 32'd0;
     end else if (top_read) begin
       rdata_out <= top_value;
     end else if (route_return) begin
       rdata_out <= {16'd0, table_rdata};
-    end else if (answered & ~request_write) begin
+    end else begin
       rdata_out <= answer;
     end
   end
