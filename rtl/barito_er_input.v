@@ -171,7 +171,6 @@ module barito_er_input (
 
   wire read_event_clk;
   wire capture_event_clk;
-  wire hold_clk;
 
   barito_clock_gate u_read_event_gate (
     .clk         (clk),
@@ -188,6 +187,8 @@ module barito_er_input (
     end
   end
 
+  // Hold loads with the capture register on every read. Its copy counts only when hold_valid rises,
+  // and hold_valid is never high while the capture register is empty.
   barito_clock_gate u_capture_event_gate (
     .clk         (clk),
     .enable      (read_valid),
@@ -198,25 +199,10 @@ module barito_er_input (
   always @(posedge capture_event_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_event <= 27'd0;
-    end else begin
-      capture_event <= read_event;
-    end
-  end
-
-  // Hold loads whenever a read meets a full capture register. If the capture register launches in
-  // that cycle, hold_valid stays low and the copy is never read.
-  barito_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (read_valid & capture_valid),
-    .test_enable (test_mode),
-    .gated_clk   (hold_clk)
-  );
-
-  always @(posedge hold_clk or negedge rst_n) begin
-    if (!rst_n) begin
       hold_event <= 27'd0;
       hold_mask <= 4'd0;
     end else begin
+      capture_event <= read_event;
       hold_event <= capture_event;
       hold_mask <= capture_mask;
     end
