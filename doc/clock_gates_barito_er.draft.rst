@@ -41,7 +41,7 @@ same values at every port.
      - a register
    * - ``u_ahb``
      - ``address``, ``writing``, ``half``
-     - 17
+     - 15 (``address[15:14]`` have no reader)
      - ``address_phase`` (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``)
      - the AHB-Lite pins
    * - ``u_ahb``
@@ -60,9 +60,10 @@ same values at every port.
      - ``top_read``, ``route_return``, or ``answered`` of a read
      - registers
 
-These 32 gates serve 1,083 flip-flops. With the read registers of the routing
-SRAMs (``capture_word`` and ``table_data``, 128 flops) that release 2.1
-already gated, 1,211 of the top's 1,757 flip-flops sit under a gate.
+These 32 gates serve 1,081 flip-flops of the synthesized netlist. With the
+read registers of the routing SRAMs (``capture_word`` and ``table_data``, 128
+flops) that release 2.1 already gated, 1,209 of the top's 1,757 flip-flops sit
+under a gate.
 
 Two enables are wider than release 2.1's load conditions:
 
