@@ -127,6 +127,7 @@ module barito_er (
   barito_er_ahb u_ahb (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),
@@ -373,6 +374,7 @@ module barito_er (
   barito_er_launch u_launch0_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[0]),
     .load_event   (launch_event[26:0]),
@@ -388,6 +390,7 @@ module barito_er (
   barito_er_launch u_launch0_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[1]),
     .load_event   (launch_event[26:0]),
@@ -403,6 +406,7 @@ module barito_er (
   barito_er_launch u_launch0_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[2]),
     .load_event   (launch_event[26:0]),
@@ -418,6 +422,7 @@ module barito_er (
   barito_er_launch u_launch0_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[3]),
     .load_event   (launch_event[26:0]),
@@ -433,6 +438,7 @@ module barito_er (
   barito_er_launch u_launch1_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[4]),
     .load_event   (launch_event[53:27]),
@@ -448,6 +454,7 @@ module barito_er (
   barito_er_launch u_launch1_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[5]),
     .load_event   (launch_event[53:27]),
@@ -463,6 +470,7 @@ module barito_er (
   barito_er_launch u_launch1_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[6]),
     .load_event   (launch_event[53:27]),
@@ -478,6 +486,7 @@ module barito_er (
   barito_er_launch u_launch1_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[7]),
     .load_event   (launch_event[53:27]),
@@ -493,6 +502,7 @@ module barito_er (
   barito_er_launch u_launch2_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[8]),
     .load_event   (launch_event[80:54]),
@@ -508,6 +518,7 @@ module barito_er (
   barito_er_launch u_launch2_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[9]),
     .load_event   (launch_event[80:54]),
@@ -523,6 +534,7 @@ module barito_er (
   barito_er_launch u_launch2_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[10]),
     .load_event   (launch_event[80:54]),
@@ -538,6 +550,7 @@ module barito_er (
   barito_er_launch u_launch2_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[11]),
     .load_event   (launch_event[80:54]),
@@ -553,6 +566,7 @@ module barito_er (
   barito_er_launch u_launch3_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[12]),
     .load_event   (launch_event[107:81]),
@@ -568,6 +582,7 @@ module barito_er (
   barito_er_launch u_launch3_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[13]),
     .load_event   (launch_event[107:81]),
@@ -583,6 +598,7 @@ module barito_er (
   barito_er_launch u_launch3_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[14]),
     .load_event   (launch_event[107:81]),
@@ -598,6 +614,7 @@ module barito_er (
   barito_er_launch u_launch3_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .time_next    (time_next),
     .load         (launch_load[15]),
     .load_event   (launch_event[107:81]),
