@@ -70,7 +70,7 @@ module barito_link #(
   barito_link_rx_buffer u_rx0 (
     .clk            (clk),
     .rst_n          (reset_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .time_next      (time_next),
     .write          (in0_valid),
     .write_event    (in0_data),
@@ -85,7 +85,7 @@ module barito_link #(
   barito_link_rx_buffer u_rx1 (
     .clk            (clk),
     .rst_n          (reset_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .time_next      (time_next),
     .write          (in1_valid),
     .write_event    (in1_data),
@@ -100,7 +100,7 @@ module barito_link #(
   barito_link_rx_buffer u_rx2 (
     .clk            (clk),
     .rst_n          (reset_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .time_next      (time_next),
     .write          (in2_valid),
     .write_event    (in2_data),
@@ -115,7 +115,7 @@ module barito_link #(
   barito_link_rx_buffer u_rx3 (
     .clk            (clk),
     .rst_n          (reset_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .time_next      (time_next),
     .write          (in3_valid),
     .write_event    (in3_data),
@@ -219,6 +219,7 @@ module barito_link #(
     .clk               (clk),
     .rst_n             (reset_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .time_next         (time_next),
     .grant_valid       (grant_valid),
     .grant_event       (grant_event),
@@ -432,7 +433,7 @@ module barito_link #(
   barito_link_cfg u_cfg (
     .clk               (clk),
     .rst_n             (reset_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),

@@ -2,7 +2,7 @@
 module barito_link_cfg (
   input         clk,
   input         rst_n,
-  input         test_mode,
+  input         scan_en,
   input         cfg_req,
   input         cfg_write,
   input  [10:0] cfg_addr,
@@ -50,7 +50,7 @@ module barito_link_cfg (
   barito_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (cfg_req),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
@@ -128,14 +128,14 @@ module barito_link_cfg (
   barito_clock_gate u_late_drops_gate (
     .clk         (clk),
     .enable      (late_drops_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (late_drops_clk)
   );
 
   barito_clock_gate u_sent_gate (
     .clk         (clk),
     .enable      (sent_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (sent_clk)
   );
 
@@ -198,7 +198,7 @@ module barito_link_cfg (
   barito_clock_gate u_answer_gate (
     .clk         (clk),
     .enable      (answer_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (answer_clk)
   );
 

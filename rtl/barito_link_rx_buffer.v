@@ -2,7 +2,7 @@
 module barito_link_rx_buffer (
   input         clk,
   input         rst_n,
-  input         test_mode,
+  input         scan_en,
   input  [11:0] time_next,
   input         write,
   input  [31:0] write_event,
@@ -46,21 +46,21 @@ module barito_link_rx_buffer (
   barito_clock_gate u_entry0_gate (
     .clk         (clk),
     .enable      (write_here[0]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (entry0_clk)
   );
 
   barito_clock_gate u_entry1_gate (
     .clk         (clk),
     .enable      (write_here[1]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (entry1_clk)
   );
 
   barito_clock_gate u_entry2_gate (
     .clk         (clk),
     .enable      (write_here[2]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (entry2_clk)
   );
 

@@ -3,6 +3,7 @@ module barito_link_translate (
   input         clk,
   input         rst_n,
   input         test_mode,
+  input         scan_en,
   input  [11:0] time_next,
   input         grant_valid,
   input  [26:0] grant_event,
@@ -79,7 +80,7 @@ module barito_link_translate (
   barito_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (grant_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
@@ -209,7 +210,7 @@ module barito_link_translate (
   barito_clock_gate u_insert_gate (
     .clk         (clk),
     .enable      (read_valid_q),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (insert_clk)
   );
 
