@@ -118,6 +118,9 @@ module barito_link_cfg (
   wire clear_late_drops = register_op & (address_q[1:0] == 2'd0);
   wire clear_sent = register_op & (address_q[1:0] == 2'd1);
 
+  // The drop counter adds one and then the drops beyond the first, so that it changes at every edge
+  // that its gate passes.
+  wire [1:0] late_extra = late_increment - 2'd1;
   wire late_drops_enable = clear_late_drops | (|late_increment);
   wire sent_enable = clear_sent | sent_increment;
   wire late_drops_clk;
@@ -140,16 +143,14 @@ module barito_link_cfg (
   );
 
   // A read keeps the increment of its own cycle, which the value read does not hold, so no event
-  // is lost or counted twice. A clearing write wins over that increment. Both counters add their
-  // increment rather than a constant, so that they keep their value while test_mode holds the gates
-  // open.
+  // is lost or counted twice. A clearing write wins over that increment.
   always @(posedge late_drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       late_drops <= 32'd0;
     end else if (clear_late_drops) begin
       late_drops <= write_q ? 32'd0 : {30'd0, late_increment};
     end else begin
-      late_drops <= late_drops + {30'd0, late_increment};
+      late_drops <= late_drops + 32'd1 + {30'd0, late_extra};
     end
   end
 
@@ -159,7 +160,7 @@ module barito_link_cfg (
     end else if (clear_sent) begin
       sent <= write_q ? 32'd0 : {31'd0, sent_increment};
     end else begin
-      sent <= sent + {31'd0, sent_increment};
+      sent <= sent + 32'd1;
     end
   end
 

@@ -1,2 +1,0 @@
-# rtl/barito_link_cfg.v
-s/sent <= sent + {31'd0, sent_increment};/sent <= sent + 32'd1;/
