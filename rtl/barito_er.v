@@ -127,7 +127,7 @@ module barito_er (
   barito_er_ahb u_ahb (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),
@@ -244,6 +244,7 @@ module barito_er (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .time_next     (time_next),
     .enable_next   (port_enable_next[0]),
     .in_valid      (in0_valid),
@@ -275,6 +276,7 @@ module barito_er (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .time_next     (time_next),
     .enable_next   (port_enable_next[1]),
     .in_valid      (in1_valid),
@@ -306,6 +308,7 @@ module barito_er (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .time_next     (time_next),
     .enable_next   (port_enable_next[2]),
     .in_valid      (in2_valid),
@@ -337,6 +340,7 @@ module barito_er (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .time_next     (time_next),
     .enable_next   (port_enable_next[3]),
     .in_valid      (in3_valid),
@@ -374,7 +378,7 @@ module barito_er (
   barito_er_launch u_launch0_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[0]),
     .load_event   (launch_event[26:0]),
@@ -390,7 +394,7 @@ module barito_er (
   barito_er_launch u_launch0_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[1]),
     .load_event   (launch_event[26:0]),
@@ -406,7 +410,7 @@ module barito_er (
   barito_er_launch u_launch0_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[2]),
     .load_event   (launch_event[26:0]),
@@ -422,7 +426,7 @@ module barito_er (
   barito_er_launch u_launch0_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[3]),
     .load_event   (launch_event[26:0]),
@@ -438,7 +442,7 @@ module barito_er (
   barito_er_launch u_launch1_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[4]),
     .load_event   (launch_event[53:27]),
@@ -454,7 +458,7 @@ module barito_er (
   barito_er_launch u_launch1_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[5]),
     .load_event   (launch_event[53:27]),
@@ -470,7 +474,7 @@ module barito_er (
   barito_er_launch u_launch1_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[6]),
     .load_event   (launch_event[53:27]),
@@ -486,7 +490,7 @@ module barito_er (
   barito_er_launch u_launch1_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[7]),
     .load_event   (launch_event[53:27]),
@@ -502,7 +506,7 @@ module barito_er (
   barito_er_launch u_launch2_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[8]),
     .load_event   (launch_event[80:54]),
@@ -518,7 +522,7 @@ module barito_er (
   barito_er_launch u_launch2_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[9]),
     .load_event   (launch_event[80:54]),
@@ -534,7 +538,7 @@ module barito_er (
   barito_er_launch u_launch2_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[10]),
     .load_event   (launch_event[80:54]),
@@ -550,7 +554,7 @@ module barito_er (
   barito_er_launch u_launch2_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[11]),
     .load_event   (launch_event[80:54]),
@@ -566,7 +570,7 @@ module barito_er (
   barito_er_launch u_launch3_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[12]),
     .load_event   (launch_event[107:81]),
@@ -582,7 +586,7 @@ module barito_er (
   barito_er_launch u_launch3_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[13]),
     .load_event   (launch_event[107:81]),
@@ -598,7 +602,7 @@ module barito_er (
   barito_er_launch u_launch3_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[14]),
     .load_event   (launch_event[107:81]),
@@ -614,7 +618,7 @@ module barito_er (
   barito_er_launch u_launch3_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .time_next    (time_next),
     .load         (launch_load[15]),
     .load_event   (launch_event[107:81]),

@@ -2,7 +2,7 @@
 module barito_er_ahb (
   input          clk,
   input          rst_n,
-  input          test_mode,
+  input          scan_en,
   input          ahb_hsel,
   input  [15:0]  ahb_haddr,
   input  [1:0]   ahb_htrans,
@@ -64,7 +64,7 @@ module barito_er_ahb (
   barito_clock_gate u_address_gate (
     .clk         (clk),
     .enable      (address_phase),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
 
@@ -174,7 +174,7 @@ module barito_er_ahb (
   barito_clock_gate u_wdata_gate (
     .clk         (clk),
     .enable      (decode),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (wdata_clk)
   );
 
@@ -335,7 +335,7 @@ module barito_er_ahb (
   barito_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (cfg_access),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
@@ -400,7 +400,7 @@ module barito_er_ahb (
   barito_clock_gate u_rdata_gate (
     .clk         (clk),
     .enable      (top_read | route_return | (answered & ~request_write)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
 

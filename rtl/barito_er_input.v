@@ -3,6 +3,7 @@ module barito_er_input (
   input         clk,
   input         rst_n,
   input         test_mode,
+  input         scan_en,
   input  [11:0] time_next,
   input         enable_next,
   input         in_valid,
@@ -86,7 +87,7 @@ module barito_er_input (
   barito_clock_gate u_port_gate (
     .clk         (clk),
     .enable      (transfer),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
 
@@ -175,7 +176,7 @@ module barito_er_input (
   barito_clock_gate u_read_event_gate (
     .clk         (clk),
     .enable      (issue),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_event_clk)
   );
 
@@ -192,7 +193,7 @@ module barito_er_input (
   barito_clock_gate u_capture_event_gate (
     .clk         (clk),
     .enable      (read_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (capture_event_clk)
   );
 

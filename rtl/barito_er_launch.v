@@ -2,7 +2,7 @@
 module barito_er_launch (
   input         clk,
   input         rst_n,
-  input         test_mode,
+  input         scan_en,
   input  [11:0] time_next,
   input         load,
   input  [26:0] load_event,         // deadline, label, class, spare
@@ -47,7 +47,7 @@ module barito_er_launch (
   barito_clock_gate u_payload_gate (
     .clk         (clk),
     .enable      (load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (payload_clk)
   );
 
