@@ -188,9 +188,7 @@ module barito_er_ahb (
 
   // TOP REGISTERS
 
-  // The top registers and the unrouted counters keep their holds on the free clock. test_mode opens
-  // every clock gate, and their values must survive functional cycles with test_mode high.
-  reg [3:0]  port_enable;
+  reg [3:0]  port_enable;            // too few flops for a gate
   reg [11:0] preset;
   reg [15:0] divider;
 
@@ -215,18 +213,35 @@ module barito_er_ahb (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire preset_clk;
+  wire divider_clk;
+
+  barito_clock_gate u_preset_gate (
+    .clk         (clk),
+    .enable      (top_write & time_preset_select),
+    .test_enable (scan_en),
+    .gated_clk   (preset_clk)
+  );
+
+  barito_clock_gate u_divider_gate (
+    .clk         (clk),
+    .enable      (top_write & time_div_select),
+    .test_enable (scan_en),
+    .gated_clk   (divider_clk)
+  );
+
+  always @(posedge preset_clk or negedge rst_n) begin
     if (!rst_n) begin
       preset <= 12'd0;
-    end else if (top_write & time_preset_select) begin
+    end else begin
       preset <= ahb_hwdata[11:0];
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge divider_clk or negedge rst_n) begin
     if (!rst_n) begin
       divider <= 16'd0;
-    end else if (top_write & time_div_select) begin
+    end else begin
       divider <= ahb_hwdata[15:0];
     end
   end
@@ -244,18 +259,26 @@ module barito_er_ahb (
       reg  [31:0] count;
       wire [31:0] count_plus_one = count + 32'd1;
       wire clear = top_access & unrouted_select[port];
+      wire count_clk;
 
       // A read returns the count with the event of its own cycle, and then clears it. A clearing
       // write wins over an increment in the same cycle.
       assign unrouted_counted[32*port +: 32] = unrouted[port] ? count_plus_one : count;
 
-      always @(posedge clk or negedge rst_n) begin
+      barito_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (clear | unrouted[port]),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+      );
+
+      always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
           count <= 32'd0;
         end else if (clear) begin
           count <= 32'd0;
         end else begin
-          count <= unrouted_counted[32*port +: 32];
+          count <= count_plus_one;
         end
       end
     end

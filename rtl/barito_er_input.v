@@ -133,7 +133,9 @@ module barito_er_input (
   assign launch_load = {4{launch}} & launch_mask;
   assign launch_event = hold_valid ? hold_event : capture_event;
   assign launch_late = hold_valid ? hold_late_next : capture_late_next;
-  assign unrouted = launch & ~(|launch_mask);
+  // An empty mask always passes the stream check, so the unrouted event needs no stream state, which
+  // keeps the counter's gate enable short.
+  assign unrouted = (hold_valid | capture_valid) & ~(|launch_mask);
 
   // LOOKUP ISSUE
 

@@ -1,2 +1,2 @@
 # rtl/barito_er_ahb.v
-s/end else if (top_write & time_preset_select) begin/end else if (top_write \& time_div_select) begin/
+s/^    \.enable      (top_write \& time_preset_select),$/    .enable      (top_write \& time_div_select),/
