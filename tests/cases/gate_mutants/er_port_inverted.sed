@@ -1,0 +1,2 @@
+# rtl/barito_er_input.v
+s/^    \.enable      (transfer),$/    .enable      (~transfer),/

@@ -1,0 +1,2 @@
+# rtl/barito_er_ahb.v
+s/^    \.enable      (top_write \& time_preset_select),$/    .enable      (~(top_write \& time_preset_select)),/

@@ -1,0 +1,2 @@
+# rtl/barito_er_ahb.v
+s/^        \.enable      (clear | unrouted\[port\]),$/        .enable      (clear),/

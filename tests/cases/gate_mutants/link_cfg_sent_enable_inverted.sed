@@ -1,0 +1,2 @@
+# rtl/barito_link_cfg.v
+s/wire sent_enable = clear_sent | sent_increment;/wire sent_enable = ~(clear_sent | sent_increment);/
