@@ -59,11 +59,33 @@ same values at every port.
      - 32
      - ``top_read``, ``route_return``, or ``answered`` of a read
      - registers
+   * - ``u_ahb``
+     - ``preset`` (``TIME_PRESET``)
+     - 12
+     - ``top_write`` and ``time_preset_select``
+     - registers
+   * - ``u_ahb``
+     - ``divider`` (``TIME_DIV``)
+     - 16
+     - ``top_write`` and ``time_div_select``
+     - registers
+   * - ``u_ahb.g_unrouted[n]``, 4 counters
+     - ``count`` (``UNROUTED``)
+     - 32 each, 128
+     - ``clear`` or ``unrouted[n]``
+     - the slave's select registers, and the valid bits, hold mask and
+       capture word of input unit n
 
-These 32 gates serve 1,081 flip-flops of the synthesized netlist. With the
+These 38 gates serve 1,237 flip-flops of the synthesized netlist. With the
 read registers of the routing SRAMs (``capture_word`` and ``table_data``, 128
-flops) that release 2.1 already gated, 1,209 of the top's 1,757 flip-flops sit
+flops) that release 2.1 already gated, 1,365 of the top's 1,757 flip-flops sit
 under a gate.
+
+An ``UNROUTED`` counter loads zero on a clear and otherwise adds one, so it
+changes at every edge that its gate passes. The unrouted event is taken as a
+held event with an empty mask. An empty mask always passes the launch's check
+of the stream credits, so the event needs no credit state and its enable stays
+short.
 
 Two enables are wider than release 2.1's load conditions:
 
@@ -77,16 +99,17 @@ Two enables are wider than release 2.1's load conditions:
 
 The ``read_event`` and ``payload`` enables come from the launch decision, which
 is deeper than the other enables. At synthesis (ideal clocks and wires, slow
-corner) they arrive 2.74 ns and 1.96 ns after the clock at worst, and every gate
-enable of the top has at least 2.2 ns of slack. Placed timing must confirm
-them, since the enable is timed against the gate's clock pin, which is earlier
-than its flops' by the tree below it.
+corner) they arrive 2.74 ns and 1.96 ns after the clock at worst. Every gate
+enable of the top has at least 1.8 ns of slack at synthesis, the least on
+``address_phase`` from the AHB-Lite pins. The counter, ``TIME_PRESET`` and
+``TIME_DIV`` enables have at least 5.1 ns. Placed timing must confirm them,
+since the enable is timed against the gate's clock pin, which is earlier than
+its flops' by the tree below it.
 
 Some registers stay on the free-running clock:
 
-- ``PORT_ENABLE``, ``TIME_PRESET``, ``TIME_DIV`` and the four ``UNROUTED``
-  counters. ``test_mode`` opens every gate, and their values must survive
-  functional cycles with ``test_mode`` high, as in release 2.1.
+- ``PORT_ENABLE``, which has four flip-flops, fewer than the eight that a gate
+  serves at least.
 - ``answer``, which loads the answer bus in every cycle and has no load
   enable.
 - the time base, whose registers load in every cycle, the BIST controller, and
@@ -95,9 +118,8 @@ Some registers stay on the free-running clock:
 Test access
 ~~~~~~~~~~~
 
-Every gate of the top takes ``test_mode`` as its test enable, so it is open in
-shift and capture and every flip-flop under it shifts and captures on every
-edge.
+Each gate of release 2.2 takes ``scan_en`` as its test enable, and each gate of
+release 2.1 keeps ``test_mode``.
 
 .. list-table::
    :header-rows: 1
@@ -107,18 +129,26 @@ edge.
      - test enable
    * - ``u_launch<i>_<p>``
      - ``u_payload_gate``, one a stream, 16
-     - ``test_mode``
+     - ``scan_en``
    * - ``u_input<n>``
      - ``u_port_gate``, ``u_read_event_gate``, ``u_capture_event_gate``,
-       ``u_capture_gate``, ``u_table_gate`` and the collar's
-       ``u_bist_clock_gate``, 6 a port, 24
+       3 a port, 12
+     - ``scan_en``
+   * - ``u_input<n>``
+     - ``u_capture_gate``, ``u_table_gate`` and the collar's
+       ``u_bist_clock_gate``, 3 a port, 12
      - ``test_mode``
    * - ``u_ahb``
      - ``u_address_gate``, ``u_wdata_gate``, ``u_request_gate``,
-       ``u_rdata_gate``, 4
-     - ``test_mode``
+       ``u_rdata_gate``, ``u_preset_gate``, ``u_divider_gate``, 6
+     - ``scan_en``
+   * - ``u_ahb.g_unrouted[n]``
+     - ``u_count_gate``, one a counter, 4
+     - ``scan_en``
 
-The gated registers load their inputs in every cycle while ``test_mode`` is
-high, also with ``scan_en`` low. Events in flight at the top are therefore not
-kept through cycles with ``test_mode`` high, while the registers that stay on
-the free-running clock keep their values.
+In scan shift both ``test_mode`` and ``scan_en`` are high, so every gate is
+open and every flip-flop behind a gate shifts. With ``test_mode`` high and
+``scan_en`` low, as in a capture cycle or the testbench's reset run, the new
+gates follow their functional enables. Events in flight, bus state, the time
+base settings and the counters then behave as in release 2.1. The gates of
+release 2.1 are open in ``test_mode`` as before.

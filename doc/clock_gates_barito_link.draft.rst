@@ -77,7 +77,9 @@ Gated groups
      - collar register (release 2.1)
 
 The partition has 67 gates, and 2,010 of its 2,306 flip-flops sit behind them.
-Every new enable comes from a port or a register through at most a few gates.
+The 18 gates of release 2.2 take ``scan_en`` as their test enable and serve 506
+flip-flops. The 49 gates of release 2.1 keep ``test_mode``. Every new enable
+comes from a port or a register through at most a few gates.
 
 Notes on the groups:
 
@@ -86,10 +88,11 @@ Notes on the groups:
   three entries by it. An entry therefore loads once for each event, on a
   write alone. The pop is the end of the arbiter's decision and is not used
   as an enable.
-- The counters add their increment, not a constant. With ``test_mode`` high
-  every gate is open, and a counter must keep its value there. The
-  testbench's reset run reads the counters as zero after a reset followed by
-  ten cycles in ``test_mode``.
+- ``sent`` adds one at every edge that its gate passes, unless it is cleared.
+  Up to three drops can fall in one cycle, so ``late_drops`` adds one plus
+  the drops beyond the first. A counter therefore changes at every gated
+  edge without a clear, and an enable that opens too often shows in the
+  value read.
 - The answer register loads for each answer and again in every acknowledge
   cycle, which returns ``cfg_rdata`` to zero.
 - The read and insert stages of the translation hold an event for one cycle,
@@ -108,9 +111,9 @@ Ungated registers
    * - ``u_output``
      - ``data_q``
      - 32
-     - Its load enable is the queue's take, which is decided by 43 key
-       compares and their reduction. The testbench also requires a held link
-       event to survive ``test_mode``, which a gate would overwrite.
+     - Its load enable is the queue's take. It starts at the ``time_next``
+       port and passes the key compares of all 43 entries and their
+       reduction, which is too deep for a gate's enable.
    * - ``u_arbiter``
      - ``grant_event_q``
      - 27
@@ -148,29 +151,35 @@ and has not been run on these gates yet.
 Test access
 -----------
 
+Each gate of release 2.2 takes ``scan_en`` as its test enable, and each gate of
+release 2.1 keeps ``test_mode``.
+
 .. list-table::
    :header-rows: 1
 
    * - gates
      - test enable
-     - in ``test_mode``
    * - ``u_rx<n>.u_entry<k>_gate`` (12)
-     - ``test_mode``
-     - open, so every entry loads the spine data at every edge
+     - ``scan_en``
    * - ``u_cfg.u_request_gate``, ``u_cfg.u_late_drops_gate``,
        ``u_cfg.u_sent_gate``, ``u_cfg.u_answer_gate``
-     - ``test_mode``
-     - open, so the request registers load the request signals at every
-       edge and the counters add their increment
+     - ``scan_en``
    * - ``u_translate.u_read_gate``, ``u_translate.u_insert_gate``
+     - ``scan_en``
+   * - ``u_translate.u_capture0_gate``, ``u_translate.u_capture1_gate``,
+       ``u_translate.u_table_read0_gate``, ``u_translate.u_table_read1_gate``
      - ``test_mode``
-     - open, so both stages load from the stage ahead at every edge
+   * - ``u_queue.g_entry[i].u_gate`` (43)
+     - ``test_mode``
+   * - ``u_collar0.u_bist_clock_gate``, ``u_collar1.u_bist_clock_gate``
+     - ``test_mode``
 
-Every flip-flop behind a gate still shifts in scan shift, and captures
-normally. With ``test_mode`` high and ``scan_en`` low the partition does not
-keep its function: events in the receive buffers and the translation stages
-and a pending configuration request can be overwritten. The link output
-register is ungated and keeps a held event. The new gates add no unknown
-captured bit, because none of them serves a register loaded from SRAM read
-data. The receive buffers' slot registers add 24 flip-flops to each
-partition's chains.
+In scan shift both ``test_mode`` and ``scan_en`` are high, so every gate is
+open and every flip-flop behind a gate shifts. With ``test_mode`` high and
+``scan_en`` low, as in a capture cycle or the testbench's reset run, the new
+gates follow their functional enables and the partition keeps its function.
+The receive buffers, the translation stages and the configuration port with
+its counters behave as in release 2.1. The gates of release 2.1 are open in
+``test_mode`` as before. The new gates add no unknown captured bit,
+because none of them serves a register loaded from SRAM read data. The receive
+buffers' slot registers add 24 flip-flops to each partition's chains.
