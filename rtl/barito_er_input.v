@@ -3,6 +3,7 @@ module barito_er_input (
   input         clk,
   input         rst_n,
   input         test_mode,
+  input         scan_en,
   input  [11:0] time_next,
   input         enable_next,
   input         in_valid,
@@ -86,7 +87,7 @@ module barito_er_input (
   barito_clock_gate u_port_gate (
     .clk         (clk),
     .enable      (transfer),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
 
@@ -132,7 +133,9 @@ module barito_er_input (
   assign launch_load = {4{launch}} & launch_mask;
   assign launch_event = hold_valid ? hold_event : capture_event;
   assign launch_late = hold_valid ? hold_late_next : capture_late_next;
-  assign unrouted = launch & ~(|launch_mask);
+  // An empty mask always passes the stream check, so the unrouted event needs no stream state, which
+  // keeps the counter's gate enable short.
+  assign unrouted = (hold_valid | capture_valid) & ~(|launch_mask);
 
   // LOOKUP ISSUE
 
@@ -175,7 +178,7 @@ module barito_er_input (
   barito_clock_gate u_read_event_gate (
     .clk         (clk),
     .enable      (issue),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_event_clk)
   );
 
@@ -192,7 +195,7 @@ module barito_er_input (
   barito_clock_gate u_capture_event_gate (
     .clk         (clk),
     .enable      (read_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (capture_event_clk)
   );
 
