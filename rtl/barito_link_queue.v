@@ -1,4 +1,4 @@
-// Deadline-sorted event queue in flip-flops, kept as a ring behind a one-hot head register.
+// Deadline-sorted event queue in flip-flops with one insertion and one removal per cycle.
 module barito_link_queue #(
   parameter QUEUE_DEPTH = 56
 ) (
@@ -23,7 +23,6 @@ module barito_link_queue #(
 
   reg  [N-1:0]    valid;
   reg  [N-1:0]    late;
-  reg  [N-1:0]    head;            // one-hot, the entry at the front of the queue
   wire [32*N-1:0] entry_data;
   wire [N-1:0]    late_update;
   wire [N-1:0]    before_new;
@@ -60,23 +59,15 @@ module barito_link_queue #(
     end
   endgenerate
 
-  // RING NEIGHBOURS
-
-  // Entry i-1 is ahead of entry i, and entry N-1 is ahead of entry 0. The head has no entry ahead.
-  wire [N-1:0] late_soon = valid & late_update;
-  wire [N-1:0] late_soon_ahead = {late_soon[N-2:0], late_soon[N-1]};
-  wire [N-1:0] before_new_ahead = {before_new[N-2:0], before_new[N-1]};
-  wire [N-1:0] valid_ahead = {valid[N-2:0], valid[N-1]};
-  wire [N-1:0] late_ahead = {late_update[N-2:0], late_update[N-1]};
-
   // REMOVAL
 
-  // Late entries always form a run from the head. The link register takes the first entry that is
+  // Late entries always form the head of the queue. The link register takes the first entry that is
   // still on time in the next cycle, when it is sent, so an entry that expires at this edge never
   // takes the link's slot and leaves later as a late head.
   wire [N-1:0] late_entries = valid & late;
+  wire [N-1:0] late_soon = valid & late_update;
   wire [N-1:0] on_time_next = valid & ~late_update;
-  wire [N-1:0] first_on_time = on_time_next & (head | late_soon_ahead);
+  wire [N-1:0] first_on_time = on_time_next & {late_soon[N-2:0], 1'b1};
 
   // The reductions are made for each step from registers, and the step only picks one of them.
   wire [N-1:0] on_time = valid & ~late;
@@ -85,38 +76,35 @@ module barito_link_queue #(
   wire on_time_step_two = |(on_time & ~key_zero & ~key_one);
   wire any_on_time_next = step_two ? on_time_step_two : (step_one ? on_time_step_one : on_time_step_zero);
   wire take = output_empty & any_on_time_next;
-  wire drop_head = ~take & |(head & late_entries);
+  wire drop_head = ~take & late_entries[0];
+  wire [N-1:0] from_removal = take ? ~late_soon : {N{drop_head}};
 
-  // COMBINED STEP
+  // INSERT POSITION
 
-  // A new event of key 0 at a step of two sorts ahead of every on-time entry of key 1, and those
-  // entries lie in the late run ahead of the taken entry. Moving the run and advancing the head would
-  // then move the run entries behind the new slot two places. In that cycle the head stays instead,
-  // and the run entries from the slot on move one place into the taken entry.
+  // before_slot is the compare vector of the queue after the removal, a thermometer code of the new slot.
   wire insert = insert_valid & ~insert_late;
-  wire any_key_one = |(on_time & key_one);
-  wire split_run = take & insert & step_two & insert_key_zero & any_key_one;
-  wire take_run = take & ~split_run;
-  wire insert_plain = insert & ~split_run;
-  wire advance = take_run | drop_head;
-  wire [N-1:0] taken = first_on_time & {N{take_run}};
-  wire [N-1:0] taken_ahead = {taken[N-2:0], taken[N-1]};
+  wire [N-1:0] before_new_behind = {1'b0, before_new[N-1:1]};
+  wire [N-1:0] before_slot = (from_removal & before_new_behind) | (~from_removal & before_new);
+  wire [N-1:0] before_slot_ahead = {before_slot[N-2:0], 1'b1};
+  wire [N-1:0] from_removal_ahead = {from_removal[N-2:0], 1'b0};
 
   // ENTRY SELECTS
 
-  // The new event goes behind every entry that stays ahead of it. An entry taken while the head
-  // advances no longer counts, so the event then lands behind it.
-  wire [N-1:0] take_new = {N{insert}} & ~before_new & ~taken & (head | before_new_ahead | taken_ahead);
-  wire [N-1:0] move_run = late_soon_ahead & ({N{take_run}} | ({N{split_run}} & ~before_new_ahead));
-  wire [N-1:0] move_insert = {N{insert_plain}} & ~before_new_ahead & ~taken_ahead;
-  wire [N-1:0] take_ahead = ~head & (move_run | move_insert);
-  wire [N-1:0] keep = ~(take_new | take_ahead);
-  wire [N-1:0] leave = head & {N{advance}};
+  wire [N-1:0] take_new = {N{insert}} & ~before_slot & before_slot_ahead;
+  wire [N-1:0] take_ahead = {N{insert}} & ~before_slot_ahead & ~from_removal_ahead;
+  wire [N-1:0] take_behind = ({N{~insert}} | before_slot) & from_removal;
+  wire [N-1:0] keep = ~(take_new | take_ahead | take_behind);
 
-  wire [N-1:0] load = take_new | (take_ahead & valid_ahead);
-  wire [N-1:0] valid_next = load | (keep & valid & ~leave);
+  wire [N-1:0] valid_ahead = {valid[N-2:0], 1'b0};
+  wire [N-1:0] valid_behind = {1'b0, valid[N-1:1]};
+  wire [N-1:0] late_ahead = {late_update[N-2:0], 1'b0};
+  wire [N-1:0] late_behind = {1'b0, late_update[N-1:1]};
+
+  wire [N-1:0] load = take_new | (take_ahead & valid_ahead) | (take_behind & valid_behind);
+  wire [N-1:0] valid_next = load | (keep & valid);
   wire [N-1:0] late_next = (take_new & {N{insert_late_next}})
                          | (take_ahead & late_ahead)
+                         | (take_behind & late_behind)
                          | (keep & late_update);
 
   always @(posedge clk or negedge rst_n) begin
@@ -129,24 +117,16 @@ module barito_link_queue #(
     end
   end
 
-  // HEAD REGISTER
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head <= {{(N-1){1'b0}}, 1'b1};
-    end else if (advance) begin
-      head <= {head[N-2:0], head[N-1]};
-    end
-  end
-
   // ENTRY DATA
 
-  wire [32*N-1:0] data_ahead = {entry_data[32*N-33:0], entry_data[32*N-1 -: 32]};
+  wire [32*N-1:0] data_ahead = {entry_data[32*N-33:0], 32'd0};
+  wire [32*N-1:0] data_behind = {32'd0, entry_data[32*N-1:32]};
 
   generate
     for (i = 0; i < N; i = i + 1) begin : g_entry
       wire [31:0] next_data = ({32{take_new[i]}} & insert_event)
-                            | ({32{take_ahead[i]}} & data_ahead[32*i +: 32]);
+                            | ({32{take_ahead[i]}} & data_ahead[32*i +: 32])
+                            | ({32{take_behind[i]}} & data_behind[32*i +: 32]);
       wire entry_clk;
       reg [31:0] data;
 
@@ -187,7 +167,7 @@ module barito_link_queue #(
     end
   end
 
-  // HEAD EVENT
+  // HEAD
 
   reg [31:0] head_word;
   integer index;
