@@ -106,3 +106,13 @@ if {$share < 95.0} {
 report_power
 set total [lindex [sta::design_power [sta::cmd_scene]] 3]
 puts [format "power estimate: %s %s %.3f mW" $level $stage [expr {$total * 1e3}]]
+
+# INSTANCES
+# Each instance's figures, in the columns of sign-off's table, for the breakdown by unit.
+set table [open $build/reports/power_${stage}_instances.tsv w]
+puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+foreach inst [get_cells *] {
+    puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] \
+        {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+}
+close $table
