@@ -27,7 +27,10 @@ set tm2_offset 12.6
 
 # PLACEMENT AND ROUTING
 set signal_layers Metal2-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The holds' muxes left in release 2.2, so the 53% outline gives a west strip of about 358 um against
+# 376 um before, while the spine's wires across it stay. Metal2 keeps more of its tracks for them: at
+# 0.55 and 0.50 OpenROAD's route still ended over the adjusted capacity, at 0.45 it ended within it.
+set layer_adjustments {Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place_density 0.62
 set answer_chain_nets {link_rdata_from* route_rdata_from* link_ack_from*}   ;# links of the configuration answer chains, held from repair
 set asynchronous_inputs {rst_n}                 ;# bounded by set_max_delay alone
