@@ -1,8 +1,9 @@
-// Configuration answer path of release 2.0 against release 1.2's, fed the same inputs.
+// Configuration answer path of the RTL against release 1.2's, fed the same inputs.
 module release_answer_miter (
   input          clk,
   input          reset_n,
   input          test_mode,
+  input          scan_en,
   input          ahb_hsel,
   input  [15:0]  ahb_haddr,
   input  [1:0]   ahb_htrans,
@@ -40,6 +41,7 @@ module release_answer_miter (
     .clk                    (clk),
     .reset_n                (reset_n),
     .test_mode              (test_mode),
+    .scan_en                (scan_en),
     .ahb_hsel               (ahb_hsel),
     .ahb_haddr              (ahb_haddr),
     .ahb_htrans             (ahb_htrans),
@@ -95,6 +97,7 @@ module release_answer_miter (
     .clk                    (clk),
     .reset_n                (reset_n),
     .test_mode              (test_mode),
+    .scan_en                (scan_en),
     .ahb_hsel               (ahb_hsel),
     .ahb_haddr              (ahb_haddr),
     .ahb_htrans             (ahb_htrans),
@@ -164,10 +167,13 @@ module release_answer_miter (
 
   // Both sides start in reset. In a data phase of its own the slave's hreadyout is the bus's hready,
   // as AHB-Lite's multiplexor makes it, so the master starts no transfer before the slave is ready.
+  // The test inputs stay low, so every clock gate opens on its functional enable alone.
   always @* begin
     if (!started) begin
       assume (!reset_n);
     end
+    assume (!test_mode);
+    assume (!scan_en);
     if (reset_n && data_phase) begin
       assume (ahb_hready == gate.ahb_hreadyout);
     end

@@ -26,8 +26,10 @@ if [ -n "$mutant" ]; then
     [ "$changed" -eq 1 ] || { echo "mutant $mutant changes $changed lines of $file, not one"; exit 1; }
 fi
 
-# Every flop of the model steps on the one clock, so the clock gates of the read registers become
-# enables with the gate's own term. Both releases instantiate the same gate.
+# CLOCK GATE MODEL
+# The gate is modelled as its cell works, a latch that is open while the clock is low and an AND.
+# A gate that passed the clock would load the flops under it in every cycle, since they keep no hold
+# of their own.
 cat > "$out/clock_gate.v" <<'MODEL'
 module barito_clock_gate (
   input  clk,
@@ -36,7 +38,13 @@ module barito_clock_gate (
   output gated_clk
 );
 
-  assign gated_clk = clk;
+  reg open;
+
+  always_latch begin
+    if (!clk) open = enable | test_enable;
+  end
+
+  assign gated_clk = clk & open;
 
 endmodule
 MODEL
@@ -70,6 +78,7 @@ cut_side() {
 module ${side}_link_port (
   input         clk,
   input         reset_n,
+  input         scan_en,
   input         cfg_req,
   input         cfg_write,
   input  [10:0] cfg_addr,
@@ -119,20 +128,12 @@ module ${side}_route_read (
 );
 
 HEAD
-        sed -n '/^  \/\/ READ DATA REGISTERS$/,/^endmodule$/p' "$dir/barito_er_input.v" \
-            | sed -e 's/^  always @(posedge capture_clk or negedge rst_n) begin$/  always @(posedge clk or negedge rst_n) begin/' \
-                  -e 's/^  always @(posedge table_clk or negedge rst_n) begin$/  always @(posedge clk or negedge rst_n) begin/' \
-                  -e 's/^      capture_word <= sram_dout;$/      if (read_valid | capture_load | test_mode) capture_word <= sram_dout;/' \
-                  -e 's/^      table_data <= sram_dout;$/      if (table_capture | test_mode) table_data <= sram_dout;/'
+        sed -n '/^  \/\/ READ DATA REGISTERS$/,/^endmodule$/p' "$dir/barito_er_input.v"
     } > "$out/${side}_route_read.v"
-    for term in 'if (read_valid | capture_load | test_mode) capture_word' 'if (table_capture | test_mode) table_data' \
-                'always @(posedge clk or negedge rst_n)'; do
-        [ "$(grep -cF "$term" "$out/${side}_route_read.v")" -ge 1 ] || { echo "$side: read register term not found: $term"; exit 1; }
+    for register in capture_word table_data; do
+        grep -q "^      $register <= sram_dout;\$" "$out/${side}_route_read.v" \
+            || { echo "$side: read register $register not found"; exit 1; }
     done
-    if grep -q 'posedge capture_clk\|posedge table_clk' "$out/${side}_route_read.v"; then
-        echo "$side: a read register still takes a gated clock"
-        exit 1
-    fi
 
     {
         cat <<'HEAD'
@@ -140,6 +141,7 @@ module SIDE_cut (
   input          clk,
   input          reset_n,
   input          test_mode,
+  input          scan_en,
   input          ahb_hsel,
   input  [15:0]  ahb_haddr,
   input  [1:0]   ahb_htrans,
@@ -221,6 +223,7 @@ WIRES
             echo "  SIDE_link_port u_port$k ("
             echo "    .clk               (clk),"
             echo "    .reset_n           (reset_n),"
+            echo "    .scan_en           (scan_en),"
             connections "$dir/barito_er.v" barito_link "u_link$k" cfg_
             cat <<PORT
     .table_next        (link_table_next[$k]),
@@ -272,6 +275,9 @@ grep -q 'wire *bist_starting;' "$out/gold_cut.v" || { echo "bist_starting wire n
 cp scripts/release_answer_miter.sv "$out/"
 files="clock_gate.v gold_er_ahb.v gold_link_cfg.v gold_link_port.v gold_route_read.v gold_cut.v
        gate_er_ahb.v gate_link_cfg.v gate_link_port.v gate_route_read.v gate_cut.v release_answer_miter.sv"
+
+# After elaboration every flop under a gate is moved to clk with its gate's latch input as enable, on
+# both sides alike. No latch and no flop on another clock may be left.
 cat > "$out/answer.sby" <<SBY
 [tasks]
 bmc
@@ -291,6 +297,11 @@ smtbmc yices
 bmc: read_slang --top release_answer_miter $(echo $files)
 prove: read_slang -D STATE_LEMMAS --top release_answer_miter $(echo $files)
 prep -top release_answer_miter
+flatten
+formalff -declockgate
+opt_clean
+select -assert-none t:\$dlatch
+select -assert-none t:*ff* w:clk %co1:+[CLK] %d
 
 [files]
 $(for file in $files; do echo "$out/$file"; done)
