@@ -322,8 +322,10 @@ check-release-cycles: check-release-queue check-release-answers
 	scripts/release_equivalence.sh $(RELEASE_1.2_RTL) $(BUILD)/release_equivalence
 
 # The configuration answer path against release 1.2's, from reset, at a cut that holds the AHB-Lite
-# slave, the partitions' configuration ports and the routing tables' read registers. The mutant that
-# keeps a partition's answer after its acknowledge must fail the proof on an output.
+# slave, the partitions' configuration ports and the routing tables' read registers. A flop under a
+# clock gate loads only in a cycle in which its gate's enable is high, and test_mode and scan_en are
+# held low. The mutant that keeps a partition's answer after its acknowledge must fail the proof on
+# an output.
 ANSWER_PROOF_MUTANT := tests/cases/eco_mutants/answer_held_after_ack.sed
 check-release-answers:
 	scripts/release_answer_proof.sh $(RELEASE_1.2_RTL) $(BUILD)/release_answer
