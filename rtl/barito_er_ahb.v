@@ -41,6 +41,13 @@ module barito_er_ahb (
   output         bist_request
 );
 
+  // GATE TEST ENABLE
+
+  // The gates of this unit open in scan shift and while rst_n is low. A reset that is already low when
+  // a simulation starts gives no falling edge, so the registers behind a closed gate would keep their
+  // random start values until the first load.
+  wire gate_open = scan_en | ~rst_n;
+
   // ADDRESS PHASE
 
   wire address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -64,7 +71,7 @@ module barito_er_ahb (
   barito_clock_gate u_address_gate (
     .clk         (clk),
     .enable      (address_phase),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (address_clk)
   );
 
@@ -174,7 +181,7 @@ module barito_er_ahb (
   barito_clock_gate u_wdata_gate (
     .clk         (clk),
     .enable      (decode),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (wdata_clk)
   );
 
@@ -219,14 +226,14 @@ module barito_er_ahb (
   barito_clock_gate u_preset_gate (
     .clk         (clk),
     .enable      (top_write & time_preset_select),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (preset_clk)
   );
 
   barito_clock_gate u_divider_gate (
     .clk         (clk),
     .enable      (top_write & time_div_select),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (divider_clk)
   );
 
@@ -268,7 +275,7 @@ module barito_er_ahb (
       barito_clock_gate u_count_gate (
         .clk         (clk),
         .enable      (clear | unrouted[port]),
-        .test_enable (scan_en),
+        .test_enable (gate_open),
         .gated_clk   (count_clk)
       );
 
@@ -358,7 +365,7 @@ module barito_er_ahb (
   barito_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (cfg_access),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (request_clk)
   );
 
@@ -423,7 +430,7 @@ module barito_er_ahb (
   barito_clock_gate u_rdata_gate (
     .clk         (clk),
     .enable      (top_read | route_return | (answered & ~request_write)),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (rdata_clk)
   );
 

@@ -31,6 +31,13 @@ module barito_er_input (
   output        bist_fail
 );
 
+  // GATE TEST ENABLE
+
+  // The gates of this unit open in scan shift and while rst_n is low. A reset that is already low when
+  // a simulation starts gives no falling edge, so the registers behind a closed gate would keep their
+  // random start values until the first load.
+  wire gate_open = scan_en | ~rst_n;
+
   // INPUT BUFFER
 
   reg        ready;
@@ -87,7 +94,7 @@ module barito_er_input (
   barito_clock_gate u_port_gate (
     .clk         (clk),
     .enable      (transfer),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (port_clk)
   );
 
@@ -178,7 +185,7 @@ module barito_er_input (
   barito_clock_gate u_read_event_gate (
     .clk         (clk),
     .enable      (issue),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (read_event_clk)
   );
 
@@ -195,7 +202,7 @@ module barito_er_input (
   barito_clock_gate u_capture_event_gate (
     .clk         (clk),
     .enable      (read_valid),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (capture_event_clk)
   );
 

@@ -15,6 +15,13 @@ module barito_er_launch (
   output        stream_late
 );
 
+  // GATE TEST ENABLE
+
+  // The gates of this unit open in scan shift and while rst_n is low. A reset that is already low when
+  // a simulation starts gives no falling edge, so the registers behind a closed gate would keep their
+  // random start values until the first load.
+  wire gate_open = scan_en | ~rst_n;
+
   reg        held;
   reg [26:0] payload;
   reg        late;
@@ -47,7 +54,7 @@ module barito_er_launch (
   barito_clock_gate u_payload_gate (
     .clk         (clk),
     .enable      (load),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (payload_clk)
   );
 

@@ -28,6 +28,13 @@ module barito_link_cfg (
   output        busy
 );
 
+  // GATE TEST ENABLE
+
+  // The gates of this unit open in scan shift and while rst_n is low. A reset that is already low when
+  // a simulation starts gives no falling edge, so the registers behind a closed gate would keep their
+  // random start values until the first load.
+  wire gate_open = scan_en | ~rst_n;
+
   // REQUEST REGISTERS
 
   reg        request;
@@ -50,7 +57,7 @@ module barito_link_cfg (
   barito_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (cfg_req),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (request_clk)
   );
 
@@ -131,14 +138,14 @@ module barito_link_cfg (
   barito_clock_gate u_late_drops_gate (
     .clk         (clk),
     .enable      (late_drops_enable),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (late_drops_clk)
   );
 
   barito_clock_gate u_sent_gate (
     .clk         (clk),
     .enable      (sent_enable),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (sent_clk)
   );
 
@@ -199,7 +206,7 @@ module barito_link_cfg (
   barito_clock_gate u_answer_gate (
     .clk         (clk),
     .enable      (answer_enable),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (answer_clk)
   );
 

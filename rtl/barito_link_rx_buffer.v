@@ -14,6 +14,13 @@ module barito_link_rx_buffer (
   output        credit
 );
 
+  // GATE TEST ENABLE
+
+  // The gates of this unit open in scan shift and while rst_n is low. A reset that is already low when
+  // a simulation starts gives no falling edge, so the registers behind a closed gate would keep their
+  // random start values until the first load.
+  wire gate_open = scan_en | ~rst_n;
+
   // INCOMING EVENT
 
   // Reserved bits 6:2 are dropped here.
@@ -46,21 +53,21 @@ module barito_link_rx_buffer (
   barito_clock_gate u_entry0_gate (
     .clk         (clk),
     .enable      (write_here[0]),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (entry0_clk)
   );
 
   barito_clock_gate u_entry1_gate (
     .clk         (clk),
     .enable      (write_here[1]),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (entry1_clk)
   );
 
   barito_clock_gate u_entry2_gate (
     .clk         (clk),
     .enable      (write_here[2]),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (entry2_clk)
   );
 

@@ -38,6 +38,13 @@ module barito_link_translate (
   output [31:0] insert_event
 );
 
+  // GATE TEST ENABLE
+
+  // The gates of this unit open in scan shift and while rst_n is low. A reset that is already low when
+  // a simulation starts gives no falling edge, so the registers behind a closed gate would keep their
+  // random start values until the first load.
+  wire gate_open = scan_en | ~rst_n;
+
   // SRAM PORTS
 
   // The arbiter gives no grant in the cycle before a table access, so both never meet.
@@ -80,7 +87,7 @@ module barito_link_translate (
   barito_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (grant_valid),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (read_clk)
   );
 
@@ -210,7 +217,7 @@ module barito_link_translate (
   barito_clock_gate u_insert_gate (
     .clk         (clk),
     .enable      (read_valid_q),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (insert_clk)
   );
 
