@@ -119,4 +119,65 @@ $(GATE_MUTANT_DIR)/%/verdict: tests/cases/gate_mutants/%.sed $(SOURCES)/stamp
 check-gate-mutants: $(MUTANT_DIR)/unmutated/verdict $(foreach name,$(GATE_MUTANT_NAMES),$(GATE_MUTANT_DIR)/$(name)/verdict)
 	$(call mutant_judge,$(GATE_MUTANT_NAMES),$(GATE_MUTANT_DIR),$(GATE_MUTANT_SURVIVORS),gate mutants)
 
-.PHONY: check-eco-mutants check-bench-mutants check-gate-mutants
+# EXTRA BENCH
+# The second bench of the top on the unmutated RTL, where every case must pass, and on the gate mutants
+# that the locked testbench misses although a port shows them, of which each must fail a case. The
+# mutants of EXTRA_BENCH_FREE change ahb_hrdata only outside the last cycle of a read data phase, where
+# the interface defines nothing, so every case must pass on them as well.
+EXTRA_BENCH_TOP := barito_er_extra_tb
+EXTRA_BENCH_FILE := tests/extra_bench/barito_er_extra_tb.sv
+EXTRA_BENCH_CASES := preset_kept bist_drain read_data
+EXTRA_BENCH_KILLS := er_preset_without_select er_request_stuck_high
+EXTRA_BENCH_FREE := er_rdata_answer_and_made_or er_rdata_on_write_ack er_rdata_stuck_high
+EXTRA_BENCH_DIR := $(BUILD)/extra_bench
+
+define extra_bench_files
+printf '%s\n' $(KIT_CELLS) $(addprefix $(SOURCES)/,$(patsubst $(SIM_ROOT)/%,%,$(BENCH_MODELS))) \
+  $(1)/rtl/*.v $(SOURCES)/model/barito_model.sv $(EXTRA_BENCH_FILE) > $(1)/poppy.f
+endef
+
+# $(call extra_bench_runs,DIR) writes PASS, the first case that fails with its first error, or NO
+# VERDICT for a case that ends without BENCH PASS and without an error of the bench.
+define extra_bench_runs
+verdict=PASS; \
+for case in $(EXTRA_BENCH_CASES); do \
+  timeout $(MUTANT_TIMEOUT) poppy sim -f $(1)/poppy.f --top $(EXTRA_BENCH_TOP) --seed $(SIM_SEED) \
+    +case=$$case +period_ns=$(SIM_PERIOD_NS) > $(1)/logs/$$case.log 2>&1; \
+  if ! grep -v '^- ' $(1)/logs/$$case.log | tail -1 | grep -qx 'BENCH PASS'; then \
+    error=$$(grep -m 1 -E 'ERROR|Error|FAIL' $(1)/logs/$$case.log | cut -c 1-110); \
+    if [ -n "$$error" ]; then verdict="killed by $$case: $$error"; \
+    else verdict="NO VERDICT in $$case: $$(grep -v '^- ' $(1)/logs/$$case.log | head -1 | cut -c 1-100)"; fi; \
+    break; \
+  fi; \
+done; \
+echo "$$verdict" > $(1)/verdict.new
+endef
+
+$(EXTRA_BENCH_DIR)/unmutated/verdict: $(EXTRA_BENCH_FILE) $(SOURCES)/stamp
+	rm -rf $(@D)/rtl $(@D)/logs && mkdir -p $(@D)/rtl $(@D)/logs && cp $(SOURCES)/rtl/*.v $(@D)/rtl/
+	$(call extra_bench_files,$(@D))
+	@$(call extra_bench_runs,$(@D))
+	@mv $(@D)/verdict.new $@
+
+$(EXTRA_BENCH_DIR)/%/verdict: tests/cases/gate_mutants/%.sed $(EXTRA_BENCH_FILE) $(SOURCES)/stamp
+	rm -rf $(@D)/rtl $(@D)/logs && mkdir -p $(@D)/rtl $(@D)/logs && cp $(SOURCES)/rtl/*.v $(@D)/rtl/
+	@file=$$(sed -n '1s/^# //p' $<); [ -f $(SOURCES)/$$file ] || { echo "$*: no file $$file"; exit 1; }; \
+	  sed -f $< $(SOURCES)/$$file > $(@D)/mutated.v && mv $(@D)/mutated.v $(@D)/rtl/$$(basename $$file); \
+	  changed=$$(diff $(SOURCES)/$$file $(@D)/rtl/$$(basename $$file) | grep -c '^>'); \
+	  [ $$changed -eq 1 ] || { echo "$*: changes $$changed lines of $$file, not one"; exit 1; }
+	$(call extra_bench_files,$(@D))
+	@$(call extra_bench_runs,$(@D))
+	@mv $(@D)/verdict.new $@
+
+check-extra-bench: $(foreach name,unmutated $(EXTRA_BENCH_KILLS) $(EXTRA_BENCH_FREE),$(EXTRA_BENCH_DIR)/$(name)/verdict)
+	@failed=0; \
+for name in unmutated $(EXTRA_BENCH_KILLS) $(EXTRA_BENCH_FREE); do \
+  verdict=$$(cat $(EXTRA_BENCH_DIR)/$$name/verdict); \
+  case " unmutated $(EXTRA_BENCH_FREE) " in *" $$name "*) wanted=PASS;; *) wanted=killed;; esac; \
+  if [ "$${verdict#$$wanted}" = "$$verdict" ]; then failed=1; verdict="$$verdict, expected $$wanted"; fi; \
+  printf '%-34s %s\n' $$name "$$verdict"; \
+done; \
+echo "extra bench: unmutated RTL and $(words $(EXTRA_BENCH_KILLS) $(EXTRA_BENCH_FREE)) mutants judged, cases $(EXTRA_BENCH_CASES)"; \
+[ $$failed -eq 0 ]
+
+.PHONY: check-eco-mutants check-bench-mutants check-gate-mutants check-extra-bench
