@@ -178,9 +178,9 @@ module barito_er_extra_tb;
     repeat (number) @(negedge clk);
   endtask
 
-  // The two cycles after the release end with ERROR, and then an idle bus gets OKAY (Barito-ER
-  // interface, section AHB-Lite slave). Ports are disabled, links idle and bist_done low after a
-  // reset (Barito-ER specification, section Reset).
+  // After the release the slave ends an ERROR response in the second cycle, and then an idle bus
+  // gets OKAY (Barito-ER interface, section AHB-Lite slave). Ports are disabled, links idle and
+  // bist_done low after a reset (Barito-ER specification, section Reset).
   task automatic reset_fabric();
     @(negedge clk);
     rst_n = 1'b0;
