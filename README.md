@@ -183,6 +183,7 @@ failed.
     make track-budget  # north-south nets against tracks at each routing SRAM row of the top
     make check-release-cycles  # the time base and the configuration answer path against release 1.2's, cycle by cycle
     make check-bench-mutants   # mutants written for the sign-off's survivors, against the testbench
+    make check-extra-bench     # the second bench of the top, on the RTL and on the gate mutants that a port shows
     make check-pending # every pending row names one failing item with its figure
     make release-1.2   # release 1.2 from its commit, DEF and GDS held to run r16's
     make sources       # a copy of the RTL, model and testbench in build/sources, which synthesis and the simulator read
