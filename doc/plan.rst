@@ -365,15 +365,24 @@ low. The AHB response around reset is in *Barito-ER interface*, section
 *AHB-Lite slave*. In ``test_mode`` the synchronizers are bypassed, so scan
 controls the reset directly.
 
+The clock gates of release 2.2 are open while the reset of their unit is
+asserted, so the flip-flops behind them are clocked during reset like every
+other register (section *Clock gates*).
+
 Clocks and modes
 ----------------
 
 There is one clock, ``clk``, and no other clock or asynchronous input besides
-``rst_n``. Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
-``test_mode``) serve the queue entries, the translation capture and table read
-registers, and each macro's ``A_BIST_CLK``. Gating the capture registers keeps
-every load condition off the read-data path, so the SRAM output goes straight
-to the flip-flops.
+``rst_n``. Clock gates (``sg13g2_slgcp_1`` behind a wrapper) serve the queue
+entries, the SRAM capture and table read registers and each macro's
+``A_BIST_CLK``, which release 2.1 gated, and from release 2.2 every register
+group that loads on an enable (section *Clock gates*). Gating the capture
+registers keeps every load condition off the read-data path, so the SRAM
+output goes straight to the flip-flops.
+
+Release 2.1's gates take ``test_mode`` as their test enable. Release 2.2's
+take ``scan_en | ~rst_n``, so they open in ``shift`` and during reset, and
+follow their enables in every other cycle, ``test_mode`` or not.
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +419,330 @@ constant in either mode that case analysis could hold. The macros' views give
 per-cycle enables (``A_MEN``, ``A_BIST_MEN`` and the read and write enables), so
 holding ``A_BIST_EN`` would remove no arc. Both macro ports are therefore timed
 in both modes, which is the safe side.
+
+Clock gates
+-----------
+
+Every clock gate is the wrapper ``barito_clock_gate`` around
+``sg13g2_slgcp_1``. Release 2.1 gated the queue entries, the registers loaded
+from SRAM read data and each macro's ``A_BIST_CLK``. Release 2.2 adds a gate
+to every group of eight or more flip-flops that load on one enable, at both
+levels, because an ungated flip-flop draws at least 4.1 uW in the sustained
+workload whatever its data does (section *Power*).
+
+A flip-flop under a gate has no hold of its own. It loads its input at every
+edge that the gate passes, so the enable alone decides when it loads, and a
+wrong enable corrupts data that the testbench checks. Every flip-flop keeps
+its reset value of release 2.1. Each enable is the group's load condition of
+release 2.1, or a wider one that gives the same values at every port.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - register group
+     - flops
+     - enable
+     - enable from
+   * - ``u_rx0`` .. ``u_rx3``
+     - ``entry0``, ``entry1``, ``entry2``, one gate each
+     - 27 a gate, 324 in all
+     - ``write`` and ``write_slot[k]``
+     - ``inN_valid`` port and the one-hot write slot register
+   * - ``u_cfg``
+     - ``write_q``, ``address_q``, ``wdata_q``, ``wmask_q``
+     - 46
+     - ``cfg_req``
+     - port
+   * - ``u_cfg``
+     - ``late_drops``
+     - 32
+     - ``clear_late_drops`` or a nonzero ``late_increment``
+     - ``request``, ``address_q`` and ``late_increment`` registers
+   * - ``u_cfg``
+     - ``sent``
+     - 32
+     - ``clear_sent`` or ``sent_increment``
+     - ``request``, ``address_q`` and ``sent_increment`` registers
+   * - ``u_cfg``
+     - ``rdata_q``
+     - 32
+     - a register read, ``read_done`` or ``ack_q``
+     - ``request``, ``address_q``, ``write_q``, ``read_done`` and ``ack_q``
+       registers
+   * - ``u_translate``
+     - ``read_deadline``, ``read_half``, ``read_sram``, ``read_class``,
+       ``read_spare``, ``read_late``
+     - 19
+     - ``grant_valid``
+     - the arbiter's grant register
+   * - ``u_translate``
+     - ``insert_deadline``, ``insert_select``, ``insert_class``,
+       ``insert_spare``, ``insert_late_q``
+     - 21
+     - ``read_valid_q``
+     - register of the read stage
+   * - ``u_translate``
+     - ``capture0_q``, ``capture1_q``
+     - 32 each
+     - a lookup of that SRAM in the read stage, or the collar's
+       ``capture_load``
+     - registers of the read stage and the collar (release 2.1)
+   * - ``u_translate``
+     - ``table_read0_q``, ``table_read1_q``
+     - 32 each
+     - ``table_read_return`` for that SRAM
+     - registers of the configuration port (release 2.1)
+   * - ``u_queue``
+     - each entry's data
+     - 32 a gate, 1,376 in all
+     - the entry's load select
+     - the queue (release 2.1)
+   * - ``u_collar0``, ``u_collar1``
+     - the SRAM's ``A_BIST_CLK``
+     - none
+     - ``enable_pin``
+     - collar register (release 2.1)
+
+The partition has 67 gates, and 2,010 of its 2,306 flip-flops (as
+synthesized) sit behind them. The 18 gates of release 2.2 serve 506 of these,
+and each of their enables comes from a port or a register through at most a
+few gates.
+
+- The receive buffer keeps each event in the slot that it was written to. A
+  pop moves only the one-hot read slot, which selects the head from the three
+  entries. An entry therefore loads once for each event, on a write alone.
+  The pop is the end of the arbiter's decision and is too deep for an enable.
+- ``sent`` adds one at every edge that its gate passes, unless it is cleared.
+  Up to three drops can fall in one cycle, so ``late_drops`` adds one plus the
+  drops beyond the first. A counter thus changes at every gated edge that is
+  not a clear, and an enable that opens too often shows in the value read.
+- The answer register loads for each answer and again in every acknowledge
+  cycle, which returns ``cfg_rdata`` to zero.
+- The read and insert stages of the translation hold an event for one cycle,
+  so they load only behind a valid event. Their valid bits stay ungated.
+
+Registers that stay on the free-running clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+     - reason
+   * - ``u_output``
+     - ``data_q``
+     - 32
+     - Its enable is the queue's take, which starts at the ``time_next`` port
+       and passes the key compares of all 43 entries and their reduction. That
+       is too deep for a gate's enable.
+   * - ``u_arbiter``
+     - ``grant_event_q``
+     - 27
+     - Loads in every cycle (zero without a grant), and a grant is the end of
+       the arbiter's decision.
+   * - ``u_collar0``, ``u_collar1``, partition edge
+     - BIST pin and command registers
+     - 15 a collar, 16 at the edge
+     - Load in every cycle. The BIST path draws little outside a run.
+   * - partition
+     - ``time_now``
+     - 12
+     - Loads in every cycle.
+   * - all units
+     - valid and late bits, slots, pointers, counters' increments, state
+     - under 8 a group
+     - Load on a mix of conditions.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - register group
+     - flops
+     - enable
+     - enable from
+   * - ``u_launch<i>_<p>``, 16 streams
+     - ``payload``
+     - 27 each, 432
+     - ``load``, the stream's bit of ``launch_load``
+     - the launch decision of input unit i (capture, hold and mask registers
+       and the credit registers of its four streams)
+   * - ``u_input<n>``, 4 ports
+     - ``port_event``, ``older_event``
+     - 54 each, 216
+     - ``transfer`` (``in<n>_valid`` and ``ready``)
+     - the input pin and the ``ready`` register
+   * - ``u_input<n>``
+     - ``read_event``
+     - 27 each, 108
+     - ``issue``, the lookup issue
+     - ``port_valid``, the slave's table access registers and the launch
+       decision
+   * - ``u_input<n>``
+     - ``capture_event``, ``hold_event``, ``hold_mask``
+     - 58 each, 232
+     - ``read_valid``
+     - a register
+   * - ``u_input<n>``
+     - ``capture_word``, ``table_data``
+     - 16 each, 128 in all
+     - ``read_valid`` or the collar's ``capture_load``, and
+       ``table_capture``
+     - registers (release 2.1)
+   * - ``u_ahb``
+     - ``address``, ``writing``, ``half``
+     - 15 (``address[15:14]`` have no reader)
+     - ``address_phase`` (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``)
+     - the AHB-Lite pins
+   * - ``u_ahb``
+     - ``wdata``
+     - 32
+     - ``decode``
+     - a register
+   * - ``u_ahb``
+     - ``request_write``, ``request_addr``, ``request_mask``
+     - 14
+     - ``cfg_access``
+     - the decode registers, ``bist_busy`` and the ``bist_start`` pin
+   * - ``u_ahb``
+     - ``rdata_out``
+     - 32
+     - ``top_read``, ``route_return``, or ``answered`` of a read
+     - registers
+   * - ``u_ahb``
+     - ``preset`` (``TIME_PRESET``)
+     - 12
+     - ``top_write`` and ``time_preset_select``
+     - registers
+   * - ``u_ahb``
+     - ``divider`` (``TIME_DIV``)
+     - 16
+     - ``top_write`` and ``time_div_select``
+     - registers
+   * - ``u_ahb.g_unrouted[n]``, 4 counters
+     - ``count`` (``UNROUTED``)
+     - 32 each, 128
+     - ``clear`` or ``unrouted[n]``
+     - the slave's select registers, and the valid bits, hold mask and
+       capture word of input unit n
+
+The 38 gates of release 2.2 serve 1,237 flip-flops of the synthesized
+netlist. With the routing SRAMs' read registers, which release 2.1 already
+gated, 1,365 of the top's 1,757 flip-flops sit under a gate.
+
+An ``UNROUTED`` counter loads zero on a clear and otherwise adds one, so it
+changes at every edge that its gate passes. The unrouted event is taken from
+the valid and mask registers alone, as a held or captured event with an empty
+mask. An empty mask always passes the launch's check of the stream credits,
+so the event needs no credit state and the enable stays short.
+
+Two enables are wider than release 2.1's load conditions:
+
+- ``older_event`` loads the port register's event on every transfer. Its copy
+  counts only in the cycle in which ``older_valid`` rises, and a transfer
+  never meets a full older register, because ``ready`` is low while both
+  registers are full.
+- ``hold_event`` and ``hold_mask`` load with the capture register on every
+  read. ``hold_valid`` is never high while the capture register is empty, so
+  the copy counts only when the capture register stays full.
+
+The ``read_event`` and ``payload`` enables come from the launch decision,
+which is deeper than the other enables. At synthesis (ideal clocks and wires,
+slow corner) they arrive 2.74 ns and 1.96 ns after the clock at worst. Every
+gate enable of the top has at least 1.8 ns of slack at synthesis, the least on
+``address_phase`` from the AHB-Lite pins, and the counter, ``TIME_PRESET``
+and ``TIME_DIV`` enables have at least 5.1 ns. A gate's enable is timed
+against the gate's clock pin, which is earlier than its flops' by the tree
+below it, so placed timing must confirm these margins.
+
+Registers that stay on the free-running clock:
+
+- ``PORT_ENABLE``, which has four flip-flops, fewer than a gate serves
+- ``answer``, which loads the answer bus in every cycle and has no load
+  enable
+- the time base, whose registers load in every cycle
+- the BIST controller, which draws too little to pay for a gate that no test
+  at the ports could check (review P2)
+- the late and valid bits, which load on a mix of conditions
+
+SRAM enables
+~~~~~~~~~~~~
+
+Both translation SRAMs take ``A_MEN`` only in a cycle with an access. The
+functional enable is the OR of the lookup and the table access, and the read
+and write enables together cover the same two terms. ``A_BIST_MEN`` is high
+only in the March phase, where every cycle is a BIST read or write. We counted
+this in all twelve runs of the testbench on the RTL, for every SRAM of the
+fabric. No cycle had ``A_MEN`` or ``A_BIST_MEN`` high without an access, and
+no cycle had ``A_MEN`` high with ``A_BIST_EN`` high.
+
+The gates of the configuration port sit on the clocks of ``address_q`` and
+``wdata_q``, which drive the SRAM address and data, and the RTL adds no cell
+between a register and an SRAM pin. The memory-path script runs on a layout
+and has not been run on these gates yet.
+
+Test enable
+~~~~~~~~~~~
+
+Each gate of release 2.1 keeps ``test_mode`` as its test enable. Each gate of
+release 2.2 takes ``gate_open = scan_en | ~rst_n``, with the reset of its own
+unit, so it opens in scan shift and while that reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gates
+     - test enable
+   * - partition
+     - ``u_rx<n>.u_entry<k>_gate`` (12), ``u_cfg.u_request_gate``,
+       ``u_cfg.u_late_drops_gate``, ``u_cfg.u_sent_gate``,
+       ``u_cfg.u_answer_gate``, ``u_translate.u_read_gate``,
+       ``u_translate.u_insert_gate``
+     - ``gate_open``
+   * - partition
+     - ``u_translate.u_capture0_gate``, ``u_translate.u_capture1_gate``,
+       ``u_translate.u_table_read0_gate``, ``u_translate.u_table_read1_gate``,
+       ``u_queue.g_entry[i].u_gate`` (43), ``u_collar<m>.u_bist_clock_gate``
+       (2)
+     - ``test_mode``
+   * - top
+     - ``u_launch<i>_<p>.u_payload_gate`` (16), ``u_input<n>.u_port_gate``,
+       ``u_input<n>.u_read_event_gate``, ``u_input<n>.u_capture_event_gate``
+       (12), ``u_ahb.u_address_gate``, ``u_ahb.u_wdata_gate``,
+       ``u_ahb.u_request_gate``, ``u_ahb.u_rdata_gate``,
+       ``u_ahb.u_preset_gate``, ``u_ahb.u_divider_gate``,
+       ``u_ahb.g_unrouted[n].u_count_gate`` (4)
+     - ``gate_open``
+   * - top
+     - ``u_input<n>.u_capture_gate``, ``u_input<n>.u_table_gate`` and the
+       collar's ``u_bist_clock_gate`` (12)
+     - ``test_mode``
+
+The reset term is there because a reset that is already low when a
+simulation starts gives no falling edge. The flip-flops behind a closed gate
+then kept their random start values until their first load, and
+``TIME_DIV``, ``SENT`` and ``LATE_DROPS`` read wrong. The sign-off's
+gate-level runs from a random start found it, and commit 3145127 added the
+term.
+
+In scan shift ``test_mode`` and ``scan_en`` are both high, so every gate is
+open and every flip-flop behind a gate shifts. With ``test_mode`` high and
+``scan_en`` low, as in a capture cycle or the testbench's reset run, the gates
+of release 2.2 follow their enables, and the fabric works as in release 2.1.
+The testbench's reset run checks that a held link event survives ten cycles
+of ``test_mode``. The gates of release 2.1 are open in ``test_mode`` as
+before. Note that a queue entry then loads at every edge, and one that keeps
+its place loads zero, so the queue does not keep its events in ``test_mode``
+in either release.
 
 Memories
 --------
