@@ -176,12 +176,20 @@ launch register that its mask names is free or sends its event in this cycle.
 All copies leave together. An event with an empty mask leaves at once and is
 counted in ``UNROUTED[N]``.
 
+From release 2.2 the event registers load behind clock gates, without hold
+muxes. The port and older registers load on every transfer, the lookup's
+register on every issue, and the capture and hold registers together on every
+read. A copy that is not needed is never read, so the ports see release 2.1's
+values (section *Clock gates*).
+
 Multicast spine
 ---------------
 
 The spine has sixteen streams, one for each pair of input port and partition.
 Each stream has its own launch register at the top, which sends when it holds
 an event and has a credit, and a three-entry receive buffer in the partition.
+The launch register's payload loads behind a clock gate of its own, on the
+stream's load.
 Credits come back over ``inN_credit``, registered on both sides. The round trip
 is three cycles (send, pop, credit register at the partition, credit register
 at the top), so three entries let one stream carry one event per cycle.
@@ -197,7 +205,7 @@ only, where it equals the decode that release 1.2 made of its address register.
 The data phase therefore starts from registers:
 
 - ``ahb_hwdata`` meets no decode. It loads the write-data register,
-  ``TIME_PRESET`` and ``TIME_DIV`` through their load muxes, and reaches the
+  ``TIME_PRESET`` and ``TIME_DIV``, each behind a clock gate, and reaches the
   port enables and the BIST request within two gates.
 - ``bist_start`` refuses a table access or a ``PORT_ENABLE`` write whose first
   data-phase cycle it meets, and clears the port enables in that cycle, as in
@@ -205,8 +213,8 @@ The data phase therefore starts from registers:
 - Top register reads are an AND-OR of registered selects.
 
 Read answers come back on two shared buses. A partition's answer register
-(``cfg_rdata``) loads in every cycle and is zero except in the cycle of its
-read acknowledge, and a routing table's read register is masked by a one-bit
+(``cfg_rdata``) is zero except in the cycle of its read acknowledge, and a
+routing table's read register is masked by a one-bit
 register that follows ``table_capture``, so that it is zero except in the cycle
 in which the slave takes it. The top ORs the four answers, the four table words
 and the four acknowledges in chains from ``u_link3`` and ``u_input3`` towards
@@ -227,12 +235,18 @@ own data phase is assumed. All 365 output bits of the cut are compared in
 every cycle, by a bounded check to 16 cycles and by induction at depth 4 with
 117 assertions (6 on the outputs, the rest lemmas). The mutant that holds a
 partition's answer after its acknowledge fails on ``ahb_hrdata`` in cycle 13.
+From release 2.2 the proof models each clock gate as its latch and AND gate,
+so a flop under a gate loads only in a cycle in which the gate's enable is
+high, and it holds ``test_mode`` and ``scan_en`` low.
 
 Link partition
 --------------
 
 Receive buffers. Three entries each, first in first out. An event that arrives
-at an empty buffer is at its head in the next cycle.
+at an empty buffer is at its head in the next cycle. From release 2.2 the
+entries form a ring of three slots. An event stays in the slot that it was
+written to, and a one-hot read slot selects the head, so each entry loads once
+for each event, behind its own clock gate.
 
 Arbiter. Among the four buffer heads the highest class wins, and within that
 class the first input after the last winner in round-robin order. A grant is
