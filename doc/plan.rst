@@ -1043,6 +1043,18 @@ without them the time base's path into ``u_link3`` read -0.11 ns at sign-off
 and one BIST output net 0.31 pF (run r23). The partition keeps 0.05 ns and no
 capacitance margin.
 
+Release 2.2 removes the hold muxes behind its clock gates, so the 53% outline
+shrinks (section *Sizes*). On the trial netlists of run r28 the west strip is
+361.44 um wide, against 375.84 um, which leaves about 170 um beside each SRAM.
+The spine's wires across the strip stay, so the strip lost tracks and kept its
+nets. With Metal2's adjustment at 0.65 the layout tool's route of the trial
+ended 2,211 edges over the adjusted capacity, and OpenROAD's route did not end
+within it after 100 extra iterations. The top therefore takes 0.45 for Metal2
+from release 2.2. At that setting OpenROAD's route of the trial placement
+ended with no edge over, against 238 at 0.55 and one at 0.50. The track budget
+reads the same setting, so it counts 0.55 of Metal2's tracks from release 2.2.
+The budget has not yet been counted on a layout of release 2.2.
+
 Partitions route signals on Metal1 to Metal5 with their grid on Metal5 and
 TopMetal1. The top routes signals up to Metal5 and power on TopMetal1 and
 TopMetal2, and joins each partition's TopMetal1 from TopMetal2.
@@ -1149,6 +1161,12 @@ release 2.0 is a die of 2511.84 x 1674.54 um (4,206,177 um2) and a partition of
 2075.52 x 391.86 um (813,313 um2), within the specification's 4,206,200 and
 813,900 um2, which hold the first freeze's outline. The partitions grew more
 than the top, so the west strip narrowed by 2.9 um from release 1.2.
+
+Release 2.2 solves the outline again from its own netlists before its freeze.
+Without the holds' muxes both levels shrink. The trial netlists of run r28
+gave a die of 2500.80 x 1666.98 um (4,168,784 um2) and a west strip of
+361.44 um at 53%, within the die goal of 4,206,200 um2. The table keeps
+release 2.0's figures until that freeze.
 
 Functional cells are counted as placed: every instance of the routed database
 except filler cells, spare cells and their tie cells, summed over the four
