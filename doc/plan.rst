@@ -273,7 +273,8 @@ a late bit is sticky. In each cycle:
 The insertion compares the new deadline with every entry, selects its place and
 broadcasts it to every entry in one cycle. Two on-time keys compare as
 ``(deadline_new - deadline_entry) mod 4096 < 2048``, which equals
-``key_entry <= key_new`` for keys below 2048.
+``key_entry <= key_new`` for keys below 2048. Release 2.2 keeps this linear
+queue, and a ring form that was tried is described in section *Power*.
 
 Link output register. It loads the earliest on-time entry in a cycle in which
 it holds no event and the queue has an on-time entry. A register that holds an
@@ -1262,6 +1263,138 @@ of release 1.x, and the partitions' west pins in stream order.
 A partition's ``cfg_rdata`` and ``cfg_ack`` pass up to three OR gates of the
 answer chains within their 2.0 ns of wire. Flat timing over both levels with
 extracted parasitics proves these budgets.
+
+Power
+-----
+
+Every die of the wafer carries one fabric, so the fabric's power is paid 352
+times. Release 2.2 cuts the power of the sustained workload by a fifth. It
+keeps release 2.1's function at every port, cycle for cycle, at 8.000 ns and
+in no larger an outline, and it is a new RTL freeze and a new layout of both
+levels. The goals hold the sign-off's power figure of each level, at the
+typical corner, on the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 2.1 (run r26)
+     - release 2.2 goal
+   * - partition
+     - 14.96 mW
+     - at most 12.0 mW
+   * - assembly, the top with its four partitions
+     - 73.3 mW
+     - at most 58.6 mW
+
+Both goals are a fifth below release 2.1. Four partitions at their limit
+leave the top 10.6 mW, against its 13.5 mW of release 2.1, and the clock tree
+is the margin (review P3).
+
+Run r27 broke release 2.1's figures down by kind of cell and by unit.
+Flip-flops drew 7.45 of the partition's 14.96 mW and 8.50 of the top's
+13.51 mW. An ungated flip-flop draws at least 4.1 uW in this workload
+whatever its data does, because the internal power of its clock pin
+dominates. The flip-flops under the partition's gates averaged 2.11 uW. The
+queue drew 6.56 mW, and its gated entries fell from 161 uW at entry 0 to
+41 uW at entry 39, since a removal moves the entries behind it.
+
+We therefore gated every group of eight or more flip-flops that loads on one
+enable (section *Clock gates*). The 18 new gates of a partition serve 506
+flip-flops, and the 38 of the top serve 1,237. The flip-flops under them keep
+no hold of their own, so that a wrong enable corrupts data that the testbench
+checks, and the BIST controller stays ungated (review P2). The queue depth and
+the workload are the locked testbench's, the ten scan chains stay, and hold
+buffers are added only where hold needs them.
+
+Run r28 judged the gates and a ring form of the queue on two trial layouts,
+with the power estimate of a layout stage at the typical corner and the
+workload's activity of that stage's netlist. On release 2.1's routed layout
+the estimate gave 15.014 mW for the partition against the sign-off's 14.957.
+Placed figures have ideal clocks and no tree, so they only compare designs
+with each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - partition, placed
+     - partition, final
+     - top alone, placed
+   * - release 2.1 (layout of run r26)
+     - 15.040 mW
+     - 15.014 mW
+     - 17.191 mW
+   * - clock gates (commit ccbdf04)
+     - 10.874 mW
+     - 11.543 mW
+     - 9.077 mW
+   * - clock gates and ring queue (commit 6d3e9b3)
+     - 13.125 mW
+     - 13.435 mW
+     - not run
+
+These are estimates, and the SRAMs' share rests on the kit's typical SRAM
+model. The sign-off figures of release 2.2 come from its first full pass and
+have not been measured yet. The figures of the release stand in the README
+and the run records.
+
+Ring queue, left out
+~~~~~~~~~~~~~~~~~~~~
+
+We built the queue as a ring behind a one-hot head register (commit 6d3e9b3),
+so that a removal advances the head instead of moving the entries behind it.
+The entries keep release 2.1's order counted from the head. Late entries form
+one run from the head, on-time entries follow in key order, and equal keys
+keep their arrival order. The ring wraps from entry 42 to entry 0, and reset
+puts the head at entry 0.
+
+A take and an insertion in one cycle are one step (review P1). When the new
+event turns late at the insertion edge, it sorts ahead of the taken entry.
+The head then stays, the new event goes into its slot, and the entries from
+the slot to the taken entry move one place toward the tail, the last of them
+into the taken entry's place. Otherwise the late
+run ahead of the taken entry moves one place and the head advances, as for
+the take alone, and the new event's slot is counted in the queue as it stands
+after the removal. The entries behind that slot move one place toward the
+tail. Both cases of review P1 then give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - before
+     - step
+     - after
+   * - Head 5, entries 5, 6 and 7 hold keys 10, 20 and 30, none late. Entry 5
+       is taken and key 7 is inserted.
+     - Key 7 stays on time, so the head advances to 6. After the removal
+       key 7 sorts ahead of entry 6 (key 20), so it goes into entry 6, and
+       entries 6 and 7 move into 7 and 8.
+     - Head 6, entries 6, 7 and 8 hold keys 7, 20 and 30. Key 10 is sent
+       once.
+   * - Head 41, entries 41 and 42 late. Entry 0 (key 6) is taken and key 4 is
+       inserted.
+     - Key 4 stays on time, so the run moves (41 into 42, 42 into 0) and the
+       head advances to 42. After the removal key 4 sorts behind the run and
+       ahead of every on-time entry, so it goes into entry 1, and the entries
+       behind it move one place.
+     - Head 42, entries 42 and 0 late, key 4 in entry 1. Key 6 is sent once.
+
+The ring raised the partition's power, and release 2.2 keeps release 2.1's
+linear queue. In the workload a take and an insertion in one cycle are the
+common step, with one insertion a cycle and one take every two. In the linear
+queue the take moves the entries behind the slot forward and the insertion
+moves them back, so they keep their place, and only the entries between the
+head and the slot move. In the ring the entries behind the slot move. New
+events mostly sort near the head, because the earliest deadlines leave first
+and the queue holds the later ones, so the ring moves nearly every entry
+where the linear queue moves a few. In the workload the gated clocks of the
+43 entries toggled 126,126 times in the ring against 96,272 in the linear
+queue, and the partition's estimate at final rose from 11.543 to 13.435 mW
+(run r28). The ring stays at commit 6d3e9b3. Run r29 records its proof
+against release 2.1's queue, by induction with the ring's state mapping at
+depths 5 and 7, a bounded check at 43 entries from reset, and the mutant that
+breaks the link from entry 42 to entry 0 (review P4).
 
 Engineering changes
 -------------------
