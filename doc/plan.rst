@@ -874,7 +874,9 @@ chains of each level are within 15% of their mean length. ``scan_in[1:0]`` and
 ``scan_out[1:0]`` are the top's own chains, and ``scan_in[2k+3:2k+2]`` go to
 ``u_link<k>``. Flip-flops are swapped to scan flip-flops after the floorplan and
 stitched by location after the first global placement. No chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. The flip-flops behind clock gates are on the
+chains like every other, since every gate is open in shift (section *Clock
+gates*).
 
 Floorplan
 ---------
