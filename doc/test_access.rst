@@ -18,16 +18,18 @@ Test pins
    * - ``test_mode``
      - in
      - 1 for scan shift and capture. Bypasses the reset synchronizers,
-       opens every clock gate and holds every SRAM off through its BIST port.
+       opens the clock gates of release 2.1 and holds every SRAM off through
+       its BIST port.
    * - ``scan_en``
      - in
-     - 1 to shift, 0 to capture
+     - 1 to shift, 0 to capture. Opens the clock gates of release 2.2.
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - in, out
      - chains 0 and 1 at the top, chains 2k+2 and 2k+3 in partition ``u_link<k>``
    * - ``rst_n``
      - in
-     - asynchronous reset, controlled directly in ``test_mode``
+     - asynchronous reset, controlled directly in ``test_mode``. Opens the
+       clock gates of release 2.2 while low.
    * - ``bist_start``
      - in
      - high for one or more cycles starts a BIST run when none is busy
@@ -67,6 +69,30 @@ found every flip-flop on a chain. The SRAMs are not in any chain and are off in
 ``test_mode``, so scan covers the logic around them up to their pins. Their
 contents and sense paths are covered by the BIST.
 
+Release 2.2 keeps the ten chains. It adds the receive buffers' slot
+registers, 24 flip-flops in each partition (2,306 at synthesis against
+2,282), and keeps the top's 1,757. The chain lengths of release 2.2 have not
+been recorded yet, so the table above is release 2.1's.
+
+Clock gates
+~~~~~~~~~~~
+
+Many registers are clocked through clock gates, and every flip-flop behind a
+gate is on a chain. The gates of release 2.1 (queue entries, SRAM read
+registers and the BIST collars' SRAM clocks) take ``test_mode`` as their test
+enable. The gates of release 2.2 take ``scan_en | ~rst_n``, so they open while
+``scan_en`` is high and while the reset is asserted. In shift ``test_mode``,
+``scan_en`` and ``rst_n`` are high, so every gate is open and every flip-flop
+shifts.
+
+In a capture cycle (``scan_en`` low, ``test_mode`` and ``rst_n`` high) the
+gates of release 2.2 follow their functional enables, so the capture runs the
+function. A register whose enable is low keeps the value shifted into it. The
+gates of release 2.1 stay open, so the queue entries and the SRAM read
+registers load at every capture edge, as in release 2.1. The enables of the
+new gates come from ports and registers, and none of these gates serves a
+register loaded from SRAM read data.
+
 Unknown captured bits
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -76,7 +102,9 @@ power-up that value is undefined, and the SRAM models give X. The registers
 loaded from the read data are clocked through clock gates that ``test_mode``
 opens, so they load this unknown value at every capture edge. The read data
 feed no other logic (*Barito-ER specification*, section *Memories*), and no
-other captured bit of runs r14, r20, r22, r24 and r26 was unknown.
+other captured bit of runs r14, r20, r22, r24 and r26 was unknown. The gates
+of release 2.2 add no register that loads read data, and the capture of
+release 2.2's netlists has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -200,4 +228,5 @@ outputs 3.5 ns (10 ns in shift) before the next arrival.
 No run reported a timing-check violation. A stuck bit planted in translation
 SRAM 1 of link 1 made the timed BIST run fail with ``bist_fail`` high and that
 macro's bit alone set in ``BIST_STATUS`` (run r13). The start over
-``BIST_CTRL`` was simulated without delays only.
+``BIST_CTRL`` was simulated without delays only. The timed runs have not been
+run on release 2.2's netlists yet.
