@@ -523,3 +523,71 @@ came from it. Each row names the run or check that covers it.
        check-bench-mutants`` (a sed mutant of each but the synchronizers' held to
        its verdict), and
        the sign-off's mutant report (run r26)
+
+Release 2.2: power recovery
+---------------------------
+
+Release 2.2 cuts the power of the sustained workload by a fifth. The plan's
+section on it was reviewed against the requirements in one pass, by reading
+alone, and found four faults, cases P1 to P4. Each row names the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - In the ring queue, head at entry 5 and entries 5, 6 and 7 with keys
+       10, 20 and 30. The link register takes entry 5 while key 7 is
+       inserted. By separate rules the head advances to 6, the insertion
+       moves 5, 6 and 7 into 6, 7 and 8, and key 7 goes into entry 5, so the
+       new head holds key 10, which is sent twice. With head 41, entries 41
+       and 42 late, and entry 0 (key 6) taken while key 4 is inserted, the
+       run and the insertion both write entry 0, and entry 1 receives key 6
+       again.
+     - high
+     - A take and an insertion are one step, defined in the specification
+       (section *Power*). A new event that turns late at the insertion edge
+       keeps the head. Otherwise the head advances as for the take, and the
+       new event's slot is counted after the removal.
+     - both cases in the ring proof of run r29, and the specification's
+       definition. The ring was left out for its power (run r28).
+   * - P2
+     - A gated group whose flops still hold through ``if (load)`` is
+       unchanged by a mutant that widens the gate's enable (``write &
+       select`` to ``write | select``), so no test can kill it.
+     - medium
+     - Flops under a gate load at every gated edge and keep no hold of their
+       own, and the counters change at every gated edge. The BIST controller
+       stays ungated.
+     - ``make check-gate-mutants`` (102 cases, survivors with their reasons
+       in ``tests/cases/gate_mutants/survivors.txt``), the sign-off's mutant
+       draw at both levels, and ``make check-extra-bench`` for the two
+       survivors that a port shows
+   * - P3
+     - Four partitions at 12.0 mW leave 58.0 - 48.0 = 10.0 mW for the top, a
+       3.5 mW cut from 13.5 mW, where the top's levers gave 3 mW.
+     - medium
+     - Goals of 12.0 mW for the partition and 58.6 mW for the assembly, a
+       fifth below release 2.1 at each level. The top keeps 10.6 mW, and the
+       clock tree is the margin.
+     - the sign-off's power figure at both levels with the breakdown by unit
+       (``make power-table``), run r27 for release 2.1, and the release run
+       of release 2.2, still to come
+   * - P4
+     - Ring entry (head + j) mod depth and release 2.1's entry j are
+       different flops, so release 2.1's miter does not close by plain
+       induction. The head first wraps after 43 advances, so a short bounded
+       check never reaches the wrap.
+     - medium
+     - The induction takes the ring's state mapping as its invariant at
+       small depths, the bounded check runs at the full depth from reset,
+       and the proof must fail on a mutant that breaks the wrap.
+     - the ring proof of run r29 (induction with the state mapping at depths
+       5 and 7, the bounded check at 43 entries, the wrap mutant). The ring
+       was left out (run r28).
