@@ -390,14 +390,13 @@ Clocks and modes
 There is one clock, ``clk``, and no other clock or asynchronous input besides
 ``rst_n``. Clock gates (``sg13g2_slgcp_1`` behind a wrapper) serve the queue
 entries, the SRAM capture and table read registers and each macro's
-``A_BIST_CLK``, which release 2.1 gated, and from release 2.2 every register
-group that loads on an enable (section *Clock gates*). Gating the capture
+``A_BIST_CLK``, which release 2.1 gated, and from release 2.2 most register
+groups that load on an enable (section *Clock gates*). Gating the capture
 registers keeps every load condition off the read-data path, so the SRAM
 output goes straight to the flip-flops.
 
-Release 2.1's gates take ``test_mode`` as their test enable. Release 2.2's
-take ``scan_en | ~rst_n``, so they open in ``shift`` and during reset, and
-follow their enables in every other cycle, ``test_mode`` or not.
+Release 2.1's gates take ``test_mode`` as their test enable, and release
+2.2's take ``scan_en | ~rst_n`` (section *Clock gates*, *Test enable*).
 
 .. list-table::
    :header-rows: 1
@@ -441,9 +440,9 @@ Clock gates
 Every clock gate is the wrapper ``barito_clock_gate`` around
 ``sg13g2_slgcp_1``. Release 2.1 gated the queue entries, the registers loaded
 from SRAM read data and each macro's ``A_BIST_CLK``. Release 2.2 adds a gate
-to every group of eight or more flip-flops that load on one enable, at both
-levels, because an ungated flip-flop draws at least 4.1 uW in the sustained
-workload whatever its data does (section *Power*).
+to each group of eight or more flip-flops that load on one short enable, at
+both levels, because an ungated flip-flop draws at least 4.1 uW in the
+sustained workload whatever its data does (section *Power*).
 
 A flip-flop under a gate has no hold of its own. It loads its input at every
 edge that the gate passes, so the enable alone decides when it loads, and a
@@ -1301,13 +1300,14 @@ dominates. The flip-flops under the partition's gates averaged 2.11 uW. The
 queue drew 6.56 mW, and its gated entries fell from 161 uW at entry 0 to
 41 uW at entry 39, since a removal moves the entries behind it.
 
-We therefore gated every group of eight or more flip-flops that loads on one
-enable (section *Clock gates*). The 18 new gates of a partition serve 506
-flip-flops, and the 38 of the top serve 1,237. The flip-flops under them keep
-no hold of their own, so that a wrong enable corrupts data that the testbench
-checks, and the BIST controller stays ungated (review P2). The queue depth and
-the workload are the locked testbench's, the ten scan chains stay, and hold
-buffers are added only where hold needs them.
+We therefore gated each group of eight or more flip-flops that loads on one
+enable short enough for a gate (section *Clock gates*). The 18 new gates of a
+partition serve 506 flip-flops, and the 38 of the top serve 1,237. The
+flip-flops under them keep no hold of their own, so that a wrong enable
+corrupts data that the testbench checks, and the BIST controller stays
+ungated (review P2). The queue depth and the workload are the locked
+testbench's, the ten scan chains stay, and hold buffers are added only where
+hold needs them.
 
 Run r28 judged the gates and a ring form of the queue on two trial layouts,
 with the power estimate of a layout stage at the typical corner and the
@@ -1355,11 +1355,11 @@ A take and an insertion in one cycle are one step (review P1). When the new
 event turns late at the insertion edge, it sorts ahead of the taken entry.
 The head then stays, the new event goes into its slot, and the entries from
 the slot to the taken entry move one place toward the tail, the last of them
-into the taken entry's place. Otherwise the late
-run ahead of the taken entry moves one place and the head advances, as for
-the take alone, and the new event's slot is counted in the queue as it stands
-after the removal. The entries behind that slot move one place toward the
-tail. Both cases of review P1 then give:
+into the taken entry's place. Otherwise the late run ahead of the taken entry
+moves one place and the head advances, as for the take alone, and the new
+event's slot is counted in the queue as it stands after the removal. The
+entries behind that slot move one place toward the tail. Both cases of review
+P1 then give:
 
 .. list-table::
    :header-rows: 1
@@ -1393,7 +1393,8 @@ and the queue holds the later ones, so the ring moves nearly every entry
 where the linear queue moves a few. In the workload the gated clocks of the
 43 entries toggled 126,126 times in the ring against 96,272 in the linear
 queue, and the partition's estimate at final rose from 11.543 to 13.435 mW
-(run r28). The ring stays at commit 6d3e9b3. Run r29 records its proof
+(run r28). The ring's first form stays at commit 6d3e9b3, and the combined
+step above is its refined form. Run r29 records the proof of the refined ring
 against release 2.1's queue, by induction with the ring's state mapping at
 depths 5 and 7, a bounded check at 43 entries from reset, and the mutant that
 breaks the link from entry 42 to entry 0 (review P4).
