@@ -447,8 +447,9 @@ sustained workload whatever its data does (section *Power*).
 A flip-flop under a gate has no hold of its own. It loads its input at every
 edge that the gate passes, so the enable alone decides when it loads, and a
 wrong enable corrupts data that the testbench checks. Every flip-flop keeps
-its reset value of release 2.1. Each enable is the group's load condition of
-release 2.1, or a wider one that gives the same values at every port.
+its reset value of release 2.1. Every enable keeps release 2.1's values at the
+ports, and where it differs from the group's load condition of release 2.1
+the notes below give the reason.
 
 Partition
 ~~~~~~~~~
