@@ -59,6 +59,26 @@ barito_er_eco,setup_slack_ns,0.65429
 barito_er_eco,synth_cells,8184
 barito_er_eco,timed_endpoints,19350
 barito_er_eco,wire_length_um,1.13485e+06
+barito_er_lp,bench_bist_cycles,10259
+barito_er_lp,bench_late_forwarded,0
+barito_er_lp,bench_latency_cycles,10
+barito_er_lp,bench_link_cycles_per_event,2
+barito_er_lp,bench_random_cycles_per_event,2
+barito_er_lp,bench_window_from_ns,5636
+barito_er_lp,bench_window_to_ns,37636
+barito_er_lp,cell_area_um2,182149
+barito_er_lp,core_area_um2,3.97134e+06
+barito_er_lp,die_area_um2,4.14975e+06
+barito_er_lp,excepted_endpoints,16
+barito_er_lp,exceptions,6
+barito_er_lp,hold_slack_ns,0.127002
+barito_er_lp,max_delays_ns,4
+barito_er_lp,period_ns,8
+barito_er_lp,power_mw,52.0586
+barito_er_lp,setup_slack_ns,0.384399
+barito_er_lp,synth_cells,5715
+barito_er_lp,timed_endpoints,19675
+barito_er_lp,wire_length_um,991808
 barito_link,bench_bist_cycles,10259
 barito_link,bench_late_forwarded,0
 barito_link,bench_latency_cycles,10
@@ -116,3 +136,22 @@ barito_link_eco,setup_slack_ns,0.428516
 barito_link_eco,synth_cells,13359
 barito_link_eco,timed_endpoints,21413
 barito_link_eco,wire_length_um,1.06172e+06
+barito_link_lp,bench_bist_cycles,10259
+barito_link_lp,bench_late_forwarded,0
+barito_link_lp,bench_latency_cycles,10
+barito_link_lp,bench_link_cycles_per_event,2
+barito_link_lp,bench_random_cycles_per_event,2
+barito_link_lp,bench_window_from_ns,5636
+barito_link_lp,bench_window_to_ns,37636
+barito_link_lp,cell_area_um2,281321
+barito_link_lp,core_area_um2,763877
+barito_link_lp,die_area_um2,808830
+barito_link_lp,excepted_endpoints,0
+barito_link_lp,exceptions,4
+barito_link_lp,hold_slack_ns,0.121674
+barito_link_lp,period_ns,8
+barito_link_lp,power_mw,11.2503
+barito_link_lp,setup_slack_ns,0.549158
+barito_link_lp,synth_cells,13059
+barito_link_lp,timed_endpoints,21845
+barito_link_lp,wire_length_um,997837
