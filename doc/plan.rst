@@ -1227,9 +1227,18 @@ from precomputed sums and the AHB-Lite decode in the address phase. The first
 freeze (commit 240d099) also gave the partitions a copy of ``time_next``. The
 freeze moved to commit 65ce036 for the west strip's track budget of run r20
 (section *West strip*): the configuration answers share two buses, and the
-partitions take ``time_next`` from the time base's own register again. Every
-later RTL change needs a reason from a report, a review finding or a failing
-test, written in its commit.
+partitions take ``time_next`` from the time base's own register again.
+
+The RTL of release 2.2 is frozen at commit 3145127. It is release 2.0's RTL
+with the clock gates of section *Clock gates*, the receive buffer as a ring
+of three slots, the counters and registers that load behind a gate, and the
+gates' test enable ``scan_en | ~rst_n``. The queue is release 2.0's: the ring
+queue was built and left out (section *Power*). The freeze came after the
+first full pass at both levels (run r30), where sign-off's gate-level runs
+from a random start found the gated registers that a reset already low at
+the start of a simulation did not clear, and the reset term was added to the
+test enable. Every later RTL change needs a reason from a report, a review
+finding or a failing test, written in its commit.
 
 Port budgets
 ------------
