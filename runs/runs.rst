@@ -322,3 +322,33 @@ and holds the figures that later runs are compared with.
      - n/a
      - n/a
      - n/a
+   * - `r28 <r28_trial.rst>`_
+     - ccbdf04, 6d3e9b3
+     - both
+     - trial of the clock gates and the ring queue on the power estimate: partition 11.54 mW with the gates and 13.44 mW with the ring as well, against 15.01 mW; the ring left out; the top's Metal2 adjustment cut to 0.45 for the narrower west strip
+     - +0.454, +0.643 (placed, gates)
+     - 0
+     - not repaired
+     - 2,211 edges at Metal2 0.65, none at 0.45 (top)
+     - not routed
+     - n/a
+   * - `r29 <r29_ring_proof.rst>`_
+     - 49b302f, f05f96c
+     - barito_link
+     - ring queue against release 2.1's queue: complete at 5 entries; invariants at 7 entries and the bounded check at 43 entries unfinished (not a pass); both review P1 cases covered after the wrap
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r30 <r30_first_pass.rst>`_
+     - 2442da7, c9f2377, 3091763
+     - both
+     - first full pass of release 2.2: gated registers kept random start values until the gates opened in reset; partition SIGNOFF PASS at 11.250 mW; top 52.059 mW with every check but mutants (25 of 30); own checks, targets and timed runs passing
+     - +0.549, +0.384 (sign-off)
+     - 0
+     - +0.122, +0.127
+     - none and none
+     - 0
+     - 281,321, 182,149 (sign-off)
