@@ -34,38 +34,41 @@ module barito_er_extra_tb;
   wire         bist_done;
   wire         bist_fail;
 
+  logic [3:0]  in_valid = 4'h0;
+  logic [31:0] in_data [4] = '{default: 32'd0};
   wire  [3:0]  in_ready;
   wire  [3:0]  link_valid;
   wire  [31:0] link_data [4];
+  logic [3:0]  link_ready = 4'hF;
   wire  [9:0]  scan_out;
 
   barito_er dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .in0_valid     (1'b0),
-    .in0_data      (32'd0),
+    .in0_valid     (in_valid[0]),
+    .in0_data      (in_data[0]),
     .in0_ready     (in_ready[0]),
-    .in1_valid     (1'b0),
-    .in1_data      (32'd0),
+    .in1_valid     (in_valid[1]),
+    .in1_data      (in_data[1]),
     .in1_ready     (in_ready[1]),
-    .in2_valid     (1'b0),
-    .in2_data      (32'd0),
+    .in2_valid     (in_valid[2]),
+    .in2_data      (in_data[2]),
     .in2_ready     (in_ready[2]),
-    .in3_valid     (1'b0),
-    .in3_data      (32'd0),
+    .in3_valid     (in_valid[3]),
+    .in3_data      (in_data[3]),
     .in3_ready     (in_ready[3]),
     .link0_valid   (link_valid[0]),
     .link0_data    (link_data[0]),
-    .link0_ready   (1'b1),
+    .link0_ready   (link_ready[0]),
     .link1_valid   (link_valid[1]),
     .link1_data    (link_data[1]),
-    .link1_ready   (1'b1),
+    .link1_ready   (link_ready[1]),
     .link2_valid   (link_valid[2]),
     .link2_data    (link_data[2]),
-    .link2_ready   (1'b1),
+    .link2_ready   (link_ready[2]),
     .link3_valid   (link_valid[3]),
     .link3_data    (link_data[3]),
-    .link3_ready   (1'b1),
+    .link3_ready   (link_ready[3]),
     .ahb_hsel      (hsel),
     .ahb_haddr     (haddr),
     .ahb_htrans    (htrans),
@@ -113,7 +116,136 @@ module barito_er_extra_tb;
   logic [11:0] preset_written = 12'd0;
   bit          time_followed = 1'b0;
 
+  // LINK MONITOR
+
+  // Every word that a link shows must stand for an accepted event that is on time in that cycle, in
+  // the queue order of the reference model's scoreboard, and it must stay put until it is sent or
+  // withdrawn as late (Barito-ER interface, section Link ports).
+  tables       shadow = new();
+  link_board   boards [4];
+  bit          held [4];
+  bit          after_transfer [4];
+  logic [31:0] held_word [4];
+  longint      port_sequence [4];
+  longint      accept_cycle [4];        // last input transfer of each port
+  longint      send_cycle [4];          // last link transfer
+
+  initial begin
+    foreach (boards[link]) boards[link] = new(link);
+  end
+
+  task automatic clear_links();
+    foreach (boards[link]) begin
+      boards[link].clear();
+      held[link] = 1'b0;
+      after_transfer[link] = 1'b0;
+      send_cycle[link] = -1;
+    end
+    foreach (port_sequence[port]) begin
+      port_sequence[port] = 0;
+      accept_cycle[port] = -1;
+    end
+  endtask
+
+  task automatic accept_event(input int port, input logic [31:0] data);
+    logic [3:0]  mask;
+    logic [15:0] synapse;
+
+    if (!shadow.route(port, label_of(data), mask)) begin
+      fail($sformatf("port %0d took label %0d, which has no known route", port, label_of(data)));
+      return;
+    end
+    for (int link = 0; link < 4; link++) begin
+      if (mask[link]) begin
+        if (!shadow.translate(link, label_of(data), synapse))
+          fail($sformatf("link %0d has no known synapse for label %0d", link, label_of(data)));
+        boards[link].add(link_word(data, synapse), port, port_sequence[port], cycle);
+      end
+    end
+    port_sequence[port]++;
+    accept_cycle[port] = cycle;
+  endtask
+
+  task automatic watch_link(input int link);
+    bit          valid = link_valid[link];
+    bit          transfer = link_valid[link] & link_ready[link];
+    logic [31:0] data = link_data[link];
+    int          index;
+    string       problem;
+
+    if ($isunknown(valid)) begin
+      fail($sformatf("link%0d_valid is unknown", link));
+      return;
+    end
+
+    // Held or withdrawn
+    if (held[link]) begin
+      index = boards[link].find_shown();
+      if (valid && data !== held_word[link]) begin
+        fail($sformatf("link%0d changed from %08h to %08h while valid", link, held_word[link], data));
+      end else if (!valid && index >= 0) begin
+        if (!boards[link].pending[index].late)
+          fail($sformatf("link%0d withdrew %08h while it was on time", link, data));
+        boards[link].withdrawn++;
+        boards[link].remove(index);
+      end
+
+    // Newly shown
+    end else if (valid) begin
+      if (after_transfer[link]) fail($sformatf("link%0d valid in the cycle after a transfer", link));
+      index = boards[link].match(data);
+      if (index == -2) begin
+        fail($sformatf("link%0d shows %08h, which no accepted event explains", link, data));
+      end else if (index == -1) begin
+        fail($sformatf("link%0d shows %08h after it went late", link, data));
+      end else begin
+        problem = boards[link].order_error(index, wafer_time.now);
+        if (problem != "") fail($sformatf("link%0d order: %s", link, problem));
+        boards[link].show(index);
+      end
+    end
+
+    // Sent
+    if (valid) begin
+      index = boards[link].find_shown();
+      if (index >= 0 && boards[link].pending[index].late)
+        fail($sformatf("link%0d valid with %08h in a cycle in which it is late", link, data));
+      if (index >= 0 && transfer) begin
+        boards[link].sent++;
+        boards[link].remove(index);
+        send_cycle[link] = cycle;
+      end
+    end
+
+    held[link] = valid && !transfer;
+    held_word[link] = data;
+    after_transfer[link] = transfer;
+  endtask
+
+  // Every event that has not gone late must have been sent by now.
+  task automatic expect_links_done(input string when);
+    foreach (boards[link]) begin
+      foreach (boards[link].pending[index]) begin
+        if (!boards[link].pending[index].late)
+          fail($sformatf("link%0d never sent %08h %s", link, boards[link].pending[index].word, when));
+      end
+    end
+  endtask
+
+  // BENCH CYCLE
+
+  // Outputs are sampled before the edge. The time model steps last, so that it holds the time of the
+  // cycle that is judged.
   always @(posedge clk) begin
+    if (rst_n && time_followed) begin
+      foreach (boards[link]) void'(boards[link].age(wafer_time.now, cycle));
+      for (int link = 0; link < 4; link++) watch_link(link);
+      for (int port = 0; port < 4; port++) begin
+        if (in_valid[port] && in_ready[port]) accept_event(port, in_data[port]);
+      end
+    end else if (rst_n && (link_valid !== 4'h0 || (in_valid & in_ready) !== 4'h0)) begin
+      fail("event traffic while the bench does not follow the wafer time");
+    end
     if (time_followed) wafer_time.step(time_sync, preset_written);
   end
 
@@ -152,6 +284,7 @@ module barito_er_extra_tb;
     rdata = hrdata;
     refused = hresp;
     if (write && !refused && address == top_reg_address(TOP_TIME_PRESET)) preset_written = data[11:0];
+    if (write && !refused) shadow.write(address, 3'b010, data);
   endtask
 
   task automatic write_word(input logic [15:0] address, input logic [31:0] data, input string what);
@@ -186,6 +319,8 @@ module barito_er_extra_tb;
     rst_n = 1'b0;
     time_followed = 1'b0;
     preset_written = 12'd0;
+    in_valid = 4'h0;
+    clear_links();
     cycles(4);
     rst_n = 1'b1;
     while (hreadyout !== 1'b1) @(negedge clk);
@@ -217,6 +352,39 @@ module barito_er_extra_tb;
     transfer(1'b0, top_reg_address(TOP_TIME_ERROR), 32'd0, rdata, refused);
     if (signed_12(rdata[11:0]) != wafer_time.error)
       fail($sformatf("TIME_ERROR %0d %s, the model has %0d", signed_12(rdata[11:0]), when, wafer_time.error));
+  endtask
+
+  // EVENTS
+
+  // The label's routing entry names the links of the mask, and each of those links translates the
+  // label to the synapse address given. The other half of the translation word gets its complement.
+  task automatic route_label(input int port, input logic [10:0] label, input logic [3:0] mask,
+                             input logic [15:0] synapse);
+    logic [15:0] entry = 16'(mask) << (4 * label[1:0]);
+    logic [31:0] pair = label[0] ? {synapse, ~synapse} : {~synapse, synapse};
+
+    write_word(routing_address(port, int'(label[10:2])), {16'd0, entry}, "routing entry");
+    for (int link = 0; link < 4; link++) begin
+      if (mask[link]) write_word(synapse_address(link, int'(label) & ~1), pair, "translation word");
+    end
+  endtask
+
+  // Back to back, each held until the port takes it.
+  task automatic send_events(input int port, input logic [31:0] words [$]);
+    foreach (words[index]) begin
+      @(negedge clk);
+      in_valid[port] = 1'b1;
+      in_data[port] = words[index];
+      while (in_ready[port] !== 1'b1) @(negedge clk);
+    end
+    @(negedge clk);
+    in_valid[port] = 1'b0;
+  endtask
+
+  task automatic expect_link_counts(input int link, input int sent, input int late, input string when);
+    expect_word(link_reg_address(link, LINK_SENT), 32'(sent), 32'hFFFF_FFFF, {"SENT ", when});
+    expect_word(link_reg_address(link, LINK_LATE_DROPS), 32'(late), 32'hFFFF_FFFF, {"LATE_DROPS ", when});
+    expect_word(link_reg_address(link, LINK_QUEUE_LEVEL), 32'd0, 32'hFFFF_FFFF, {"QUEUE_LEVEL ", when});
   endtask
 
   // CASE PRESET_KEPT
@@ -287,6 +455,7 @@ module barito_er_extra_tb;
     done = bist_done === 1'b1 ? cycle : -1;
     if (done < 0) fail("no bist_done within 20,000 cycles of the request");
     if (bist_fail !== 1'b0) fail("bist_fail after a clean run");
+    shadow.set_zero();
   endtask
 
   task automatic pulse_bist_start(output longint request);
@@ -377,6 +546,111 @@ module barito_er_extra_tb;
     expect_word(synapse, 32'h1234_8765, 32'hFFFF_FFFF, "translation word after a link register read");
   endtask
 
+  // CASE LATE_RUN
+
+  // The link output register loads the earliest entry that is still on time in the next cycle,
+  // whatever late entries lie ahead of it, and an on-time entry turns late in the next cycle when its
+  // key is below the step (Barito-ER specification, sections Link partition and Events and lateness).
+  // Link 3 holds one event with link3_ready low while a run of events with one deadline and a later
+  // event queue behind it. link3_ready then rises a few cycles before or after the run turns late, so
+  // that the output register takes the later event from behind late runs of several lengths. The
+  // scoreboard judges every word, and the counters must agree with it.
+  localparam logic [10:0] RUN_LABEL = 11'h2A5;
+
+  task automatic late_run(input int expiring, input int offset);
+    logic [11:0] deadline = wafer_time.now + 12'd60;
+    logic [31:0] words [$];
+    int          expected = boards[3].expected;
+    int          sent = boards[3].sent;
+    string       when = $sformatf("after %0d events late at once, link3_ready high from their deadline %s %0d",
+                                      expiring, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+
+    link_ready[3] = 1'b0;
+    words.push_back(make_event(deadline + 12'd900, RUN_LABEL, 2'd0, 2'd0));
+    for (int index = 0; index < expiring; index++)
+      words.push_back(make_event(deadline, RUN_LABEL, 2'(index / 4), 2'(index)));
+    words.push_back(make_event(deadline + 12'd16, RUN_LABEL, 2'd3, 2'd3));
+    send_events(0, words);
+
+    while (wafer_time.now != deadline + 12'(offset)) @(negedge clk);
+    link_ready[3] = 1'b1;
+    cycles(40);
+    expect_links_done(when);
+    expected = boards[3].expected - expected;
+    sent = boards[3].sent - sent;
+    expect_link_counts(3, sent, expected - sent, when);
+  endtask
+
+  task automatic case_late_run();
+    route_label(0, RUN_LABEL, 4'b1000, 16'hB3C1);
+    write_word(top_reg_address(TOP_PORT_ENABLE), 32'h1, "PORT_ENABLE");
+    follow_time();
+    for (int expiring = 7; expiring <= 8; expiring++) begin
+      for (int offset = -3; offset <= 2; offset++) late_run(expiring, offset);
+    end
+  endtask
+
+  // CASE BIST_EVENT
+
+  // An event is in the translation capture register in cycle INSERT_CYCLE after its input transfer
+  // and in the queue from the next (Barito-ER specification, section Pipeline and latency), and a
+  // run waits for eight cycles in a row in which the fabric is empty up to the queues (same, section
+  // BIST). A run requested while events are on their way therefore ends no earlier than one requested
+  // on an empty fabric in the insert cycle of the last, by the convention of case bist_drain. The
+  // events are still sent.
+  localparam logic [10:0] DRAIN_LABEL = 11'h13A;
+
+  task automatic bist_after_events(input int port, input logic [3:0] mask, input int count, input int delay,
+                                   input longint run);
+    logic [31:0] words [$];
+    longint      request;
+    longint      done;
+    longint      earliest;
+
+    reset_fabric();
+    route_label(port, DRAIN_LABEL, mask, 16'h7E21);
+    write_word(top_reg_address(TOP_PORT_ENABLE), 32'(1 << port), "PORT_ENABLE");
+    follow_time();
+    for (int index = 0; index < count; index++)
+      words.push_back(make_event(wafer_time.now + 12'd500, DRAIN_LABEL, 2'd2, 2'(index)));
+    send_events(port, words);
+
+    while (cycle < accept_cycle[port] + delay) @(negedge clk);
+    bist_start = 1'b1;
+    request = cycle;
+    @(negedge clk);
+    bist_start = 1'b0;
+
+    wait_done(request, done);
+    earliest = accept_cycle[port] + INSERT_CYCLE + run;
+    if (done < earliest)
+      fail($sformatf("bist_done at cycle %0d, expected %0d or later (last event taken in cycle %0d, bist_start at %0d)",
+                     done, earliest, accept_cycle[port], request));
+    expect_links_done("before bist_done");
+    for (int link = 0; link < 4; link++) begin
+      if (mask[link] && count == 1 && send_cycle[link] != accept_cycle[port] + LATENCY_CYCLES)
+        fail($sformatf("link%0d sent the event in cycle %0d, expected %0d", link, send_cycle[link],
+                       accept_cycle[port] + LATENCY_CYCLES));
+    end
+  endtask
+
+  task automatic case_bist_event();
+    longint request;
+    longint done;
+    longint run;
+
+    // Reference run
+    pulse_bist_start(request);
+    wait_done(request, done);
+    run = done - request;
+
+    bist_after_events(3, 4'b0001, 1, 1, run);
+    bist_after_events(3, 4'b0001, 1, 6, run);
+
+    // Two events in flight on one stream
+    bist_after_events(3, 4'b0010, 2, 1, run);
+  endtask
+
   // MAIN
 
   initial begin
@@ -388,6 +662,8 @@ module barito_er_extra_tb;
       "preset_kept": case_preset_kept();
       "bist_drain": case_bist_drain();
       "read_data": case_read_data();
+      "late_run": case_late_run();
+      "bist_event": case_bist_event();
       default: fail({"no case ", selected});
     endcase
     cycles(2);
