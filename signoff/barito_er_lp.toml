@@ -16,8 +16,9 @@ gds = "build/barito_link/final.gds"
 lib = { slow = "build/barito_link/barito_link_slow.lib", typical = "build/barito_link/barito_link_typ.lib", fast = "build/barito_link/barito_link_fast.lib" }
 
 # The second bench of the top. Its cases show at the ports what some clock-gate enables of the AHB-Lite
-# slave change, which the locked testbench does not reach.
+# slave change, a take from behind a late run of seven entries on link 3, and the BIST drain behind an
+# event in flight, which the locked testbench does not reach.
 [[extra_bench]]
 top = "barito_er_extra_tb"
 files = ["model/barito_model.sv", "tests/extra_bench/barito_er_extra_tb.sv"]
-plusargs = ["+case=preset_kept", "+case=bist_drain", "+case=read_data"]
+plusargs = ["+case=preset_kept", "+case=bist_drain", "+case=read_data", "+case=late_run", "+case=bist_event"]

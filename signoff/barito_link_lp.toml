@@ -15,4 +15,4 @@ top = "barito_er_extra_tb"
 files = ["rtl/barito_sram_512x16.v", "rtl/barito_er.v", "rtl/barito_er_ahb.v", "rtl/barito_er_bist_ctrl.v",
          "rtl/barito_er_input.v", "rtl/barito_er_launch.v", "rtl/barito_er_time_base.v",
          "model/barito_model.sv", "tests/extra_bench/barito_er_extra_tb.sv"]
-plusargs = ["+case=preset_kept", "+case=bist_drain", "+case=read_data"]
+plusargs = ["+case=preset_kept", "+case=bist_drain", "+case=read_data", "+case=late_run", "+case=bist_event"]
