@@ -120,14 +120,14 @@ check-gate-mutants: $(MUTANT_DIR)/unmutated/verdict $(foreach name,$(GATE_MUTANT
 	$(call mutant_judge,$(GATE_MUTANT_NAMES),$(GATE_MUTANT_DIR),$(GATE_MUTANT_SURVIVORS),gate mutants)
 
 # EXTRA BENCH
-# The second bench of the top on the unmutated RTL, where every case must pass, and on the gate mutants
-# that the locked testbench misses although a port shows them, of which each must fail a case. The
-# mutants of EXTRA_BENCH_FREE change ahb_hrdata only outside the last cycle of a read data phase, where
-# the interface defines nothing, so every case must pass on them as well.
+# The second bench of the top on the unmutated RTL, where every case must pass, and on the gate and bench
+# mutants that the locked testbench misses although a port shows them, of which each must fail a case.
+# The mutants of EXTRA_BENCH_FREE change ahb_hrdata only outside the last cycle of a read data phase,
+# where the interface defines nothing, so every case must pass on them as well.
 EXTRA_BENCH_TOP := barito_er_extra_tb
 EXTRA_BENCH_FILE := tests/extra_bench/barito_er_extra_tb.sv
-EXTRA_BENCH_CASES := preset_kept bist_drain read_data
-EXTRA_BENCH_KILLS := er_preset_without_select er_request_stuck_high
+EXTRA_BENCH_CASES := preset_kept bist_drain read_data late_run bist_event
+EXTRA_BENCH_KILLS := er_preset_without_select er_request_stuck_high head_entry7_select_low link_idle_high
 EXTRA_BENCH_FREE := er_rdata_answer_and_made_or er_rdata_on_write_ack er_rdata_stuck_high
 EXTRA_BENCH_DIR := $(BUILD)/extra_bench
 
@@ -159,15 +159,24 @@ $(EXTRA_BENCH_DIR)/unmutated/verdict: $(EXTRA_BENCH_FILE) $(SOURCES)/stamp
 	@$(call extra_bench_runs,$(@D))
 	@mv $(@D)/verdict.new $@
 
+# A mutant's sed case lies in tests/cases/gate_mutants/ or tests/cases/bench_mutants/, and the first rule
+# whose case exists builds its verdict.
+define extra_bench_mutant
+rm -rf $(@D)/rtl $(@D)/logs && mkdir -p $(@D)/rtl $(@D)/logs && cp $(SOURCES)/rtl/*.v $(@D)/rtl/
+@file=$$(sed -n '1s/^# //p' $<); [ -f $(SOURCES)/$$file ] || { echo "$*: no file $$file"; exit 1; }; \
+  sed -f $< $(SOURCES)/$$file > $(@D)/mutated.v && mv $(@D)/mutated.v $(@D)/rtl/$$(basename $$file); \
+  changed=$$(diff $(SOURCES)/$$file $(@D)/rtl/$$(basename $$file) | grep -c '^>'); \
+  [ $$changed -eq 1 ] || { echo "$*: changes $$changed lines of $$file, not one"; exit 1; }
+$(call extra_bench_files,$(@D))
+@$(call extra_bench_runs,$(@D))
+@mv $(@D)/verdict.new $@
+endef
+
 $(EXTRA_BENCH_DIR)/%/verdict: tests/cases/gate_mutants/%.sed $(EXTRA_BENCH_FILE) $(SOURCES)/stamp
-	rm -rf $(@D)/rtl $(@D)/logs && mkdir -p $(@D)/rtl $(@D)/logs && cp $(SOURCES)/rtl/*.v $(@D)/rtl/
-	@file=$$(sed -n '1s/^# //p' $<); [ -f $(SOURCES)/$$file ] || { echo "$*: no file $$file"; exit 1; }; \
-	  sed -f $< $(SOURCES)/$$file > $(@D)/mutated.v && mv $(@D)/mutated.v $(@D)/rtl/$$(basename $$file); \
-	  changed=$$(diff $(SOURCES)/$$file $(@D)/rtl/$$(basename $$file) | grep -c '^>'); \
-	  [ $$changed -eq 1 ] || { echo "$*: changes $$changed lines of $$file, not one"; exit 1; }
-	$(call extra_bench_files,$(@D))
-	@$(call extra_bench_runs,$(@D))
-	@mv $(@D)/verdict.new $@
+	$(extra_bench_mutant)
+
+$(EXTRA_BENCH_DIR)/%/verdict: tests/cases/bench_mutants/%.sed $(EXTRA_BENCH_FILE) $(SOURCES)/stamp
+	$(extra_bench_mutant)
 
 check-extra-bench: $(foreach name,unmutated $(EXTRA_BENCH_KILLS) $(EXTRA_BENCH_FREE),$(EXTRA_BENCH_DIR)/$(name)/verdict)
 	@failed=0; \
