@@ -581,8 +581,10 @@ module barito_er_extra_tb;
     expect_link_counts(3, sent, expected - sent, when);
   endtask
 
+  // The synapse address is all ones, so that every bit below the deadline that the head mux loses
+  // shows in the sent word.
   task automatic case_late_run();
-    route_label(0, RUN_LABEL, 4'b1000, 16'hB3C1);
+    route_label(0, RUN_LABEL, 4'b1000, 16'hFFFF);
     write_word(top_reg_address(TOP_PORT_ENABLE), 32'h1, "PORT_ENABLE");
     follow_time();
     for (int expiring = 7; expiring <= 8; expiring++) begin
