@@ -127,7 +127,7 @@ check-gate-mutants: $(MUTANT_DIR)/unmutated/verdict $(foreach name,$(GATE_MUTANT
 EXTRA_BENCH_TOP := barito_er_extra_tb
 EXTRA_BENCH_FILE := tests/extra_bench/barito_er_extra_tb.sv
 EXTRA_BENCH_CASES := preset_kept bist_drain read_data late_run bist_event
-EXTRA_BENCH_KILLS := er_preset_without_select er_request_stuck_high head_entry7_select_low link_idle_high
+EXTRA_BENCH_KILLS := er_preset_without_select er_request_stuck_high head_entry7_bit7_low link_idle_high
 EXTRA_BENCH_FREE := er_rdata_answer_and_made_or er_rdata_on_write_ack er_rdata_stuck_high
 EXTRA_BENCH_DIR := $(BUILD)/extra_bench
 
