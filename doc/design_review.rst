@@ -567,8 +567,11 @@ check that covers it.
        stays ungated.
      - ``make check-gate-mutants`` (102 cases, survivors with their reasons
        in ``tests/cases/gate_mutants/survivors.txt``), the sign-off's mutant
-       draw at both levels, and ``make check-extra-bench`` for the two
-       survivors that a port shows
+       draw at both levels, and the second bench of the 2.2
+       configurations (``make check-extra-bench``) for the survivors that a
+       port shows and the locked testbench does not: TIME_PRESET reloaded by
+       other writes, the BIST drain with a translation read, entry 7 of the
+       head mux (sign-off survivor 29) and link 0's idle (survivor 13)
    * - P3
      - Four partitions at 12.0 mW leave 58.0 - 48.0 = 10.0 mW for the top, a
        3.5 mW cut from 13.5 mW, where the top's levers gave 3 mW.
@@ -588,6 +591,8 @@ check that covers it.
      - The induction takes the ring's state mapping as its invariant at
        small depths, the bounded check runs at the full depth from reset,
        and the proof must fail on a mutant that breaks the wrap.
-     - the ring proof of run r29 (induction with the state mapping at depths
-       5 and 7, the bounded check at 43 entries, the wrap mutant). The ring
-       was left out (run r28).
+     - the ring proof of run r29: complete at 5 entries; at 7 entries the
+       mapping holds under release 2.1's invariants, whose own proof did
+       not finish in 5,400 s; the bounded check at 43 entries reached 6
+       cycles, short of the wrap, so neither is a pass; the wrap mutant
+       fails. The ring was left out (run r28).
