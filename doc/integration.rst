@@ -92,7 +92,8 @@ and any other unnamed layer stops it.
 The target belongs to release 1.2 and runs in the tree of its commit
 (``make release-1.2`` builds it). Release 2.0 is a new layout of every layer,
 and release 2.1 keeps it bit for bit (run r26), so its views and GDS are those
-of release 2.0.
+of release 2.0. Release 2.2 is a new layout of both levels again, with a
+smaller block and new views (run r31).
 Release 1.2 against release 1.1 (run r16) alters these mask layers at both
 levels, and no other:
 
@@ -116,8 +117,8 @@ Placement and pins
 ------------------
 
 The block is a 3:2 landscape rectangle. Its size is the abstract's ``SIZE``
-(2511.84 x 1674.54 um in release 2.0, 2495.04 x 1663.20 um in releases 1.0 to
-1.2). The abstract obstructs
+(2495.04 x 1663.20 um in release 2.2 and in releases 1.0 to 1.2, 2511.84 x
+1674.54 um in releases 2.0 and 2.1). The abstract obstructs
 every layer from Metal1 to TopMetal2 over the whole block, so the die routes no
 signal across it.
 
@@ -165,10 +166,18 @@ the die's grid feeds every TopMetal2 strap. TopMetal2 is the kit's top metal,
 so the straps are joined on TopMetal2 itself. Any drop along them or in the
 die's grid comes on top of the block's 3% and is the die's to budget. In the
 assembly, a partition's own drop and the top's drop at its pins together come
-to 0.433% of the supply on ``VDD`` and 0.391% on ``VSS`` at 8.000 ns (run r24),
+to 0.338% of the supply on ``VDD`` and 0.314% on ``VSS`` at 8.000 ns in
+release 2.2 (run r31), 0.433% and 0.391% in release 2.0 (run r24),
 against 0.171% and 0.148% at release 1.1 (run r14). The top's share rose from
 0.108% (run r20) to 0.315% at the slow supply (run r24), since release 2.0 keeps only the
 end straps of TopMetal1 over the west strip to free its routing tracks.
+
+The block draws 52.059 mW on the sustained workload at 8.000 ns and the
+typical corner in release 2.2 (run r31), of which each partition draws
+11.250 mW, against 73.332 mW in release 2.1 (run r26). Release 2.2 gates the
+clock of most register groups, so the current falls when the fabric is idle
+and steps when traffic starts, which a dynamic analysis of the die's grid
+would have to take into account. No dynamic analysis was run here.
 
 Clock
 -----

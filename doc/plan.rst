@@ -1048,7 +1048,8 @@ capacitance margin.
 
 Release 2.2 removes the hold muxes behind its clock gates, so the 53% outline
 shrinks (section *Sizes*). On the trial netlists of run r28 the west strip is
-361.44 um wide, against 375.84 um, which leaves about 170 um beside each SRAM.
+361.44 um wide (357.12 um on the frozen RTL, run r31), against 375.84 um,
+which leaves about 170 um beside each SRAM.
 The spine's wires across the strip stay, so the strip lost tracks and kept its
 nets. With Metal2's adjustment at 0.65 the layout tool's route of the trial
 ended 2,211 edges over the adjusted capacity, and OpenROAD's route did not end
@@ -1056,7 +1057,8 @@ within it after 100 extra iterations. The top therefore takes 0.45 for Metal2
 from release 2.2. At that setting OpenROAD's route of the trial placement
 ended with no edge over, against 238 at 0.55 and one at 0.50. The track budget
 reads the same setting, so it counts 0.55 of Metal2's tracks from release 2.2.
-The budget has not yet been counted on a layout of release 2.2.
+On release 2.2's layout the SRAM rows keep +113, +90, +91 and +192 of their
+522 tracks (run r31).
 
 Partitions route signals on Metal1 to Metal5 with their grid on Metal5 and
 TopMetal1. The top routes signals up to Metal5 and power on TopMetal1 and
@@ -1168,8 +1170,13 @@ than the top, so the west strip narrowed by 2.9 um from release 1.2.
 Release 2.2 solves the outline again from its own netlists before its freeze.
 Without the holds' muxes both levels shrink. The trial netlists of run r28
 gave a die of 2500.80 x 1666.98 um (4,168,784 um2) and a west strip of
-361.44 um at 53%, within the die goal of 4,206,200 um2. The table keeps
-release 2.0's figures until that freeze.
+361.44 um at 53%. The frozen RTL (commit 3145127) gives a partition of
+2077.44 x 389.34 um (808,830 um2, core 2062.08 x 370.44 um at 53.0%), a die
+of 2495.04 x 1663.20 um (4,149,751 um2) and a west strip of 357.12 um, the
+top at 53.8% (run r31), within the die goals of 813,900 and 4,206,200 um2.
+As placed, a partition holds 16,383 functional cells (13,059 after
+synthesis) and the top 9,557 (5,715), 75,089 in all. The table keeps release
+2.0's figures.
 
 Functional cells are counted as placed: every instance of the routed database
 except filler cells, spare cells and their tie cells, summed over the four
@@ -1347,9 +1354,9 @@ with each other.
      - not run
 
 These are estimates, and the SRAMs' share rests on the kit's typical SRAM
-model. The sign-off figures of release 2.2 come from its first full pass and
-have not been measured yet. The figures of the release stand in the README
-and the run records.
+model. The sign-off of release 2.2 (run r31) gave 11.250 mW for the partition
+and 52.059 mW for the assembly, 7.057 mW of it the top's own cells. The
+figures by unit stand in the README and run r31.
 
 Ring queue, left out
 ~~~~~~~~~~~~~~~~~~~~

@@ -21,115 +21,142 @@ adjusted capacity).
 
 ## Releases
 
-Release 2.1, the 125 MHz grade, is the released design. It is release 2.0's
-design and layout (`clk` at 8.000 ns in func and bist, 40 ns in shift, RTL
-frozen at commit 65ce036, specification, section *RTL freeze*) with one
-testbench: the cases of release 2.0's second bench now stand in the design's
-own bench, so the ordinary sign-off and the release bars count the same bench.
-It is signed off at commit edf5d6b in run r26 (`runs/r26_release.rst`):
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build
-folder gave SIGNOFF PASS with `signoff/barito_link_125.toml` and
-`signoff/barito_er_125.toml`, with nothing pending and every own check
-passing, and `signoff run --release` gave SIGNOFF PASS at both levels. The
-layout is bit for bit that of release 2.0 (`barito_er.gds` b229435a…,
-`barito_link.gds` c01a299a…), and the sign-off figures equal run r24's.
+Release 2.2, power recovery at 125 MHz, is the released design. It keeps
+release 2.1's function at every port, cycle for cycle, at 8.000 ns in func and
+bist and 40 ns in shift, and cuts the power of the sustained workload by
+clock gates on the register groups that load on an enable, at both levels
+(specification, sections *Clock gates* and *Power*). The RTL is frozen at
+commit 3145127 (specification, section *RTL freeze*), and both levels are a
+new layout. It is signed off at commit d926327 in run r31
+(`runs/r31_release.rst`): `make signoff SIGNOFF_FLAGS=--record` from a fresh
+clone with an empty build folder gave SIGNOFF PASS with
+`signoff/barito_link_lp.toml` and `signoff/barito_er_lp.toml`, with nothing
+pending and every own check passing. `signoff run --release` gave SIGNOFF PASS
+at the partition and @@REL_ER@@ at the top@@REL_NOTE@@.
 
-Release 2.0 is the previous release, signed off at commit 1885a9f in run r24
-(`runs/r24_release.rst`) with a second bench that the release bars left out.
-Release 1.2 (115.2 MHz, `clk` at 8.680 ns) came before it. Its layout is that
-of commit 34527f4, signed off in run r16. `make release-1.2` builds that
-commit's tree into `build/release_1.2/` and holds each level's DEF and GDS to
-run r16's sums in `runs/r16_layout.sha1` (run r26: equal). Its configurations
-`signoff/barito_link_eco.toml` and `signoff/barito_er_eco.toml` run there, in
-its own tree.
+Power of the sustained workload at the typical corner, from the sign-off's
+table of instance power (`make power-table`; release 2.1 from run r27 on run
+r26's outputs, release 2.2 from run r31):
+
+| level, unit | release 2.1 (mW) | release 2.2 (mW) |
+|---|---|---|
+| partition: queue | 6.561 | 5.977 |
+| partition: receive buffers (4) | 1.875 | 0.564 |
+| partition: configuration port | 0.862 | 0.187 |
+| partition: translation registers | 0.550 | 0.397 |
+| partition: output register | 0.412 | 0.366 |
+| partition: arbiter | 0.344 | 0.344 |
+| partition: translation SRAMs and their logic | 1.059 | 1.076 |
+| partition: BIST collars | 0.243 | 0.243 |
+| partition: edge registers, reset synchronizer, unattributed | 0.284 | 0.272 |
+| partition: clock tree | 2.765 | 1.826 |
+| **partition** (goal at most 12.0) | **14.957** | **11.250** |
+| top: AHB-Lite slave | 1.792 | 0.541 |
+| top: input units with routing SRAMs (4) | 4.390 | 2.447 |
+| top: launch registers (16) | 3.015 | 1.372 |
+| top: BIST controller | 0.301 | 0.300 |
+| top: time base | 0.241 | 0.254 |
+| top: cells at the partition edges, reset, unattributed | 0.244 | 0.401 |
+| top: clock tree | 3.521 | 1.742 |
+| **top alone** | **13.505** | **7.057** |
+| **assembly**, top and four partitions (goal at most 58.6) | **73.332** | **52.059** |
+
+A ring form of the queue was built, proved at 5 entries and measured, and
+raised the partition's power by about 1.9 mW, because a take and an insertion
+in one cycle then move the entries behind the slot where the linear queue
+moves only those ahead of it (runs r28 and r29). Release 2.2 keeps release
+2.1's queue.
+
+Release 2.1 (commit 293bbd7, run r26) and release 1.2 (commit 34527f4, run
+r16) are the earlier releases. `make release-2.1` and `make release-1.2` build
+each commit's tree into `build/release_2.1/` and `build/release_1.2/` and hold
+each level's DEF and GDS to the sums of its run (`runs/r26_layout.sha1`,
+`runs/r16_layout.sha1`); both were equal after the last Makefile change (run
+r31). Release 2.1's configurations `signoff/barito_link_125.toml` and
+`signoff/barito_er_125.toml`, and release 1.2's `signoff/barito_*_eco.toml`,
+run in their own trees.
 
 ## Targets and results
 
-Release 2.1 figures are those of run r26, `make signoff SIGNOFF_FLAGS=--record`
-from a fresh clone of commit edf5d6b: the sign-off command at both levels and
-the project's own checks on the same routed netlists. They equal run r24's
-figures of release 2.0, whose layout release 2.1 keeps. Release 1.2 figures are
-those of run r16. Slack is at the slow corner for setup and the fast corner
+Release 2.2 figures are those of run r31, `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of commit d926327: the sign-off command at both levels and
+the project's own checks on the same routed netlists. Release 2.1 figures are
+those of run r26. Slack is at the slow corner for setup and the fast corner
 for hold, with extracted parasitics, 5% OCV and the specification's
 uncertainty. Functional cells are counted as placed: every instance of the
 routed database except filler cells, spare cells and their tie cells.
 
-| target | specification | 2.1 partition | 2.1 top | 2.1 flat, both levels | release 1.2 (r16), flat |
+| target | specification | 2.2 partition | 2.2 top | 2.2 flat, both levels | release 2.1 (r26), flat |
 |---|---|---|---|---|---|
-| clock, func and bist | 8.000 ns (1.2: 8.680 ns) | setup +0.472 ns, hold +0.106 ns | setup +0.251 ns, hold +0.119 ns | setup +0.192 ns, hold +0.051 ns | setup +0.489 ns, hold +0.054 ns |
-| clock, shift | 40 ns | passed | passed | setup +23.45 ns, hold +0.051 ns | setup +22.73 ns, hold +0.054 ns |
+| clock, func and bist | 8.000 ns | setup +0.549 ns, hold +0.122 ns | setup +0.384 ns, hold +0.127 ns | setup +0.254 ns, hold +0.102 ns | setup +0.192 ns, hold +0.051 ns |
+| clock, shift | 40 ns | passed | passed | setup +22.99 ns, hold +0.102 ns | setup +23.45 ns, hold +0.051 ns |
+| power, sustained workload, typical corner | partition at most 12.0 mW, assembly at most 58.6 mW | 11.250 mW | 52.059 mW with the partitions (7.057 mW alone) | | 14.957 mW, 73.332 mW |
 | latency, west input to east output | at most 11 cycles | | 10 cycles | | 10 cycles |
 | link throughput, sustained workload | one event every 2 cycles | | 2.000 cycles per event | | 2.000 |
 | late events forwarded | none | | 0 | | 0 |
 | BIST, all 12 macros | under 20,000 cycles | | 10,259, pass (RTL, assembled netlist, and timed at both corners) | | 10,259 |
-| static IR drop per rail | 3%, shared as 1.5% at each level | 0.107% | 0.255% | 0.433% (VDD), partition fed at the top's crossings plus the top | 0.171% |
-| utilization at the floorplan | 53% | 53.0% | 53.1% | | 53.0%, 53.5% |
+| static IR drop per rail | 3%, shared as 1.5% at each level | 0.060% | 0.189% | 0.338% (VDD), 0.314% (VSS), partition fed at the top's crossings plus the top | 0.433%, 0.391% |
+| utilization at the floorplan | 53% | 53.0% | 53.8% | | 53.0%, 53.1% |
 | channels between partitions | at most 30 um | | 20.16 um | | 20.16 um |
-| scan chains within 15% of their mean | 10 chains | 2 x 1,141 flops, 0% | 879 and 878 flops, 0.1% | | 0%, 0% |
-| port-register clock arrival, both levels together | within about 0.1 ns of the joint mean (plan) | | | furthest 0.083 ns slow, 0.076 ns fast | furthest 0.069 ns |
-| memory paths: slack, test cells | positive, none | +0.645 ns, none | +0.847 ns, none | | +0.756 ns, +1.040 ns |
-| track budget of the top's SRAM rows | positive, about 5% in hand (plan) | | +111, +58, +62, +156 of 494 tracks | | |
-| global-route overflow | none (a target of release 2.0) | none | none | | 2 and 2,297 edges |
+| scan chains within 15% of their mean | 10 chains | 2 x 1,153 flops, 0% | 879 and 878 flops, 0.1% | | 0%, 0.1% |
+| port-register clock arrival, both levels together | within about 0.1 ns of the joint mean (plan) | | | furthest 0.110 ns slow, 0.087 ns fast | 0.083 ns, 0.076 ns |
+| memory paths: slack, test cells | positive, none | +0.680 ns, none | +0.664 ns, none | | +0.645 ns, +0.847 ns |
+| track budget of the top's SRAM rows | positive | | +113, +90, +91, +192 of 522 tracks | | +111, +58, +62, +156 of 494 |
+| global-route overflow | none | none | none | | none |
 | DRC, LVS, router, antennas | clean | clean | clean | | clean |
-| mutants, one bench, ordinary run and release bars | 85% of 30, 70% of 20 in control | 96.7%, 95% (29 of 30, 19 of 20) | 90%, 95% (27 of 30, 19 of 20) | | passed |
-| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | | passed |
-| cells, functional, as placed | about 16,000 and 12,500, 76,500 in all | 16,525 (13,808 after synthesis) | 11,319 (7,942) | 77,419 | 76,720 |
-| spare cells | | 160, with 40 tie cells | 128, with 32 tie cells | 768 | 768 |
-| die | 3:2 | 2075.52 x 391.86 um | 2511.84 x 1674.54 um (4.206 mm2) | | 4.150 mm2 |
-| power, sustained workload at the period | | 14.96 mW | 73.3 mW with the partitions | | 65.7 mW |
+| mutants, ordinary run (with the second bench) | 85% of 30, 70% of 20 in control | 96.7%, 100% (29 of 30, 20 of 20) | 90%, 90% (27 of 30, 18 of 20); 83.3% by the locked bench alone | | 96.7%, 90% |
+| coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | | 100%, 100% |
+| cells, functional, as placed | about 16,000 and 12,500 | 16,383 (13,059 after synthesis) | 9,557 (5,715) | 75,089 | 77,419 |
+| die | 3:2, no larger than release 2.x's 813,900 and 4,206,200 um2 | 2077.44 x 389.34 um (808,830 um2) | 2495.04 x 1663.20 um (4,149,751 um2) | | 813,313, 4,206,180 um2 |
 
 The queue depth of 43 comes from release 1.x (run r08), and the testbench
-keeps it. The kit's DRC deck runs with its extra rules at both
-levels. SRAM timing uses the kit's Liberty views of the macros.
+keeps it. SRAM timing and power use the kit's Liberty views of the macros
+(typical for power), so their share of the power is an estimate.
 
-## Status of release 2.1
+## Status of release 2.2
 
 Closed:
 
-- Run r26 built both levels from a fresh clone of commit edf5d6b and gave
-  SIGNOFF PASS at `barito_link_125` (28 passed) and `barito_er_125` (29
-  passed, with its levels check) with nothing pending, and every own check
-  passed: flat timing in every mode and corner, the port-register clocks, the
+- Run r31 built both levels from a fresh clone of commit d926327 and gave
+  SIGNOFF PASS at `barito_link_lp` (28 passed) and `barito_er_lp` (29 passed,
+  with its levels check) with nothing pending, and every own check passed:
+  flat timing in every mode and corner, the port-register clocks, the
   assembly IR drop, the memory paths with no test cells, the scan shift
   through all ten chains, the four-state reset simulation, BIST on the
-  assembled netlist, every testbench run with the queue-order assertion, the
-  target check with no listed miss, and the timed gate-level runs of BIST,
-  scan with capture and the workload at 8.000 ns at both corners.
-- The release bars (`signoff run --release`, run r26) pass at both levels on
-  the release layout. The one bench catches 29 of 30 mutants and 19 of 20 in
-  control logic at the partition, and 27 of 30 and 19 of 20 at the top, as
-  run r24 did with both benches.
-- One testbench. The second bench's cases (keys 0 and 1 taken at steps of
-  zero, one and two, a held event of key 1 through a `time_sync` catch-up,
-  full queues turning late, entry 25's odd deadline, table writes refused in
-  the BIST drain, and the port-enable registers) run in the design's own
-  bench after the latency, bist, expiry and table runs' own tests (run r25).
-  The bench still has twelve runs, which take 1.5 s together in the
-  sign-off's simulator.
-- No port shows any survivor of either level's draw, and
-  `tests/cases/bench_mutants/survivors.txt` gives the reason for each, which
-  rests on reading the RTL. `make check-bench-mutants` holds a sed mutant of
-  each, the synchronizers' first stages aside, to its verdict, and `make check-eco-mutants` judges the 129 mutants
-  of the lines that release 2.0 changed against the one bench.
-- The layout is release 2.0's: the fresh clone gave run r24's GDS sums at
-  both levels and the same sign-off figures.
-- The congestion pictures draw each level's global-route use against the
-  adjusted capacity in bands, from the route whose guides the detailed
-  router took. The top's west strip runs at 85 to 100% on Metal2 to Metal4
-  with no gcell over, where run r20's layout had 2,435 edges over
-  (`runs/r25_congestion_r20_barito_er.png`).
-- The top's global route has no overflow. OpenROAD's global router routes the
-  repaired placement, and its guides go to the detailed router (run r23,
-  specification, *West strip*).
-- The port registers of both levels lie within 0.083 ns of their joint mean
-  at the slow corner (specification, *Partition clock pins*), and every SRAM
-  row of the top keeps at least 11% of its tracks in hand (run r21).
-- The hand-off views of the release layout were written by `make handoff` and
-  read back with no miss (run r26).
-- Review findings F1 to F9 each have a row and a check or run in
+  assembled netlist, every testbench run, the target check (74 lines, no
+  miss) and the timed gate-level runs at both corners.
+- Both power goals: the partition draws 11.250 mW (goal 12.0) and the
+  assembly 52.059 mW (goal 58.6), 25% and 29% below release 2.1.
+- Power by unit and kind: `make power-table` sums the sign-off's instance
+  table and fails on each of seven bad inputs (`make check-power-table`);
+  release 2.1's baseline is run r27. `make power-LEVEL-STAGE` estimates a
+  placed or routed stage with the workload's activity (run r28).
+- Clock gates on 18 groups of the partition and 38 of the top, with no hold
+  of their own under a gate. `make check-gate-mutants` judges 102 mutants of
+  the new enables against the locked testbench, each survivor listed with
+  its reason. The BIST controller stays ungated. Every SRAM chip enable was
+  counted high only on an access.
+- The second bench of the 2.2 configurations (`tests/extra_bench/`, five
+  cases) kills the survivors that a port shows and the locked testbench does
+  not (`make check-extra-bench`).
+- The ring queue was specified, built, proved at 5 entries and measured, and
+  left out for its power (runs r28, r29).
+- The outlines were solved again at 53%, within release 2.x's die areas. The
+  narrower west strip routes with Metal2's adjustment at 0.45 (run r28).
+- `make release-2.1` and `make release-1.2` gave run r26's and run r16's sums
+  after the last Makefile change, each from an empty folder.
+- CI runs the 2.2 configurations (see below). Review rows P1 to P4 stand in
   `doc/design_review.rst`.
 
-Open: nothing.
+Open:
+
+- @@RELEASE_OPEN@@
+- `make check-ring-queue` does not pass: release 2.1's invariants at 7
+  entries gave no answer in 5,400 s, and the bounded check at 43 entries
+  reached 6 cycles, short of the wrap (run r29). The ring is not in the
+  design.
+- The port registers lie 0.110 ns from their joint mean at the slow corner,
+  against the plan's "about 0.1 ns" (signoff's own bound is 0.3 ns).
 
 Not checked, with the reason:
 
@@ -138,17 +165,31 @@ Not checked, with the reason:
 - Dynamic IR drop, and any drop in the die's grid above the block's TopMetal2
   pins. No bump map exists for the die.
 - The inside of the kit's SRAMs, which DRC and LVS take as black boxes.
-- Power leaves glitch power out, since its activity comes from a run without
-  cell delays.
+- Glitch power, since the power activity comes from a run without cell delays.
 - The kit's extra DRC rules under `--release`, which the sign-off leaves out
   above 10,000 cells; they ran in the ordinary runs at both levels.
-- The mutant survivors (partition 8 and control 110, top 1, 12, 14 and
-  control 98) are listed by reading the RTL, without a proof of our own.
-- The moved queue cases send every event from port 0, so the scoreboard makes
-  no order comparison across ports in them (run r25).
-- The partition's congestion picture draws 105 gcell layers with no use,
-  where the stored route counts a track or two below the reserve that the
-  route made again gives (run r25).
+- The clock tree was read after the gates (run r30) but not rebuilt for power,
+  since both goals hold with margin.
+- The survivors' reasons (partition 8; top 1, 14, 28 and control 96, 103;
+  the gate mutants' listed survivors) rest on reading the RTL, without a
+  proof of our own.
+
+Weaknesses found:
+
+- Queue entries lose their data in test mode with `scan_en` low, as in
+  release 2.1, since release 2.1's queue gates take `test_mode`; the testbench
+  checks only an event held in the link output register there.
+- The mutant runs in the simulator judge a run by its last line, so an error
+  of the bound queue-order check does not fail them (run r29).
+- The interface leaves `ahb_hrdata` free between transfers, so three mutants
+  of the answer register's enable cannot be killed by any test of the
+  specification.
+- In four-state simulation an unknown enable makes a gated register load X
+  where release 2.1's hold kept its value.
+- The partition's receive buffer overwrites its head on a write into a full
+  buffer, which the credits exclude.
+- Sed mutants change all four partitions at once, where the sign-off's change
+  one instance.
 
 ## Documents
 
@@ -167,7 +208,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the pending lists and the list of target misses, runs the sign-off
 command's function checks (lock, design, bench, mutants, coverage) at both
-levels with the configurations of release 2.x and the one testbench, the
+levels with the configurations of release 2.2 (`signoff/barito_link_lp.toml`,
+`signoff/barito_er_lp.toml`) and their second bench, the power table's bad
+inputs, the
 partition's flow through scan stitching at 8.000 ns with its rule checks and
 the equivalence proof, the floorplan, scan and global-route target check on
 both levels, and the early sign-off run at both levels (the top's against the
@@ -186,6 +229,11 @@ failed.
     make check-extra-bench     # the second bench of the top, on the RTL and on the gate mutants that a port shows
     make check-pending # every pending row names one failing item with its figure
     make release-1.2   # release 1.2 from its commit, DEF and GDS held to run r16's
+    make release-2.1   # release 2.1 from its commit, DEF and GDS held to run r26's
+    make power-table   # the sign-off's power of both levels by kind and by unit
+    make power-barito_link-6_place  # a power estimate of a layout stage (6_place or final) with the workload's activity
+    make check-gate-mutants    # mutants of the clock gates' enables, against the testbench
+    make check-ring-queue      # the ring queue of commit 49b302f against release 2.1's queue (not a pass, run r29)
     make sources       # a copy of the RTL, model and testbench in build/sources, which synthesis and the simulator read
     make check-eco-mutants     # mutants of the RTL lines that release 2.0 changes, against the testbench
     make pictures      # layout and congestion pictures of both levels in doc/
@@ -203,5 +251,5 @@ content of its inputs changes.
 The project needs the `signoff` command, which is the sign-off of both levels,
 the IHP SG13G2 kit under `$PDK_ROOT`, the flow platform under `$FLOW_HOME`,
 Verilator, OpenROAD, Yosys and KLayout, and git with the repository's history
-for `make release-1.2`. The synthesis, layout, simulation and equivalence
+for `make release-1.2` and `make release-2.1`. The synthesis, layout, simulation and equivalence
 tools and the steps that each runs are listed in `tools/README.rst`.
