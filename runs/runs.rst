@@ -352,3 +352,13 @@ and holds the figures that later runs are compared with.
      - none and none
      - 0
      - 281,321, 182,149 (sign-off)
+   * - `r31 <r31_release.rst>`_
+     - d926327
+     - both
+     - release 2.2, ``make signoff`` from a fresh clone: SIGNOFF PASS at both levels with the power goals met (11.250 and 52.059 mW), every own check passing, no target miss; release bars PASS at the partition, FAIL at the top on the mutants alone (25 of 30 by the locked testbench); hand-off read back with no miss; releases 2.1 and 1.2 rebuilt to their sums
+     - +0.549, +0.384 (sign-off)
+     - 0
+     - +0.122, +0.127
+     - none and none
+     - 0
+     - 281,321, 182,149 (sign-off)

@@ -32,7 +32,11 @@ new layout. It is signed off at commit d926327 in run r31
 clone with an empty build folder gave SIGNOFF PASS with
 `signoff/barito_link_lp.toml` and `signoff/barito_er_lp.toml`, with nothing
 pending and every own check passing. `signoff run --release` gave SIGNOFF PASS
-at the partition and @@REL_ER@@ at the top@@REL_NOTE@@.
+at the partition. At the top it gave SIGNOFF FAIL on one check alone, the
+mutants: the release bars count only the design's own testbench, which is
+release 2.1's locked bench, and it catches 25 of the draw's 30 (bar 26).
+The second bench of the 2.2 configurations catches two more, and its cases
+move into `tb/` once the testbench is no longer locked.
 
 Power of the sustained workload at the typical corner, from the sign-off's
 table of instance power (`make power-table`; release 2.1 from run r27 on run
@@ -150,7 +154,11 @@ Closed:
 
 Open:
 
-- @@RELEASE_OPEN@@
+- The release bars at the top: `signoff run signoff/barito_er_lp.toml
+  --release` fails on the mutants alone, 25 of 30 by the locked testbench
+  (bar 26), every other check passing (run r31). The second bench kills
+  survivors 29 and 13, and its cases move into the design's own bench once
+  the lock on `tb/` is lifted.
 - `make check-ring-queue` does not pass: release 2.1's invariants at 7
   entries gave no answer in 5,400 s, and the bounded check at 43 entries
   reached 6 cycles, short of the wrap (run r29). The ring is not in the
