@@ -27,7 +27,7 @@ set tm2_offset 12.6
 
 # PLACEMENT AND ROUTING
 set signal_layers Metal2-Metal5
-# The holds' muxes left in release 2.2, so the 53% outline gives a west strip of 358 to 361 um against
+# The holds' muxes left in release 2.2, so the 53% outline gives a west strip of 357 to 361 um against
 # 376 um before, while the spine's wires across it stay. Metal2 keeps more of its tracks for them: at
 # 0.55 and 0.50 OpenROAD's route still ended over the adjusted capacity, at 0.45 it ended within it.
 set layer_adjustments {Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15}
