@@ -249,9 +249,9 @@ failed.
 
 `make signoff` compares the sign-off figures with `runs/signoff.csv`. After a
 change that moves them, `make signoff SIGNOFF_FLAGS=--record` writes them
-again, and the file is committed with the run's record. CI took 8 minutes
-(464 s, with an empty HOME) from a fresh clone at commit 2c36c30, on the
-machine of run r26, with the one testbench of release 2.1.
+again, and the file is committed with the run's record. CI took 9 minutes
+(559 s, with an empty HOME) from a fresh clone at commit 51fe877, on the
+machine of run r31, with the configurations of release 2.2.
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes.
