@@ -78,3 +78,6 @@ Power by unit: the README's table, from ``make power-table`` on this run.
 Not run: the kit's
 extra DRC rules under ``--release``, which the sign-off leaves out above
 10,000 cells (they ran in the ordinary runs).
+
+CI (``.ci/run`` with an empty HOME) from a fresh clone of commit 51fe877
+passed its 7 steps in 559 s.
