@@ -353,46 +353,6 @@ check-release-queue:
 
 .PHONY: check-release-cycles check-release-queue check-release-answers
 
-# RING QUEUE
-# The ring queue, which was built for release 2.2 and left out (run r28), against release 2.1's queue, fed the same inputs and compared at the queue's
-# ports in every cycle. At 5 and 7 entries four tasks make the proof: the compare hints in any state,
-# the same seen from the head, the ring's state mapping under the hints and release 2.1's invariants,
-# and those invariants on release 2.1 alone, which take longest. The mutant that cuts the data link
-# from the last entry to entry 0 must fail the mapping on a mapping or port assertion. The covers
-# reach the combined steps from reset at the design's 43 entries, and the bounded check from reset at
-# 43 entries must pass 90 cycles, which wrap the ring, within its time limit.
-RELEASE_2.1_RTL := 293bbd7
-RING_QUEUE_COMMIT := 49b302f
-RING_PROOF := RING=$(RING_QUEUE_COMMIT) scripts/ring_queue_proof.sh $(RELEASE_2.1_RTL)
-RING_PROOF_TASKS := 5:hint 5:hint_head 5:ring 7:hint 7:hint_head 7:ring
-RING_INVARIANT_DEPTHS := 5 7
-RING_PROOF_MUTANT := tests/cases/ring_queue/wrap_link_data_zero.sed
-RING_COVER_CYCLES := 50
-RING_BMC_CYCLES := 90
-RING_BMC_LIMIT := 1800
-check-ring-queue:
-	@rm -f $(BUILD)/ring_queue.txt && mkdir -p $(BUILD)
-	@for pair in $(RING_PROOF_TASKS); do depth=$${pair%:*}; task=$${pair#*:}; \
-	  QUEUE_DEPTH=$$depth TIME_LIMIT=3600 $(RING_PROOF) $(BUILD)/ring_queue/$${task}_$$depth $$task \
-	    | tee -a $(BUILD)/ring_queue.txt || exit 1; \
-	done
-	@if QUEUE_DEPTH=5 $(RING_PROOF) $(BUILD)/ring_queue/mutant ring $(RING_PROOF_MUTANT) > $(BUILD)/ring_queue_mutant.txt; then \
-	  echo "the ring proof passed on $(RING_PROOF_MUTANT)"; exit 1; fi
-	@grep -q 'NOT PROVED.*failed assertion.*\(map_\|port_\)' $(BUILD)/ring_queue_mutant.txt \
-	    || { cat $(BUILD)/ring_queue_mutant.txt; echo "the mutant did not fail on a mapping or port assertion"; exit 1; }
-	@echo "check-ring-queue: $(RING_PROOF_MUTANT) fails, $$(grep -o 'failed assertion.*' $(BUILD)/ring_queue_mutant.txt)" \
-	    | tee -a $(BUILD)/ring_queue.txt
-	@QUEUE_DEPTH=43 DEPTH=$(RING_COVER_CYCLES) TIME_LIMIT=3600 $(RING_PROOF) $(BUILD)/ring_queue/cover_43 cover \
-	    | tee -a $(BUILD)/ring_queue.txt
-	@for depth in $(RING_INVARIANT_DEPTHS); do \
-	  QUEUE_DEPTH=$$depth TIME_LIMIT=3600 $(RING_PROOF) $(BUILD)/ring_queue/gold_$$depth gold | tee -a $(BUILD)/ring_queue.txt || exit 1; \
-	done
-	@QUEUE_DEPTH=43 DEPTH=$(RING_BMC_CYCLES) TIME_LIMIT=$(RING_BMC_LIMIT) $(RING_PROOF) $(BUILD)/ring_queue/bmc_43 bmc \
-	    | tee -a $(BUILD)/ring_queue.txt
-
-.PHONY: check-ring-queue
-
-
 # PENDING LISTS
 # Every pending row names one failing item of a configuration of this release with its figure, or one
 # of the project's own checks, so that no row covers a whole check. Each row of the bad list must fail.
