@@ -476,15 +476,14 @@ came from it. Each row names the run or check that covers it.
        closure's layout and at the release layout (run r24). The global-route
        overflow closed at run r23 (``runs/r24_congestion_barito_er.png``)
    * - F6
-     - The second bench does not count under the release bars, where the
-       design's own bench scores 25 of 30 at the partition, so a release that
-       claimed the bars would rest on a bench they exclude.
+     - Cases outside the design's testbench do not count under the release
+       bars, where the testbench alone scores 25 of 30 at the partition, so
+       a release that claimed the bars would rest on cases they exclude.
      - high
-     - Release 2.0 was signed off by the ordinary run with nothing pending,
-       and its release bars failed at the partition on the own bench's
-       mutant figure (run r24). Release 2.1 moves the second bench's cases
-       into the design's own bench and drops ``[[extra_bench]]``, so both
-       runs count one bench.
+     - Every case is in the design's testbench, and no sign-off
+       configuration lists ``[[extra_bench]]``, so the ordinary run and the
+       release bars judge the same testbench. Release 2.0's bars failed at
+       the partition on the testbench's mutant figure (run r24).
      - the one bench (run r25) and ``signoff run --release`` of each level on
        the release layout (run r26): SIGNOFF PASS at both, with 29 of 30 and
        19 of 20 at the partition and 27 of 30 and 19 of 20 at the top
@@ -566,12 +565,13 @@ check that covers it.
        own, and the counters change at every gated edge. The BIST controller
        stays ungated.
      - ``make check-gate-mutants`` (102 cases, survivors with their reasons
-       in ``tests/cases/gate_mutants/survivors.txt``), the sign-off's mutant
-       draw at both levels, and the second bench of the 2.2
-       configurations (``make check-extra-bench``) for the survivors that a
-       port shows and the locked testbench does not: TIME_PRESET reloaded by
-       other writes, the BIST drain with a translation read, entry 7 of the
-       head mux (sign-off survivor 29) and link 0's idle (survivor 13)
+       in ``tests/cases/gate_mutants/survivors.txt``), ``make
+       check-bench-mutants``, the sign-off's mutant draw at both levels, and
+       the testbench's cases for the survivors that a port shows:
+       ``preset_kept`` (TIME_PRESET reloaded by other writes),
+       ``bist_drain`` (the BIST drain with a translation read), ``late_run``
+       (entry 7 of the head mux, sign-off survivor 29) and ``bist_event``
+       (link 0's idle, survivor 13)
    * - P3
      - Four partitions at 12.0 mW leave 58.0 - 48.0 = 10.0 mW for the top, a
        3.5 mW cut from 13.5 mW, where the top's levers gave 3 mW.
@@ -580,8 +580,8 @@ check that covers it.
        fifth below release 2.1 at each level. The top keeps 10.6 mW, and the
        clock tree is the margin.
      - the sign-off's power figure at both levels with the breakdown by unit
-       (``make power-table``), run r27 for release 2.1, and the release run
-       of release 2.2, still to come
+       (``make power-table``), run r27 for release 2.1 and run r31 for
+       release 2.2 (11.250 mW and 52.059 mW)
    * - P4
      - Ring entry (head + j) mod depth and release 2.1's entry j are
        different flops, so release 2.1's miter does not close by plain
