@@ -225,6 +225,10 @@ must reload the tables and then enable the ports.
    * - from ``bist_start``, slow and fast corner delays
      - 10,259 cycles, no failing SRAM, no timing-check violation (runs r30 and
        r31)
+   * - as above, with a stuck bit planted in ``u_link1.u_xlat1``
+     - ``bist_fail`` high and ``BIST_STATUS`` ``0x00800006``, bit 23 alone
+       of the SRAM bits (``make check-timed-negative`` on run r31's netlists,
+       after that run)
 
 A run from ``bist_start`` takes 82.1 us at 8.000 ns, against the
 specification's bound of 20,000 cycles.
