@@ -2,15 +2,14 @@ Barito-ER specification
 =======================
 
 Barito-ER is the event-routing fabric of one die of a wafer-scale neuromorphic
-system, in IHP SG13G2 at 125 MHz (release 2.0; release 1.2 runs at 115.2 MHz).
-Four event input ports on the west edge
-look up each event's source label in a routing table. A multicast spine copies
-the event to the link partitions that the lookup names. Each of the four
-partitions (``barito_link``, instances ``u_link0`` to ``u_link3``) arbitrates
-between its four spine streams, translates the label to a synapse address,
-sorts the events by deadline and sends one event every two cycles on its
-outbound link at the east edge. The top (``barito_er``) also holds the wafer
-time base, the AHB-Lite slave and the memory BIST controller.
+system, in IHP SG13G2 at 125 MHz. Four event input ports on the west edge look
+up each event's source label in a routing table. A multicast spine copies the
+event to the link partitions that the lookup names. Each of the four partitions
+(``barito_link``, instances ``u_link0`` to ``u_link3``) arbitrates between its
+four spine streams, translates the label to a synapse address, sorts the events
+by deadline and sends one event every two cycles on its outbound link at the
+east edge. The top (``barito_er``) also holds the wafer time base, the AHB-Lite
+slave and the memory BIST controller.
 
 Ports, registers and the outcome of colliding requests are in *Barito-ER
 interface*. This note gives the behaviour behind them, the clocking, the
@@ -66,13 +65,10 @@ and wafer is read modulo 4096: a die 2,100 ticks behind is treated as 1,996
 ticks ahead and holds for 1,996 ticks.
 
 The partitions receive ``time_next``, the time of the next cycle, from the
-time base's register ``next``, as in release 1.2. The first full pass of
-release 2.0 (run r20) gave the partitions a copy of it (``link_next``), which
-took their branches off the ``time_sync`` path but cost twelve nets in every
-row of the west strip. The copy was removed at closure (run r21): at placement
-the path from the time base into the partitions keeps +0.770 ns and
-``time_sync`` into ``next`` +0.839 ns at the slow corner. Registering ``time_next``
-again at the partition's edge would make the partition need the time two
+time base's register ``next``. A copy of it for the partitions would take
+their branches off the ``time_sync`` path but cost twelve nets in every row of
+the west strip, so there is none. Registering ``time_next`` again at the
+partition's edge would make the partition need the time two
 cycles ahead, which depends on ``time_sync`` one cycle earlier, so every
 correction would take effect one cycle later at the ports. Each partition
 instead keeps ``time_now``, the ``time_next`` of the previous cycle, which is
@@ -92,13 +88,13 @@ from registers. The receive buffers and the translation stage keep the 12-bit
 subtract from ``time_next``, which has margin there.
 
 ``make check-release-queue`` proves the queue and the link output register,
-with ``time_now`` and the step, equal at their outputs in every cycle from reset
-to those of release 1.2 (commit 417647b). The proof assumes only that
-``time_next`` is 1 in the first cycle after reset and then moves by 0, 1 or 2
-per cycle, that an event inserted with ``insert_late`` low has a key below
-2048, and that ``test_mode`` is low. It closes by induction at a queue depth of
-4 entries. At 43 entries only the first 4 cycles were checked, since the
-induction step did not finish within 900 s.
+with ``time_now`` and the step, equal at their outputs in every cycle from
+reset to those of the 115.2 MHz design of record (commit 417647b). The proof
+assumes only that ``time_next`` is 1 in the first cycle after reset and then
+moves by 0, 1 or 2 per cycle, that an event inserted with ``insert_late`` low
+has a key below 2048, and that ``test_mode`` is low. It closes by induction at
+a queue depth of 4 entries. At 43 entries only the first 4 cycles were checked,
+since the induction step did not finish within 900 s.
 
 Pipeline and latency
 --------------------
@@ -147,11 +143,11 @@ that loads at the end of that cycle.
      - link transfer
      -
 
-That is ten cycles against the specification's bound of eleven. Release 2.0
-keeps the eleventh unused. An insert register ahead of the link output register
-would test an event's lateness one cycle later, so an event whose deadline falls
-on that cycle's tick would be dropped where release 1.2 sends it. The
-one-cycle sorted insert therefore closes at 8.000 ns.
+That is ten cycles against the specification's bound of eleven, and the
+eleventh stays unused. An insert register ahead of the link output register
+would test an event's lateness one cycle later, so an event whose deadline
+falls on that cycle's tick would be dropped instead of sent. The one-cycle
+sorted insert therefore closes at 8.000 ns.
 
 Input units
 -----------
@@ -176,11 +172,11 @@ launch register that its mask names is free or sends its event in this cycle.
 All copies leave together. An event with an empty mask leaves at once and is
 counted in ``UNROUTED[N]``.
 
-From release 2.2 the event registers load behind clock gates, without hold
-muxes. The port and older registers load on every transfer, the lookup's
-register on every issue, and the capture and hold registers together on every
-read. A copy that is not needed is never read, so the ports see release 2.1's
-values (section *Clock gates*).
+The event registers load behind clock gates, without hold muxes. The port and
+older registers load on every transfer, the lookup's register on every issue,
+and the capture and hold registers together on every read. A copy that is not
+needed is never read, so the ports see the same values as with holds (section
+*Clock gates*).
 
 Multicast spine
 ---------------
@@ -201,15 +197,14 @@ The slave decodes each transfer in its address phase. The map hits, the size
 checks, the read and write strobes, the refusal term and a select for each top
 register are formed from ``ahb_haddr``, ``ahb_hsize`` and ``ahb_hwrite`` and
 registered, and each of these registers is high in the first data-phase cycle
-only, where it equals the decode that release 1.2 made of its address register.
-The data phase therefore starts from registers:
+only, where it equals a decode of the registered address. The data phase
+therefore starts from registers:
 
 - ``ahb_hwdata`` meets no decode. It loads the write-data register,
   ``TIME_PRESET`` and ``TIME_DIV``, each behind a clock gate, and reaches the
   port enables and the BIST request within two gates.
 - ``bist_start`` refuses a table access or a ``PORT_ENABLE`` write whose first
-  data-phase cycle it meets, and clears the port enables in that cycle, as in
-  release 1.2.
+  data-phase cycle it meets, and clears the port enables in that cycle.
 - Top register reads are an AND-OR of registered selects.
 
 Read answers come back on two shared buses. A partition's answer register
@@ -225,26 +220,26 @@ buses replace 128 answer bits and 64 table bits at the slave's inputs by 32
 and 16 (section *West strip*).
 
 ``make check-release-cycles`` proves the time base equal at its ports, in every
-cycle, to release 1.2's design of record (commit 417647b), and runs ``make
-check-release-answers``, which compares a cut of each release from reset: the
+cycle, to the 115.2 MHz design of record (commit 417647b), and runs ``make
+check-release-answers``, which compares a cut of each design from reset: the
 slave, the four partitions' configuration ports and the four routing tables'
-read registers, wired as that release's own files wire them. The SRAM read
+read registers, wired as that design's own files wire them. The SRAM read
 data and the translation read registers are inputs shared by both sides, and
 AHB-Lite's rule that ``ahb_hready`` equals the slave's ``ahb_hreadyout`` in its
 own data phase is assumed. All 365 output bits of the cut are compared in
 every cycle, by a bounded check to 16 cycles and by induction at depth 4 with
 117 assertions (6 on the outputs, the rest lemmas). The mutant that holds a
 partition's answer after its acknowledge fails on ``ahb_hrdata`` in cycle 13.
-From release 2.2 the proof models each clock gate as its latch and AND gate,
-so a flop under a gate loads only in a cycle in which the gate's enable is
-high, and it holds ``test_mode`` and ``scan_en`` low.
+The proof models each clock gate as its latch and AND gate, so a flop under a
+gate loads only in a cycle in which the gate's enable is high, and it holds
+``test_mode`` and ``scan_en`` low.
 
 Link partition
 --------------
 
 Receive buffers. Three entries each, first in first out. An event that arrives
-at an empty buffer is at its head in the next cycle. From release 2.2 the
-entries form a ring of three slots. An event stays in the slot that it was
+at an empty buffer is at its head in the next cycle. The entries form a ring
+of three slots. An event stays in the slot that it was
 written to, and a one-hot read slot selects the head, so each entry loads once
 for each event, behind its own clock gate.
 
@@ -273,8 +268,8 @@ a late bit is sticky. In each cycle:
 The insertion compares the new deadline with every entry, selects its place and
 broadcasts it to every entry in one cycle. Two on-time keys compare as
 ``(deadline_new - deadline_entry) mod 4096 < 2048``, which equals
-``key_entry <= key_new`` for keys below 2048. Release 2.2 keeps this linear
-queue, and a ring form that was tried is described in section *Power*.
+``key_entry <= key_new`` for keys below 2048. A ring form of the queue was
+built and left out (section *Power*).
 
 Link output register. It loads the earliest on-time entry in a cycle in which
 it holds no event and the queue has an on-time entry. A register that holds an
@@ -287,11 +282,11 @@ never take the link's slot.
 
 Counters. ``LATE_DROPS`` counts events dropped at insertion, late entries
 removed from the queue and withdrawn link events, each once. ``SENT`` counts
-link transfers. Both are registered one cycle after their events, and from
-release 1.2 a read or a write clears them in the cycle in which the register
-request is served. A read keeps the increment of that cycle, which its value
-does not hold, so each event is returned by exactly one read. The interface
-note gives the cycles (section *Counters*).
+link transfers. Both are registered one cycle after their events, and a read or
+a write clears them in the cycle in which the register request is served. A
+read keeps the increment of that cycle, which its value does not hold, so each
+event is returned by exactly one read. The interface note gives the cycles
+(section *Counters*).
 
 Throughput. Each input port takes one event per cycle, each queue one insertion
 per cycle, and each link sends one event every two cycles. With every queue
@@ -380,23 +375,22 @@ low. The AHB response around reset is in *Barito-ER interface*, section
 *AHB-Lite slave*. In ``test_mode`` the synchronizers are bypassed, so scan
 controls the reset directly.
 
-The clock gates of release 2.2 are open while the reset of their unit is
-asserted, so the flip-flops behind them are clocked during reset like every
-other register (section *Clock gates*).
+The gates whose test enable is ``scan_en | ~rst_n`` are open while the reset
+of their unit is asserted, so the flip-flops behind them are clocked during
+reset like every other register (section *Clock gates*).
 
 Clocks and modes
 ----------------
 
 There is one clock, ``clk``, and no other clock or asynchronous input besides
 ``rst_n``. Clock gates (``sg13g2_slgcp_1`` behind a wrapper) serve the queue
-entries, the SRAM capture and table read registers and each macro's
-``A_BIST_CLK``, which release 2.1 gated, and from release 2.2 most register
-groups that load on an enable (section *Clock gates*). Gating the capture
-registers keeps every load condition off the read-data path, so the SRAM
-output goes straight to the flip-flops.
-
-Release 2.1's gates take ``test_mode`` as their test enable, and release
-2.2's take ``scan_en | ~rst_n`` (section *Clock gates*, *Test enable*).
+entries, the SRAM capture and table read registers, each macro's
+``A_BIST_CLK`` and most other register groups that load on an enable
+(section *Clock gates*). Gating the capture registers keeps every load
+condition off the read-data path, so the SRAM output goes straight to the
+flip-flops. The gates of the queue, the SRAM read registers and the BIST
+clocks take ``test_mode`` as their test enable, and the others take
+``scan_en | ~rst_n`` (section *Test enable*).
 
 .. list-table::
    :header-rows: 1
@@ -438,18 +432,17 @@ Clock gates
 -----------
 
 Every clock gate is the wrapper ``barito_clock_gate`` around
-``sg13g2_slgcp_1``. Release 2.1 gated the queue entries, the registers loaded
-from SRAM read data and each macro's ``A_BIST_CLK``. Release 2.2 adds a gate
-to each group of eight or more flip-flops that load on one short enable, at
-both levels, because an ungated flip-flop draws at least 4.1 uW in the
-sustained workload whatever its data does (section *Power*).
+``sg13g2_slgcp_1``. The queue entries, the registers loaded from SRAM read
+data and each macro's ``A_BIST_CLK`` are gated, and so is each group of eight
+or more flip-flops that loads on one short enable, at both levels, because an
+ungated flip-flop draws at least 4.1 uW in the sustained workload whatever its
+data does (section *Power*).
 
 A flip-flop under a gate has no hold of its own. It loads its input at every
 edge that the gate passes, so the enable alone decides when it loads, and a
-wrong enable corrupts data that the testbench checks. Every flip-flop keeps
-its reset value of release 2.1. Every enable keeps release 2.1's values at the
-ports, and where it differs from the group's load condition of release 2.1
-the notes below give the reason.
+wrong enable corrupts data that the testbench checks. Where an enable is wider
+than the condition under which the register's value is used, the notes below
+give the reason.
 
 Partition
 ~~~~~~~~~
@@ -505,27 +498,27 @@ Partition
      - 32 each
      - a lookup of that SRAM in the read stage, or the collar's
        ``capture_load``
-     - registers of the read stage and the collar (release 2.1)
+     - registers of the read stage and the collar
    * - ``u_translate``
      - ``table_read0_q``, ``table_read1_q``
      - 32 each
      - ``table_read_return`` for that SRAM
-     - registers of the configuration port (release 2.1)
+     - registers of the configuration port
    * - ``u_queue``
      - each entry's data
      - 32 a gate, 1,376 in all
      - the entry's load select
-     - the queue (release 2.1)
+     - the queue
    * - ``u_collar0``, ``u_collar1``
      - the SRAM's ``A_BIST_CLK``
      - none
      - ``enable_pin``
-     - collar register (release 2.1)
+     - collar register
 
 The partition has 67 gates, and 2,010 of its 2,306 flip-flops (as
-synthesized) sit behind them. The 18 gates of release 2.2 serve 506 of these,
-and each of their enables comes from a port or a register through at most a
-few gates.
+synthesized) sit behind them. The 18 gates outside the queue, the SRAM read
+registers and the collars serve 506 of these, and each of their enables comes
+from a port or a register through at most a few gates.
 
 - The receive buffer keeps each event in the slot that it was written to. A
   pop moves only the one-hot read slot, which selects the head from the three
@@ -611,7 +604,7 @@ Top
      - 16 each, 128 in all
      - ``read_valid`` or the collar's ``capture_load``, and
        ``table_capture``
-     - registers (release 2.1)
+     - registers
    * - ``u_ahb``
      - ``address``, ``writing``, ``half``
      - 15 (``address[15:14]`` have no reader)
@@ -649,9 +642,9 @@ Top
      - the slave's select registers, and the valid bits, hold mask and
        capture word of input unit n
 
-The 38 gates of release 2.2 serve 1,237 flip-flops of the synthesized
-netlist. With the routing SRAMs' read registers, which release 2.1 already
-gated, 1,365 of the top's 1,757 flip-flops sit under a gate.
+The top has 50 gates. The 38 outside the SRAM read registers and the collars
+serve 1,237 flip-flops of the synthesized netlist, and with the routing SRAMs'
+read registers 1,365 of the top's 1,757 flip-flops sit under a gate.
 
 An ``UNROUTED`` counter loads zero on a clear and otherwise adds one, so it
 changes at every edge that its gate passes. The unrouted event is taken from
@@ -659,7 +652,7 @@ the valid and mask registers alone, as a held or captured event with an empty
 mask. An empty mask always passes the launch's check of the stream credits,
 so the event needs no credit state and the enable stays short.
 
-Two enables are wider than release 2.1's load conditions:
+Two enables are wider than the conditions under which their copies are used:
 
 - ``older_event`` loads the port register's event on every transfer. Its copy
   counts only in the cycle in which ``older_valid`` rises, and a transfer
@@ -701,15 +694,19 @@ no cycle had ``A_MEN`` high with ``A_BIST_EN`` high.
 
 The gates of the configuration port sit on the clocks of ``address_q`` and
 ``wdata_q``, which drive the SRAM address and data, and the RTL adds no cell
-between a register and an SRAM pin. The memory-path script runs on a layout
-and has not been run on these gates yet.
+between a register and an SRAM pin. On the routed layout the memory-path
+script found no test cell on any functional SRAM path, and a worst functional
+slack of +0.680 ns in the partition and +0.664 ns at the top (runs r30 and
+r31).
 
 Test enable
 ~~~~~~~~~~~
 
-Each gate of release 2.1 keeps ``test_mode`` as its test enable. Each gate of
-release 2.2 takes ``gate_open = scan_en | ~rst_n``, with the reset of its own
-unit, so it opens in scan shift and while that reset is asserted.
+The gates fall into two classes by their test enable. The gates of the queue
+entries, the SRAM read registers and the collars' ``A_BIST_CLK`` take
+``test_mode``, so they stay open through shift and capture. Every other gate
+takes ``gate_open = scan_en | ~rst_n``, with the reset of its own unit, so it
+opens in scan shift and while that reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -743,21 +740,19 @@ unit, so it opens in scan shift and while that reset is asserted.
      - ``test_mode``
 
 The reset term is there because a reset that is already low when a
-simulation starts gives no falling edge. The flip-flops behind a closed gate
-then kept their random start values until their first load, and
+simulation starts gives no falling edge. Without it the flip-flops behind a
+closed gate keep their random start values until their first load, and
 ``TIME_DIV``, ``SENT`` and ``LATE_DROPS`` read wrong. The sign-off's
-gate-level runs from a random start found it, and commit 3145127 added the
-term.
+gate-level runs from a random start showed this (run r30).
 
 In scan shift ``test_mode`` and ``scan_en`` are both high, so every gate is
 open and every flip-flop behind a gate shifts. With ``test_mode`` high and
-``scan_en`` low, as in a capture cycle or the testbench's reset run, the gates
-of release 2.2 follow their enables, and the fabric works as in release 2.1.
-The testbench's reset run checks that a held link event survives ten cycles
-of ``test_mode``. The gates of release 2.1 are open in ``test_mode`` as
-before. Note that a queue entry then loads at every edge, and one that keeps
-its place loads zero, so the queue does not keep its events in ``test_mode``
-in either release.
+``scan_en`` low, as in a capture cycle or the testbench's reset run, the
+``gate_open`` gates follow their enables, and those registers work as in
+``func``. The testbench's reset run checks that a held link event survives
+ten cycles of ``test_mode``. The ``test_mode`` gates stay open. Note that a
+queue entry then loads at every edge, and one that keeps its place loads
+zero, so the queue does not keep its events in ``test_mode``.
 
 Memories
 --------
@@ -801,43 +796,49 @@ through its clock gate, because the macro's views time ``A_DOUT`` from
 ``A_CLK`` alone while BIST reads are clocked by ``A_BIST_CLK``. The clock tree
 stage (``flow/cts.tcl``) finds every SRAM and its clock pins by query and picks
 the tree net that brings each pin to its target. The lead is a setting of the
-CLOCK TREE section of each level, and must lie between 0.50 and 0.75 ns at
-every SRAM clock pin.
+CLOCK TREE section of each level (0.6 ns), and must lie between 0.50 and
+0.75 ns at every SRAM clock pin.
 
-The lead gives the read path back the 0.68 ns that it loses from 8.680 to
-8.000 ns, less the derate on the split clock path, and the address side, which
-has several nanoseconds to spare, pays for it. A larger lead gains nothing that
-the read path needs. Figures are at the slow corner with the 5% derate unless
-marked fast, from the clock tree stage of commit 3421259.
+The lead adds its 0.60 ns to the read path, less the derate on the split
+clock path, and the address side pays for it. A larger
+lead gains nothing that the read path needs. Figures are at the slow corner
+with the 5% derate unless marked fast. The routed figures are those of the
+memory-path script on the released layout (runs r30 and r31).
 
 .. list-table::
    :header-rows: 1
 
    * - side
      - budget (ns)
-     - at the clock tree stage (ns)
+     - routed (ns)
    * - read data into the capture register
      - 8.000 - 0.26 uncertainty - 6.77 clock to output - 0.30 buffer and wire
        - 0.39 setup + 0.60 lead - 0.07 derate on the split clock path = +0.81
-     - +0.72 to +0.84 partition, +0.84 to +1.27 top
+     - +0.68 to +0.83 partition, +0.96 to +1.35 top
    * - address, data, mask and enables into the SRAM
      - launch 0.40, logic and wire up to 4.4, SRAM setup up to 0.7, 0.26
        uncertainty and the 0.60 lead, within 8.000
-     - at least +3.98 partition, +2.54 top
+     - at least +4.76 partition, +0.66 top (enables of ``u_input0``'s SRAM
+       from the launch credits)
    * - BIST port (``bist``)
      - collar register to pin, as above
-     - at least +5.5
+     - at least +5.46
    * - hold into the SRAM (fast)
      - library hold 0.28 to 0.34 + 0.05 uncertainty - 0.25 lead, met by repair
        with its 0.1 margin
-     - +0.10
+     - at least +0.10
    * - hold of the read data (fast)
      - 2.2 clock to output - 0.25 lead - 0.05 - capture hold
-     - at least +1.88
+     - at least +1.83
+   * - lead at the SRAM clock pins
+     - 0.50 to 0.75
+     - 0.62 to 0.68 partition, 0.58 to 0.79 top
 
 ``make check-memory-paths`` reports both sides of every SRAM in ``func`` and
-``bist``, hold at both corners and each clock pin's lead, with the figures of
-the routed layout in the run records.
+``bist``, hold at both corners and each clock pin's lead. It does not hold the
+lead to its range, and on the routed top ``u_input1``'s ``A_CLK`` (0.760 ns)
+and ``u_input2``'s ``A_BIST_CLK`` (0.792 ns) lie above 0.75 ns. Both read
+paths keep at least +1.10 ns.
 
 Partition clock pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -847,9 +848,7 @@ mean clock arrival at the slow corner, since the partition's port budgets count
 from the mean arrival on both sides. The top's tree builder places each
 partition's clock pin by the insertion of the partition's slow timing view and
 by wires estimated at placement, and the extracted tree comes out later than
-that estimate. At run r20 this left the partitions' registers 0.21 ns ahead of
-the top's (0.230 ns from the joint mean), against 0.07 ns at release 1.2, where
-the smaller tree of the R0 floorplan grew less.
+that estimate, which leaves the partitions' registers ahead of the top's.
 
 The routed top therefore brings each partition's clock pin to its place in the
 change-list stage (``flow/eco.tcl``), ahead of the routed repair. The
@@ -859,12 +858,11 @@ each partition clock pin until the partition's mean, at the pin's extracted
 arrival and slew, meets the top registers' mean within 0.03 ns. Each round
 routes and extracts the new buffers before the next is judged, and a buffer
 that overshoots by more than half its delay is taken out. Buffers can only
-delay a pin. On run r20's layout one buffer a pin brought the port registers
-from 0.230 to 0.076 ns from their joint mean (run r21). At the closure's layout
-the top's tree came out with less insertion, the partitions' registers stood
-0.07 to 0.08 ns after the top's, and no buffer was added. Flat timing reads the
-port registers 0.094 ns from their joint mean at the slow corner and 0.076 ns
-at the fast one there.
+delay a pin. On the released layout the partitions' means stood 0.08 to
+0.19 ns ahead of the top's 2.245 ns, and one buffer a pin brought them to
+0.01 to 0.10 ns after it. Flat timing reads the port registers 0.110 ns from
+their joint mean at the slow corner and 0.087 ns at the fast one (runs r30
+and r31).
 
 Scan
 ----
@@ -872,7 +870,9 @@ Scan
 There are ten chains: two in each partition instance and two at the top. The
 chains of each level are within 15% of their mean length. ``scan_in[1:0]`` and
 ``scan_out[1:0]`` are the top's own chains, and ``scan_in[2k+3:2k+2]`` go to
-``u_link<k>``. Flip-flops are swapped to scan flip-flops after the floorplan and
+``u_link<k>``. The routed netlists hold 879 and 878 flip-flops on the top's
+chains and 1,153 on each partition chain (runs r30 and r31). Flip-flops are
+swapped to scan flip-flops after the floorplan and
 stitched by location after the first global placement. No chain ends on a
 synchronizer's first stage. The flip-flops behind clock gates are on the
 chains like every other, since every gate is open in shift (section *Clock
@@ -892,8 +892,8 @@ register at the east edge. The partition's west pins stand in stream order:
 ``in0_*`` at the north, then ``in1_*``, the configuration, BIST, time and test
 pins, ``in2_*`` and ``in3_*`` at the south. A stream from an input unit above
 or below a partition's row then enters at the near end, and no two streams
-cross in the top's west strip. The top's west strip places each routing SRAM at the
-height of its input port with its pins facing its capture register, and the
+cross in the top's west strip. The top's west strip places each routing SRAM at
+the height of its input port with its pins facing its capture register, and the
 spine runs north to south along the strip's east side.
 
 West strip
@@ -902,8 +902,8 @@ West strip
 Each routing SRAM stands in orientation R90 against the core's west edge,
 centred in its band, with its pins facing east towards its input unit and the
 spine. Turned, it is 191.34 um wide instead of 236.80 um, which leaves about
-183 um of the 374 um strip beside it for the north-south wires, against 142 um
-at R0. Metal5 runs east to west and TopMetal1 carries the grid, so every
+166 um of the 357.12 um strip beside it for the north-south wires, against
+120 um at R0. Metal5 runs east to west and TopMetal1 carries the grid, so every
 north-south wire across an SRAM row uses Metal2 or Metal4, in that gap or in
 the 20 um die margin west of the SRAM. The SRAM's Metal4 supply pins then run
 east to west, and the core grid's TopMetal1 straps reach them through via
@@ -914,8 +914,8 @@ clock tree. A net is counted at a cut when its pins lie on both sides of it and
 one pin lies west of the partitions, and each net is classed by its driver
 and sinks. The supply is the free Metal2 and Metal4 tracks on both sides of the
 SRAM, less those under the grid's stacks, scaled by the router's layer
-adjustments (0.35 of Metal2 and 0.85 of Metal4 remain). At the worst cut of
-each row, on the first full pass of release 2.0 (run r20):
+adjustments (0.55 of Metal2 and 0.85 of Metal4 remain). At the worst cut of
+each row of the released layout (runs r30 and r31):
 
 .. list-table::
    :header-rows: 1
@@ -929,136 +929,89 @@ each row, on the first full pass of release 2.0 (run r20):
      - tracks
      - margin
    * - 0 (``u_input0``)
-     - 426
-     - 208
-     - 31
-     - 77
-     - 37
-     - 473
-     - +47
-   * - 1 (``u_input1``)
-     - 471
-     - 174
-     - 139
-     - 54
-     - 44
-     - 473
-     - +2
-   * - 2 (``u_input2``)
-     - 496
-     - 130
-     - 185
-     - 71
-     - 43
-     - 473
-     - -23
-   * - 3 (``u_input3``)
-     - 349
-     - 90
-     - 125
-     - 39
+     - 409
+     - 207
+     - 28
+     - 84
      - 33
-     - 473
-     - +124
+     - 522
+     - +113
+   * - 1 (``u_input1``)
+     - 432
+     - 104
+     - 85
+     - 147
+     - 39
+     - 522
+     - +90
+   * - 2 (``u_input2``)
+     - 431
+     - 105
+     - 130
+     - 90
+     - 55
+     - 522
+     - +91
+   * - 3 (``u_input3``)
+     - 330
+     - 96
+     - 79
+     - 42
+     - 38
+     - 522
+     - +192
 
-The rest of each row's nets (60 to 73) are time, clock and reset, scan and
-test wires.
-Demand is about 450 to 500 nets along the strip from y = 400 to 1,350 um,
-wherever the SRAMs stand, so the middle rows keep no tracks in hand for the
-global router, which ends with gcell edges over the adjusted capacity (run
-r20). The detailed router clears them. The largest kinds are the
-configuration, because the AHB-Lite slave sits at the north edge with its pins
-and its write buses and the partitions' 32-bit read data run the length of the
-strip, and the input units' own nets.
-Fences that kept each input unit in its own band made the overflow worse (run
-r19), because the layout tool closes a region's rows to every other cell and
-half of a unit's nets are payload bits broadcast to the launch registers
-beside all four partitions.
-
-Release 2.0 was closed with three changes that the budget asked for, each
-judged on the budget and then at global route (run r21):
+The rest of each row's nets (51 to 75) are time, clock and reset, scan and
+test wires. Every row keeps at least 17% of its tracks in hand. The
+configuration leads in the northern row, because the AHB-Lite slave sits at
+the north edge with its pins and its write buses and the partitions' 32-bit
+read data run the length of the strip. The spine streams and the input units'
+own nets lead in the middle rows. Three features of the design keep the demand
+down:
 
 - The configuration answers share one 32-bit and one 16-bit bus, ORed along
-  the strip (section *AHB-Lite slave*), which took 96 answer and table bits off
-  the northern rows.
+  the strip (section *AHB-Lite slave*), which takes 96 answer and table bits
+  off the northern rows.
 - Over the strip the grid keeps only the TopMetal1 straps near its two ends
   (section *Power grid*), so that via stacks stand on fewer Metal2 and Metal4
   tracks beside the SRAMs.
-- The partitions take ``time_next`` from the time base's ``next`` again, which
-  removes the twelve nets of its copy from every row (section *Wafer time
-  base*).
+- The partitions take ``time_next`` from the time base's ``next``, with no
+  copy of their own, which keeps twelve nets out of every row (section *Wafer
+  time base*).
 
-The SRAMs were not moved. Only one SRAM fits outside the busy band at each end
-of the strip, and the outer SRAMs already stand there. Two stacked at one end
-would put the inner one at about y = 1,148 to 1,385 um or 289 to 526 um, inside
-the band. At the closure's layout:
+The SRAMs stay in their bands. Only one SRAM fits outside the busy band at
+each end of the strip, and the outer SRAMs already stand there. Two stacked at
+one end would put the inner one at about y = 1,148 to 1,385 um or 289 to
+526 um, inside the band. Fences that kept each input unit in its own band made
+the overflow worse (run r19), because the layout tool closes a region's rows
+to every other cell and half of a unit's nets are payload bits broadcast to
+the launch registers beside all four partitions.
 
-.. list-table::
-   :header-rows: 1
+The top's guides come from OpenROAD's global router (``global_router open`` in
+the top's settings, ``flow/guide_route.tcl``), and the target check reads its
+congestion report and its final table's count. The layout tool's own global
+router ends its rounds once every edge is within its unadjusted tracks,
+whatever number of rounds it is given, and its overflow count moves by tens of
+percent on changes that do not change capacity (run r23). The partition keeps
+the layout tool's own route, which has no overflow. On the released layout
+both global routes end with no edge over the adjusted capacity, and the
+detailed router clears the guides.
 
-   * - row
-     - nets crossing
-     - tracks
-     - margin
-     - run r20
-   * - 0 (``u_input0``)
-     - 383
-     - 494
-     - +111
-     - +47 of 473
-   * - 1 (``u_input1``)
-     - 436
-     - 494
-     - +58
-     - +2 of 473
-   * - 2 (``u_input2``)
-     - 432
-     - 494
-     - +62
-     - -23 of 473
-   * - 3 (``u_input3``)
-     - 338
-     - 494
-     - +156
-     - +124 of 473
-
-Every row keeps at least 11% of its tracks in hand. With the layout tool's
-own global router the top's route still ended with gcell edges over the
-adjusted capacity beside ``u_input1`` and ``u_input2`` (1,982 edges, 2,278
-tracks, against 2,435 and 4,779 at run r20), each within its unadjusted tracks.
-Between the trials of run r21 that overflow moved between 1,254 and 2,028 edges
-while the budget's worst margin moved the other way. Run r23 found the cause
-in the router: it ends its rounds once every edge is within its unadjusted
-tracks, whatever number of rounds it is given, and its count moves by tens of
-percent on changes that do not change capacity. OpenROAD's global router,
-given the same repaired placement, layers and adjustments, routes the top with
-no overflow on any layer, and the detailed router clears its guides with no
-marker. The top's guides therefore come from that route (``global_router
-open`` in the top's settings, ``flow/guide_route.tcl``), and the target check
-reads its congestion report and its final table's count. The partition keeps
-the layout tool's own route, which has no overflow.
+The top takes 0.45 for Metal2's layer adjustment. The gated registers need no
+hold muxes, so the outline at 53% is smaller and the strip narrower, while the
+spine's wires across it stay. With Metal2 at 0.65 the layout tool's route of a
+trial placement ended 2,211 edges over the adjusted capacity, and OpenROAD's
+route did not end within it after 100 extra iterations. At 0.45 OpenROAD's
+route of the trial placement ended with no edge over, against 238 at 0.55 and
+one at 0.50 (run r28).
 
 The guides' wires are longer than those that the routed repair estimates, and
 sign-off spreads the extracted capacitance by 12% at the slow corner. The
 top's routed repair therefore keeps 0.3 ns of setup and 15% of each
-capacitance limit in hand (``routed_setup_margin`` and ``routed_cap_margin``);
-without them the time base's path into ``u_link3`` read -0.11 ns at sign-off
+capacitance limit in hand (``routed_setup_margin`` and ``routed_cap_margin``).
+Without them the time base's path into ``u_link3`` read -0.11 ns at sign-off
 and one BIST output net 0.31 pF (run r23). The partition keeps 0.05 ns and no
 capacitance margin.
-
-Release 2.2 removes the hold muxes behind its clock gates, so the 53% outline
-shrinks (section *Sizes*). On the trial netlists of run r28 the west strip is
-361.44 um wide (357.12 um on the frozen RTL, run r31), against 375.84 um,
-which leaves about 170 um beside each SRAM.
-The spine's wires across the strip stay, so the strip lost tracks and kept its
-nets. With Metal2's adjustment at 0.65 the layout tool's route of the trial
-ended 2,211 edges over the adjusted capacity, and OpenROAD's route did not end
-within it after 100 extra iterations. The top therefore takes 0.45 for Metal2
-from release 2.2. At that setting OpenROAD's route of the trial placement
-ended with no edge over, against 238 at 0.55 and one at 0.50. The track budget
-reads the same setting, so it counts 0.55 of Metal2's tracks from release 2.2.
-On release 2.2's layout the SRAM rows keep +113, +90, +91 and +192 of their
-522 tracks (run r31).
 
 Partitions route signals on Metal1 to Metal5 with their grid on Metal5 and
 TopMetal1. The top routes signals up to Metal5 and power on TopMetal1 and
@@ -1070,10 +1023,11 @@ Power grid
 At the top the Metal1 rails join TopMetal1 straps (2.2 um at a 50.4 um pitch,
 VDD and VSS 25.2 um apart), whose crossings with the TopMetal2 straps are the
 block's supply pins. Over the west strip only the straps over the SRAMs and
-one pair at each end of the gap between the SRAMs and the partitions stand
-(VSS and VDD at x = 233 and 258 um, VDD and VSS at x = 359 and 384 um), so the
-rails beside an SRAM are fed from both ends of a 100 um span and three via
-stacks less stand on the strip's Metal2 and Metal4 tracks.
+those at the two ends of the gap between the SRAMs and the partitions run the
+full height (VSS and VDD at x = 234 and 260 um, VDD at x = 360 um on the
+released layout), so the rails beside an SRAM are fed from both ends of a
+100 um span and fewer via stacks stand on the strip's Metal2 and Metal4
+tracks.
 
 In a partition the Metal1 rails join the TopMetal1 straps (2.2 um at a
 50.4 um pitch) through via stacks, and these straps are the partition's supply
@@ -1105,7 +1059,9 @@ where its TopMetal2 straps cross. ``make ir-assembly``
 (``scripts/partition_ir.tcl``) therefore solves the partition again with the
 vias at those crossings as its only sources, one instance at a time, on the
 sign-off's workload power drawn at 1.08 V, and adds the top's sign-off figure.
-The sum must stay within 3% on each rail. Figures are in the run records.
+The sum must stay within 3% on each rail. On the released layout the
+sign-off gives 0.060% in the partition and 0.189% at the top, and the sum is
+0.338% on ``VDD`` and 0.314% on ``VSS`` (run r31).
 
 The sizes are solved from the netlists in section *Sizes*.
 
@@ -1125,66 +1081,39 @@ as it is high, which leaves one unknown, the die height, solved by
    :header-rows: 1
 
    * - item
-     - release 2.0
-     - release 1.2
+     - value
    * - partition cells and SRAMs (A_p)
-     - 408,590 um2 (13,808 cells and two SRAMs of 79,720 um2)
-     - 400,572 um2 (13,342 cells)
+     - 404,781 um2 (13,059 cells and two SRAMs of 79,720 um2)
    * - top cells and SRAMs (A_t)
-     - 344,198 um2 (7,942 cells and four SRAMs of 45,309 um2)
-     - 345,119 um2 (8,181 cells)
+     - 328,164 um2 (5,715 cells and four SRAMs of 45,309 um2)
    * - partition core
-     - 2060.16 x 374.22 um, 53.0%
-     - 2040.48 x 370.44 um, 53.0%
+     - 2062.08 x 370.44 um, 53.0%
    * - partition, with its core margins
-     - 2075.52 x 391.86 um, 0.813 mm2
-     - 2055.84 x 389.34 um, 0.800 mm2
+     - 2077.44 x 389.34 um, 808,830 um2
    * - die
-     - 2511.84 x 1674.54 um, 4.206 mm2
-     - 2495.04 x 1663.20 um, 4.150 mm2
+     - 2495.04 x 1663.20 um, 4,149,751 um2
    * - core of the top
-     - 2471.52 x 1629.18 um, 20 um inside the die
-     - 2454.72 x 1617.84 um
+     - 2454.72 x 1617.84 um, 20 um inside the die
    * - channels between partitions
      - 20.16 um (the specification allows 30)
+   * - band between partitions and east core edge
      - 20.16 um
-   * - band between partitions and east edge
-     - 20 um
-     - 20 um
    * - west strip
-     - 375.84 um
-     - 378.72 um
+     - 357.12 um
    * - top core beside the partitions and channels
-     - 645,155 um2, 53.4%
-     - 645,324 um2, 53.5%
+     - 610,379 um2, 53.8%
 
-The figures of release 2.0 come from the synthesized netlists of the RTL
-frozen at commit 65ce036 (``build/outline.txt``, run r22), those of release 1.2
-from its frozen RTL (commit 206fb11). Both levels are measured again on the
-floorplan with the scan netlist by ``make check-targets``. The outline of
-release 2.0 is a die of 2511.84 x 1674.54 um (4,206,177 um2) and a partition of
-2075.52 x 391.86 um (813,313 um2), within the specification's 4,206,200 and
-813,900 um2, which hold the first freeze's outline. The partitions grew more
-than the top, so the west strip narrowed by 2.9 um from release 1.2.
-
-Release 2.2 solves the outline again from its own netlists before its freeze.
-Without the holds' muxes both levels shrink. The trial netlists of run r28
-gave a die of 2500.80 x 1666.98 um (4,168,784 um2) and a west strip of
-361.44 um at 53%. The frozen RTL (commit 3145127) gives a partition of
-2077.44 x 389.34 um (808,830 um2, core 2062.08 x 370.44 um at 53.0%), a die
-of 2495.04 x 1663.20 um (4,149,751 um2) and a west strip of 357.12 um, the
-top at 53.8% (run r31), within the die goals of 813,900 and 4,206,200 um2.
-As placed, a partition holds 16,383 functional cells (13,059 after
-synthesis) and the top 9,557 (5,715), 75,089 in all. The table keeps release
-2.0's figures.
+The figures come from the synthesized netlists of the frozen RTL
+(``build/outline.txt``, runs r30 and r31). Both levels are measured again on
+the floorplan with the scan netlist by ``make check-targets``. The die and the
+partition lie within the die goals of 4,206,200 and 813,900 um2.
 
 Functional cells are counted as placed: every instance of the routed database
 except filler cells, spare cells and their tie cells, summed over the four
 partitions and the top. The specification plans about 76,500 cells as placed,
 about 16,000 in each partition and 12,500 at the top, and lets the queue depth
-move between 40 and 64. Release 1.x took ``QUEUE_DEPTH`` 43 from the placed
-counts at depths 40, 42, 43 and 48 (run r08), and the locked testbench of
-release 2.0 keeps it. The release layout of release 2.0 (run r24) holds:
+move between 40 and 64. ``QUEUE_DEPTH`` is 43, taken from the placed counts at
+depths 40, 42, 43 and 48 (run r08). The released layout holds (run r31):
 
 .. list-table::
    :header-rows: 1
@@ -1195,57 +1124,33 @@ release 2.0 keeps it. The release layout of release 2.0 (run r24) holds:
      - spares
      - spare tie cells
    * - partition
-     - 13,808
-     - 16,525
+     - 13,059
+     - 16,383
      - 160
      - 40
    * - top
-     - 7,942
-     - 11,319
+     - 5,715
+     - 9,557
      - 128
      - 32
    * - four partitions and the top
-     - 63,174
-     - 77,419
+     - 57,951
+     - 75,089
      - 768
      - 192
 
-That is 1.2% above the plan's 76,500, and 699 cells above release 1.2's
-76,720. A partition holds 292 cells more than in release 1.2. Its changes
-that add cells are the two deadline compares of every queue entry against the
-current time and the next, the partition's copy of the current time, the
-buffers that hang the two SRAMs' clock pins on the tree, and the repair for a
-shorter period. The top holds 469 cells fewer. Its AHB-Lite decode in the address phase took
-its synthesis from 7,639 to 7,535 cells at the first freeze, and the answer
-buses' masks and kept chain links then brought it to 7,942. Between synthesis and placement a level gains the clock tree, the
-hold and timing repair buffers and the tie cells of its flip-flops, and the
-top also its antenna diodes beside the partitions' pins. Nothing was added to
-reach the plan and no function was cut.
+That is 1.8% below the plan's 76,500. Between synthesis and placement a level
+gains the clock tree, the hold and timing repair buffers and the tie cells of
+its flip-flops, and the top also its antenna diodes beside the partitions'
+pins. Nothing was added to reach the plan and no function was cut.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of release 2.0 is frozen at commit 65ce036. It is release 1.2's
-design of record (the frozen RTL of commit 206fb11 with the read-to-clear
-patch, folded into ``rtl/`` at commit 417647b) with the changes for 8.000 ns:
-the partition's current time and the step of ``time_next`` brought in last,
-the inserted synapse half selected one-hot from a register, the queue level
-from precomputed sums and the AHB-Lite decode in the address phase. The first
-freeze (commit 240d099) also gave the partitions a copy of ``time_next``. The
-freeze moved to commit 65ce036 for the west strip's track budget of run r20
-(section *West strip*): the configuration answers share two buses, and the
-partitions take ``time_next`` from the time base's own register again.
-
-The RTL of release 2.2 is frozen at commit 3145127. It is release 2.0's RTL
-with the clock gates of section *Clock gates*, the receive buffer as a ring
-of three slots, the counters and registers that load behind a gate, and the
-gates' test enable ``scan_en | ~rst_n``. The queue is release 2.0's: the ring
-queue was built and left out (section *Power*). The freeze came after the
-first full pass at both levels (run r30), where sign-off's gate-level runs
-from a random start found the gated registers that a reset already low at
-the start of a simulation did not clear, and the reset term was added to the
-test enable. Every later RTL change needs a reason from a report, a review
-finding or a failing test, written in its commit.
+The RTL is frozen at commit 3145127, after the first full pass at both levels
+(run r30). The queue is the linear one, and the ring form was left out
+(section *Power*). Every later RTL change needs a reason from a report, a
+review finding or a failing test, written in its commit.
 
 Port budgets
 ------------
@@ -1254,10 +1159,8 @@ The partition budgets follow from the top floorplan. A partition input is
 driven by a register at the top, and its wire runs through the west strip and
 a channel to the partition's west edge, at most about 2.6 mm. The link outputs
 run only through the 20 um band at the east edge to the die's pins. The wire
-delays are absolute, so the budgets in nanoseconds hold at 8.000 ns as they
-did at 8.680 ns, and the partition's own share of the cycle falls by 0.68 ns.
-The 2.0 floorplan keeps the partition column, the channels and the east band
-of release 1.x, and the partitions' west pins in stream order.
+delays do not scale with the period, so the budgets are given in
+nanoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -1286,135 +1189,67 @@ Power
 -----
 
 Every die of the wafer carries one fabric, so the fabric's power is paid 352
-times. Release 2.2 cuts the power of the sustained workload by a fifth. It
-keeps release 2.1's function at every port, cycle for cycle, at 8.000 ns and
-in no larger an outline, and it is a new RTL freeze and a new layout of both
-levels. The goals hold the sign-off's power figure of each level, at the
-typical corner, on the sustained workload.
+times. The goals hold the sign-off's power figure of each level, at the
+typical corner, on the sustained workload. They are a fifth below the 125 MHz
+grade without the register gates (release 2.1), whose function at every port
+the design keeps cycle for cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - release 2.1 (run r26)
-     - release 2.2 goal
+     - goal
+     - released (run r31)
    * - partition
      - 14.96 mW
      - at most 12.0 mW
+     - 11.250 mW
    * - assembly, the top with its four partitions
      - 73.3 mW
      - at most 58.6 mW
+     - 52.059 mW, 7.057 mW of it the top's own cells
 
-Both goals are a fifth below release 2.1. Four partitions at their limit
-leave the top 10.6 mW, against its 13.5 mW of release 2.1, and the clock tree
-is the margin (review P3).
+Four partitions at their limit leave the top 10.6 mW, and the clock tree is
+the margin (review P3). The figures by unit stand in the README and run r31.
 
 Run r27 broke release 2.1's figures down by kind of cell and by unit.
 Flip-flops drew 7.45 of the partition's 14.96 mW and 8.50 of the top's
 13.51 mW. An ungated flip-flop draws at least 4.1 uW in this workload
 whatever its data does, because the internal power of its clock pin
-dominates. The flip-flops under the partition's gates averaged 2.11 uW. The
-queue drew 6.56 mW, and its gated entries fell from 161 uW at entry 0 to
+dominates. The 1,504 flip-flops under the partition's gates of that release
+averaged 2.11 uW.
+The queue drew 6.56 mW, and its gated entries fell from 161 uW at entry 0 to
 41 uW at entry 39, since a removal moves the entries behind it.
 
-We therefore gated each group of eight or more flip-flops that loads on one
-enable short enough for a gate (section *Clock gates*). The 18 new gates of a
-partition serve 506 flip-flops, and the 38 of the top serve 1,237. The
+We therefore gate each group of eight or more flip-flops that loads on one
+enable short enough for a gate (section *Clock gates*). The 18 such gates of
+a partition serve 506 flip-flops, and the 38 of the top serve 1,237. The
 flip-flops under them keep no hold of their own, so that a wrong enable
 corrupts data that the testbench checks, and the BIST controller stays
-ungated (review P2). The queue depth and the workload are the locked
-testbench's, the ten scan chains stay, and hold buffers are added only where
-hold needs them.
-
-Run r28 judged the gates and a ring form of the queue on two trial layouts,
-with the power estimate of a layout stage at the typical corner and the
-workload's activity of that stage's netlist. On release 2.1's routed layout
-the estimate gave 15.014 mW for the partition against the sign-off's 14.957.
-Placed figures have ideal clocks and no tree, so they only compare designs
-with each other.
-
-.. list-table::
-   :header-rows: 1
-
-   * - design
-     - partition, placed
-     - partition, final
-     - top alone, placed
-   * - release 2.1 (layout of run r26)
-     - 15.040 mW
-     - 15.014 mW
-     - 17.191 mW
-   * - clock gates (commit ccbdf04)
-     - 10.874 mW
-     - 11.543 mW
-     - 9.077 mW
-   * - clock gates and ring queue (commit 6d3e9b3)
-     - 13.125 mW
-     - 13.435 mW
-     - not run
-
-These are estimates, and the SRAMs' share rests on the kit's typical SRAM
-model. The sign-off of release 2.2 (run r31) gave 11.250 mW for the partition
-and 52.059 mW for the assembly, 7.057 mW of it the top's own cells. The
-figures by unit stand in the README and run r31.
+ungated (review P2). The queue depth and the workload are those of the
+testbench, the ten scan chains stay, and hold buffers are added only where
+hold needs them. On a trial layout the gates took the partition's power
+estimate at final from 15.014 to 11.543 mW (run r28). These are estimates,
+and the SRAMs' share rests on the kit's typical SRAM model.
 
 Ring queue, left out
 ~~~~~~~~~~~~~~~~~~~~
 
-We built the queue as a ring behind a one-hot head register (commit 6d3e9b3),
+We built the queue as a ring behind a one-hot head register (commit 49b302f),
 so that a removal advances the head instead of moving the entries behind it.
-The entries keep release 2.1's order counted from the head. Late entries form
-one run from the head, on-time entries follow in key order, and equal keys
-keep their arrival order. The ring wraps from entry 42 to entry 0, and reset
-puts the head at entry 0.
-
-A take and an insertion in one cycle are one step (review P1). When the new
-event turns late at the insertion edge, it sorts ahead of the taken entry.
-The head then stays, the new event goes into its slot, and the entries from
-the slot to the taken entry move one place toward the tail, the last of them
-into the taken entry's place. Otherwise the late run ahead of the taken entry
-moves one place and the head advances, as for the take alone, and the new
-event's slot is counted in the queue as it stands after the removal. The
-entries behind that slot move one place toward the tail. Both cases of review
-P1 then give:
-
-.. list-table::
-   :header-rows: 1
-
-   * - before
-     - step
-     - after
-   * - Head 5, entries 5, 6 and 7 hold keys 10, 20 and 30, none late. Entry 5
-       is taken and key 7 is inserted.
-     - Key 7 stays on time, so the head advances to 6. After the removal
-       key 7 sorts ahead of entry 6 (key 20), so it goes into entry 6, and
-       entries 6 and 7 move into 7 and 8.
-     - Head 6, entries 6, 7 and 8 hold keys 7, 20 and 30. Key 10 is sent
-       once.
-   * - Head 41, entries 41 and 42 late. Entry 0 (key 6) is taken and key 4 is
-       inserted.
-     - Key 4 stays on time, so the run moves (41 into 42, 42 into 0) and the
-       head advances to 42. After the removal key 4 sorts behind the run and
-       ahead of every on-time entry, so it goes into entry 1, and the entries
-       behind it move one place.
-     - Head 42, entries 42 and 0 late, key 4 in entry 1. Key 6 is sent once.
-
-The ring raised the partition's power, and release 2.2 keeps release 2.1's
-linear queue. In the workload a take and an insertion in one cycle are the
-common step, with one insertion a cycle and one take every two. In the linear
-queue the take moves the entries behind the slot forward and the insertion
-moves them back, so they keep their place, and only the entries between the
-head and the slot move. In the ring the entries behind the slot move. New
-events mostly sort near the head, because the earliest deadlines leave first
-and the queue holds the later ones, so the ring moves nearly every entry
-where the linear queue moves a few. In the workload the gated clocks of the
-43 entries toggled 126,126 times in the ring against 96,272 in the linear
-queue, and the partition's estimate at final rose from 11.543 to 13.435 mW
-(run r28). The ring's first form stays at commit 6d3e9b3, and the combined
-step above is its refined form. Run r29 records the proof of the refined ring
-against release 2.1's queue, by induction with the ring's state mapping at
-depths 5 and 7, a bounded check at 43 entries from reset, and the mutant that
-breaks the link from entry 42 to entry 0 (review P4).
+A take and an insertion in one cycle are one step (review P1). A new event
+that turns late at the insertion edge keeps the head, and otherwise the head
+advances as for the take and the new event's slot is counted after the
+removal. In the workload that combined step is the common one, and there the
+linear queue moves only the entries between the head and the new event's
+slot, while the ring moves those behind the slot. New events mostly sort near
+the head, so the ring moves nearly every entry. Its first form (commit
+6d3e9b3) raised the partition's estimate at final by 1.9 mW, from 11.543 to
+13.435 mW, with 126,126 toggles of the entries' gated clocks against 96,272
+(run r28). Run r29 proved the ring of commit 49b302f equal to the linear
+queue at the queue's ports by induction at 5 entries. At 7 entries and at the
+full 43 the proof did not finish. The design keeps the linear queue.
 
 Engineering changes
 -------------------
@@ -1428,14 +1263,9 @@ added, with every other cell locked. A list that only rewires pins is not
 legalized. The nets that the list touched are routed again from an
 incremental global route, and antenna repair is repeated until the rule is
 met, except after a list that only rewires pins, since a diode would change
-the base layers. The step writes ``10_eco``, which finish reads. At releases
-1.0 and 1.1 both change lists are empty. A trial list can be run from another
+the base layers. The step writes ``10_eco``, which finish reads. Both change
+lists of the released layout are empty. A trial list can be run from another
 folder with ``ECO_LISTS=FOLDER`` on make's command line.
-
-Release 2.0 is a new layout, and both of its change lists are empty. The
-start layouts, their check against release 1.1 and the mask-layer list of
-release 1.2 belong to the commit of release 1.2, which ``make release-1.2``
-builds (section *Later changes*).
 
 The repair runs ahead of the list, so the repaired database is the same
 whatever the list holds, and an entry changes only the cells and nets that it
@@ -1504,7 +1334,8 @@ in the change list, so that only the ECO stage and the stages after it run
 again. Release 1.2 was made this way on release 1.1, and the make rules and
 configurations for it stand in its commit (34527f4). ``make release-1.2`` takes
 that commit's tree into ``build/release_1.2/``, builds its layout there and
-holds each level's DEF and GDS to those of run r16 (run r18).
+holds each level's DEF and GDS to those of run r16, and ``make release-2.1``
+does the same for commit 293bbd7 against run r26 (both rebuilt in run r31).
 
 - A functional change also carries its RTL change as a patch in ``eco/``,
   and its testbench and model changes as patches beside it. Make applies
@@ -1529,38 +1360,6 @@ holds each level's DEF and GDS to those of run r16 (run r18).
   In that commit, ``RELEASE=1.1`` on make's command line builds and signs off
   release 1.1 with empty change lists, the frozen sources and
   ``signoff/LEVEL.toml``.
-
-Release 1.2
-~~~~~~~~~~~
-
-Release 1.2 makes ``LATE_DROPS``, ``SENT`` and ``UNROUTED[N]`` read-to-clear
-(interface note, section *Counters*) in metal only, on the layout of
-release 1.1. The die's control software polls the counters of every fabric
-on the wafer, and with a read and a clearing write each poll took two
-transfers and lost the events counted between them. We derived the entries from the synthesized patched RTL and the
-routed netlists of release 1.1.
-
-- In the partition, the clear of each counter is one term, the request register
-  and ``address_q[10]`` with the offset and ``write_q``. The three gates that
-  form it (``_15391_``, ``_15385_``, ``_15194_``) take that term's first input
-  on the pin of ``write_q``, so a read clears every bit as a write does.
-- A read must keep the increment of its own cycle. Bits 1:0 of ``LATE_DROPS``
-  and bit 0 of ``SENT`` are the only bits that an increment can set, so their
-  next state is taken from the increment while a read clears, on an and-or
-  spare and two multiplexer spares. A NOR2 spare and an and-or spare with its
-  third input low form the two read clears from the clear term and
-  ``write_q``.
-- At the top, the counters' read data already comes from the count before its
-  clear, so only the clear changes. Each counter's clear is a NAND2 of its
-  index decode and the top-register write, and takes ``top_access``
-  (``_01440_``, a net of release 1.1) in place of the write. No spare is
-  needed.
-
-No change needs a flip-flop. Before the layout, a signature simulation of the
-edited release 1.1 netlists (4,096 random states) matched the patched RTL's
-next state of every counter bit, with every other flip-flop input and output
-unchanged. The sign-off's ``equiv`` and ``rtl`` checks prove the edited
-netlists against the patched RTL and its synthesis.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1600,70 +1399,4 @@ legalized, and only the touched nets are routed again. A change is backed out
 by entries that return the pins to their tie nets and remove the new net, or by
 the empty list. Run r11 shows one such change and its back-out.
 
-Release 1.2 uses five spares of three groups in the partition and none at the
-top (``make eco-report``, run r15). The wire lengths are those of the routed
-nets on each pin after the change.
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - group
-     - kind
-     - function in release 1.2
-     - new wire
-   * - ``spare_spread01_nor0``
-     - spread01
-     - NOR2
-     - read clear of ``LATE_DROPS`` (``eco_late_drops_read``)
-     - output 196 um, inputs +65 and +37 um
-   * - ``spare_spread01_andor0``
-     - spread01
-     - A21O, B1 low
-     - read clear of ``SENT`` (``eco_sent_read``)
-     - output 322 um, inputs +79 and +14 um
-   * - ``spare_edge00_andor0``
-     - edge00
-     - A21O
-     - next state of ``LATE_DROPS`` bit 0
-     - output 81 um, inputs +64 and +48 um
-   * - ``spare_edge00_mux0``
-     - edge00
-     - MUX2
-     - next state of ``LATE_DROPS`` bit 1
-     - output 56 um, inputs +53 and +61 um
-   * - ``spare_spread02_mux0``
-     - spread02
-     - MUX2
-     - next state of ``SENT`` bit 0
-     - output 167 um, inputs +146 and −5 um
-
-The groups are those nearest the counter logic: edge00 stands about 60 um
-from the ``LATE_DROPS`` flip-flops, spread01 about 55 um from the clear terms
-and spread02 about 125 um from ``SENT`` bit 0. The change adds 1,391 um of wire over 20 nets in each
-partition and 85 um over two nets at the top. Left after release 1.2:
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - NAND2
-     - NOR2
-     - INV
-     - BUF
-     - MUX2
-     - A21O
-   * - partition
-     - 40
-     - 19
-     - 40
-     - 20
-     - 18
-     - 18
-   * - top
-     - 32
-     - 16
-     - 32
-     - 16
-     - 16
-     - 16
+The released layout uses no spare, since both of its change lists are empty.
