@@ -89,38 +89,16 @@ partitions. The kit's SRAM leaf cells also carry a box on layer 235/4, which
 the kit's table does not name. The target lists it as ``unnamed_235_4``,
 and any other unnamed layer stops it.
 
-The target belongs to release 1.2 and runs in the tree of its commit
-(``make release-1.2`` builds it). Release 2.0 is a new layout of every layer,
-and release 2.1 keeps it bit for bit (run r26), so its views and GDS are those
-of release 2.0. Release 2.2 is a new layout of both levels again, with a
-smaller block and new views (run r31).
-Release 1.2 against release 1.1 (run r16) alters these mask layers at both
-levels, and no other:
-
-.. list-table::
-   :header-rows: 1
-
-   * - layers
-     - GDS layer/datatype
-   * - Metal1, Metal2, Metal3, Metal4, Metal5
-     - 8/0, 10/0, 30/0, 50/0, 67/0
-   * - Via1, Via2, Via3, Via4
-     - 19/0, 29/0, 49/0, 66/0
-
-Every base layer (Activ, GatPoly, the implants and Cont among them), TopVia1,
-TopMetal1, TopVia2 and TopMetal2 are unchanged, as are the SRAMs and the
-library cells. The partition's abstract is unchanged too, so the die's own
-layout need not be rebuilt around the block. Metal1 changes only at the pins
-of the rewired cells.
+The released layout is new in every layer, so its whole mask set is new. The
+target is not in this tree. It stands in the tree of release 1.2's commit
+(34527f4), which ``make release-1.2`` builds.
 
 Placement and pins
 ------------------
 
-The block is a 3:2 landscape rectangle. Its size is the abstract's ``SIZE``
-(2495.04 x 1663.20 um in release 2.2 and in releases 1.0 to 1.2, 2511.84 x
-1674.54 um in releases 2.0 and 2.1). The abstract obstructs
-every layer from Metal1 to TopMetal2 over the whole block, so the die routes no
-signal across it.
+The block is a 3:2 landscape rectangle. Its size is the abstract's ``SIZE``,
+2495.04 x 1663.20 um (run r31). The abstract obstructs every layer from Metal1
+to TopMetal2 over the whole block, so the die routes no signal across it.
 
 .. list-table::
    :header-rows: 1
@@ -154,9 +132,9 @@ Power
 -----
 
 The supply pins are the TopMetal2 straps of ``VDD`` and ``VSS``, which run
-east to west over the core, 2.2 um wide at a 50.4 um pitch (32 of ``VDD`` and
-33 of ``VSS`` in release 2.0, 32 of each in releases 1.0 to 1.2). Each partition's TopMetal1 grid is joined from these
-straps inside the block.
+east to west over the core, 2.2 um wide at a 50.4 um pitch (32 of each, run
+r31). Each partition's TopMetal1 grid is joined from these straps inside the
+block.
 
 The static IR drop of each level is computed with its own straps as ideal
 sources, the TopMetal1 pins for a partition and the TopMetal2 pins for the top.
@@ -166,18 +144,15 @@ the die's grid feeds every TopMetal2 strap. TopMetal2 is the kit's top metal,
 so the straps are joined on TopMetal2 itself. Any drop along them or in the
 die's grid comes on top of the block's 3% and is the die's to budget. In the
 assembly, a partition's own drop and the top's drop at its pins together come
-to 0.338% of the supply on ``VDD`` and 0.314% on ``VSS`` at 8.000 ns in
-release 2.2 (run r31), 0.433% and 0.391% in release 2.0 (run r24),
-against 0.171% and 0.148% at release 1.1 (run r14). The top's share rose from
-0.108% (run r20) to 0.315% at the slow supply (run r24), since release 2.0 keeps only the
-end straps of TopMetal1 over the west strip to free its routing tracks.
+to 0.338% of the supply on ``VDD`` and 0.314% on ``VSS`` at 8.000 ns (run
+r31). Over the west strip the top keeps only the end straps of TopMetal1, to
+free its routing tracks.
 
 The block draws 52.059 mW on the sustained workload at 8.000 ns and the
-typical corner in release 2.2 (run r31), of which each partition draws
-11.250 mW, against 73.332 mW in release 2.1 (run r26). Release 2.2 gates the
-clock of most register groups, so the current falls when the fabric is idle
-and steps when traffic starts, which a dynamic analysis of the die's grid
-would have to take into account. No dynamic analysis was run here.
+typical corner (run r31), of which each partition draws 11.250 mW. Most
+register groups load behind clock gates, so the current falls when the fabric
+is idle and steps when traffic starts, which a dynamic analysis of the die's
+grid would have to take into account. No dynamic analysis was run here.
 
 Clock
 -----
@@ -196,21 +171,19 @@ insertion delay, than the die's registers that exchange data with the block.
      - earliest register (ns)
      - latest register (ns)
    * - slow
-     - 0.786
-     - 1.562
+     - 1.333
+     - 2.203
    * - typ
-     - 0.483
-     - 0.995
+     - 0.827
+     - 1.419
    * - fast
-     - 0.317
-     - 0.677
+     - 0.544
+     - 0.967
 
 These are the rising-edge figures of the ``barito_er`` timing views at zero
-input transition, from the read-back of the release 2.0 views built on the
-layout of run r24 (release 1.1: 1.638 to 1.878 ns at the slow corner, run r14). The earliest
-arrivals are the SRAM clock pins, which release 2.0 clocks about 0.6 ns ahead
-of the registers by design (specification, section *SRAM clock*). The
-registers themselves lie within the last 0.3 ns of each range.
+input transition, from the read-back of the hand-off views of run r31. The
+SRAM clock pins are clocked about 0.6 ns ahead of the registers by design
+(*Barito-ER specification*, section *SRAM clock*), which widens each range.
 
 Reset
 -----
