@@ -380,8 +380,8 @@ which ``make release-1.2`` builds.
      - medium
      - The test-access note names the 640 scan cells by register, and how to
        mask them.
-     - ``make timed-capture-registers`` (run r14 capture, 640 bits in 24
-       registers)
+     - ``make timed-capture-registers`` (run r14 capture, and the capture of
+       run r30 on run r31's netlists: 640 bits in 24 registers)
 
 Release 2.0 review
 ------------------
@@ -411,8 +411,8 @@ it.
        SIGNOFF PASS with no row.
      - ``make check-pending`` in CI, seen failing on each row of
        ``tests/cases/pending/bad.txt`` (a star row, a whole check, a row
-       without a figure, a star item, a release 1.2 name); the release
-       sign-off with nothing pending is still to come
+       without a figure, a star item, a release 1.2 name); SIGNOFF PASS at
+       both levels with an empty pending list (runs r24, r26 and r31)
    * - F2
      - The bench's clock defaults to 8.680 ns, so the workload gives the power
        run 92% of the 125 MHz toggle rate, and the timed runs never run at
