@@ -669,7 +669,8 @@ gate enable of the top has at least 1.8 ns of slack at synthesis, the least on
 ``address_phase`` from the AHB-Lite pins, and the counter, ``TIME_PRESET``
 and ``TIME_DIV`` enables have at least 5.1 ns. A gate's enable is timed
 against the gate's clock pin, which is earlier than its flops' by the tree
-below it, so placed timing must confirm these margins.
+below it. The routed top meets setup with +0.384 ns at the slow corner in
+``func`` (run r31), gate enables included.
 
 Registers that stay on the free-running clock:
 
