@@ -8,14 +8,14 @@ LEVELS := $(PARTITION) $(TOP)
 MODES := func bist shift
 
 # RELEASE
-# This tree is release 2.1, the 125 MHz grade: the RTL of rtl/ and the testbench of tb/, with the
-# layout of release 2.0. Release 1.2 is built from its own commit (RELEASE 1.2).
+# This tree is release 2.3, the 125 MHz grade: the RTL of rtl/ and the testbench of tb/, with the
+# layout of release 2.2. Releases 2.1 and 1.2 are built from their own commits (EARLIER RELEASES).
 .DEFAULT_GOAL := all
 
 include tools/flow.mk
 
 # RELEASE SOURCES
-# A copy of the RTL, model and testbench with the patches of eco/ applied in name order; release 2.1
+# A copy of the RTL, model and testbench with the patches of eco/ applied in name order; release 2.x
 # has none, so the copy equals the tree. The copy is made again when the content of a source or a
 # patch changes.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
