@@ -18,7 +18,8 @@ CHECK_SEED := 1
         check-memory-paths-negative
 
 check-own: check-scan check-xprop check-gate-bist check-memory-paths
-check-own-negative: check-scan-negative check-xprop-negative check-gate-bist-negative check-memory-paths-negative
+check-own-negative: check-scan-negative check-xprop-negative check-gate-bist-negative check-memory-paths-negative \
+                    check-sim-verdict-negative
 
 # SIMULATION
 SIMULATOR := poppy
@@ -36,16 +37,17 @@ need = for file in $(1); do [ -e $$file ] || { echo "$$file is missing: the layo
 # kit's cell models without timing.
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' +incdir+tests -nospecify $(CELL_MODELS) $(SRAM_MODELS) $(2) > $(1)
 
-# $(call simulate,LIST,BENCH,PLUSARGS,LOG,PASS) passes when the simulator exits 0 and the log holds
-# the bench's line of success.
-simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(CHECK_SEED) --threads $(CHECK_THREADS) $(3) > $(4) 2>&1 \
-           && grep -q '^$(5)' $(4) \
-           || { grep -i -E 'fail|error' $(4) | head -20; echo "$(2) failed, see $(4)"; exit 1; }
+# $(call simulate,LIST,BENCH,PLUSARGS,LOG,PASS) passes when the simulator exits 0, no line reports an
+# error and the log holds the bench's line of success. The scan bench prints its capture after that
+# line, so it need not be the last.
+simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(CHECK_SEED) --threads $(CHECK_THREADS) $(3) > $(4) 2>&1; \
+           $(SIM_VERDICT) -a -p '$(5)' $(4) $$? || { echo "$(2) failed, see $(4)"; exit 1; }
 
-# $(call expect_failure,LIST,BENCH,PLUSARGS,LOG,PATTERN) passes when the run fails and its log holds
-# the expected reason.
-expect_failure = if $(SIMULATOR) sim -f $(1) --top $(2) --seed $(CHECK_SEED) --threads $(CHECK_THREADS) $(3) > $(4) 2>&1; then \
-                   echo "$(2) $(3) passed, but must fail"; exit 1; fi; \
+# $(call expect_failure,LIST,BENCH,PLUSARGS,LOG,PATTERN) passes when the run fails on an error line of
+# the bench and its log holds the expected reason.
+expect_failure = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(CHECK_SEED) --threads $(CHECK_THREADS) $(3) > $(4) 2>&1; \
+                 verdict=$$($(SIM_VERDICT) -a $(4) $$?); \
+                 [ $$? -eq 1 ] || { echo "$(2) $(3) must fail on an error line of the bench: $${verdict:-passed}"; exit 1; }; \
                  grep -E -q '$(5)' $(4) || { tail -20 $(4); echo "$(2) $(3) failed for another reason"; exit 1; }; \
                  grep -E -m 3 '$(5)' $(4)
 

@@ -20,32 +20,32 @@ printf '%s\n' +incdir+$(SOURCES)/tb $(KIT_CELLS) $(addprefix $(SOURCES)/,$(patsu
   $(SOURCES)/tb/barito_queue_check.sv > $(1)/poppy.f
 endef
 
-# $(call mutant_runs,DIR) writes the first run that fails, with its first error, or SURVIVED. The
-# simulator compiles in the same command, so a run that fails without an error of the bench (a
-# compile error or a time-out) gives NO VERDICT, which fails the check.
+# $(call mutant_runs,DIR) writes SURVIVED, or the first run that fails with the first error line of the
+# bench or of a bound check. The simulator compiles in the same command, so a run that fails without
+# such a line (a compile error, a time-out, a missing BENCH PASS) gives NO VERDICT, which fails the check.
 define mutant_runs
 verdict=SURVIVED; \
 for run in $(MUTANT_RUNS); do \
   case $$run in bist_fault) args="$(RUN_ARGS_bist_fault)";; *) args="";; esac; \
   timeout $(MUTANT_TIMEOUT) poppy sim -f $(1)/poppy.f --top $(BENCH_TOP) --seed $(SIM_SEED) \
     +test=$$run $$args +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(1)/logs/$$run.log 2>&1; \
-  if ! grep -v '^- ' $(1)/logs/$$run.log | tail -1 | grep -qx 'BENCH PASS'; then \
-    error=$$(grep -m 1 -E 'ERROR|Error|FAIL' $(1)/logs/$$run.log | cut -c 1-110); \
-    if [ -n "$$error" ]; then verdict="killed by $$run: $$error"; \
-    else verdict="NO VERDICT in $$run: $$(grep -v '^- ' $(1)/logs/$$run.log | head -1 | cut -c 1-100)"; fi; \
-    break; \
-  fi; \
+  result=$$($(SIM_VERDICT) $(1)/logs/$$run.log $$?); \
+  case $$? in \
+    0) ;; \
+    1) verdict="killed by $$run: $$(cut -c 1-110 <<< "$$result")"; break;; \
+    *) verdict="NO VERDICT in $$run: $$(cut -c 1-100 <<< "$$result")"; break;; \
+  esac; \
 done; \
 echo "$$verdict" > $(1)/verdict.new
 endef
 
-$(MUTANT_DIR)/unmutated/verdict: $(SOURCES)/stamp
+$(MUTANT_DIR)/unmutated/verdict: $(SOURCES)/stamp $(SIM_VERDICT)
 	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp $(SOURCES)/rtl/*.v $(@D)/rtl/
 	$(call mutant_bench,$(@D))
 	@$(call mutant_runs,$(@D))
 	@mv $(@D)/verdict.new $@
 
-$(MUTANT_DIR)/%/verdict: tests/cases/eco_mutants/%.sed $(SOURCES)/stamp
+$(MUTANT_DIR)/%/verdict: tests/cases/eco_mutants/%.sed $(SOURCES)/stamp $(SIM_VERDICT)
 	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp $(SOURCES)/rtl/*.v $(@D)/rtl/
 	@file=$$(sed -n '1s/^# //p' $<); [ -f $(SOURCES)/$$file ] || { echo "$*: no file $$file"; exit 1; }; \
 	  sed -f $< $(SOURCES)/$$file > $(@D)/$$file.mutated && mv $(@D)/$$file.mutated $(@D)/rtl/$$(basename $$file); \
@@ -62,7 +62,7 @@ BENCH_MUTANT_NAMES := $(basename $(notdir $(wildcard tests/cases/bench_mutants/*
 BENCH_MUTANT_SURVIVORS := tests/cases/bench_mutants/survivors.txt
 BENCH_MUTANT_DIR := $(BUILD)/bench_mutants
 
-$(BENCH_MUTANT_DIR)/%/verdict: tests/cases/bench_mutants/%.sed $(SOURCES)/stamp
+$(BENCH_MUTANT_DIR)/%/verdict: tests/cases/bench_mutants/%.sed $(SOURCES)/stamp $(SIM_VERDICT)
 	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp $(SOURCES)/rtl/*.v $(@D)/rtl/
 	@file=$$(sed -n '1s/^# //p' $<); [ -f $(SOURCES)/$$file ] || { echo "$*: no file $$file"; exit 1; }; \
 	  sed -f $< $(SOURCES)/$$file > $(@D)/mutated.v && mv $(@D)/mutated.v $(@D)/rtl/$$(basename $$file); \
@@ -106,7 +106,7 @@ GATE_MUTANT_NAMES := $(basename $(notdir $(wildcard tests/cases/gate_mutants/*.s
 GATE_MUTANT_SURVIVORS := tests/cases/gate_mutants/survivors.txt
 GATE_MUTANT_DIR := $(BUILD)/gate_mutants
 
-$(GATE_MUTANT_DIR)/%/verdict: tests/cases/gate_mutants/%.sed $(SOURCES)/stamp
+$(GATE_MUTANT_DIR)/%/verdict: tests/cases/gate_mutants/%.sed $(SOURCES)/stamp $(SIM_VERDICT)
 	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp $(SOURCES)/rtl/*.v $(@D)/rtl/
 	@file=$$(sed -n '1s/^# //p' $<); [ -f $(SOURCES)/$$file ] || { echo "$*: no file $$file"; exit 1; }; \
 	  sed -f $< $(SOURCES)/$$file > $(@D)/mutated.v && mv $(@D)/mutated.v $(@D)/rtl/$$(basename $$file); \

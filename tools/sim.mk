@@ -42,12 +42,13 @@ sim-build: $(VERILATOR_BIN)
 $(SIM_DIR) $(SIM_DIR)/logs:
 	mkdir -p $@
 
-# A run passes when its last line is BENCH PASS. The simulators' own closing
-# lines start with a dash and are skipped.
+# A run fails on a non-zero exit, on any error line of the bench, of a bound check or of the simulator,
+# and when its last line is not BENCH PASS. Poppy carries on past an $error and Verilator stops at it.
+SIM_VERDICT := tools/sim_verdict.sh
+
 sim-%: sim-build | $(SIM_DIR)/logs
 	$(VERILATOR_BIN) +test=$* $(RUN_ARGS_$*) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/logs/$*.log 2>&1; \
-	  grep -v '^- ' $(SIM_DIR)/logs/$*.log | tail -1 | grep -qx 'BENCH PASS' \
-	  || (grep -E 'ERROR|Error|FAIL' $(SIM_DIR)/logs/$*.log | head -20; false)
+	  $(SIM_VERDICT) $(SIM_DIR)/logs/$*.log $$? || { echo "sim-$*: see $(SIM_DIR)/logs/$*.log"; false; }
 
 sim: $(addprefix sim-,$(BENCH_RUNS))
 	@echo "sim: $(words $(BENCH_RUNS)) runs passed on $(SIM_ROOT): $(BENCH_RUNS)"
@@ -60,9 +61,29 @@ $(SIM_DIR)/poppy.f: $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_MODE
 poppy-%: $(SIM_DIR)/poppy.f | $(SIM_DIR)/logs
 	poppy sim -f $(SIM_DIR)/poppy.f --top $(BENCH_TOP) --seed $(SIM_SEED) \
 	  +test=$* $(RUN_ARGS_$*) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/logs/poppy-$*.log 2>&1; \
-	  grep -v '^- ' $(SIM_DIR)/logs/poppy-$*.log | tail -1 | grep -qx 'BENCH PASS' \
-	  || (grep -E 'ERROR|Error|FAIL' $(SIM_DIR)/logs/poppy-$*.log | head -20; false)
+	  $(SIM_VERDICT) $(SIM_DIR)/logs/poppy-$*.log $$? || { echo "poppy-$*: see $(SIM_DIR)/logs/poppy-$*.log"; false; }
 
-.PHONY: sim sim-build
+# VERDICT ON A BOUND CHECK
+# No one-line mutant of the queue was found that breaks the queue-order check while the testbench
+# passes, so the bad input is a log. The error line of the check, taken from a mutant's run in each
+# simulator, is put ahead of a passing run of the unmutated RTL, and the verdict must name it even
+# though the log still ends on BENCH PASS and the exit status is 0.
+VERDICT_EXCERPTS := $(wildcard tools/excerpts/queue_order_*.txt)
+VERDICT_NEGATIVE := $(SIM_DIR)/verdict_negative
+
+check-sim-verdict-negative: poppy-random
+	@[ -n "$(VERDICT_EXCERPTS)" ] || { echo "no excerpt of the queue-order check"; exit 1; }
+	@mkdir -p $(VERDICT_NEGATIVE)
+	@for excerpt in $(VERDICT_EXCERPTS); do \
+	  log=$(VERDICT_NEGATIVE)/$$(basename $$excerpt .txt).log; \
+	  cat $$excerpt $(SIM_DIR)/logs/poppy-random.log > $$log; \
+	  [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] || { echo "$$log does not end on BENCH PASS"; exit 1; }; \
+	  verdict=$$($(SIM_VERDICT) $$log 0); status=$$?; \
+	  if [ $$status -ne 1 ] || [ "$$verdict" != "$$(head -1 $$excerpt)" ]; then \
+	    echo "$$log: verdict \"$$verdict\" with status $$status, not the queue-order error"; exit 1; fi; \
+	  echo "$$(basename $$excerpt .txt): fails on $$verdict"; \
+	done
+
+.PHONY: sim sim-build check-sim-verdict-negative
 
 -include tools/eco_mutants.mk

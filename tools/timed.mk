@@ -51,9 +51,11 @@ timed_run = start=$$(date +%s); \
             echo "status $$? seconds $$(( $$(date +%s) - start ))" >> $(7)
 
 # $(call timed_verdict,NAME,CORNER,LOG,PASS,CYCLES) appends the run's line to the summary. A run passes
-# when the simulator exits 0, the bench prints its line of success, all five SDF files report every
-# cell matched, every path and check applied and no wire unresolved, and no check is violated.
-timed_verdict = awk -v name=$(1) -v corner=$(2) -v pass='$(4)' -v cycles='$(5)' -v tchk=$(3:.log=.tchk) ' \
+# when the simulator exits 0, the bench prints its line of success, no line reports an error, all five
+# SDF files report every cell matched, every path and check applied and no wire unresolved, and no
+# check is violated.
+timed_verdict = error=$$($(SIM_VERDICT) -a -p '$(4)' $(3) "$$(sed -n 's/^status \([0-9]*\) .*/\1/p' $(3))"); \
+    awk -v name=$(1) -v corner=$(2) -v pass='$(4)' -v cycles='$(5)' -v tchk=$(3:.log=.tchk) -v error="$$error" ' \
     /^\[sdf\]/ { files++; \
       if (match($$0, /cells [0-9]+\/[0-9]+ matched \(0 not found, 0 CELLTYPE mismatch\)/)) { split(substr($$0, RSTART + 6), c, /[\/ ]/); cells += c[1]; if (c[1] != c[2]) bad = bad " cells" } else bad = bad " cells"; \
       if (match($$0, /IOPATH [0-9]+ \([0-9]+ applied\)/)) { split(substr($$0, RSTART), p, /[ (]+/); paths += p[3]; if (p[2] != p[3]) bad = bad " paths" } else bad = bad " paths"; \
@@ -68,7 +70,7 @@ timed_verdict = awk -v name=$(1) -v corner=$(2) -v pass='$(4)' -v cycles='$(5)' 
     END { if (files != 5) bad = bad " sdf_files=" files + 0; \
       while ((getline row < tchk) > 0) rows++; if (rows == 0) bad = bad " no_violation_list"; else if (rows > 1) bad = bad " listed_violations"; \
       if (violations == "") bad = bad " no_tchk_report"; else if (violations != 0) bad = bad " violations"; \
-      if (status != 0) bad = bad " exit=" status; if (!passed) bad = bad " bench"; \
+      if (status != 0) bad = bad " exit=" status; if (!passed) bad = bad " bench"; if (error != "") bad = bad " errors"; \
       printf "%-12s %-4s %-6s cycles %-6s cells %d paths %d wires %d checks %d violations %s seconds %s%s%s\n", \
         name, corner, bad == "" ? "passed" : "FAILED", seen == "" ? "-" : seen, cells, paths, wires, checks, \
         violations == "" ? "-" : violations, seconds, infeasible ? " (some negative check windows infeasible)" : "", \
