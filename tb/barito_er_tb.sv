@@ -1313,6 +1313,7 @@ module barito_er_tb;
 
   `include "barito_er_tests.svh"
   `include "barito_er_cases.svh"
+  `include "barito_er_port_cases.svh"
 
   // RUN SELECTION
 
@@ -1371,21 +1372,30 @@ module barito_er_tb;
         case_bist_refusal();
       end
       "bist_fault": run_bist_fault();
-      "bist_traffic": run_bist_traffic();
+      "bist_traffic": begin
+        run_bist_traffic();
+        case_bist_drain();
+        case_bist_event();
+      end
       "random": run_random();
       "reset": run_reset();
       "expiry": begin
         run_expiry();
         run_queue_case("deep");
         run_queue_case("entry_25");
+        case_late_run();
       end
       "starve": run_starve();
       "timesync": run_timesync();
       "table": begin
         run_table();
         case_registers();
+        case_preset_kept();
       end
-      "counters": run_counters();
+      "counters": begin
+        run_counters();
+        case_read_data();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
