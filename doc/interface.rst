@@ -416,6 +416,11 @@ Where requests meet
    * - first cycle after reset release
      - ``inN_ready`` low (ports disabled), links idle, AHB address phases taken,
        every partition already out of reset
+   * - ``rst_n`` pulsed low in ``test_mode`` with no rising edge of ``clk``
+       inside the pulse
+     - every register is cleared as by a longer reset, a table read answer
+       and a spine credit in flight included. The next link register access
+       ends six cycles after its address phase
    * - held link event that goes late
      - withdrawn as described under *Link ports* and counted in ``LATE_DROPS``
 

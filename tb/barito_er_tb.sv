@@ -1313,6 +1313,7 @@ module barito_er_tb;
 
   `include "barito_er_tests.svh"
   `include "barito_er_cases.svh"
+  `include "barito_er_survivor_cases.svh"
 
   // RUN SELECTION
 
@@ -1373,7 +1374,10 @@ module barito_er_tb;
       "bist_fault": run_bist_fault();
       "bist_traffic": run_bist_traffic();
       "random": run_random();
-      "reset": run_reset();
+      "reset": begin
+        run_reset();
+        case_reset_pulse();
+      end
       "expiry": begin
         run_expiry();
         run_queue_case("deep");
