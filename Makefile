@@ -392,6 +392,34 @@ check-ring-queue:
 
 .PHONY: check-ring-queue
 
+# SURVIVOR PROOFS
+# Survivors of the sign-off's mutant draws that no port shows, each proved on its unit with the
+# survivor's change. Each proof must also fail on a change that does show: bit 11 of the older
+# event's lateness test forced low, and a partition synchronizer that never holds its reset.
+SURVIVOR_PROOF_DIR := $(BUILD)/survivor_proofs
+OLDER_LATE_CHANGE := tests/cases/bench_mutants/input_older_late_bit5_low.sed
+OLDER_LATE_BAD := tests/cases/survivor_proofs/input_older_late_bit11_low.sed
+RESET_RELEASE_CHANGE := tests/cases/survivor_proofs/reset_sync_first_stage_high.sed
+RESET_RELEASE_BAD := tests/cases/survivor_proofs/reset_sync_second_stage_high.sed
+check-survivor-proofs:
+	@mkdir -p $(SURVIVOR_PROOF_DIR)
+	scripts/older_late_proof.sh $(OLDER_LATE_CHANGE) $(SURVIVOR_PROOF_DIR)/older_late
+	@if scripts/older_late_proof.sh $(OLDER_LATE_BAD) $(SURVIVOR_PROOF_DIR)/older_late_bad \
+	    > $(SURVIVOR_PROOF_DIR)/older_late_bad.txt; then \
+	  echo "the older late proof passed on $(OLDER_LATE_BAD)"; exit 1; fi
+	@grep -q 'NOT PROVED, Of those cells' $(SURVIVOR_PROOF_DIR)/older_late_bad.txt \
+	    || { cat $(SURVIVOR_PROOF_DIR)/older_late_bad.txt; echo "the bad change did not leave an unproven cell"; exit 1; }
+	@echo "check-survivor-proofs: $$(cat $(SURVIVOR_PROOF_DIR)/older_late_bad.txt)"
+	scripts/reset_release_proof.sh $(RESET_RELEASE_CHANGE) $(SURVIVOR_PROOF_DIR)/reset_release
+	@if scripts/reset_release_proof.sh $(RESET_RELEASE_BAD) $(SURVIVOR_PROOF_DIR)/reset_release_bad \
+	    > $(SURVIVOR_PROOF_DIR)/reset_release_bad.txt; then \
+	  echo "the reset release proof passed on $(RESET_RELEASE_BAD)"; exit 1; fi
+	@grep -q 'NOT PROVED.*failed assertion' $(SURVIVOR_PROOF_DIR)/reset_release_bad.txt \
+	    || { cat $(SURVIVOR_PROOF_DIR)/reset_release_bad.txt; echo "the bad change did not fail an assertion"; exit 1; }
+	@echo "check-survivor-proofs: $$(cat $(SURVIVOR_PROOF_DIR)/reset_release_bad.txt)"
+
+.PHONY: check-survivor-proofs
+
 
 # PENDING LISTS
 # Every pending row names one failing item of a configuration of this release with its figure, or one
