@@ -1314,6 +1314,7 @@ module barito_er_tb;
   `include "barito_er_tests.svh"
   `include "barito_er_cases.svh"
   `include "barito_er_port_cases.svh"
+  `include "barito_er_survivor_cases.svh"
 
   // RUN SELECTION
 
@@ -1378,7 +1379,10 @@ module barito_er_tb;
         case_bist_event();
       end
       "random": run_random();
-      "reset": run_reset();
+      "reset": begin
+        run_reset();
+        case_reset_pulse();
+      end
       "expiry": begin
         run_expiry();
         run_queue_case("deep");
