@@ -1313,6 +1313,7 @@ module barito_er_tb;
 
   `include "barito_er_tests.svh"
   `include "barito_er_cases.svh"
+  `include "barito_er_order_cases.svh"
 
   // RUN SELECTION
 
@@ -1365,6 +1366,7 @@ module barito_er_tb;
         run_latency();
         run_queue_case("take_keys");
         run_queue_case("held");
+        run_order_cases();
       end
       "bist": begin
         run_bist();
