@@ -170,10 +170,26 @@ in that link's ``LATE_DROPS``. No event is ever transferred in a cycle in which
 it is late. Latency from the input transfer cycle to the link transfer cycle is
 10 cycles without contention.
 
-Within one link, events leave in order of increasing distance to their deadline.
-Events with equal deadlines leave in the order in which they were inserted in
-the queue. Events from different input ports reach the queue through the
-arbiter, so their order between ports is decided there.
+Within one link, events leave in order of increasing distance to their
+deadline, whichever input port took them. Distances are counted modulo 4096, so
+the order holds across the wrap of wafer time (a deadline of 0x001 leaves after
+one of 0xFFE). Events with equal deadlines leave in the order in which they were
+inserted in the queue, which is the order in which the link's arbiter granted
+them.
+
+The arbiter grants at most one event per cycle, and the highest class waiting
+goes first. Within one class it serves the input ports in ascending order, with
+port 0 after port 3, starting from the first port after the one that it granted
+last, whatever the class of that grant. Every event that reaches the link is
+granted once, also one that is then dropped as late, and a port with several
+events waiting gets one grant in each turn. Events that the input ports take for
+one link in the same cycle wait at the arbiter together, unless a table access
+delays one of their lookups or a spine stream is full.
+
+After a reset the arbiter has granted nothing, and the first grant is free.
+When events of one class from several ports wait together for that grant, any
+of these ports may be granted first. Every later grant follows from the rules
+above.
 
 AHB-Lite slave
 --------------
@@ -386,9 +402,11 @@ Where requests meet
      - the event waits at its input port until every named stream can take it,
        then all copies leave together
    * - equal deadlines at one queue
-     - insertion order
+     - insertion order, which for events of different input ports is the
+       arbiter's grant order
    * - two input ports with events for one link in one cycle
-     - the higher class first, round-robin within a class
+     - the higher class first, then the ports of one class in ascending order
+       from the port after the last grant, as described under *Link ports*
    * - BIST start during traffic and AHB accesses
      - ports disabled at once, accepted events are delivered or dropped as late
        as usual, table accesses and ``PORT_ENABLE`` writes get ERROR until the
