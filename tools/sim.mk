@@ -27,7 +27,7 @@ VERILATOR_BIN = $(SIM_DIR)/verilator/V$(BENCH_TOP)
 
 # VERILATOR
 
-$(VERILATOR_BIN): $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_MODELS) $(SIM_ROOT)/tb/barito_er_tests.svh $(SIM_ROOT)/tb/barito_er_port_cases.svh | $(SIM_DIR)
+$(VERILATOR_BIN): $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_MODELS) $(addprefix $(SIM_ROOT)/,$(wildcard tb/*.svh)) | $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -I$(BENCH_INCLUDE) -j $(SIM_THREADS) \
 	  --Mdir $(SIM_DIR)/verilator -o V$(BENCH_TOP) \
