@@ -10,7 +10,7 @@ CONFIG_$(TOP) := signoff/$(TOP)_lp.toml
 SIGNOFF_RUN_$(PARTITION) := $(BUILD)/signoff/$(basename $(notdir $(CONFIG_$(PARTITION))))
 SIGNOFF_RUN_$(TOP) := $(BUILD)/signoff/$(basename $(notdir $(CONFIG_$(TOP))))
 
-CI_STEPS := pending verdict function-$(PARTITION) function-$(TOP) flow targets early-$(PARTITION) early-$(TOP)
+CI_STEPS := pending verdict proofs function-$(PARTITION) function-$(TOP) flow targets early-$(PARTITION) early-$(TOP)
 
 $(foreach level,$(LEVELS),ci-function-$(level)): ci-function-%: $(SOURCES)/stamp
 	$(SIGNOFF) run $(CONFIG_$*) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_$*
@@ -18,6 +18,7 @@ ci-flow-step: ci-flow
 ci-targets: check-targets
 ci-pending: check-pending check-power-table
 ci-verdict: check-sim-verdict-negative
+ci-proofs: check-survivor-proofs
 ci-early-$(PARTITION): $(BUILD)/$(PARTITION)/5_scan.def
 	$(SIGNOFF) run $(CONFIG_$(PARTITION)) --early $<
 ci-early-$(TOP): $(BUILD)/$(TOP)/1_synth.v $(PARTITION_VIEWS)
