@@ -17,7 +17,7 @@ define mutant_bench
 rm -rf $(1)/logs && mkdir -p $(1)/logs
 printf '%s\n' +incdir+$(SOURCES)/tb $(KIT_CELLS) $(addprefix $(SOURCES)/,$(patsubst $(SIM_ROOT)/%,%,$(BENCH_MODELS))) \
   $(1)/rtl/*.v $(SOURCES)/model/barito_model.sv $(SOURCES)/tb/ahb_bench_slave.sv $(SOURCES)/tb/barito_er_tb.sv \
-  $(SOURCES)/tb/barito_queue_check.sv > $(1)/poppy.f
+  $(SOURCES)/tb/barito_queue_check.sv $(SOURCES)/tb/barito_stream_idle_check.sv > $(1)/poppy.f
 endef
 
 # $(call mutant_runs,DIR) writes SURVIVED, or the first run that fails with the first error line of the

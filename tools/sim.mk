@@ -9,9 +9,9 @@ SIM_ROOT ?= $(SOURCES)
 BENCH_TOP = barito_er_tb
 BENCH_INCLUDE = $(SIM_ROOT)/tb
 BENCH_SOURCES = $(SIM_ROOT)/model/barito_model.sv $(SIM_ROOT)/tb/ahb_bench_slave.sv $(SIM_ROOT)/tb/barito_er_tb.sv
-# Assertions on the queue's own state, bound into the RTL. The sign-off bench may not look inside the
+# Assertions on the design's own state, bound into the RTL. The sign-off bench may not look inside the
 # design, so they are not among its files and run only here.
-BENCH_CHECKS = $(SIM_ROOT)/tb/barito_queue_check.sv
+BENCH_CHECKS = $(SIM_ROOT)/tb/barito_queue_check.sv $(SIM_ROOT)/tb/barito_stream_idle_check.sv
 BENCH_MODELS = $(SIM_ROOT)/tb/models/barito_sram_model.v \
                $(SIM_ROOT)/tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
                $(SIM_ROOT)/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v
