@@ -178,9 +178,10 @@ Not checked, with the reason:
   above 10,000 cells; they ran in the ordinary runs at both levels.
 - The clock tree was read after the gates (run r30) but not rebuilt for power,
   since both goals hold with margin.
-- The survivors' reasons (partition 8; top 1, 14, 28 and control 96, 103;
+- The survivors' reasons (partition 8; top 14, 28 and control 96, 103;
   the gate mutants' listed survivors) rest on reading the RTL, without a
-  proof of our own.
+  proof of our own. Top survivor 1 has a proof of its invariant from one
+  reset in func mode, and a bound check of it in every testbench run.
 
 Weaknesses found:
 
