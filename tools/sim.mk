@@ -26,10 +26,11 @@ RUN_ARGS_random = +seed=$(SIM_SEED)
 VERILATOR_BIN = $(SIM_DIR)/verilator/V$(BENCH_TOP)
 
 # VERILATOR
-
+# The testbench's run selection compiles to one C++ function of about 60 MB, which took 37 minutes at
+# the default optimization and takes 3 at -O0; the twelve runs then take about 50 s instead of 7.
 $(VERILATOR_BIN): $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_MODELS) $(addprefix $(SIM_ROOT)/,$(wildcard tb/*.svh)) | $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module $(BENCH_TOP) -I$(BENCH_INCLUDE) -j $(SIM_THREADS) \
+	  --top-module $(BENCH_TOP) -I$(BENCH_INCLUDE) -j $(SIM_THREADS) --MAKEFLAGS OPT_FAST=-O0 \
 	  --Mdir $(SIM_DIR)/verilator -o V$(BENCH_TOP) \
 	  $(KIT_CELLS) $(BENCH_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) $(BENCH_CHECKS) > $(SIM_DIR)/verilator.log 2>&1 \
 	  || (tail -40 $(SIM_DIR)/verilator.log; false)
