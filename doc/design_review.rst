@@ -486,7 +486,11 @@ came from it. Each row names the run or check that covers it.
        the partition on the testbench's mutant figure (run r24).
      - the one bench (run r25) and ``signoff run --release`` of each level on
        the release layout (run r26): SIGNOFF PASS at both, with 29 of 30 and
-       19 of 20 at the partition and 27 of 30 and 19 of 20 at the top
+       19 of 20 at the partition and 27 of 30 and 19 of 20 at the top. At
+       release 2.3 the cases of release 2.2's second bench moved into the
+       testbench, and ``signoff run --release`` gave SIGNOFF PASS at both
+       levels with 29 of 30 and 20 of 20 at the partition and 27 of 30 and 20
+       of 20 at the top (run r32)
    * - F7
      - Removing ``link_next`` gives back about 0.5 ns on the ``time_sync``
        path into ``next`` as well as 0.15 ns into the partitions.
@@ -519,9 +523,14 @@ came from it. Each row names the run or check that covers it.
        never drives) and the top's 1, 12, 14 and control 98. The queue cases
        went into the design's own bench.
      - the reasons in ``tests/cases/bench_mutants/survivors.txt``, ``make
-       check-bench-mutants`` (a sed mutant of each but the synchronizers' held to
-       its verdict), and
-       the sign-off's mutant report (run r26)
+       check-bench-mutants`` (a sed mutant of each held to its verdict), and
+       the sign-off's mutant report (runs r26 and r32). Since release 2.3 the
+       synchronizer released one cycle early (partition 8, top 14), the
+       launch stream's idle with one credit left (top 1) and bit 5 of the
+       input unit's lateness difference (top 28) rest on proofs of our own
+       (``make check-survivor-proofs``, each seen failing on a change that
+       shows), the first in func mode from one reset, and survivor 1 also on
+       a bound check over every testbench run
 
 Release 2.2: power recovery
 ---------------------------
@@ -571,7 +580,8 @@ check that covers it.
        ``preset_kept`` (TIME_PRESET reloaded by other writes),
        ``bist_drain`` (the BIST drain with a translation read), ``late_run``
        (entry 7 of the head mux, sign-off survivor 29) and ``bist_event``
-       (link 0's idle, survivor 13)
+       (link 0's idle, survivor 13), which the release bars count since
+       release 2.3 (run r32)
    * - P3
      - Four partitions at 12.0 mW leave 58.0 - 48.0 = 10.0 mW for the top, a
        3.5 mW cut from 13.5 mW, where the top's levers gave 3 mW.

@@ -4,7 +4,7 @@ Barito-ER test access
 Barito-ER is tested through ten scan chains, which hold every flip-flop of the
 fabric, and a memory BIST that runs March C- on all twelve SRAMs at the
 functional clock. The figures below come from the routed netlists of release
-2.2 (runs r30 and r31), whose layout release 2.3 keeps.
+2.2 (runs r30 to r32), whose layout release 2.3 keeps.
 
 Test pins
 ---------
@@ -76,7 +76,7 @@ index.
 
 The scan shift check found all 1,757 flip-flops of the top and all 2,306 of
 each partition on a chain, and a pattern shifted through every chain arrived
-intact (runs r30 and r31). A pattern therefore takes 1,153 shift cycles
+intact (runs r30 to r32). A pattern therefore takes 1,153 shift cycles
 (46.1 us at 25 MHz), and the top chains are padded with 274 and 275 leading
 bits. The SRAMs are on no chain, and the BIST covers them.
 
@@ -129,7 +129,7 @@ Unknown captured bits
 ~~~~~~~~~~~~~~~~~~~~~
 
 The timed captures at both corners equal the untimed one, with 640 unknown
-bits in each (run r30, repeated in run r31). ``make timed-capture-registers``
+bits in each (run r30, repeated in runs r31 and r32). ``make timed-capture-registers``
 placed each unknown bit on its flip-flop. It was run after run r31 on that
 run's netlists, and its untimed capture equals run r30's bit for bit. The
 unknown bits are exactly those of the 24 registers loaded from SRAM read data
@@ -219,12 +219,12 @@ must reload the tables and then enable the ports.
    * - BIST run on the assembled routed netlists
      - result
    * - from ``bist_start``, without delays
-     - ``bist_done`` after 10,259 cycles, no failing SRAM (runs r30 and r31)
+     - ``bist_done`` after 10,259 cycles, no failing SRAM (runs r30 to r32)
    * - from a ``BIST_CTRL`` write, without delays
-     - ``bist_done`` after 10,258 cycles, no failing SRAM (runs r30 and r31)
+     - ``bist_done`` after 10,258 cycles, no failing SRAM (runs r30 to r32)
    * - from ``bist_start``, slow and fast corner delays
-     - 10,259 cycles, no failing SRAM, no timing-check violation (runs r30 and
-       r31)
+     - 10,259 cycles, no failing SRAM, no timing-check violation (runs r30 to
+       r32)
    * - as above, with a stuck bit planted in ``u_link1.u_xlat1``
      - ``bist_fail`` high and ``BIST_STATUS`` ``0x00800006``, bit 23 alone
        of the SRAM bits (``make check-timed-negative`` on run r31's netlists,

@@ -362,3 +362,13 @@ and holds the figures that later runs are compared with.
      - none and none
      - 0
      - 281,321, 182,149 (sign-off)
+   * - `r32 <r32_release.rst>`_
+     - 843aaf9
+     - both
+     - release 2.3, ``make signoff`` from a fresh clone: SIGNOFF PASS at both levels with every own check passing and the GDS of run r31; ``signoff run --release`` SIGNOFF PASS at both levels with one testbench (mutants 29/30 and 20/20, 27/30 and 20/20); hand-off read back with no miss; releases 2.1 and 1.2 rebuilt to their sums
+     - +0.549, +0.384 (sign-off)
+     - 0
+     - +0.122, +0.127
+     - none and none
+     - 0
+     - 281,321, 182,149 (sign-off)
