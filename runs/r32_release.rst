@@ -101,7 +101,9 @@ controller, the only reader of that idle.
 The testbench build of ``make sim`` took 37 minutes, compiling one function of
 about 60 MB at the default optimization, and takes 3 minutes at -O0 (commit
 843aaf9). A CI run from a fresh clone of commit 8a43d3f with an empty HOME
-passed all 9 steps in 13 min 4 s, with other runs on the machine.
+passed all 9 steps in 13 min 4 s, with other runs on the machine, and one
+from a fresh clone of commit da89bf7, the release's records and documents
+added, passed all 9 in 9 min 46 s.
 
 Not run: the kit's extra DRC rules under ``--release``, which the sign-off
 leaves out above 10,000 cells (they ran in the ordinary runs). Scan capture at

@@ -283,9 +283,10 @@ routed partition). Its last line counts the steps that passed and failed.
 
 `make signoff` compares the sign-off figures with `runs/signoff.csv`. After a
 change that moves them, `make signoff SIGNOFF_FLAGS=--record` writes them
-again, and the file is committed with the run's record. CI took 9 minutes
-(559 s, with an empty HOME) from a fresh clone at commit 51fe877, on the
-machine of run r31, with the configurations of release 2.2.
+again, and the file is committed with the run's record. CI took 10 minutes
+(586 s, with an empty HOME, 9 steps passed) from a fresh clone at commit
+da89bf7, on the machine of run r32, with the configurations of release 2.2
+and the one testbench.
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes.
