@@ -1,4 +1,4 @@
-// Two-stage reset release synchronizer with a scan bypass.
+// Two-stage reset synchronizer, taken at clock edges both ways, with a scan bypass.
 module barito_reset_sync (
   input  clk,
   input  rst_n_in,
@@ -6,17 +6,14 @@ module barito_reset_sync (
   output rst_n_out
 );
 
+  // Both edges of rst_n_in are sampled, so the reset behind this synchronizer falls just after a
+  // clock edge as it rises, and no SRAM input moves between edges when the reset is asserted.
   reg first_stage;
   reg second_stage;
 
-  always @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+  always @(posedge clk) begin
+    first_stage <= rst_n_in;
+    second_stage <= first_stage;
   end
 
   // Scan controls the reset pin directly while test_mode is high.
