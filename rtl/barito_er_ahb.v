@@ -401,7 +401,8 @@ module barito_er_ahb (
   // RESPONSE
 
   // The outputs reset to the first ERROR cycle, so a data phase pending across reset ends with
-  // ERROR. An address phase taken in that cycle cannot have such a data phase, and is served.
+  // ERROR. With ahb_hready high in that cycle no data phase is pending, so the response goes straight
+  // to OKAY, and an address phase taken then is served.
   reg        ready_out;
   reg        resp_out;
   reg [31:0] rdata_out;
@@ -417,7 +418,7 @@ module barito_er_ahb (
       resp_out <= 1'b0;
     end else if (resp_out) begin
       ready_out <= 1'b1;
-      resp_out <= ~ready_out;
+      resp_out <= ~ready_out & ~ahb_hready;
     end else if (failed) begin
       resp_out <= 1'b1;
     end else if (finish) begin
