@@ -188,18 +188,22 @@ SRAM clock pins are clocked about 0.6 ns ahead of the registers by design
 Reset
 -----
 
-``rst_n`` is active low and may be asserted at any time. Every register then
-clears at once, without a clock, and the SRAM contents are kept. The release
-goes through a two-stage synchronizer at the top and a second two-stage
-synchronizer in each partition and for the top's own registers, so every
-register leaves reset on the same edge, the fourth rising edge of ``clk`` after
-``rst_n`` rises (one edge later when ``rst_n`` rises close to an edge). The die
-needs no synchronizer of its own and gives ``rst_n`` no timing in func and
-bist. In ``test_mode`` the synchronizers are bypassed and ``rst_n`` is timed
-like the other test pins.
+``rst_n`` is active low and may be asserted and released at any time. It is
+sampled at every rising edge of ``clk`` by a two-stage synchronizer at the top,
+followed by a second two-stage synchronizer in each partition and for the
+top's own registers. Every register therefore enters reset on the same edge,
+the fourth rising edge of ``clk`` at which ``rst_n`` is low, and leaves it on
+the fourth at which it is high (one edge later when ``rst_n`` changes close to
+an edge). The SRAM contents are kept. The clock must run while ``rst_n`` is
+low, and a pulse that holds no rising edge of ``clk`` may be missed. A pulse
+is either taken whole or not at all, so the fabric never stays half reset. The
+die needs no synchronizer of its own and gives ``rst_n`` no timing in func and
+bist. In ``test_mode`` the synchronizers are bypassed, ``rst_n`` reaches every
+reset pin at once and is timed like the other test pins.
 
-While in reset ``inN_ready`` and ``linkN_valid`` are low and ``ahb_hreadyout``
-is low with ``ahb_hresp`` high. An AHB data phase pending at reset ends with
+Between the fall of ``rst_n`` and the fourth edge the fabric works on as
+usual. While in reset ``inN_ready`` and ``linkN_valid`` are low and
+``ahb_hreadyout`` is low with ``ahb_hresp`` high. An AHB data phase pending at reset ends with
 ERROR, as *Barito-ER interface*, section *AHB-Lite slave* gives. After reset
 every input port stays disabled until software enables it in ``PORT_ENABLE``.
 

@@ -30,7 +30,8 @@ Top-level ports
      - in
      - 1
      - west
-     - asynchronous reset, active low
+     - reset, active low, sampled at every rising edge of ``clk`` and taken at
+       the fourth (*Barito-ER integration notes*, section *Reset*)
    * - ``in0_valid`` .. ``in3_valid``
      - in
      - 1
@@ -211,13 +212,13 @@ An access is answered with the two-cycle ERROR response when:
 
 Reset. ``ahb_hreadyout`` is low and ``ahb_hresp`` is high while the fabric is
 in reset. In the first cycle after release ``ahb_hreadyout`` is still low with
-``ahb_hresp`` high, and in the second cycle both are high, so a data phase that
-was addressed to the fabric before or during reset ends with ERROR and is never
-taken as done. Address phases are taken in both of these cycles and are served
-normally. A phase taken in the first cycle cannot follow a pending one, since
-``ahb_hready`` was high, so its data phase gets wait states in the second cycle
-instead of the ERROR. A master that has no data phase with the fabric does not
-see this response.
+``ahb_hresp`` high. When ``ahb_hready`` is low in that cycle, a data phase
+addressed to the fabric before or during reset is pending, and in the second
+cycle both are high, so that phase ends with ERROR and is never taken as done.
+Otherwise the second cycle answers the phase taken in the first cycle as
+usual: an IDLE or BUSY gets a zero-wait OKAY, and an address phase gets wait
+states or its answer. A master that has no data phase with the fabric does not
+see the ERROR.
 
 Address map
 ~~~~~~~~~~~
@@ -253,8 +254,8 @@ Translation table. The synapse address of label L at link k is the halfword at
 covers labels 2w (bits 15:0) and 2w+1 (bits 31:16). Labels 0 to 1023 lie in
 the link's first SRAM and 1024 to 2047 in its second.
 
-Table contents are undefined after power-up and kept through reset. A BIST run
-leaves every table word at zero.
+Table contents are undefined after power-up and kept through reset in func and
+bist. A BIST run leaves every table word at zero.
 
 Registers of link k (base ``0x8000 + 0x100*k``):
 
@@ -431,6 +432,13 @@ Where requests meet
        cycles E − 4 to E + 2 (link) or E to E + 1 (top)
    * - write of a counter, then a read of it in the next transfer
      - the read returns the events counted after the write's boundary
+   * - transfers after ``rst_n`` falls, before the fabric enters reset at the
+       fourth edge
+     - served as usual, and events accepted then are lost with the reset
+   * - table write whose data phase is pending when the fabric enters reset
+     - the addressed entry holds the new value if the write's SRAM cycle ended
+       before the fabric entered reset, and the old value otherwise, and no
+       other entry changes. The data phase ends with ERROR after release
    * - first cycle after reset release
      - ``inN_ready`` low (ports disabled), links idle, AHB address phases taken,
        every partition already out of reset

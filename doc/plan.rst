@@ -359,21 +359,34 @@ to ``bist_done`` (run ``bist``), against the specification's bound of 20,000.
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer at the top. Its output goes to each partition's ``rst_n`` and to
-a second two-stage synchronizer for the top's own registers. Each partition
-passes its ``rst_n`` through a two-stage synchronizer of its own. Every
-register of the fabric therefore leaves reset on the same edge, four edges
-after ``rst_n`` rises, and an access in the first cycle after release reaches a
-partition that is already running.
+``rst_n`` is sampled at every rising edge of ``clk`` by a two-stage
+synchronizer at the top, in both directions. Its output goes to each
+partition's ``rst_n`` and to a second two-stage synchronizer for the top's own
+registers. Each partition passes its ``rst_n`` through a two-stage
+synchronizer of its own. Every register of the fabric therefore enters reset
+just after the fourth rising edge at which ``rst_n`` is low, and leaves it
+after the fourth at which it is high, all on the same edge. An access in the
+first cycle after release reaches a partition that is already running.
 
-Reset clears every register: events in flight are lost without being counted,
-counters, ``PORT_ENABLE``, the time base and the BIST status are zero, and
-links are idle. SRAM contents are kept. While in reset no port accepts a
-transfer: ``inN_ready`` and ``linkN_valid`` are low and ``ahb_hreadyout`` is
+The reset is taken at a clock edge because the SRAMs sample their functional
+pins at the edge. A reset that cleared the registers at once would move the
+enable, address, data and mask pins anywhere within a cycle, inside a macro's
+setup window too, and a write could then land in an entry that was not
+addressed. The enables and addresses of the SRAMs depend on nearly every
+register of both levels (the lookup issue on the launch credits, the credits
+on the receive buffers), so every register takes the reset at the edge, not
+only those that drive the macros. The first stage of the top's synchronizer
+is the only flip-flop that samples ``rst_n`` itself.
+
+Until the fourth edge the fabric works on as usual. Reset then clears every
+register: events in flight are lost without being counted, counters,
+``PORT_ENABLE``, the time base and the BIST status are zero, and links are
+idle. SRAM contents are kept, and a table write that the reset cuts either
+completes at its own entry or does not happen. While in reset no port accepts
+a transfer: ``inN_ready`` and ``linkN_valid`` are low and ``ahb_hreadyout`` is
 low. The AHB response around reset is in *Barito-ER interface*, section
 *AHB-Lite slave*. In ``test_mode`` the synchronizers are bypassed, so scan
-controls the reset directly.
+controls the reset pins directly and at once.
 
 The gates whose test enable is ``scan_en | ~rst_n`` are open while the reset
 of their unit is asserted, so the flip-flops behind them are clocked during
