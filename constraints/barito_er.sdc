@@ -82,13 +82,17 @@ if {$shift} {
     set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 } else {
     # rst_n is asynchronous and reaches only the first stage of the synchronizer, which samples it at
-    # every edge. The zero input delay gives the timer an arrival at that stage, and the bound keeps its
-    # wire to the synchronizer within half a cycle.
-    set_input_delay {*}$outside 0.0 [get_ports rst_n]
+    # every edge. The bound keeps its wire to the synchronizer within half a cycle.
     set_max_delay -ignore_clock_latency 4.0 -from [get_ports rst_n]
-    if {$sdc_mode ne "flow"} {
-        # The synchronizer re-times both edges, so the hold check is dropped. The layout flow keeps it,
-        # so that repair also mends the paths that scan shift times through the synchronizers' bypass.
+    if {$sdc_mode eq "flow"} {
+        # The layout flow keeps the hold checks from rst_n, so that repair also mends the paths that scan
+        # shift times through the synchronizers' bypass. It gives rst_n no late arrival, because with
+        # test_mode free the bound would then also hold every reset pin behind the bypass.
+        set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+    } else {
+        # The zero input delay gives the timer an arrival at the first stage. The synchronizer re-times
+        # both edges, so the hold check is dropped.
+        set_input_delay {*}$outside 0.0 [get_ports rst_n]
         set_false_path -hold -from [get_ports rst_n]
     }
 }

@@ -33,7 +33,7 @@ set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place_density 0.62
 set answer_chain_nets {link_rdata_from* route_rdata_from* link_ack_from*}   ;# links of the configuration answer chains, held from repair
-set asynchronous_inputs {rst_n}                 ;# bounded by set_max_delay alone
+set asynchronous_inputs {rst_n}                 ;# no late arrival in the flow's constraints
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 
 # SPARES

@@ -76,8 +76,10 @@ set macro_clock_stages 6                        ;# buffers at most between tree 
 set clock_insertion_slews {0.0 0.05 0.10 0.15 0.20 0.30}   ;# clock pin slews at which the views give the insertion
 
 # ROUTING
-# The guides for detailed routing come from the layout tool's own global route.
-set global_router own
+# The layout tool's global router ends its rounds once every gcell edge is within its unadjusted
+# tracks, which left five edges over the adjusted capacity at the queue (run r33), as at the top's strip
+# before. OpenROAD's global router then gives the guides for detailed routing, as at the top.
+set global_router open
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10                           ;# percent below the rule's ratio
 set route_iterations 64
