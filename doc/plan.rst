@@ -51,7 +51,8 @@ in progress this is ``TIME_PRESET - now(t)``. Then, in every cycle:
 
 - with ``err`` > 0, ``now`` advances by one more than the tick gives and
   ``err`` falls by one,
-- with ``err`` < 0, a tick is withheld (``now`` holds) and ``err`` rises by one,
+- with ``err`` < 0, the tick of a cycle that has one is withheld (``now``
+  holds) and ``err`` rises by one, and a cycle without a tick changes neither,
 - with ``err`` = 0, ``now`` follows the ticks.
 
 So ``now - wafer time = -err`` from cycle t+1 on, and a die that was behind or
@@ -262,8 +263,8 @@ a late bit is sticky. In each cycle:
 - the translated event is inserted behind every late entry and every entry
   whose key is at most its own, so equal keys keep their arrival order. A late
   event is dropped and counted instead,
-- at most one entry leaves: the earliest on-time entry, when the link output
-  register loads; otherwise the late entry at the head, which is counted.
+- at most one entry leaves: the entry that the link output register takes,
+  when it loads; otherwise the late entry at the head, which is counted.
 
 The insertion compares the new deadline with every entry, selects its place and
 broadcasts it to every entry in one cycle. Two on-time keys compare as
@@ -271,14 +272,14 @@ broadcasts it to every entry in one cycle. Two on-time keys compare as
 ``key_entry <= key_new`` for keys below 2048. A ring form of the queue was
 built and left out (section *Power*).
 
-Link output register. It loads the earliest on-time entry in a cycle in which
-it holds no event and the queue has an on-time entry. A register that holds an
-event in the cycle of its transfer is empty in the next cycle at the earliest,
-so the link carries at most one event every two cycles, and the queue's choice
-never waits on ``link_ready``. ``link_valid`` is loaded with the event's
-lateness in the next cycle, computed from ``time_next``, so a held event that
-turns late is withdrawn at the start of that cycle and counted. Late entries
-never take the link's slot.
+Link output register. It loads the earliest entry that is still on time in the
+next cycle, in a cycle in which it holds no event and the queue has such an
+entry. A register that holds an event in the cycle of its transfer is empty in
+the next cycle at the earliest, so the link carries at most one event every two
+cycles, and the queue's choice never waits on ``link_ready``. ``link_valid`` is
+loaded with the event's lateness in the next cycle, computed from ``time_next``,
+so a held event that turns late is withdrawn at the start of that cycle and
+counted. Late entries never take the link's slot.
 
 Counters. ``LATE_DROPS`` counts events dropped at insertion, late entries
 removed from the queue and withdrawn link events, each once. ``SENT`` counts
@@ -343,18 +344,21 @@ solid one. For a background word P:
      - up
      - read P
 
-The first pass uses P = ``0x5555`` so that shorts between neighbouring bits are
-found, and the second P = 0, which leaves every word at zero. Each operation
-takes one cycle, so the two passes take 10,240 cycles. Every read is compared
-in the collar beside the macro, and a mismatch sets that macro's sticky fail
-bit.
+The first pass uses a P that alternates over the whole word (``0x5555`` on the
+routing SRAMs, ``0x55555555`` on the 32-bit translation SRAMs) so that shorts
+between neighbouring bits are found, and the second P = 0, which leaves every
+word at zero. Each operation takes one cycle, so the two passes take 10,240
+cycles. Every read is compared in the collar beside the macro, and a mismatch
+sets that macro's sticky fail bit.
 
 Exit. One cycle with every enable low, ``A_BIST_EN`` falls, one more idle
 cycle, and the run ends: ``bist_done`` rises, ``bist_fail`` shows whether any
 fail bit is set, and ``BIST_STATUS`` holds the bits of each macro. The ports
 stay disabled, since every table now reads zero, until software reloads the
-tables and writes ``PORT_ENABLE``. A run takes 10,259 cycles from the request
-to ``bist_done`` (run ``bist``), against the specification's bound of 20,000.
+tables and writes ``PORT_ENABLE``. With the fabric empty, ``bist_done`` is
+first high in cycle R + 10,260 when ``bist_start`` is high in cycle R, and in
+cycle E + 10,259 after a ``BIST_CTRL`` write whose data phase ends in cycle E
+(run ``bist``). The specification's bound is 20,000 cycles.
 
 Reset
 -----
