@@ -144,8 +144,9 @@ Input ports
 
 A transfer happens in a cycle in which ``inN_valid`` and ``inN_ready`` are both
 high. ``inN_ready`` is low from reset until software sets the port's bit in
-``PORT_ENABLE``, and low while a BIST run is busy. A producer may raise
-``inN_valid`` at any time and need not hold it. The port is registered, so
+``PORT_ENABLE``. It can be high from cycle E, the last data-phase cycle of the
+write that sets bit N, and is low while a BIST run is busy. A producer may
+raise ``inN_valid`` at any time and need not hold it. The port is registered, so
 ``inN_ready`` high means that an event is taken in that cycle whatever happens
 elsewhere. Each port takes one event per cycle while the fabric is not
 back-pressured.
@@ -199,11 +200,15 @@ phase is taken whenever ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are
 high. IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hburst`` and
 ``ahb_hprot`` are not ports. Every access ends within 16 cycles of its address
 phase, and never waits on event traffic. Wait states otherwise follow from the
-path to the table or partition and are not specified.
+path to the table or partition and are not specified. A write to a read-only
+register (``TIME_NOW``, ``TIME_ERROR``, ``BIST_STATUS``, ``QUEUE_LEVEL``) is
+answered OKAY and has no effect.
 
 An access is answered with the two-cycle ERROR response when:
 
-- the address is not in the map below,
+- the address names no table word or register of the map below, also inside a
+  listed range (for example ``0xC01C``, ``0xC030`` to ``0xC03C`` and link
+  offsets ``0x0C`` to ``0xFC``),
 - the size is not a word, or a halfword where the map allows one,
 - it is a table access (routing or translation) while a BIST run is busy,
 - it is a write of ``PORT_ENABLE`` while a BIST run is busy,
@@ -334,9 +339,10 @@ Top registers (base ``0xC000``):
      - events of port N dropped for an empty mask, 32-bit, wraps
 
 ``BIST_STATUS`` bits 19:16 are the routing SRAMs of ports 0 to 3, and bit
-20 + 2k + m is translation SRAM m of link k. ``TIME_NOW`` and ``TIME_ERROR``
-read the value of the cycle in which the data phase ends, and ``QUEUE_LEVEL``
-the value of the third cycle before it.
+20 + 2k + m is translation SRAM m of link k. Register bits that the tables do
+not name read as zero, ``TIME_ERROR`` bits 31:12 included. ``TIME_NOW`` and
+``TIME_ERROR`` read the value of the cycle in which the data phase ends, and
+``QUEUE_LEVEL`` the value of the third cycle before it.
 
 Counters
 ~~~~~~~~
@@ -415,8 +421,10 @@ Where requests meet
      - one run; a start while busy is ignored
    * - second ``time_sync`` during a correction
      - the correction is measured again and replaces the remainder
-   * - ``time_sync`` and an AHB write of ``TIME_PRESET`` in one cycle
-     - the correction uses the old preset
+   * - ``time_sync`` during an AHB write of ``TIME_PRESET``
+     - a write of ``TIME_PRESET`` or ``TIME_DIV`` takes effect at the end of
+       its first data-phase cycle (E − 1), so a ``time_sync`` in cycle E − 1
+       uses the old preset and one in cycle E the new
    * - read of a counter in the cycle in which an event is counted
      - the event is returned by this read if it was counted by the cycle that
        the *Counters* table gives, and otherwise by the next read
@@ -512,7 +520,9 @@ specification, section *Port budgets*.
      - out
      - 1
      - west
-     - receive buffers and translation pipeline empty, no table access
+     - receive buffers and translation pipeline empty and no table access in
+       the previous cycle (registered), low in reset and in the first cycle
+       after it
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -541,22 +551,25 @@ is sent only with a credit in hand, so a receive buffer never overflows.
 
 Configuration requests. ``cfg_req`` is high for one cycle with the other request
 signals valid. The partition answers with ``cfg_ack`` high for one cycle, with
-``cfg_rdata`` valid for a read, a few cycles later. ``cfg_rdata`` is zero in
-every other cycle, and after a write acknowledge, since the top ORs the four
-partitions' answers onto one bus (release 2.0; release 1.2 held the last
-answer). Only one request is outstanding at a time. ``cfg_addr[10]`` = 0 selects the translation table
+``cfg_rdata`` valid for a read. ``cfg_rdata`` is zero in every other cycle, and
+after a write acknowledge, since the top ORs the four partitions' answers onto
+one bus (release 2.0; release 1.2 held the last answer). Only one request is
+outstanding at a time. ``cfg_addr[10]`` = 0 selects the translation table
 (``cfg_addr[9]`` the SRAM, ``cfg_addr[8:0]`` the word, ``cfg_wmask`` the
 halfwords written); ``cfg_addr[10]`` = 1 selects the link registers by
-``cfg_addr[1:0]`` (0 ``LATE_DROPS``, 1 ``SENT``, 2 ``QUEUE_LEVEL``). A register
-request is served in the cycle after ``cfg_req``, and ``cfg_ack`` follows one
-cycle later. A read or write request of a counter clears it in the serving
-cycle. A read answers with the count held in that cycle and keeps the events
-that reach the count at its end. A write discards both.
+``cfg_addr[1:0]`` (0 ``LATE_DROPS``, 1 ``SENT``, 2 ``QUEUE_LEVEL``). Index 3
+reads zero and ignores writes. A register request is served in the cycle after
+``cfg_req``, and ``cfg_ack`` follows one cycle later. A table access takes its
+SRAM in the second cycle after ``cfg_req``, and ``cfg_ack`` follows one cycle
+later for a write and three cycles later for a read. A read or write request of
+a counter clears it in the serving cycle. A read answers with the count held in
+that cycle and keeps the events that reach the count at its end. A write
+discards both.
 
 BIST commands. The command bus is registered at the partition edge and at the
 collar, and the collar drives the macros' BIST ports from its registers.
 ``bist_pattern`` gives the data written and expected: bit 1 selects the
-alternating background (``0x5555`` for bit 0 = 0, ``0xAAAA`` for bit 0 = 1) and
-with bit 1 = 0 the data is solid zeros or ones by bit 0. Every BIST read is
-compared, and a mismatch sets that macro's sticky fail bit. ``bist_clear`` clears
-the fail bits.
+alternating background, which alternates over the whole word (``0x55555555``
+for bit 0 = 0, ``0xAAAAAAAA`` for bit 0 = 1), and with bit 1 = 0 the data is
+solid zeros or ones by bit 0. Every BIST read is compared, and a mismatch sets
+that macro's sticky fail bit. ``bist_clear`` clears the fail bits.
