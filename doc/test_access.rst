@@ -28,7 +28,10 @@ Test pins
    * - ``test_mode``
      - in
      - south
-     - 1 in shift and capture, 0 for BIST
+     - 1 in shift and capture, 0 for BIST. After ``rst_n`` rises in
+       ``test_mode``, it must stay high for two rising edges of ``clk``, since
+       a fall after one edge resets the fabric again until the synchronizers
+       release it
    * - ``scan_en``
      - in
      - south
