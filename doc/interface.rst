@@ -561,7 +561,7 @@ Configuration requests. ``cfg_req`` is high for one cycle with the other request
 signals valid. The partition answers with ``cfg_ack`` high for one cycle, with
 ``cfg_rdata`` valid for a read. ``cfg_rdata`` is zero in every other cycle, and
 after a write acknowledge, since the top ORs the four partitions' answers onto
-one bus (release 2.0; release 1.2 held the last answer). Only one request is
+one bus. Only one request is
 outstanding at a time. ``cfg_addr[10]`` = 0 selects the translation table
 (``cfg_addr[9]`` the SRAM, ``cfg_addr[8:0]`` the word, ``cfg_wmask`` the
 halfwords written); ``cfg_addr[10]`` = 1 selects the link registers by

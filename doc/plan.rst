@@ -138,7 +138,7 @@ that loads at the end of that cycle.
      - half select ``label[0]``, sorted insert
      - queue
    * - 9
-     - earliest on-time entry
+     - earliest entry still on time in the next cycle
      - link output register
    * - 10
      - link transfer
@@ -309,7 +309,8 @@ Entry:
    accesses, are answered with ERROR until the run ends.
 2. The controller waits until the fabric is empty up to the queues: input
    buffers, capture and hold registers, launch registers, all credits back,
-   every partition's ``idle`` high, and no table access in progress. The
+   every partition's ``idle`` high, no routing table access in its SRAM cycle
+   and no translation table access before the last cycle of its data phase. The
    condition must hold for eight consecutive cycles, longer than the spine and
    status delay, so that no event can still reach a translation SRAM.
 3. One cycle with every enable low, then ``A_BIST_EN`` rises, then one more

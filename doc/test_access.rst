@@ -192,7 +192,9 @@ A run needs ``test_mode`` and ``scan_en`` low, ``clk`` at 8.000 ns and
 ``rst_n`` released. It is started by ``bist_start`` or by an AHB-Lite write of
 1 to ``BIST_CTRL`` bit 0 (``0xC014``). The fabric disables its input ports,
 waits until no event can still reach an SRAM, and runs March C- on every SRAM
-in parallel, first on the background ``0x5555`` and then on the solid one.
+in parallel, first on a background that alternates over the whole word
+(``0x5555``, and ``0x55555555`` on the translation SRAMs) and then on the solid
+one.
 ``bist_done`` rises at the end and stays high until the next start or reset,
 and ``bist_fail`` is high with it when any SRAM failed. ``BIST_STATUS``
 (``0xC018``) gives the detail.
