@@ -467,7 +467,9 @@ RELEASE_1.2_COMMIT := 34527f4
 RELEASE_1.2_SUMS := runs/r16_layout.sha1
 RELEASE_2.1_COMMIT := 293bbd7
 RELEASE_2.1_SUMS := runs/r26_layout.sha1
-RELEASES := 1.2 2.1
+RELEASE_2.3_COMMIT := 843aaf9
+RELEASE_2.3_SUMS := runs/r32_layout.sha1
+RELEASES := 1.2 2.1 2.3
 
 define release_rule
 $$(BUILD)/release_$(1)/tree/Makefile:
