@@ -50,21 +50,24 @@ module barito_er (
 
   wire         link_rst_n;
   wire         core_rst_n;
+  wire         core_rst_n_next;
 
   barito_reset_sync u_reset_sync (
     .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (link_rst_n)
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (link_rst_n),
+    .rst_n_next ()
   );
 
   // The partitions re-time their reset in two stages of their own, and so does the top, so that
   // every register of the fabric leaves reset on the same edge.
   barito_reset_sync u_reset_retime (
     .clk       (clk),
-    .rst_n_in  (link_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_in   (link_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_n),
+    .rst_n_next (core_rst_n_next)
   );
 
   // SCAN
@@ -207,6 +210,20 @@ module barito_er (
   // Full credits on every stream also mean that no credit pulse is still on its way back.
   wire drained = (&input_empty) & (&stream_idle) & (&link_idle) & ~table_busy;
 
+  // The reset clears the controller's result just after an edge, through a reset tree that settles
+  // later than the pins' output delay. This copy of the reset takes the same edge and holds both pins
+  // low at once. In test_mode the reset pins follow rst_n directly, and the hold is open.
+  wire         bist_done_held;
+  wire         bist_fail_held;
+  reg          status_allow;
+
+  always @(posedge clk) begin
+    status_allow <= test_mode | core_rst_n_next;
+  end
+
+  assign bist_done = bist_done_held & status_allow;
+  assign bist_fail = bist_fail_held & status_allow;
+
   barito_er_bist_ctrl u_bist (
     .clk                (clk),
     .rst_n              (core_rst_n),
@@ -215,8 +232,8 @@ module barito_er (
     .drained            (drained),
     .macro_fail         ({link_fail, route_fail}),
     .busy               (bist_busy),
-    .done               (bist_done),
-    .fail               (bist_fail),
+    .done               (bist_done_held),
+    .fail               (bist_fail_held),
     .link_bist_en       (link_bist_en),
     .link_bist_men      (link_bist_men),
     .link_bist_wen      (link_bist_wen),
@@ -243,6 +260,7 @@ module barito_er (
   barito_er_input u_input0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_next    (core_rst_n_next),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .time_next     (time_next),
@@ -275,6 +293,7 @@ module barito_er (
   barito_er_input u_input1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_next    (core_rst_n_next),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .time_next     (time_next),
@@ -307,6 +326,7 @@ module barito_er (
   barito_er_input u_input2 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_next    (core_rst_n_next),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .time_next     (time_next),
@@ -339,6 +359,7 @@ module barito_er (
   barito_er_input u_input3 (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_next    (core_rst_n_next),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .time_next     (time_next),

@@ -2,6 +2,7 @@
 module barito_er_input (
   input         clk,
   input         rst_n,
+  input         rst_n_next,         // rst_n after the next edge
   input         test_mode,
   input         scan_en,
   input  [11:0] time_next,
@@ -220,10 +221,22 @@ module barito_er_input (
 
   assign empty = ~port_valid & ~read_valid & ~capture_valid & ~hold_valid;
 
+  // SRAM ENABLE HOLD
+
+  // The reset clears the registers just after a clock edge, and the lookup issue behind them settles
+  // too late for the macro's next setup window. This copy of the reset takes the same edge and holds
+  // the enables low at once. In test_mode the reset pins follow rst_n directly, and the hold is open.
+  reg sram_allow;
+
+  always @(posedge clk) begin
+    sram_allow <= test_mode | rst_n_next;
+  end
+
   // ROUTING SRAM
 
-  wire        sram_men = issue | table_access;
-  wire        sram_ren = issue | table_read;
+  wire        sram_men = (issue | table_access) & sram_allow;
+  wire        sram_ren = (issue | table_read) & sram_allow;
+  wire        sram_wen = table_write & sram_allow;
   wire [8:0]  sram_addr = table_access ? table_addr : oldest_event[14:6];
   wire [15:0] sram_dout;
   wire        capture_load;
@@ -239,7 +252,7 @@ module barito_er_input (
   barito_sram_512x16 u_route (
     .clk       (clk),
     .men       (sram_men),
-    .wen       (table_write),
+    .wen       (sram_wen),
     .ren       (sram_ren),
     .addr      (sram_addr),
     .din       (table_wdata),

@@ -51,10 +51,11 @@ module barito_link #(
   wire reset_n;
 
   barito_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (reset_n)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (reset_n),
+    .rst_n_next ()
   );
 
   // Chains are stitched into the netlist after placement.
