@@ -240,7 +240,7 @@ doc/congestion_%.png: scripts/congestion_picture.py $(BUILD)/%/route_use/router 
 $(BUILD)/flat_timing/summary.txt: $(BUILD)/flat_timing.stamp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	@mkdir -p $(@D) && rm -f $(@D)/*.txt
 	$(foreach mode,$(MODES),$(call layout,$(TOP),scripts/flat_timing.tcl,$(@D)/$(mode).log,FLAT=$(@D) MODE=$(mode)) &&) true
-	@cat $(foreach mode,$(MODES),$(@D)/$(mode).txt) > $@
+	@cat $(foreach mode,$(MODES),$(@D)/$(mode).txt) $(foreach mode,func bist,$(@D)/$(mode)_reset.txt) > $@
 	@cat $@
 
 # POWER BY UNIT
