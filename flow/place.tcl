@@ -21,6 +21,17 @@ if {[llength $answer_chain_nets]} {
 # This also builds the buffer trees of scan_en and test_mode, which the flow's constraints leave free.
 estimate_parasitics -placement
 buffer_ports
+
+# The later repairs remove buffers where that gains slack, a port's own too, which the sign-off's
+# electrical check refuses (the partition's time_next[7] in run r33). The nets at the ports are held.
+set port_nets {}
+foreach port [get_ports -quiet *] {
+    if {[get_name $port] eq "clk"} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net ne ""} { lappend port_nets $net }
+}
+set_dont_touch $port_nets
+puts "port nets held: [llength $port_nets]"
 repair_design
 detailed_placement
 
