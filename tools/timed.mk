@@ -164,6 +164,59 @@ timed-workload-reference: $(TIMED)/workload_rtl.f
 timed-workload-%: $(TIMED)/workload.f
 	@$(call timed_run,$(TIMED)/workload.f,workload_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,+input_delay_ns=$(TIMED_INPUT_DELAY_$*) +period_ns=$(TIMED_PERIOD) +events_file=$(TIMED)/events_$*.txt,$(TIMED)/workload_$*.log)
 
+# RESET CUT
+# rst_n falls at points from one period before the edge at which an SRAM access reaches its macro to
+# RESET_CUT_AFTER past it, RESET_CUT_STEP apart, in four scenarios. The SDF gives the macro pins
+# windows of 100 ps (a bit of A_ADDR or A_DIN) to 820 ps (A_MEN), so a 50 ps step puts two points or
+# more into each and seven or more into those of the enables. Each corner takes about five minutes.
+# The pin limits and the window of the first synchronizer stage come from the corner's SDF, and the
+# probes of that flop from the netlist. They are written again at every run, after the SDF files.
+RESET_CUT := $(TIMED)/reset_cut
+RESET_CUT_STEP := 0.05
+RESET_CUT_AFTER := 1.0
+
+$(RESET_CUT)/%/sync_window.txt: $(BUILD)/$(TOP)/final.v scripts/reset_cut_limits.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/reset_cut_limits.tcl $(BUILD)/$(TOP)/final.v $(TIMED)/$(TOP)_$*.sdf $(TIMED)/$(PARTITION)_$*.sdf \
+	  $(TIMED_TRIPLET_$*) $(@D) > $(@D)/limits.log || { cat $(@D)/limits.log; exit 1; }
+$(RESET_CUT)/%/cut.f: $(TIMED_NETLISTS) tests/reset_cut_tb.sv tests/reset_cut_pins.sv tests/barito_er_harness.svh $(TIMED_MODELS)
+	@mkdir -p $(@D)
+	printf '%s\n' +incdir+tests +incdir+$(@D) $(CELL_MODELS) $(TIMED_MODELS) $(TIMED_NETLISTS) tests/reset_cut_pins.sv \
+	  tests/reset_cut_tb.sv > $@
+
+reset_cut_sync = $$(awk '{ print "+sync_setup_ns=" $$4, "+sync_hold_ns=" $$6, "+sync_margin_ns=" $$8 }' $(RESET_CUT)/$(1)/sync_window.txt)
+
+timed-reset-cut-%: $(RESET_CUT)/%/sync_window.txt $(RESET_CUT)/%/cut.f
+	@$(call timed_run,$(RESET_CUT)/$*/cut.f,reset_cut_tb,$*,$(TIMED)/$(TOP)_$*.sdf,$(TIMED)/$(PARTITION)_$*.sdf,+input_delay_ns=$(TIMED_INPUT_DELAY_$*) +period_ns=$(TIMED_PERIOD) +step_ns=$(RESET_CUT_STEP) +after_ns=$(RESET_CUT_AFTER) +sram_windows=$(RESET_CUT)/$*/sram_windows.txt $(call reset_cut_sync,$*),$(RESET_CUT)/$*.log)
+
+# Both corners run side by side on four threads each.
+check-reset-cut: timed-sdf
+	@$(call timed_need,$(TIMED_SOURCES))
+	@rm -f $(RESET_CUT)/*.log $(RESET_CUT)/*.tchk $(RESET_CUT)/*.txt $(RESET_CUT)/*/sync_window.txt
+	@$(MAKE) --no-print-directory -k -j 2 $(foreach corner,$(TIMED_CORNERS),timed-reset-cut-$(corner)) || true
+	@$(MAKE) --no-print-directory reset-cut-summary
+
+# One line for the table load and one for each scenario and corner. Each violation in the simulator's
+# report and each finding of the bench belongs to the point in whose time span it lies, and every
+# point that fails is listed with them in failures.txt. A skipped point is listed there and not judged.
+reset-cut-summary:
+	@echo "reset cut runs of $(BUILD) at commit $$(git describe --always --dirty), step $(RESET_CUT_STEP) ns" > $(RESET_CUT)/summary.txt
+	@: > $(RESET_CUT)/failures.txt
+	@expected=$$(awk -v period=$(TIMED_PERIOD) -v after=$(RESET_CUT_AFTER) -v step=$(RESET_CUT_STEP) \
+	  'BEGIN { print int((period + after) / step + 0.5) + 1 }'); \
+	for corner in $(TIMED_CORNERS); do \
+	  log=$(RESET_CUT)/$$corner.log; tchk=$(RESET_CUT)/$$corner.tchk; \
+	  if [ ! -s $$log ]; then echo "reset_cut    $$corner FAILED (no log)" >> $(RESET_CUT)/summary.txt; continue; fi; \
+	  [ -e $$tchk ] || tchk=/dev/null; \
+	  error=$$($(SIM_VERDICT) -a -p '^RESET CUT DONE' $$log "$$(sed -n 's/^status \([0-9]*\) .*/\1/p' $$log)"); \
+	  awk -v corner=$$corner -v error="$$error" -v expected=$$expected -v details=$(RESET_CUT)/failures.txt -f tools/reset_cut_summary.awk \
+	    $$log $$tchk >> $(RESET_CUT)/summary.txt || echo "reset_cut    $$corner FAILED (summary)" >> $(RESET_CUT)/summary.txt; \
+	  sed -n "s/^SKIP /$$corner /p" $$log; \
+	done
+	@cat $(RESET_CUT)/summary.txt
+	@! grep -q FAILED $(RESET_CUT)/summary.txt
+	@[ $$(grep -c ' passed ' $(RESET_CUT)/summary.txt) -eq 10 ] || { echo "check-reset-cut: the summary lacks some of its 10 lines"; exit 1; }
+
 # NEGATIVE
 # Each case must fail, for the reason given: a stuck SRAM bit seen by BIST at either corner, a
 # period below the slow corner's worst path, the partition's SDF applied to the top scope, a missing
@@ -207,4 +260,5 @@ timed-negative-verdicts:
 	@$(call timed_expect,scope,cells)
 	@$(call timed_expect,missing,sdf_files)
 
-.PHONY: timed-summary timed-scan-reference timed-capture-registers timed-workload-reference timed-negative-verdicts
+.PHONY: timed-summary timed-scan-reference timed-capture-registers timed-workload-reference timed-negative-verdicts \
+        check-reset-cut reset-cut-summary
