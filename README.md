@@ -265,6 +265,7 @@ routed partition). Its last line counts the steps that passed and failed.
     make readback      # the read-back of build/handoff alone
     make ir-assembly   # a partition's IR drop fed at the top's crossings, after both sign-off runs
     make check-timed   # timed gate-level runs of BIST, scan and a workload at both corners
+    make check-reset-cut  # rst_n dropped around four SRAM accesses in timed runs at both corners (release 2.3 fails it)
     make track-budget  # north-south nets against tracks at each routing SRAM row of the top
     make check-release-cycles  # the time base and the configuration answer path against release 1.2's, cycle by cycle
     make check-bench-mutants   # mutants written for the sign-off's survivors, against the testbench
