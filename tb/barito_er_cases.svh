@@ -305,8 +305,8 @@
     case_events = 0;
     exact_latency = 0;
     assert_reset();
-    case_watch = 1'b1;
     wait_cycles(4);
+    case_watch = 1'b1;
     release_reset();
     wait_cycles(2);
   endtask

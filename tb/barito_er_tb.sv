@@ -154,9 +154,12 @@ module barito_er_tb;
   logic [11:0] preset_shadow = 12'd0;
   logic [15:0] time_div_shadow = 16'd0;
 
-  longint     reset_from = 0;
-  longint     reset_checked_from = 2;  // outputs at power-up are judged once reset has acted
-  longint     release_cycle = NEVER;
+  // In func and bist the fabric enters reset after the fourth edge at which rst_n is low, and in
+  // test_mode at once. The first cycle after release still shows the reset values of the outputs.
+  longint     reset_from = 0;          // first cycle in reset
+  longint     reset_checked_from = 4;  // outputs at power-up are judged once reset has acted
+  longint     release_cycle = NEVER;   // first cycle after release
+  bit         release_hready = 1'b1;   // ahb_hready in that cycle
 
   logic [3:0] port_enable_shadow = 4'd0;
   longint     port_enable_cycle = 0;
@@ -547,17 +550,27 @@ module barito_er_tb;
       if (bist_done !== 1'b0 || bist_fail !== 1'b0)
         fail("BIST pins high in reset");
     end else if (at == release_cycle + 1) begin
-      if (data_busy && data_item.to_fabric && data_item.trans[1] && data_item.addr_cycle == release_cycle) begin
+      if (!release_hready) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+          fail($sformatf("hreadyout %b hresp %b in the second cycle after reset, with ahb_hready low in the first",
+                         ahb_hreadyout, ahb_hresp));
+      end else if (data_busy && data_item.to_fabric && data_item.trans[1] && data_item.addr_cycle == release_cycle) begin
         if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)
           fail($sformatf("hreadyout %b hresp %b in the second cycle after reset, with a phase taken in the first",
                          ahb_hreadyout, ahb_hresp));
-      end else if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1) begin
-        fail($sformatf("hreadyout %b hresp %b in the second cycle after reset", ahb_hreadyout, ahb_hresp));
+      end else if (data_busy && data_item.to_fabric && data_item.addr_cycle == release_cycle) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("hreadyout %b hresp %b in the second cycle after reset, with an IDLE or BUSY in the first",
+                         ahb_hreadyout, ahb_hresp));
+      end else if (ahb_hresp !== 1'b0) begin
+        fail($sformatf("hresp %b in the second cycle after reset, with ahb_hready high in the first", ahb_hresp));
       end
       if (in_ready !== 4'd0 || link_valid !== 4'd0)
         fail("a port is active in the second cycle after reset");
     end
-    if (at > release_cycle) begin
+    if (at == release_cycle)
+      release_hready = ahb_hready;
+    if (!in_reset(at)) begin
       if ($isunknown({in_ready, link_valid, ahb_hreadyout, ahb_hresp, bist_done, bist_fail}))
         fail("a control output is unknown after reset");
       for (int port = 0; port < 4; port++) begin
@@ -583,7 +596,7 @@ module barito_er_tb;
       if (bist_start && !bist_busy)
         note_bist_request(at);
     end
-    last_bist_done = (at > release_cycle) ? bist_done : 1'b0;
+    last_bist_done = in_reset(at) ? 1'b0 : bist_done;
   endtask
 
   // A PORT_ENABLE write may act before its data phase ends.
@@ -944,7 +957,7 @@ module barito_er_tb;
   // WAFER TIME
 
   task automatic step_time(longint at);
-    if (at + 1 <= release_cycle)
+    if (in_reset(at + 1))
       wafer_time.clear();
     else
       wafer_time.step(time_sync, preset_shadow);
@@ -960,6 +973,8 @@ module barito_er_tb;
   always @(posedge clk) begin
     longint at;
     at = cycle;
+    if (at == reset_from)
+      forget_fabric_state();
     if (time_known && !in_reset(at))
       foreach (boards[k])
         if (boards[k].age(now_at(at), at) > 0 && trace)
@@ -1013,14 +1028,14 @@ module barito_er_tb;
     bist_start_at = -100;
   endtask
 
-  // Asserts rst_n a quarter cycle into the current cycle.
+  // Asserts rst_n a quarter cycle into the current cycle. The bench forgets the fabric's state when
+  // the reset is taken, since outputs, counters and accesses work on until then.
   task automatic assert_reset();
     #(period_ns / 4.0);
     rst_n = 1'b0;
-    reset_from = cycle;
-    reset_checked_from = cycle;
+    reset_from = test_mode ? cycle : cycle + 4;
+    reset_checked_from = reset_from;
     release_cycle = NEVER;
-    forget_fabric_state();
   endtask
 
   task automatic start_up();

@@ -363,8 +363,9 @@
     end
     wait_cycles(300);
 
-    // a translation write whose data phase is pending when rst_n falls,
-    // followed by accesses to every partition as soon as the bus allows
+    // a translation write whose address phase follows the fall of rst_n and
+    // whose data phase is pending when the fabric enters reset, followed by
+    // accesses to every partition as soon as the bus allows
     pending_write = ahb_post(1, synapse_address(3, 900), 32'h7777_1111);
     for (int link = 0; link < 4; link++) begin
       ids.push_back(ahb_post(0, link_reg_address(link, LINK_LATE_DROPS)));
@@ -376,12 +377,13 @@
     ids.push_back(ahb_post(0, routing_address(2, 0)));
     ids.push_back(ahb_post(0, top_reg_address(TOP_PORT_ENABLE)));
     ids.push_back(ahb_post(0, top_reg_address(TOP_UNROUTED + 4)));
-    while (!(data_busy && data_item.id == pending_write))
-      @(cycle_done);
     assert_reset();
     wait_cycles(5);
     release_reset();
     ahb_wait(pending_write, item);
+    if (item.addr_cycle >= reset_from)
+      fail($sformatf("write meant to be pending across reset took its address phase in cycle %0d, in reset",
+                     item.addr_cycle));
     if (!item.error)
       fail("write pending across reset did not end with ERROR");
     for (int i = 0; i < ids.size(); i++) begin

@@ -191,16 +191,19 @@ module barito_sram_model #(
       bist_reads = bist_reads + 1;
   end
 
-  // Only an asynchronous reset drops A_BIST_EN between two clock edges. A
-  // run cut short that way is exempt from the guard and the run checks, and
-  // every other fall must end a whole run.
+  // A reset in func and bist drops A_BIST_EN just after the edge of a March
+  // access, and one in test_mode between two edges. A run cut short either
+  // way is exempt from the guard and the run checks, and every other fall
+  // must end a whole run. A run that stops early after an idle cycle is
+  // therefore still an error.
   always @(negedge A_BIST_EN)
     fall_time = $time;
 
   always @(posedge A_CLK or posedge A_BIST_CLK) begin
     if (!edge_seen || $time != last_edge) begin
-      aborted = edge_seen && last_bist_en === 1'b1 && A_BIST_EN === 1'b0 && fall_time != last_edge &&
-                fall_time != $time;
+      aborted = edge_seen && last_bist_en === 1'b1 && A_BIST_EN === 1'b0 &&
+                ((fall_time != last_edge && fall_time != $time) ||
+                 (last_access && (bist_writes != BIST_OPS || bist_reads != BIST_OPS)));
       access_now = (A_MEN === 1'b1 && (A_REN === 1'b1 || A_WEN === 1'b1)) ||
                    (A_BIST_MEN === 1'b1 && (A_BIST_REN === 1'b1 || A_BIST_WEN === 1'b1));
       // Gate-level runs start from random register states, so the checks wait for two quiet edges
