@@ -989,6 +989,7 @@ module barito_er_tb;
     watch_inputs(at);
     watch_ahb(at);
     watch_cases(at);
+    watch_reset_cases(at);
     drive_inputs();
     drive_links();
     step_time(at);
@@ -1331,6 +1332,7 @@ module barito_er_tb;
   `include "barito_er_port_cases.svh"
   `include "barito_er_survivor_cases.svh"
   `include "barito_er_order_cases.svh"
+  `include "barito_er_reset_cases.svh"
 
   // RUN SELECTION
 
@@ -1399,6 +1401,7 @@ module barito_er_tb;
       "reset": begin
         run_reset();
         case_reset_pulse();
+        case_release_answers();
       end
       "expiry": begin
         run_expiry();
