@@ -195,3 +195,124 @@
     idle_behind_late_slave();
     pending_across_reset();
   endtask
+
+  // RESET ENTRY
+
+  // Every table word that the bench knows, read back through the shadow.
+  task automatic expect_known(logic [15:0] addr, string what);
+    logic [31:0] expected;
+    logic [31:0] lanes;
+    if (!shadow.read_expect(addr, 3'd2, expected, lanes))
+      case_fail($sformatf("the bench does not know %s at %04h", what, addr));
+    expect_word(addr, expected, what, lanes);
+  endtask
+
+  task automatic check_tables_kept(string when);
+    int words[$] = '{0, 170, 341, 511};
+    for (int port = 0; port < 4; port++)
+      foreach (words[i])
+        expect_known(routing_address(port, words[i]), $sformatf("routing %0d word %0d %s", port, words[i], when));
+    for (int link = 0; link < 4; link++)
+      for (int index = 0; index < 16; index += 2)
+        expect_known(synapse_address(link, int'(label_at(index))),
+                     $sformatf("translation %0d label %0d %s", link, label_at(index), when));
+  endtask
+
+  // Registers away from their reset values, link 2 stalled with a held event and a queue behind it,
+  // and a stream of one event a cycle from port 0 to link 0 and from port 3 to link 1.
+  task automatic prepare_reset_entry();
+    stop_traffic();
+    ahb_wait_all();
+    set_ready(READY_HIGH);
+    load_tables();
+    enable_ports(4'hF);
+    write_word(top_reg_address(TOP_TIME_PRESET), 32'h0000_0ABC);
+    set_time_div(2);
+    set_ready(READY_LOW, 4'b0100);
+    for (int i = 0; i < 4; i++)
+      send(1, event_at(1, index_for(1, 4'b0100), 900, i));
+    generator[0] = traffic();
+    generator[0].label_index = index_for(0, 4'b0001);
+    generator[3] = traffic();
+    generator[3].label_index = index_for(3, 4'b0010);
+    wait_cycles(40);
+    if (!held[2])
+      case_fail("link 2 holds no event before the reset");
+  endtask
+
+  // rst_n falls in cycle fall and holds low_edges rising edges. In the four cycles from fall the
+  // ports, links and the AHB slave work on, and from the fourth edge on every output is in reset.
+  task automatic reset_entry(string name, int low_edges);
+    longint    fall;
+    int        time_id;
+    int        preset_id;
+    ahb_item_t item;
+    pins_t     pins;
+    case_begin(name);
+    watchdog_limit = cycle + 2500;
+    prepare_reset_entry();
+
+    // a TIME_NOW read that ends in the last cycle before reset, and a read pending across it
+    time_id = ahb_post(0, top_reg_address(TOP_TIME_NOW));
+    preset_id = ahb_post(0, top_reg_address(TOP_TIME_PRESET));
+    fall = done_cycle + 1;
+    assert_reset();
+    raise_reset_in(fall + low_edges);
+    while (done_cycle < release_cycle + 2)
+      @(cycle_done);
+    stop_traffic();
+    ahb_wait(time_id, item);
+    if (item.error || item.addr_cycle != fall + 1 || item.end_cycle != fall + 3)
+      case_fail($sformatf("TIME_NOW read: address phase %0d, end %0d, %s", item.addr_cycle, item.end_cycle,
+                          item.error ? "ERROR" : "OKAY"));
+    ahb_wait(preset_id, item);
+    if (!item.error || item.end_cycle != release_cycle + 1)
+      case_fail($sformatf("TIME_PRESET read pending across reset ended %s in cycle %0d", item.error ? "ERROR" : "OKAY",
+                          item.end_cycle));
+
+    // working up to the fourth edge
+    for (longint at = fall - 1; at < fall + 4; at++) begin
+      pins = pins_at(at);
+      if (pins.in_ready !== 4'hF || pins.link_valid[2] !== 1'b1)
+        case_fail($sformatf("cycle %0d, %0d before reset: in_ready %b link2_valid %b", at, fall + 4 - at, pins.in_ready,
+                            pins.link_valid[2]));
+    end
+    for (int link = 0; link < 2; link++)
+      if (transfers_between(link, fall, fall + 3) != 2)
+        case_fail($sformatf("link %0d made %0d transfers in the four cycles before reset, not 2", link,
+                            transfers_between(link, fall, fall + 3)));
+    pins = pins_at(fall + 3);
+    if (pins.in_valid[0] !== 1'b1 || pins.in_ready[0] !== 1'b1)
+      case_fail("port 0 took no event in the last cycle before reset");
+    expect_bus(fall + 3, 1'b1, 1'b1, 1'b0, "last cycle before reset, TIME_NOW done");
+
+    // in reset from the fourth edge to the first cycle after release
+    if (reset_from != fall + 4 || release_cycle != fall + low_edges + 4)
+      case_fail($sformatf("the bench puts the reset in cycles %0d to %0d", reset_from, release_cycle));
+    for (longint at = fall + 4; at <= release_cycle; at++) begin
+      pins = pins_at(at);
+      if (pins.in_ready !== 4'd0 || pins.link_valid !== 4'd0)
+        case_fail($sformatf("cycle %0d in reset: in_ready %b link_valid %b", at, pins.in_ready, pins.link_valid));
+      expect_bus(at, 1'b0, 1'b0, 1'b1, "in reset");
+    end
+    expect_bus(release_cycle + 1, 1'b1, 1'b1, 1'b1, "cycle 2, second ERROR cycle");
+
+    // every register clear, tables kept
+    if (in_ready !== 4'd0)
+      case_fail($sformatf("in_ready %b after reset", in_ready));
+    check_reset_values();
+    expect_word(top_reg_address(TOP_TIME_DIV), 32'd0, "TIME_DIV after reset");
+    check_empty_after_reset();
+    check_tables_kept($sformatf("after %s", name));
+    enable_ports(4'hF);
+    for (int port = 0; port < 4; port++)
+      send_and_wait(port, event_at(port, 11, 300, port));
+    drain_and_check(600);
+    case_end(1'b1, $sformatf("reset taken %0d cycles after the fall of rst_n and released %0d cycles later",
+                             reset_from - fall, release_cycle - reset_from));
+  endtask
+
+  task automatic case_reset_entry();
+    reset_entry("reset_entry_long", 6);
+    reset_entry("reset_entry_one_edge", 1);
+  endtask

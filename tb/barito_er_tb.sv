@@ -1402,6 +1402,7 @@ module barito_er_tb;
         run_reset();
         case_reset_pulse();
         case_release_answers();
+        case_reset_entry();
       end
       "expiry": begin
         run_expiry();
