@@ -316,3 +316,118 @@
     reset_entry("reset_entry_long", 6);
     reset_entry("reset_entry_one_edge", 1);
   endtask
+
+  // TABLE WRITES CUT BY RESET
+
+  // Writes new_value to addr with its address phase in cycle A, and lets the fabric enter reset in
+  // cycle A + offset. rst_n falls four cycles earlier, before the address phase for small offsets.
+  task automatic write_into_reset(logic [15:0] addr, logic [31:0] new_value, int offset, output ahb_item_t item);
+    longint address_cycle;
+    bit     posted;
+    bit     asserted;
+    int     id;
+    ahb_wait_all();
+    wait_cycles(2);
+    address_cycle = done_cycle + 6;
+    posted = 1'b0;
+    asserted = 1'b0;
+    while (!(posted && asserted)) begin
+      if (!posted && done_cycle == address_cycle - 2) begin
+        id = ahb_post(1, addr, new_value);
+        posted = 1'b1;
+      end
+      if (!asserted && done_cycle == address_cycle + offset - 5) begin
+        assert_reset();
+        asserted = 1'b1;
+      end
+      if (!(posted && asserted))
+        @(cycle_done);
+    end
+    while (done_cycle <= reset_from)
+      @(cycle_done);
+    release_reset();
+    ahb_wait(id, item);
+    if (item.addr_cycle != address_cycle || reset_from != address_cycle + offset)
+      case_fail($sformatf("address phase in cycle %0d and reset from cycle %0d, not %0d and %0d", item.addr_cycle,
+                          reset_from, address_cycle, address_cycle + offset));
+  endtask
+
+  // The entries whose addresses differ from addr in one bit of the entry or of the port or link.
+  function automatic void neighbours_of(logic [15:0] addr, output logic [15:0] found[$]);
+    int low;
+    int high;
+    found.delete();
+    if (decode(addr).region == REGION_ROUTING) begin
+      low = 2;
+      high = 12;
+    end else begin
+      low = 2;
+      high = 13;
+    end
+    for (int b = low; b <= high; b++)
+      found.push_back(addr ^ (16'd1 << b));
+  endfunction
+
+  // A write whose data phase is pending when the fabric enters reset leaves its entry at the old or
+  // the new value, and which one is decided by one cycle of the access: every reset before it keeps
+  // the old value and every later one gives the new. The sweep runs from a reset in the cycle of
+  // the address phase to one just after the data phase ends, where the write is done.
+  task automatic cut_write_sweep(string name, logic [15:0] addr, logic [31:0] old_value, logic [31:0] new_value,
+                                 logic [31:0] mask);
+    logic [15:0] neighbours[$];
+    ahb_item_t   item;
+    logic [31:0] value;
+    int          duration;
+    int          first_new;
+    bit          landed;
+    case_begin(name);
+    watchdog_limit = cycle + 4000;
+    neighbours_of(addr, neighbours);
+    foreach (neighbours[i])
+      write_word(neighbours[i], (32'h0F0F_1E1E + 32'h0101_0101 * i) & mask);
+
+    // length of the access without a reset
+    ahb_wait(ahb_post(1, addr, old_value), item);
+    duration = int'(item.end_cycle - item.addr_cycle);
+    first_new = -1;
+
+    for (int offset = 0; offset <= duration + 1; offset++) begin
+      write_word(addr, old_value);
+      write_into_reset(addr, new_value, offset, item);
+      if (item.error != (offset <= duration))
+        case_fail($sformatf("reset %0d cycles after the address phase: the write ended %s", offset,
+                            item.error ? "ERROR" : "OKAY"));
+      read_word(addr, value);
+      value &= mask;
+      if (value !== (old_value & mask) && value !== (new_value & mask)) begin
+        case_fail($sformatf("reset %0d cycles after the address phase: the entry holds %08h, neither old %08h nor new %08h",
+                            offset, value, old_value & mask, new_value & mask));
+        continue;
+      end
+      landed = value === (new_value & mask);
+      shadow.write(addr, 3'd2, value);
+      if (landed && first_new < 0)
+        first_new = offset;
+      if (!landed && first_new >= 0)
+        case_fail($sformatf("reset %0d cycles after the address phase keeps the old entry, one %0d cycles after gave the new",
+                            offset, first_new));
+      foreach (neighbours[i])
+        expect_known(neighbours[i], $sformatf("entry %04h beside %04h, reset %0d cycles after the address phase",
+                                              neighbours[i], addr, offset));
+    end
+    if (first_new == 0)
+      case_fail("a write whose address phase fell in reset landed");
+    if (first_new < 0)
+      case_fail("the write did not land even after its data phase had ended");
+    case_end(first_new > 0, first_new > 0 ? $sformatf("access of %0d cycles, SRAM write in cycle A + %0d", duration,
+                                                      first_new - 1)
+                                          : $sformatf("access of %0d cycles, no SRAM write found", duration));
+  endtask
+
+  task automatic case_cut_table_writes();
+    stop_traffic();
+    ahb_wait_all();
+    set_ready(READY_HIGH);
+    cut_write_sweep("cut_routing_write", routing_address(1, 181), 32'h0000_3C5A, 32'h0000_C3A5, 32'h0000_FFFF);
+    cut_write_sweep("cut_translation_write", synapse_address(2, 1386), 32'h3C5A_96E1, 32'hC3A5_691E, 32'hFFFF_FFFF);
+  endtask

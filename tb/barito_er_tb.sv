@@ -1403,6 +1403,7 @@ module barito_er_tb;
         case_reset_pulse();
         case_release_answers();
         case_reset_entry();
+        case_cut_table_writes();
       end
       "expiry": begin
         run_expiry();
