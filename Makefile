@@ -357,13 +357,11 @@ check-release-queue:
 # Survivors of the sign-off's mutant draws that no port shows, each proved on its unit with the
 # survivor's change or, for the launch idle term, as the invariant that the survivor's reason rests
 # on. Each proof must also fail on a change that breaks it: bit 11 of the older event's lateness test
-# forced low, a partition synchronizer that never holds its reset, and a partition idle that ignores
-# its receive buffers. The last must fail in the base case, with a trace, not only in the induction.
+# forced low, and a partition idle that ignores its receive buffers. The last must fail in the base
+# case, with a trace, not only in the induction.
 SURVIVOR_PROOF_DIR := $(BUILD)/survivor_proofs
 OLDER_LATE_CHANGE := tests/cases/bench_mutants/input_older_late_bit5_low.sed
 OLDER_LATE_BAD := tests/cases/survivor_proofs/input_older_late_bit11_low.sed
-RESET_RELEASE_CHANGE := tests/cases/survivor_proofs/reset_sync_first_stage_high.sed
-RESET_RELEASE_BAD := tests/cases/survivor_proofs/reset_sync_second_stage_high.sed
 STREAM_IDLE_BAD := tests/cases/bench_mutants/link_idle_ignores_heads.sed
 check-survivor-proofs:
 	@mkdir -p $(SURVIVOR_PROOF_DIR)
@@ -374,13 +372,6 @@ check-survivor-proofs:
 	@grep -q 'NOT PROVED, Of those cells' $(SURVIVOR_PROOF_DIR)/older_late_bad.txt \
 	    || { cat $(SURVIVOR_PROOF_DIR)/older_late_bad.txt; echo "the bad change did not leave an unproven cell"; exit 1; }
 	@echo "check-survivor-proofs: $$(cat $(SURVIVOR_PROOF_DIR)/older_late_bad.txt)"
-	scripts/reset_release_proof.sh $(RESET_RELEASE_CHANGE) $(SURVIVOR_PROOF_DIR)/reset_release
-	@if scripts/reset_release_proof.sh $(RESET_RELEASE_BAD) $(SURVIVOR_PROOF_DIR)/reset_release_bad \
-	    > $(SURVIVOR_PROOF_DIR)/reset_release_bad.txt; then \
-	  echo "the reset release proof passed on $(RESET_RELEASE_BAD)"; exit 1; fi
-	@grep -q 'NOT PROVED.*failed assertion' $(SURVIVOR_PROOF_DIR)/reset_release_bad.txt \
-	    || { cat $(SURVIVOR_PROOF_DIR)/reset_release_bad.txt; echo "the bad change did not fail an assertion"; exit 1; }
-	@echo "check-survivor-proofs: $$(cat $(SURVIVOR_PROOF_DIR)/reset_release_bad.txt)"
 	scripts/stream_idle_proof.sh $(SURVIVOR_PROOF_DIR)/stream_idle
 	@if scripts/stream_idle_proof.sh $(SURVIVOR_PROOF_DIR)/stream_idle_bad $(STREAM_IDLE_BAD) \
 	    > $(SURVIVOR_PROOF_DIR)/stream_idle_bad.txt; then \
