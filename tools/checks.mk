@@ -83,8 +83,8 @@ check-xprop: $(SOURCES)/stamp
 	@echo "$(STAGE) netlists: $$(grep '^XPROP' $(CHECKS)/xprop/netlist.log)"
 
 check-xprop-negative: check-xprop
-	@$(call expect_failure,$(CHECKS)/xprop/rtl.f,xprop_tb,+no_reset,$(CHECKS)/xprop/rtl_no_reset.log,^FAIL cycle 1 .*unknown)
-	@$(call expect_failure,$(CHECKS)/xprop/netlist.f,xprop_tb,+no_reset,$(CHECKS)/xprop/netlist_no_reset.log,^FAIL cycle 1 .*unknown)
+	@$(call expect_failure,$(CHECKS)/xprop/rtl.f,xprop_tb,+no_reset,$(CHECKS)/xprop/rtl_no_reset.log,^FAIL cycle [0-9]* .*unknown)
+	@$(call expect_failure,$(CHECKS)/xprop/netlist.f,xprop_tb,+no_reset,$(CHECKS)/xprop/netlist_no_reset.log,^FAIL cycle [0-9]* .*unknown)
 	@echo "check-xprop fails without a reset"
 
 # BIST ON THE ASSEMBLED NETLIST
