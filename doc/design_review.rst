@@ -606,3 +606,107 @@ check that covers it.
        not finish in 5,400 s; the bounded check at 43 entries reached 6
        cycles, short of the wrap, so neither is a pass; the wrap mutant
        fails. The ring was left out (run r28).
+
+Release 2.4: reset at a clock edge
+----------------------------------
+
+Release 2.4 takes the reset at a clock edge in func and bist, so that no SRAM
+input moves between edges, and answers an IDLE or BUSY in the first cycle
+after release with a zero-wait OKAY. The changed sections of the
+specification, the interface and the integration notes were reviewed against
+the requirements in one pass, by reading alone, and found cases Q1 to Q11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - A master parks an IDLE on the fabric (``ahb_hsel`` high) when the
+       fabric enters reset. The reset holds the bus with ``ahb_hreadyout`` low
+       for its whole length, and after release the IDLE's data phase ends with
+       ERROR, although IDLE gets a zero-wait OKAY.
+     - medium
+     - None in this release, which keeps the reset outputs of release 2.3.
+       The interface states the outcome (section *AHB-Lite slave*).
+     - the interface's *Reset* paragraph; listed as a weakness in the README
+   * - Q2
+     - The first ERROR cycle (``ahb_hreadyout`` low, ``ahb_hresp`` high) lasts
+       from reset entry through the first cycle after release, two cycles or
+       more, where AHB-Lite's ERROR has one.
+     - medium
+     - None in this release, as for Q1. The interface states it.
+     - the interface's *Reset* paragraph; listed as a weakness in the README
+   * - Q3
+     - The paths from the synchronizers' last stages through the registers'
+       clears are not timed, since the timer leaves clear arcs out. The
+       lookup issue behind the cleared registers reached ``A_MEN`` of
+       ``u_input1`` 1.28 ns after the next setup point, and ``bist_done`` its
+       pin 0.41 ns late.
+     - high
+     - Registers that sample the synchronizer's next value hold the SRAM
+       enables and the BIST pins low from the reset edge on, and flat timing
+       times the reset assertion.
+     - ``make flat-timing`` (reset assertion lines, seen failing at -1.283 ns
+       without the hold registers) and ``make check-reset-cut`` (run r33)
+   * - Q4
+     - The partition's ``rst_n`` has no budget in the plan, so "every register
+       on the same edge" rests on an untimed path.
+     - medium
+     - ``rst_n`` is listed with the partition inputs of 2.6 ns, which its
+       constraints already give.
+     - the sign-off's slack and sdc checks at the partition
+   * - Q5
+     - A pulse low at two edges has no "fourth edge at which rst_n is low",
+       yet resets the fabric for two cycles.
+     - medium
+     - The documents count the fourth edge from the first that samples
+       ``rst_n`` low, and give the reset's length in cycles.
+     - the testbench's ``reset_entry_one_edge`` and ``reset_entry_long``
+       cases (run ``reset``)
+   * - Q6
+     - A reset during a BIST run drops ``A_BIST_EN`` just after an access, and
+       the documents do not give the tables' state.
+     - medium
+     - The interface states that the run stops, every table word is
+       undefined and ``BIST_STATUS`` reads zero.
+     - the interface's *Where requests meet*; the SRAM model's March checks
+       in run ``bist``
+   * - Q7
+     - After scan shift the synchronizers hold pattern bits, and a fall of
+       ``test_mode`` with ``rst_n`` high can leave the units in and out of
+       reset on different edges.
+     - medium
+     - The test-access note asks for a reset across two edges before
+       ``test_mode`` falls.
+     - the test-access note alone; no run leaves scan without such a reset
+       and checks the outcome
+   * - Q8
+     - "Every access ends within 16 cycles" fails for an access cut by a long
+       reset.
+     - low
+     - The bound is for accesses that no reset cuts.
+     - the interface
+   * - Q9
+     - The row "first cycle after reset release" says address phases are
+       taken, which holds only with ``ahb_hready`` high.
+     - low
+     - The row says so.
+     - the testbench's first-cycle cases (run ``reset``)
+   * - Q10
+     - The outcome of a table write cut by a reset rests on an "SRAM cycle"
+       that the interface does not give.
+     - low
+     - The row gives the old or the new value, and no other entry changed.
+     - the testbench's cut-write sweeps (run ``reset``) and ``make
+       check-reset-cut``
+   * - Q11
+     - At power-up the outputs are undefined until the fourth edge with
+       ``rst_n`` low, where an asynchronous reset defined them at once.
+     - low
+     - The integration notes state it.
+     - the four-state check, which judges from that cycle

@@ -192,11 +192,15 @@ Reset
 sampled at every rising edge of ``clk`` by a two-stage synchronizer at the top,
 followed by a second two-stage synchronizer in each partition and for the
 top's own registers. Every register therefore enters reset on the same edge,
-the fourth rising edge of ``clk`` at which ``rst_n`` is low, and leaves it on
-the fourth at which it is high (one edge later when ``rst_n`` changes close to
-an edge). The SRAM contents are kept. The clock must run while ``rst_n`` is
-low, and a pulse that holds no rising edge of ``clk`` may be missed. A pulse
-is either taken whole or not at all, so the fabric never stays half reset. The
+the fourth rising edge of ``clk`` counted from the first that samples
+``rst_n`` low, and leaves it on the fourth counted from the first that samples
+it high (one edge later when ``rst_n`` changes close to an edge). The fabric
+is in reset for as many cycles as edges sampled ``rst_n`` low, so a one-edge
+pulse resets it for one cycle. The SRAM contents are kept. The clock must run
+while ``rst_n`` is low, and a pulse that holds no rising edge of ``clk`` may be
+missed. At power-up the outputs are undefined until the fourth rising edge of
+``clk`` with ``rst_n`` low. A pulse is either taken whole or not at all, so the
+fabric never stays half reset. The
 die needs no synchronizer of its own and gives ``rst_n`` no timing in func and
 bist. In ``test_mode`` the synchronizers are bypassed, ``rst_n`` reaches every
 reset pin at once and is timed like the other test pins.

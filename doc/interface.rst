@@ -30,8 +30,8 @@ Top-level ports
      - in
      - 1
      - west
-     - reset, active low, sampled at every rising edge of ``clk`` and taken at
-       the fourth (*Barito-ER integration notes*, section *Reset*)
+     - reset, active low, sampled at every rising edge of ``clk`` and taken
+       four edges later (*Barito-ER integration notes*, section *Reset*)
    * - ``in0_valid`` .. ``in3_valid``
      - in
      - 1
@@ -199,8 +199,8 @@ AHB-Lite slave
 The slave is AHB-Lite, 32-bit, little-endian, clocked by ``clk``. An address
 phase is taken whenever ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are
 high. IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hburst`` and
-``ahb_hprot`` are not ports. Every access ends within 16 cycles of its address
-phase, and never waits on event traffic. Wait states otherwise follow from the
+``ahb_hprot`` are not ports. Every access that no reset cuts ends within 16
+cycles of its address phase, and never waits on event traffic. Wait states otherwise follow from the
 path to the table or partition and are not specified. A write to a read-only
 register (``TIME_NOW``, ``TIME_ERROR``, ``BIST_STATUS``, ``QUEUE_LEVEL``) is
 answered OKAY and has no effect.
@@ -223,7 +223,9 @@ cycle both are high, so that phase ends with ERROR and is never taken as done.
 Otherwise the second cycle answers the phase taken in the first cycle as
 usual: an IDLE or BUSY gets a zero-wait OKAY, and an address phase gets wait
 states or its answer. A master that has no data phase with the fabric does not
-see the ERROR.
+see the ERROR. Note that the data phase of an IDLE or BUSY that selects the
+fabric is also held by the reset and ends with the ERROR, and that the first
+ERROR cycle lasts from reset entry to the first cycle after release.
 
 Address map
 ~~~~~~~~~~~
@@ -444,12 +446,14 @@ Where requests meet
        fourth edge
      - served as usual, and events accepted then are lost with the reset
    * - table write whose data phase is pending when the fabric enters reset
-     - the addressed entry holds the new value if the write's SRAM cycle ended
-       before the fabric entered reset, and the old value otherwise, and no
-       other entry changes. The data phase ends with ERROR after release
+     - the addressed entry holds either its old or its new value, and no other
+       entry changes. The data phase ends with ERROR after release
+   * - reset during a BIST run
+     - the run stops, every table word is undefined, and ``BIST_STATUS`` reads
+       zero after release
    * - first cycle after reset release
-     - ``inN_ready`` low (ports disabled), links idle, AHB address phases taken,
-       every partition already out of reset
+     - ``inN_ready`` low (ports disabled), links idle, AHB address phases taken
+       when ``ahb_hready`` is high, every partition already out of reset
    * - ``rst_n`` pulsed low in ``test_mode`` with no rising edge of ``clk``
        inside the pulse
      - every register is cleared as by a longer reset, a table read answer

@@ -369,8 +369,9 @@ synchronizer at the top, in both directions. Its output goes to each
 partition's ``rst_n`` and to a second two-stage synchronizer for the top's own
 registers. Each partition passes its ``rst_n`` through a two-stage
 synchronizer of its own. Every register of the fabric therefore enters reset
-just after the fourth rising edge at which ``rst_n`` is low, and leaves it
-after the fourth at which it is high, all on the same edge. An access in the
+just after the fourth rising edge counted from the first that samples
+``rst_n`` low, and leaves it after the fourth counted from the first that
+samples it high, all on the same edge. An access in the
 first cycle after release reaches a partition that is already running.
 
 The reset is taken at a clock edge because the SRAMs sample their functional
@@ -382,6 +383,18 @@ register of both levels (the lookup issue on the launch credits, the credits
 on the receive buffers), so every register takes the reset at the edge, not
 only those that drive the macros. The first stage of the top's synchronizer
 is the only flip-flop that samples ``rst_n`` itself.
+
+The reset tree reaches the registers about 2 ns after the edge at the slow
+corner, and the lookup issue behind them then settles up to 1.3 ns after the
+routing SRAMs' next setup point. Each input unit therefore also holds its
+SRAM enables low with a register (``sram_allow``) that samples the
+synchronizer's next value and so falls on the same edge as the reset, and
+the top does the same for ``bist_done`` and ``bist_fail`` (``status_allow``),
+which reached their pins 0.4 ns late. Both are open in ``test_mode``. The
+flat timing check times every path from the synchronizers' last stages through
+the registers' clears, with these registers low: one period to the SRAM pins
+and the control outputs, and two to the registers, which stay in reset through
+the next edge.
 
 Until the fourth edge the fabric works on as usual. Reset then clears every
 register: events in flight are lost without being counted, counters,
@@ -1187,7 +1200,7 @@ nanoseconds.
    * - partition ports
      - budget
      - derivation
-   * - ``in*``, ``time_*``, ``cfg_req`` .. ``cfg_wmask``, ``bist_*`` inputs
+   * - ``in*``, ``time_*``, ``cfg_req`` .. ``cfg_wmask``, ``bist_*`` inputs, ``rst_n``
      - input 2.6 ns
      - clock to output 0.6 ns plus 2.0 ns of buffered wire
    * - ``in*_credit``, ``cfg_ack``, ``cfg_rdata``, ``bist_fail``, ``idle``

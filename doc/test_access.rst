@@ -23,8 +23,9 @@ Test pins
    * - ``rst_n``
      - in
      - west
-     - asynchronous reset, active low, reaches every register directly while
-       ``test_mode`` is high
+     - reset, active low, reaches every register directly while ``test_mode``
+       is high. Scan leaves the synchronizers in any state, so ``test_mode``
+       must fall only after a reset held across two rising edges of ``clk``
    * - ``test_mode``
      - in
      - south
