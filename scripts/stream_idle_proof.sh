@@ -102,10 +102,14 @@ module stream_idle_harness (
   input         link_ready
 );
 
-  reg started = 1'b0;
+  // The synchronizers take the reset at clock edges, so rst_n is held low over four edges, and the
+  // state is judged from then on.
+  reg [2:0] steps = 3'd0;
+  wire      started = steps == 3'd4;
 
   always @(posedge clk)
-    started <= 1'b1;
+    if (!started)
+      steps <= steps + 3'd1;
 
   wire core_rst_n;
 
@@ -218,7 +222,7 @@ module stream_idle_harness (
   wire [2:0] credits_held = {1'b0, u_launch.credits} + entries + {2'b00, u_link.u_rx3.credit_pulse}
                           + {2'b00, u_launch.credit_returned};
 
-  always @* begin
+  always @* if (started) begin
     assert (u_retime.first_stage == u_link.u_reset_sync.first_stage);
     assert (u_retime.second_stage == u_link.u_reset_sync.second_stage);
     assert (credits_held == 3'd3);
@@ -238,7 +242,7 @@ module stream_idle_harness (
   // DRAIN TERM
   // The stream's idle and a test of credits[0] alone may differ only while the partition reads busy.
   always @*
-    if (idle != (~u_launch.held & u_launch.credits[0]))
+    if (started && idle != (~u_launch.held & u_launch.credits[0]))
       assert (!link_idle);
 
 endmodule
