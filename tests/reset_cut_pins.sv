@@ -132,8 +132,13 @@ module reset_cut_pins #(
   endtask
 
   // Only the enables have setup limits above zero, so only they can meet one before the edge.
+  // Until the power-up reset is taken, at the fourth edge, the registers and so the pins are unknown,
+  // so unknown pins are reported from the first edge with a known enable on.
+  bit enable_known = 1'b0;
+
   always @(posedge A_CLK) begin
     edge_time = $realtime;
+    enable_known |= !$isunknown(A_MEN);
     men_at_edge = A_MEN !== 1'b0;
     access_at_edge = men_at_edge && (A_WEN !== 1'b0 || A_REN !== 1'b0);
     write_at_edge = men_at_edge && A_WEN !== 1'b0;
@@ -142,7 +147,7 @@ module reset_cut_pins #(
         if (guarded(pin, men_at_edge, access_at_edge, write_at_edge) &&
             edge_time - last_change[pin][0][fall] < setup_limit[pin][0][fall])
           report(pin, 0, fall, "before", last_change[pin][0][fall]);
-    if (access_at_edge && ($isunknown({A_MEN, A_WEN, A_REN, A_ADDR, A_BM}) || write_at_edge && $isunknown(A_DIN)))
+    if (enable_known && access_at_edge && ($isunknown({A_MEN, A_WEN, A_REN, A_ADDR, A_BM}) || write_at_edge && $isunknown(A_DIN)))
       $display("UNKNOWN %0.3f %s pins unknown at an access", edge_time, macro);
   end
 
