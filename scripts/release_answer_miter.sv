@@ -153,9 +153,13 @@ module release_answer_miter (
 
   reg started = 1'b0;
   reg data_phase;                       // a transfer to this slave is in its data phase
+  reg reset_last = 1'b1;
+  reg okay_after_reset = 1'b0;          // second cycle after release, behind a free bus and no address phase
 
   always @(posedge clk) begin
     started <= 1'b1;
+    reset_last <= !reset_n;
+    okay_after_reset <= reset_n && reset_last && ahb_hready && !(ahb_hsel && ahb_htrans[1]);
     if (!reset_n) begin
       data_phase <= 1'b0;
     end else if (ahb_hready) begin
@@ -185,7 +189,13 @@ module release_answer_miter (
   always @* begin
     assert (gold_out[0] == gate_out[0]);
     assert (gold_out[32:1] == gate_out[32:1]);
-    assert (gold_out[33] == gate_out[33]);
+    // Release 1.2 answers the second cycle after release with ERROR even when no data phase was
+    // pending, where this release gives OKAY (interface, section AHB-Lite slave).
+    if (okay_after_reset && reset_n) begin
+      assert (gold_out[33] && !gate_out[33]);
+    end else begin
+      assert (gold_out[33] == gate_out[33]);
+    end
     assert (gold_out[104:34] == gate_out[104:34]);
     assert (gold_out[168:105] == gate_out[168:105]);
     assert (gold_out[364:169] == gate_out[364:169]);
@@ -247,7 +257,11 @@ module release_answer_miter (
       assert (gold.u_ahb.waiting == gate.u_ahb.waiting);
       assert (gold.u_ahb.answered == gate.u_ahb.answered);
       assert (gold.u_ahb.ready_out == gate.u_ahb.ready_out);
-      assert (gold.u_ahb.resp_out == gate.u_ahb.resp_out);
+      if (okay_after_reset) begin
+        assert (gold.u_ahb.resp_out && !gate.u_ahb.resp_out);
+      end else begin
+        assert (gold.u_ahb.resp_out == gate.u_ahb.resp_out);
+      end
       assert (gold.u_ahb.rdata_out == gate.u_ahb.rdata_out);
       if (gate.u_ahb.answered && !gate.u_ahb.request_write) begin
         assert (gold.u_ahb.answer == gate.u_ahb.answer);
