@@ -81,9 +81,11 @@ signoff-own: layout
 	$(MAKE) --no-print-directory sim
 signoff-targets: layout check-targets
 # Timed gate-level runs of BIST, scan shift and capture and a workload at both corners, on SDF written
-# from the routed databases. check-timed-negative shows each of their checks failing.
+# from the routed databases, and the reset cut sweeps around four SRAM accesses. check-timed-negative
+# shows each of the first checks failing, and release 2.3's layout fails the sweeps.
 signoff-timed: layout
 	$(MAKE) --no-print-directory check-timed
+	$(MAKE) --no-print-directory check-reset-cut
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
