@@ -24,14 +24,14 @@ buffer_ports
 
 # The later repairs remove buffers where that gains slack, a port's own too, which the sign-off's
 # electrical check refuses (the partition's time_next[7] in run r33). The nets at the ports are held.
-set port_nets {}
-foreach port [get_ports -quiet *] {
-    if {[get_name $port] eq "clk"} continue
-    set net [get_nets -quiet -of_objects $port]
-    if {$net ne ""} { lappend port_nets $net }
+# The supply nets stay free, so that the cells added later are still tied to them.
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+    [$bterm getNet] setDoNotTouch 1
+    incr held
 }
-set_dont_touch $port_nets
-puts "port nets held: [llength $port_nets]"
+puts "port nets held: $held"
 repair_design
 detailed_placement
 
