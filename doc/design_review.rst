@@ -490,7 +490,8 @@ came from it. Each row names the run or check that covers it.
        release 2.3 the cases of release 2.2's second bench moved into the
        testbench, and ``signoff run --release`` gave SIGNOFF PASS at both
        levels with 29 of 30 and 20 of 20 at the partition and 27 of 30 and 20
-       of 20 at the top (run r32)
+       of 20 at the top (run r32), and at release 2.4 with 30 of 30 and 20 of
+       20 and 28 of 30 and 20 of 20 (run r33)
    * - F7
      - Removing ``link_next`` gives back about 0.5 ns on the ``time_sync``
        path into ``next`` as well as 0.15 ns into the partitions.
@@ -530,7 +531,9 @@ came from it. Each row names the run or check that covers it.
        input unit's lateness difference (top 28) rest on proofs of our own
        (``make check-survivor-proofs``, each seen failing on a change that
        shows), the first in func mode from one reset, and survivor 1 also on
-       a bound check over every testbench run
+       a bound check over every testbench run. At release 2.4 the
+       synchronizer takes the reset at an edge, and the testbench's reset run
+       kills the early release (run r33), so its proof was removed
 
 Release 2.2: power recovery
 ---------------------------

@@ -97,7 +97,7 @@ Placement and pins
 ------------------
 
 The block is a 3:2 landscape rectangle. Its size is the abstract's ``SIZE``,
-2495.04 x 1663.20 um (run r31). The abstract obstructs every layer from Metal1
+2500.80 x 1666.98 um (run r33). The abstract obstructs every layer from Metal1
 to TopMetal2 over the whole block, so the die routes no signal across it.
 
 .. list-table::
@@ -133,7 +133,7 @@ Power
 
 The supply pins are the TopMetal2 straps of ``VDD`` and ``VSS``, which run
 east to west over the core, 2.2 um wide at a 50.4 um pitch (32 of each, run
-r31). Each partition's TopMetal1 grid is joined from these straps inside the
+r33). Each partition's TopMetal1 grid is joined from these straps inside the
 block.
 
 The static IR drop of each level is computed with its own straps as ideal
@@ -144,12 +144,12 @@ the die's grid feeds every TopMetal2 strap. TopMetal2 is the kit's top metal,
 so the straps are joined on TopMetal2 itself. Any drop along them or in the
 die's grid comes on top of the block's 3% and is the die's to budget. In the
 assembly, a partition's own drop and the top's drop at its pins together come
-to 0.338% of the supply on ``VDD`` and 0.314% on ``VSS`` at 8.000 ns (run
-r31). Over the west strip the top keeps only the end straps of TopMetal1, to
+to 0.405% of the supply on ``VDD`` and 0.406% on ``VSS`` at 8.000 ns (run
+r33). Over the west strip the top keeps only the end straps of TopMetal1, to
 free its routing tracks.
 
-The block draws 52.059 mW on the sustained workload at 8.000 ns and the
-typical corner (run r31), of which each partition draws 11.250 mW. Most
+The block draws 53.490 mW on the sustained workload at 8.000 ns and the
+typical corner (run r33), of which each partition draws 11.587 mW. Most
 register groups load behind clock gates, so the current falls when the fabric
 is idle and steps when traffic starts, which a dynamic analysis of the die's
 grid would have to take into account. No dynamic analysis was run here.
@@ -171,17 +171,17 @@ insertion delay, than the die's registers that exchange data with the block.
      - earliest register (ns)
      - latest register (ns)
    * - slow
-     - 1.333
-     - 2.203
+     - 1.767
+     - 2.708
    * - typ
-     - 0.827
-     - 1.419
+     - 1.071
+     - 1.675
    * - fast
-     - 0.544
-     - 0.967
+     - 0.673
+     - 1.081
 
 These are the rising-edge figures of the ``barito_er`` timing views at zero
-input transition, from the read-back of the hand-off views of run r31. The
+input transition, from the read-back of the hand-off views of run r33. The
 SRAM clock pins are clocked about 0.6 ns ahead of the registers by design
 (*Barito-ER specification*, section *SRAM clock*), which widens each range.
 

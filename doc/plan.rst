@@ -902,8 +902,8 @@ Scan
 There are ten chains: two in each partition instance and two at the top. The
 chains of each level are within 15% of their mean length. ``scan_in[1:0]`` and
 ``scan_out[1:0]`` are the top's own chains, and ``scan_in[2k+3:2k+2]`` go to
-``u_link<k>``. The routed netlists hold 879 and 878 flip-flops on the top's
-chains and 1,153 on each partition chain (runs r30 and r31). Flip-flops are
+``u_link<k>``. The routed netlists hold 881 and 881 flip-flops on the top's
+chains and 1,153 on each partition chain (run r33). Flip-flops are
 swapped to scan flip-flops after the floorplan and
 stitched by location after the first global placement. No chain ends on a
 synchronizer's first stage. The flip-flops behind clock gates are on the
@@ -1179,10 +1179,13 @@ pins. Nothing was added to reach the plan and no function was cut.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 3145127, after the first full pass at both levels
-(run r30). The queue is the linear one, and the ring form was left out
-(section *Power*). Every later RTL change needs a reason from a report, a
-review finding or a failing test, written in its commit.
+The RTL of release 2.4 is frozen at commit 13fd596. It is release 2.2's RTL,
+frozen at commit 3145127 after the first full pass at both levels (run r30),
+with the reset taken at a clock edge, the hold registers of the SRAM enables
+and BIST pins, and the AHB answer after release (section *Reset*). The queue
+is the linear one, and the ring form was left out (section *Power*). Every
+later RTL change needs a reason from a report, a review finding or a failing
+test, written in its commit.
 
 Port budgets
 ------------

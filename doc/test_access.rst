@@ -4,7 +4,7 @@ Barito-ER test access
 Barito-ER is tested through ten scan chains, which hold every flip-flop of the
 fabric, and a memory BIST that runs March C- on all twelve SRAMs at the
 functional clock. The figures below come from the routed netlists of release
-2.2 (runs r30 to r32), whose layout release 2.3 keeps.
+2.4 (run r33) unless a run is named.
 
 Test pins
 ---------
@@ -70,18 +70,18 @@ index.
      - flip-flops
    * - 0
      - top
-     - 879
+     - 881
    * - 1
      - top
-     - 878
+     - 881
    * - 2k+2, 2k+3
      - partition ``u_link<k>``
      - 1,153 each
 
-The scan shift check found all 1,757 flip-flops of the top and all 2,306 of
+The scan shift check found all 1,762 flip-flops of the top and all 2,306 of
 each partition on a chain, and a pattern shifted through every chain arrived
-intact (runs r30 to r32). A pattern therefore takes 1,153 shift cycles
-(46.1 us at 25 MHz), and the top chains are padded with 274 and 275 leading
+intact (run r33). A pattern therefore takes 1,153 shift cycles
+(46.1 us at 25 MHz), and the top chains are padded with 272 leading
 bits. The SRAMs are on no chain, and the BIST covers them.
 
 Clock gates
@@ -133,7 +133,7 @@ Unknown captured bits
 ~~~~~~~~~~~~~~~~~~~~~
 
 The timed captures at both corners equal the untimed one, with 640 unknown
-bits in each (run r30, repeated in runs r31 and r32). ``make timed-capture-registers``
+bits in each (run r30, repeated in runs r31 to r33). ``make timed-capture-registers``
 placed each unknown bit on its flip-flop. It was run after run r31 on that
 run's netlists, and its untimed capture equals run r30's bit for bit. The
 unknown bits are exactly those of the 24 registers loaded from SRAM read data
