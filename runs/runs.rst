@@ -372,3 +372,13 @@ and holds the figures that later runs are compared with.
      - none and none
      - 0
      - 281,321, 182,149 (sign-off)
+   * - `r33 <r33_release.rst>`_
+     - 05d72e9
+     - both
+     - release 2.4, reset at a clock edge and OKAY after release: ``make signoff`` from a fresh clone, SIGNOFF PASS at both levels with every own check passing, the reset cut sweeps passing where release 2.3 fails them; ``signoff run --release`` SIGNOFF PASS at both levels (mutants 30/30 and 20/20, 28/30 and 20/20); hand-off read back with no miss; releases 2.3, 2.1 and 1.2 rebuilt to their sums
+     - +0.531, +0.038 (sign-off)
+     - 0
+     - +0.083, +0.130
+     - none and none
+     - 0
+     - 277,350, 181,950 (sign-off)

@@ -66,19 +66,19 @@ barito_er_lp,bench_link_cycles_per_event,2
 barito_er_lp,bench_random_cycles_per_event,2
 barito_er_lp,bench_window_from_ns,5636
 barito_er_lp,bench_window_to_ns,37636
-barito_er_lp,cell_area_um2,182149
-barito_er_lp,core_area_um2,3.97134e+06
-barito_er_lp,die_area_um2,4.14975e+06
-barito_er_lp,excepted_endpoints,16
+barito_er_lp,cell_area_um2,181953
+barito_er_lp,core_area_um2,3.98996e+06
+barito_er_lp,die_area_um2,4.16878e+06
+barito_er_lp,excepted_endpoints,12
 barito_er_lp,exceptions,6
-barito_er_lp,hold_slack_ns,0.127002
+barito_er_lp,hold_slack_ns,0.130467
 barito_er_lp,max_delays_ns,4
 barito_er_lp,period_ns,8
-barito_er_lp,power_mw,52.0586
-barito_er_lp,setup_slack_ns,0.384399
-barito_er_lp,synth_cells,5715
-barito_er_lp,timed_endpoints,19675
-barito_er_lp,wire_length_um,991808
+barito_er_lp,power_mw,53.4896
+barito_er_lp,setup_slack_ns,0.03788
+barito_er_lp,synth_cells,5724
+barito_er_lp,timed_endpoints,19694
+barito_er_lp,wire_length_um,1.01153e+06
 barito_link,bench_bist_cycles,10259
 barito_link,bench_late_forwarded,0
 barito_link,bench_latency_cycles,10
@@ -143,15 +143,15 @@ barito_link_lp,bench_link_cycles_per_event,2
 barito_link_lp,bench_random_cycles_per_event,2
 barito_link_lp,bench_window_from_ns,5636
 barito_link_lp,bench_window_to_ns,37636
-barito_link_lp,cell_area_um2,281321
-barito_link_lp,core_area_um2,763877
-barito_link_lp,die_area_um2,808830
+barito_link_lp,cell_area_um2,277347
+barito_link_lp,core_area_um2,764233
+barito_link_lp,die_area_um2,810950
 barito_link_lp,excepted_endpoints,0
 barito_link_lp,exceptions,4
-barito_link_lp,hold_slack_ns,0.121674
+barito_link_lp,hold_slack_ns,0.083279
 barito_link_lp,period_ns,8
-barito_link_lp,power_mw,11.2503
-barito_link_lp,setup_slack_ns,0.549158
-barito_link_lp,synth_cells,13059
-barito_link_lp,timed_endpoints,21845
-barito_link_lp,wire_length_um,997837
+barito_link_lp,power_mw,11.5873
+barito_link_lp,setup_slack_ns,0.53065
+barito_link_lp,synth_cells,12991
+barito_link_lp,timed_endpoints,21842
+barito_link_lp,wire_length_um,1.07227e+06
