@@ -8,8 +8,8 @@ LEVELS := $(PARTITION) $(TOP)
 MODES := func bist shift
 
 # RELEASE
-# This tree is release 2.3, the 125 MHz grade: the RTL of rtl/ and the testbench of tb/, with the
-# layout of release 2.2. Releases 2.1 and 1.2 are built from their own commits (EARLIER RELEASES).
+# This tree is release 2.4, the 125 MHz grade: the RTL of rtl/ and the testbench of tb/, with the reset
+# taken at a clock edge. Releases 2.3, 2.1 and 1.2 are built from their own commits (EARLIER RELEASES).
 .DEFAULT_GOAL := all
 
 include tools/flow.mk
