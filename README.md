@@ -96,8 +96,8 @@ bars failed at the top on the mutants alone (25 of 30 by the testbench of that
 time, run r31). `make release-2.3`, `make release-2.1` and `make release-1.2`
 build each commit's tree into `build/release_VERSION/` and hold each level's
 DEF and GDS to the sums of its run (`runs/r32_layout.sha1`,
-`runs/r26_layout.sha1`, `runs/r16_layout.sha1`); all three were equal after
-the last Makefile change (run r33). Release 2.1's
+`runs/r26_layout.sha1`, `runs/r16_layout.sha1`); all three were equal with
+the rules of commit 05d72e9 (run r33). Release 2.1's
 configurations `signoff/barito_link_125.toml` and `signoff/barito_er_125.toml`,
 and release 1.2's `signoff/barito_*_eco.toml`, run in their own trees.
 
@@ -193,7 +193,7 @@ Closed:
 - The reset scheme was reviewed by reading alone (review cases Q1 to Q11 in
   `doc/design_review.rst`).
 - `make release-2.3`, `make release-2.1` and `make release-1.2` gave their
-  runs' sums after the last Makefile change (run r33).
+  runs' sums with the rules of commit 05d72e9 (run r33).
 
 Open:
 
