@@ -31,7 +31,8 @@ Top-level ports
      - 1
      - west
      - reset, active low, sampled at every rising edge of ``clk`` and taken
-       four edges later (*Barito-ER integration notes*, section *Reset*)
+       at the fourth edge counted from the first that samples it low
+       (*Barito-ER integration notes*, section *Reset*)
    * - ``in0_valid`` .. ``in3_valid``
      - in
      - 1

@@ -700,8 +700,8 @@ gate enable of the top has at least 1.8 ns of slack at synthesis, the least on
 ``address_phase`` from the AHB-Lite pins, and the counter, ``TIME_PRESET``
 and ``TIME_DIV`` enables have at least 5.1 ns. A gate's enable is timed
 against the gate's clock pin, which is earlier than its flops' by the tree
-below it. The routed top meets setup with +0.384 ns at the slow corner in
-``func`` (run r31), gate enables included.
+below it. The routed top meets setup with +0.038 ns at the slow corner in
+``func`` (run r33), gate enables included.
 
 Registers that stay on the free-running clock:
 
@@ -728,8 +728,7 @@ The gates of the configuration port sit on the clocks of ``address_q`` and
 ``wdata_q``, which drive the SRAM address and data, and the RTL adds no cell
 between a register and an SRAM pin. On the routed layout the memory-path
 script found no test cell on any functional SRAM path, and a worst functional
-slack of +0.680 ns in the partition and +0.664 ns at the top (runs r30 and
-r31).
+slack of +0.792 ns in the partition and +0.502 ns at the top (run r33).
 
 Test enable
 ~~~~~~~~~~~
@@ -835,7 +834,7 @@ The lead adds its 0.60 ns to the read path, less the derate on the split
 clock path, and the address side pays for it. A larger
 lead gains nothing that the read path needs. Figures are at the slow corner
 with the 5% derate unless marked fast. The routed figures are those of the
-memory-path script on the released layout (runs r30 and r31).
+memory-path script on the released layout (run r33).
 
 .. list-table::
    :header-rows: 1
@@ -846,31 +845,31 @@ memory-path script on the released layout (runs r30 and r31).
    * - read data into the capture register
      - 8.000 - 0.26 uncertainty - 6.77 clock to output - 0.30 buffer and wire
        - 0.39 setup + 0.60 lead - 0.07 derate on the split clock path = +0.81
-     - +0.68 to +0.83 partition, +0.96 to +1.35 top
+     - +0.79 to +0.84 partition, +0.57 to +1.14 top
    * - address, data, mask and enables into the SRAM
      - launch 0.40, logic and wire up to 4.4, SRAM setup up to 0.7, 0.26
        uncertainty and the 0.60 lead, within 8.000
-     - at least +4.76 partition, +0.66 top (enables of ``u_input0``'s SRAM
-       from the launch credits)
+     - at least +4.29 partition, +0.50 top (enables of ``u_input3``'s SRAM
+       from its ``hold_valid`` register)
    * - BIST port (``bist``)
      - collar register to pin, as above
-     - at least +5.46
+     - at least +5.31
    * - hold into the SRAM (fast)
      - library hold 0.28 to 0.34 + 0.05 uncertainty - 0.25 lead, met by repair
        with its 0.1 margin
-     - at least +0.10
+     - at least +0.06 partition (data of ``u_xlat1``), +0.11 top
    * - hold of the read data (fast)
      - 2.2 clock to output - 0.25 lead - 0.05 - capture hold
-     - at least +1.83
+     - at least +1.79
    * - lead at the SRAM clock pins
      - 0.50 to 0.75
-     - 0.62 to 0.68 partition, 0.58 to 0.79 top
+     - 0.59 to 0.68 partition, 0.74 to 0.86 top
 
 ``make check-memory-paths`` reports both sides of every SRAM in ``func`` and
 ``bist``, hold at both corners and each clock pin's lead. It does not hold the
-lead to its range, and on the routed top ``u_input1``'s ``A_CLK`` (0.760 ns)
-and ``u_input2``'s ``A_BIST_CLK`` (0.792 ns) lie above 0.75 ns. Both read
-paths keep at least +1.10 ns.
+lead to its range, and on the routed top seven of the eight pins lie above
+0.75 ns (0.777 to 0.862 ns), all but ``u_input0``'s ``A_CLK`` (0.735 ns). The
+top's read paths keep at least +0.57 ns.
 
 Partition clock pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -890,11 +889,11 @@ each partition clock pin until the partition's mean, at the pin's extracted
 arrival and slew, meets the top registers' mean within 0.03 ns. Each round
 routes and extracts the new buffers before the next is judged, and a buffer
 that overshoots by more than half its delay is taken out. Buffers can only
-delay a pin. On the released layout the partitions' means stood 0.08 to
-0.19 ns ahead of the top's 2.245 ns, and one buffer a pin brought them to
-0.01 to 0.10 ns after it. Flat timing reads the port registers 0.110 ns from
-their joint mean at the slow corner and 0.087 ns at the fast one (runs r30
-and r31).
+delay a pin. On the released layout the partitions' means stood 0.29 to
+0.31 ns ahead of the top's 2.789 ns, and two buffers a pin brought them to
+between 0.045 ns before and 0.017 ns after it. Flat timing reads the port
+registers 0.088 ns from their joint mean at the slow corner and 0.054 ns at
+the fast one (run r33).
 
 Scan
 ----
@@ -934,8 +933,8 @@ West strip
 Each routing SRAM stands in orientation R90 against the core's west edge,
 centred in its band, with its pins facing east towards its input unit and the
 spine. Turned, it is 191.34 um wide instead of 236.80 um, which leaves about
-166 um of the 357.12 um strip beside it for the north-south wires, against
-120 um at R0. Metal5 runs east to west and TopMetal1 carries the grid, so every
+171 um of the 361.92 um strip beside it for the north-south wires, against
+125 um at R0. Metal5 runs east to west and TopMetal1 carries the grid, so every
 north-south wire across an SRAM row uses Metal2 or Metal4, in that gap or in
 the 20 um die margin west of the SRAM. The SRAM's Metal4 supply pins then run
 east to west, and the core grid's TopMetal1 straps reach them through via
@@ -947,7 +946,7 @@ one pin lies west of the partitions, and each net is classed by its driver
 and sinks. The supply is the free Metal2 and Metal4 tracks on both sides of the
 SRAM, less those under the grid's stacks, scaled by the router's layer
 adjustments (0.55 of Metal2 and 0.85 of Metal4 remain). At the worst cut of
-each row of the released layout (runs r30 and r31):
+each row of the released layout (run r33):
 
 .. list-table::
    :header-rows: 1
@@ -961,40 +960,40 @@ each row of the released layout (runs r30 and r31):
      - tracks
      - margin
    * - 0 (``u_input0``)
-     - 409
-     - 207
-     - 28
-     - 84
-     - 33
-     - 522
-     - +113
+     - 420
+     - 203
+     - 53
+     - 65
+     - 36
+     - 536
+     - +116
    * - 1 (``u_input1``)
-     - 432
-     - 104
-     - 85
-     - 147
-     - 39
-     - 522
-     - +90
-   * - 2 (``u_input2``)
-     - 431
-     - 105
-     - 130
-     - 90
-     - 55
-     - 522
-     - +91
-   * - 3 (``u_input3``)
-     - 330
-     - 96
-     - 79
-     - 42
+     - 452
+     - 106
+     - 84
+     - 159
      - 38
-     - 522
-     - +192
+     - 536
+     - +84
+   * - 2 (``u_input2``)
+     - 448
+     - 106
+     - 124
+     - 91
+     - 64
+     - 536
+     - +88
+   * - 3 (``u_input3``)
+     - 329
+     - 90
+     - 100
+     - 50
+     - 28
+     - 536
+     - +207
 
-The rest of each row's nets (51 to 75) are time, clock and reset, scan and
-test wires. Every row keeps at least 17% of its tracks in hand. The
+The rest of each row's nets (61 to 65) are time, clock and reset, scan and
+test wires. Every row keeps at least 15% of its tracks in hand. The
 configuration leads in the northern row, because the AHB-Lite slave sits at
 the north edge with its pins and its write buses and the partitions' 32-bit
 read data run the length of the strip. The spine streams and the input units'
@@ -1019,15 +1018,15 @@ the overflow worse (run r19), because the layout tool closes a region's rows
 to every other cell and half of a unit's nets are payload bits broadcast to
 the launch registers beside all four partitions.
 
-The top's guides come from OpenROAD's global router (``global_router open`` in
-the top's settings, ``flow/guide_route.tcl``), and the target check reads its
-congestion report and its final table's count. The layout tool's own global
-router ends its rounds once every edge is within its unadjusted tracks,
-whatever number of rounds it is given, and its overflow count moves by tens of
-percent on changes that do not change capacity (run r23). The partition keeps
-the layout tool's own route, which has no overflow. On the released layout
-both global routes end with no edge over the adjusted capacity, and the
-detailed router clears the guides.
+Both levels take their guides from OpenROAD's global router (``global_router
+open`` in each level's settings, ``flow/guide_route.tcl``), and the target
+check reads its congestion report and its final table's count. The layout
+tool's own global router ends its rounds once every edge is within its
+unadjusted tracks, whatever number of rounds it is given, and its overflow
+count moves by tens of percent on changes that do not change capacity (run
+r23). On the partition of release 2.4 it left five gcell edges one track over
+at the queue. On the released layout both guide routes end with no edge over
+the adjusted capacity, and the detailed router clears the guides (run r33).
 
 The top takes 0.45 for Metal2's layer adjustment. The gated registers need no
 hold muxes, so the outline at 53% is smaller and the strip narrower, while the
@@ -1092,8 +1091,9 @@ where its TopMetal2 straps cross. ``make ir-assembly``
 vias at those crossings as its only sources, one instance at a time, on the
 sign-off's workload power drawn at 1.08 V, and adds the top's sign-off figure.
 The sum must stay within 3% on each rail. On the released layout the
-sign-off gives 0.060% in the partition and 0.189% at the top, and the sum is
-0.338% on ``VDD`` and 0.314% on ``VSS`` (run r31).
+partition's solution gives 0.060% on ``VDD`` and 0.061% on ``VSS``, the top's
+sign-off drop (0.280% of 1.20 V) is 0.345% with the same power at 1.08 V, and
+the sum is 0.405% on ``VDD`` and 0.406% on ``VSS`` (run r33).
 
 The sizes are solved from the netlists in section *Sizes*.
 
@@ -1115,28 +1115,28 @@ as it is high, which leaves one unknown, the die height, solved by
    * - item
      - value
    * - partition cells and SRAMs (A_p)
-     - 404,781 um2 (13,059 cells and two SRAMs of 79,720 um2)
+     - 404,963 um2 (12,991 cells and two SRAMs of 79,720 um2)
    * - top cells and SRAMs (A_t)
-     - 328,164 um2 (5,715 cells and four SRAMs of 45,309 um2)
+     - 328,766 um2 (5,724 cells and four SRAMs of 45,309 um2)
    * - partition core
-     - 2062.08 x 370.44 um, 53.0%
+     - 2063.04 x 370.44 um, 53.0%
    * - partition, with its core margins
-     - 2077.44 x 389.34 um, 808,830 um2
+     - 2078.40 x 390.18 um, 810,950 um2
    * - die
-     - 2495.04 x 1663.20 um, 4,149,751 um2
+     - 2500.80 x 1666.98 um, 4,168,784 um2
    * - core of the top
-     - 2454.72 x 1617.84 um, 20 um inside the die
+     - 2460.48 x 1621.62 um, 20 um inside the die
    * - channels between partitions
      - 20.16 um (the specification allows 30)
    * - band between partitions and east core edge
      - 20.16 um
    * - west strip
-     - 357.12 um
+     - 361.92 um
    * - top core beside the partitions and channels
-     - 610,379 um2, 53.8%
+     - 619,589 um2, 53.1%
 
 The figures come from the synthesized netlists of the frozen RTL
-(``build/outline.txt``, runs r30 and r31). Both levels are measured again on
+(``build/outline.txt``, run r33). Both levels are measured again on
 the floorplan with the scan netlist by ``make check-targets``. The die and the
 partition lie within the die goals of 4,206,200 and 813,900 um2.
 
@@ -1145,7 +1145,7 @@ except filler cells, spare cells and their tie cells, summed over the four
 partitions and the top. The specification plans about 76,500 cells as placed,
 about 16,000 in each partition and 12,500 at the top, and lets the queue depth
 move between 40 and 64. ``QUEUE_DEPTH`` is 43, taken from the placed counts at
-depths 40, 42, 43 and 48 (run r08). The released layout holds (run r31):
+depths 40, 42, 43 and 48 (run r08). The released layout holds (run r33):
 
 .. list-table::
    :header-rows: 1
@@ -1156,22 +1156,22 @@ depths 40, 42, 43 and 48 (run r08). The released layout holds (run r31):
      - spares
      - spare tie cells
    * - partition
-     - 13,059
-     - 16,383
+     - 12,991
+     - 15,968
      - 160
      - 40
    * - top
-     - 5,715
-     - 9,557
+     - 5,724
+     - 9,484
      - 128
      - 32
    * - four partitions and the top
-     - 57,951
-     - 75,089
+     - 57,688
+     - 73,356
      - 768
      - 192
 
-That is 1.8% below the plan's 76,500. Between synthesis and placement a level
+That is 4.1% below the plan's 76,500. Between synthesis and placement a level
 gains the clock tree, the hold and timing repair buffers and the tie cells of
 its flip-flops, and the top also its antenna diodes beside the partitions'
 pins. Nothing was added to reach the plan and no function was cut.
@@ -1235,18 +1235,19 @@ the design keeps cycle for cycle.
    * - level
      - release 2.1 (run r26)
      - goal
-     - released (run r31)
+     - released (run r33)
    * - partition
      - 14.96 mW
      - at most 12.0 mW
-     - 11.250 mW
+     - 11.587 mW
    * - assembly, the top with its four partitions
      - 73.3 mW
      - at most 58.6 mW
-     - 52.059 mW, 7.057 mW of it the top's own cells
+     - 53.490 mW, 7.141 mW of it the top's own cells
 
 Four partitions at their limit leave the top 10.6 mW, and the clock tree is
-the margin (review P3). The figures by unit stand in the README and run r31.
+the margin (review P3). ``make power-table`` gives the figures by kind of cell
+and by unit.
 
 Run r27 broke release 2.1's figures down by kind of cell and by unit.
 Flip-flops drew 7.45 of the partition's 14.96 mW and 8.50 of the top's

@@ -225,12 +225,12 @@ must reload the tables and then enable the ports.
    * - BIST run on the assembled routed netlists
      - result
    * - from ``bist_start``, without delays
-     - ``bist_done`` after 10,259 cycles, no failing SRAM (runs r30 to r32)
+     - ``bist_done`` after 10,259 cycles, no failing SRAM (runs r30 to r33)
    * - from a ``BIST_CTRL`` write, without delays
-     - ``bist_done`` after 10,258 cycles, no failing SRAM (runs r30 to r32)
+     - ``bist_done`` after 10,258 cycles, no failing SRAM (runs r30 to r33)
    * - from ``bist_start``, slow and fast corner delays
      - 10,259 cycles, no failing SRAM, no timing-check violation (runs r30 to
-       r32)
+       r33)
    * - as above, with a stuck bit planted in ``u_link1.u_xlat1``
      - ``bist_fail`` high and ``BIST_STATUS`` ``0x00800006``, bit 23 alone
        of the SRAM bits (``make check-timed-negative`` on run r31's netlists,

@@ -199,8 +199,8 @@ Open:
 
 - The SRAM clock leads of the routed top lie above the plan's 0.50 to 0.75
   ns at seven of eight pins (0.735 to 0.862 ns, `make check-memory-paths` on
-  the release layout). The read paths keep +0.50 ns, and no script holds the
-  lead to its range.
+  the release layout). The top's read paths keep at least +0.57 ns, and no
+  script holds the lead to its range.
 - The top's setup slack is +0.038 ns at the slow corner in the sign-off, and
   the reset assertion +0.065 ns at `ahb_hresp`, against +0.384 ns for setup
   at release 2.3.
