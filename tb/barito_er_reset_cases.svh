@@ -431,3 +431,81 @@
     cut_write_sweep("cut_routing_write", routing_address(1, 181), 32'h0000_3C5A, 32'h0000_C3A5, 32'h0000_FFFF);
     cut_write_sweep("cut_translation_write", synapse_address(2, 1386), 32'h3C5A_96E1, 32'hC3A5_691E, 32'hFFFF_FFFF);
   endtask
+
+  // RESET DURING A BIST RUN
+
+  // bist_start is high in cycle R on an empty fabric, and a one-edge pulse of rst_n makes the fabric
+  // take the reset at the edge that ends cycle R + offset; rst_n falls three cycles earlier, before
+  // R for offsets of 1 to 3. The run stops, and after release bist_done is low, BIST_STATUS reads
+  // zero and a reloaded table carries events (Barito-ER interface, Where requests meet).
+  task automatic bist_into_reset(int offset, output bit done_before);
+    longint      request;
+    longint      fall;
+    ahb_item_t   item;
+    ahb_wait_all();
+    wait_cycles(2);
+    request = done_cycle + 6;
+    fall = request + offset - 3;
+    fork
+      begin
+        while (done_cycle < request - 1)
+          @(cycle_done);
+        bist_start <= 1'b1;
+        @(cycle_done);
+        bist_start <= 1'b0;
+      end
+      begin
+        while (done_cycle < fall - 1)
+          @(cycle_done);
+        assert_reset();
+        release_reset();
+      end
+    join
+    if (bist_request_cycle != request || reset_from != request + offset + 1)
+      case_fail($sformatf("R + %0d: bist_start taken in cycle %0d and reset from cycle %0d, not %0d and %0d", offset,
+                          bist_request_cycle, reset_from, request, request + offset + 1));
+    done_before = bist_done_cycle > request && bist_done_cycle < reset_from;
+    wait_cycles(2);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      case_fail($sformatf("R + %0d: bist_done %b bist_fail %b after release", offset, bist_done, bist_fail));
+    expect_word(top_reg_address(TOP_BIST_STATUS), 32'd0, $sformatf("BIST_STATUS after a reset at R + %0d", offset),
+                32'h0FFF_0007);
+    load_group(0);
+    enable_ports(4'h1);
+    for (int index = 0; index < 4; index++)
+      send_and_wait(0, event_at(0, index, 300, index));
+    drain_and_check(600);
+    enable_ports(4'h0);
+    if (bist_done !== 1'b0)
+      case_fail($sformatf("R + %0d: bist_done rose after release", offset));
+  endtask
+
+  // The reset is taken at each edge of the drain, of A_BIST_EN rising and of the first March
+  // accesses (R + 1 to R + 24), and at each edge from the last March accesses through A_BIST_EN
+  // falling to bist_done rising: R + run - 13 to R + run + 1, where bist_done is first high in
+  // cycle R + run of a run without reset, so the last two find it high already.
+  task automatic case_bist_reset_edges();
+    longint run;
+    bit     done_before;
+    int     tried;
+    int     after_done;
+    start_port_case("bist_reset_edges", 220000);
+    set_ready(READY_HIGH);
+    reference_run(run);
+    tried = 0;
+    after_done = 0;
+    for (int offset = 1; offset <= 24; offset++) begin
+      bist_into_reset(offset, done_before);
+      tried++;
+    end
+    for (int offset = int'(run) - 13; offset <= int'(run) + 1; offset++) begin
+      bist_into_reset(offset, done_before);
+      tried++;
+      if (done_before)
+        after_done++;
+    end
+    if (after_done != 2)
+      case_fail($sformatf("bist_done rose before the reset in %0d sweeps, not 2", after_done));
+    case_end(1'b1, $sformatf("%0d resets at R + 1 to R + 24 and R + %0d to R + %0d, run of %0d cycles", tried,
+                             run - 13, run + 1, run));
+  endtask

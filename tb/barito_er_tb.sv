@@ -105,6 +105,13 @@ module barito_er_tb;
     .scan_out(scan_out)
   );
 
+  // The fabric's reset for the SRAM models, which find this instance by its name.
+  barito_sram_reset_view sram_reset_view (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode)
+  );
+
   // AHB BUS WITH A SECOND SLAVE
 
   // The fabric's ahb_hready comes from the slave that owns the data phase,
@@ -1390,6 +1397,7 @@ module barito_er_tb;
       "bist": begin
         run_bist();
         case_bist_refusal();
+        case_bist_reset_edges();
       end
       "bist_fault": run_bist_fault();
       "bist_traffic": begin

@@ -84,6 +84,13 @@
     .scan_out      (scan_out)
   );
 
+  // The fabric's reset for the SRAM models, which find this instance by its name.
+  barito_sram_reset_view sram_reset_view (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode)
+  );
+
   // CLOCK
   longint cycle = 0;
 

@@ -68,6 +68,13 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
+  // The fabric's reset for the SRAM models, which find this instance by its name.
+  barito_sram_reset_view sram_reset_view (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode)
+  );
+
   // EXPECTED CHAINS
   int          length [CHAINS];
   bit          invert [CHAINS];

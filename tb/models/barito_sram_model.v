@@ -165,6 +165,7 @@ module barito_sram_model #(
   integer bist_reads;
   integer bist_writes;
   reg     access_now;
+  reg     fall_in_reset;
   reg     aborted;
   reg     armed;
   integer quiet_edges;
@@ -179,6 +180,7 @@ module barito_sram_model #(
     fall_time = 0;
     bist_reads = 0;
     bist_writes = 0;
+    fall_in_reset = 0;
     aborted = 0;
   end
 
@@ -191,19 +193,24 @@ module barito_sram_model #(
       bist_reads = bist_reads + 1;
   end
 
-  // A reset in func and bist drops A_BIST_EN just after the edge of a March
-  // access, and one in test_mode between two edges. A run cut short either
-  // way is exempt from the guard and the run checks, and every other fall
-  // must end a whole run. A run that stops early after an idle cycle is
-  // therefore still an error.
-  always @(negedge A_BIST_EN)
+  // A reset in func and bist drops A_BIST_EN just after a clock edge, at any
+  // access of a run, the last one included. The macro has no reset pin, so
+  // the fall is told from the controller's own exit through the bench's
+  // sram_reset_view (below), which gives the edges after which the fabric is
+  // in reset. A fall between two edges comes from test_mode, which holds
+  // A_BIST_EN high, or from the delays of a timed run. A run cut either way
+  // is exempt from the guard and the run checks. Every other fall must come
+  // after an idle cycle and end a whole run, so a controller that ends a run
+  // early or drops A_BIST_EN with its last access is an error.
+  always @(negedge A_BIST_EN) begin
     fall_time = $time;
+    fall_in_reset = sram_reset_view.reset_after_edge;
+  end
 
   always @(posedge A_CLK or posedge A_BIST_CLK) begin
     if (!edge_seen || $time != last_edge) begin
       aborted = edge_seen && last_bist_en === 1'b1 && A_BIST_EN === 1'b0 &&
-                ((fall_time != last_edge && fall_time != $time) ||
-                 (last_access && (bist_writes != BIST_OPS || bist_reads != BIST_OPS)));
+                ((fall_time != last_edge && fall_time != $time) || fall_in_reset);
       access_now = (A_MEN === 1'b1 && (A_REN === 1'b1 || A_WEN === 1'b1)) ||
                    (A_BIST_MEN === 1'b1 && (A_BIST_REN === 1'b1 || A_BIST_WEN === 1'b1));
       // Gate-level runs start from random register states, so the checks wait for two quiet edges
@@ -236,6 +243,30 @@ module barito_sram_model #(
       last_edge = $time;
       edge_seen = 1;
     end
+  end
+
+endmodule
+
+// The fabric's reset as the SRAM models see it. Every bench that uses the models places one
+// instance, named sram_reset_view, beside the design and drives it with the design's clk, rst_n
+// and test_mode; a model finds it upwards by that name. In func and bist every register enters
+// reset just after the fourth rising edge of clk counted from the first that samples rst_n low,
+// and stays in reset to the fourth edge counted from the first that samples it high (Barito-ER
+// integration notes, section Reset). reset_after_edge is that state after the last edge, set in
+// the edge's own time step before any register of the design moves. In test_mode the reset acts at
+// once and A_BIST_EN is held high, so no fall needs this view there.
+module barito_sram_reset_view (
+  input clk,
+  input rst_n,
+  input test_mode
+);
+
+  reg [3:0] samples = 4'b1111;     // rst_n at the last four edges, the last in bit 0
+  reg       reset_after_edge = 1'b0;
+
+  always @(posedge clk) begin
+    samples = {samples[2:0], rst_n};
+    reset_after_edge = samples[3] === 1'b0 && test_mode === 1'b0;
   end
 
 endmodule
