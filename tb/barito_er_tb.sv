@@ -105,7 +105,7 @@ module barito_er_tb;
     .scan_out(scan_out)
   );
 
-  // The fabric's reset for the SRAM models, which find this instance by its name.
+  // The fabric's reset for the SRAM models, which tell a reset from the BIST controller's exit by it.
   barito_sram_reset_view sram_reset_view (
     .clk(clk),
     .rst_n(rst_n),

@@ -68,7 +68,7 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
-  // The fabric's reset for the SRAM models, which find this instance by its name.
+  // The fabric's reset for the SRAM models, which tell a reset from the BIST controller's exit by it.
   barito_sram_reset_view sram_reset_view (
     .clk       (clk),
     .rst_n     (rst_n),

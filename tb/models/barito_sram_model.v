@@ -1,3 +1,31 @@
+// THE FABRIC'S RESET
+// The macro has no reset pin, yet the fabric's reset may cut a BIST run at any access. Each bench
+// that cuts a run places one barito_sram_reset_view beside the design and drives it with the
+// design's clk, rst_n and test_mode. In func and bist every register enters reset just after the
+// fourth rising edge of clk counted from the first that samples rst_n low, and leaves it after the
+// fourth counted from the first that samples it high (Barito-ER integration notes, section Reset).
+// The view sets reset_after_edge to that state after each edge, in the edge's own time step before
+// any register of the design moves. In test_mode the reset acts at once and A_BIST_EN is held
+// high, so no fall needs the view there. Without a view the flag stays low.
+package barito_sram_reset;
+  bit reset_after_edge = 1'b0;
+endpackage
+
+module barito_sram_reset_view (
+  input clk,
+  input rst_n,
+  input test_mode
+);
+
+  reg [3:0] samples = 4'b1111;     // rst_n at the last four edges, the last in bit 0
+
+  always @(posedge clk) begin
+    samples = {samples[2:0], rst_n};
+    barito_sram_reset::reset_after_edge = samples[3] === 1'b0 && test_mode === 1'b0;
+  end
+
+endmodule
+
 module barito_sram_model #(
   parameter WIDTH = 16
 ) (
@@ -195,16 +223,15 @@ module barito_sram_model #(
 
   // A reset in func and bist drops A_BIST_EN just after a clock edge, at any
   // access of a run, the last one included. The macro has no reset pin, so
-  // the fall is told from the controller's own exit through the bench's
-  // sram_reset_view (below), which gives the edges after which the fabric is
-  // in reset. A fall between two edges comes from test_mode, which holds
+  // the fall is told from the controller's own exit by the bench's reset
+  // view (above), which gives the edges after which the fabric is in reset. A fall between two edges comes from test_mode, which holds
   // A_BIST_EN high, or from the delays of a timed run. A run cut either way
   // is exempt from the guard and the run checks. Every other fall must come
   // after an idle cycle and end a whole run, so a controller that ends a run
   // early or drops A_BIST_EN with its last access is an error.
   always @(negedge A_BIST_EN) begin
     fall_time = $time;
-    fall_in_reset = sram_reset_view.reset_after_edge;
+    fall_in_reset = barito_sram_reset::reset_after_edge;
   end
 
   always @(posedge A_CLK or posedge A_BIST_CLK) begin
@@ -243,30 +270,6 @@ module barito_sram_model #(
       last_edge = $time;
       edge_seen = 1;
     end
-  end
-
-endmodule
-
-// The fabric's reset as the SRAM models see it. Every bench that uses the models places one
-// instance, named sram_reset_view, beside the design and drives it with the design's clk, rst_n
-// and test_mode; a model finds it upwards by that name. In func and bist every register enters
-// reset just after the fourth rising edge of clk counted from the first that samples rst_n low,
-// and stays in reset to the fourth edge counted from the first that samples it high (Barito-ER
-// integration notes, section Reset). reset_after_edge is that state after the last edge, set in
-// the edge's own time step before any register of the design moves. In test_mode the reset acts at
-// once and A_BIST_EN is held high, so no fall needs this view there.
-module barito_sram_reset_view (
-  input clk,
-  input rst_n,
-  input test_mode
-);
-
-  reg [3:0] samples = 4'b1111;     // rst_n at the last four edges, the last in bit 0
-  reg       reset_after_edge = 1'b0;
-
-  always @(posedge clk) begin
-    samples = {samples[2:0], rst_n};
-    reset_after_edge = samples[3] === 1'b0 && test_mode === 1'b0;
   end
 
 endmodule
