@@ -677,8 +677,11 @@ the requirements in one pass, by reading alone, and found cases Q1 to Q11.
      - medium
      - The interface states that the run stops, every table word is
        undefined and ``BIST_STATUS`` reads zero.
-     - the interface's *Where requests meet*; the SRAM model's March checks
-       in run ``bist``
+     - the interface's *Where requests meet*; the testbench's
+       ``bist_reset_edges`` case (run ``bist``): ``bist_start`` in cycle R
+       and a reset taken at each edge that ends cycles R + 1 to R + 24 and
+       R + 10,247 to R + 10,261 (``bist_done`` first high in R + 10,260),
+       under the SRAM model's March checks
    * - Q7
      - After scan shift the synchronizers hold pattern bits, and a fall of
        ``test_mode`` with ``rst_n`` high can leave the units in and out of

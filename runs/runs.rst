@@ -382,3 +382,13 @@ and holds the figures that later runs are compared with.
      - none and none
      - 0
      - 277,350, 181,950 (sign-off)
+   * - `r34 <r34_bist_reset.rst>`_
+     - 41c3e26
+     - both
+     - release 2.4 with the SRAM model mended for a reset at the last March read of a BIST run and the testbench's reset at each edge of a run's start and end: ``make signoff`` from a fresh clone, SIGNOFF PASS at both levels with every own check passing and run r33's GDS and figures; ``signoff run --release`` SIGNOFF PASS at both levels (mutants 30/30 and 20/20, 28/30 and 20/20)
+     - +0.531, +0.038 (sign-off)
+     - 0
+     - +0.083, +0.130
+     - none and none
+     - 0
+     - 277,350, 181,950 (sign-off)

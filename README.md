@@ -40,12 +40,15 @@ needed a change of the RTL, and it is laid out again at both levels:
   `test_mode` `rst_n` still reaches every reset pin at once.
 
 The RTL is frozen at commit 13fd596. Release 2.4 is signed off at commit
-05d72e9 in run r33 (`runs/r33_release.rst`): `make signoff
+41c3e26 in run r34 (`runs/r34_bist_reset.rst`): `make signoff
 SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder gave
 SIGNOFF PASS with `signoff/barito_link_lp.toml` and `signoff/barito_er_lp.toml`,
 with nothing pending and every own check passing, and `signoff run --release`
-gave SIGNOFF PASS at both levels. `make check-reset-cut`, which drops `rst_n` at 181 points
-around each of four SRAM accesses in timed runs at both corners, passes on
+gave SIGNOFF PASS at both levels. Run r34 repeated run r33
+(`runs/r33_release.rst`, commit 05d72e9) with the testbench's SRAM model
+mended, and gave its layout sums and figures, with `runs/signoff.csv`
+unchanged. `make check-reset-cut`, which drops `rst_n` at 181 points around
+each of four SRAM accesses in timed runs at both corners, passes on
 release 2.4 and fails on release 2.3's layout. Release 2.3's layout is
 rebuilt by `make release-2.3`.
 
@@ -106,8 +109,8 @@ and release 1.2's `signoff/barito_*_eco.toml`, run in their own trees.
 Release 2.4 figures are those of run r33, `make signoff SIGNOFF_FLAGS=--record`
 and `signoff run --release` from a fresh clone of commit 05d72e9: the sign-off
 command at both levels and the project's own checks on the same routed
-netlists. Release 2.3 figures are those of run r32. Slack is at the slow
-corner for setup and the fast corner for hold, with extracted parasitics, 5%
+netlists. Run r34 gave the same from commit 41c3e26. Release 2.3 figures
+are those of run r32. Slack is at the slow corner for setup and the fast corner for hold, with extracted parasitics, 5%
 OCV and the specification's uncertainty. Functional cells are counted as
 placed: every instance of the routed database except filler cells, spare
 cells and their tie cells.
@@ -154,7 +157,7 @@ Closed:
   four-state reset simulation, BIST on the assembled netlist, every testbench
   run, the target check (74 lines, no miss), the timed gate-level runs and the
   reset cut sweeps at both corners. `runs/signoff.csv` holds its figures.
-- The release bars: `signoff run --release` gave SIGNOFF PASS at both levels (run r33), with
+- The release bars: `signoff run --release` gave SIGNOFF PASS at both levels (runs r33 and r34), with
   mutants at 30 of 30 and 20 of 20 at the partition and 28 of 30 and 20 of 20
   at the top. The top's survivors 1 (the launch stream's idle with one credit
   left) and 28 (bit 5 of the input unit's lateness difference) are backed by
@@ -183,6 +186,18 @@ Closed:
   period to the SRAM pins and control outputs (+0.065 ns) and two to the
   registers, which stay in reset through the next edge. It failed at
   -1.283 ns before the SRAM enables and BIST pins were held.
+- A reset at any edge of a BIST run. The testbench's SRAM model told a
+  reset from the BIST controller's own exit by its March counts, and stopped
+  the simulation on a reset taken at the edge of a run's last March read.
+  Each bench now gives the models the fabric's reset by the documented
+  timing, and the model exempts a fall of `A_BIST_EN` only where the fabric
+  is in reset after the edge or the fall lies between edges. The bist run's
+  `bist_reset_edges` case, with `bist_start` in cycle R, takes a reset at
+  each edge that ends cycles R + 1 to R + 24 and R + 10,247 to R + 10,261
+  (`bist_done` first high in R + 10,260), each followed by `bist_done` low,
+  `BIST_STATUS` zero, a reloaded table and traffic. It fails on the previous
+  model and passes now, and two bench mutants of the controller's
+  `A_BIST_EN` are killed by the model (run r34).
 - The specification, interface and test-access note close the fourteen
   places where a verifier had to guess (time base, link output register,
   `idle`, `inN_ready`, `TIME_PRESET`, BIST length and background, unmapped
@@ -235,10 +250,18 @@ Weaknesses found:
 - The hold registers of the SRAM enables and BIST pins change nothing in a
   simulation without delays, so a mutant that drops them can be killed only
   by the timed sweeps or the reset assertion timing, not by the testbench.
-- The SRAM model of the testbench excuses a March cut after an access, which
-  a reset now does, so a controller fault that drops `A_BIST_EN` mid-March
-  without a reset would pass the model and rest on the testbench's BIST
-  status and table checks.
+- The SRAM model excuses a fall of `A_BIST_EN` just after an edge after
+  which the fabric is in reset, as each bench's `sram_reset_view` gives it
+  from `clk`, `rst_n` and `test_mode` by the documented reset timing, and
+  any fall between two of the macro's clock edges (`test_mode` falling, and
+  every fall in the timed runs, whose delays put it between edges). For
+  such a fall it skips the access guard and the run checks, so the timed
+  runs leave both to the runs without delays, and a controller fault at the
+  very edge of a reset is excused with it. Every other fall must follow an
+  idle cycle and end a run of 5,120 writes and 5,120 reads with every word
+  zero: a controller that drops `A_BIST_EN` with its last access or ends a
+  run early is reported (bench mutants `bist_en_without_exit_cycle` and
+  `bist_en_first_pass_only`).
 - The reset cut bench's SRAM model writes with the pin values at the edge,
   so a write at a moved address shows as a timing-check violation, not as a
   changed word.
@@ -317,9 +340,9 @@ routed partition). Its last line counts the steps that passed and failed.
 
 `make signoff` compares the sign-off figures with `runs/signoff.csv`. After a
 change that moves them, `make signoff SIGNOFF_FLAGS=--record` writes them
-again, and the file is committed with the run's record. CI took 14 minutes
-(842 s, with an empty HOME, 9 steps passed) from a fresh clone at commit
-05d72e9, on the machine of run r33, side by side with that run's sign-off.
+again, and the file is committed with the run's record. CI took 12 minutes
+(709 s, with an empty HOME, 9 steps passed) from a fresh clone at commit
+41c3e26, on the machine of run r34, side by side with that run's sign-off.
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes.
